@@ -1,0 +1,394 @@
+Spectrum engine specification
+=============================
+
+The spectrum engine ``spe`` takes one complex sample stream from the
+down-converter, decimates it into three resolutions and turns overlapping
+frames of each resolution into power traces. It is one flat hardened block on
+sky130hd, closed at 75 MHz at the ss corner (1.60 V, 100 C). The IHP SG13G2
+build is the reference: it uses the same RTL and is only synthesized, at its
+slow corner (1.08 V, 125 C). Only the memory and clock-gate wrappers differ
+between the two kits.
+
+Ports, registers and what is seen at them are in the Spectrum engine interface.
+This document gives the function, the arithmetic, the schedule and the physical
+plan.
+
+Overview
+--------
+
+Data flows west to east:
+
+#. The decimator filters the input (R0) with four cascaded half-band stages and
+   produces R1 (after two stages, decimated by 4) and R2 (after four, by 16).
+#. Each resolution writes a circular 512x32 overlap buffer. A frame of N points
+   is due when its last sample has been written.
+#. The scheduler picks the next due frame, gives it one of two bank halves and
+   grants the bank ports every cycle.
+#. The loader reads the frame's samples in pairs, applies the window and, where
+   log2(N) is odd, the first radix-2 stage, and writes the half.
+#. The FFT engine runs in-place radix-4 passes on the half, one butterfly per
+   cycle, with block floating point.
+#. The detector reads four bins per cycle, computes their power, maps bins to
+   trace points with a peak, sample or average detector, and sends trace words
+   on a valid/ready stream.
+
+All engine logic runs on ``clk`` (13.333 ns). The AXI4-Lite port and the
+configuration registers run on ``cfg_clk``, which the chip's clock block
+divides from ``clk`` by two with aligned rising edges. The two clocks are
+timed together, so no synchronizer sits between them.
+
+Sizes and codes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Frame sizes N
+     - 64, 128, 256, 512 (code 0 to 3)
+   * - Overlap
+     - 0 to 4 eighths of N (0 to 50%); hop H = N - N x overlap / 8
+   * - Bins per point K
+     - 1, 2, 4 (code 0 to 2)
+   * - Detectors
+     - peak (0), sample (1), average (2)
+   * - Sample word
+     - I in bits 31:16, Q in bits 15:0, both signed 16 bit
+   * - Complex multipliers in the butterfly
+     - ``COMPLEX_MULTIPLIERS`` = 3
+
+Only ``COMPLEX_MULTIPLIERS`` = 3 is built. With two, the latency of a
+512-point frame would be 1,628 cycles, over the 1,600-cycle limit, which does
+not scale with the multiplier count.
+
+Arithmetic
+----------
+
+The engine is bit-exact against the reference model. Two helper
+operations are used throughout, on integers of any width:
+
+* ``rnd(v, n)`` is ``(v + 2**(n-1)) >> n`` with an arithmetic shift, for
+  n >= 1, and ``v`` for n = 0 (round half up).
+* ``sat16(v)`` clamps to -32768 .. 32767.
+
+I and Q are always treated alike and independently where no complex product is
+involved.
+
+Decimator
+~~~~~~~~~
+
+Each stage is an 11-tap half-band filter with the coefficients
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - h
+     - 77
+     - 0
+     - -1445
+     - 0
+     - 9560
+     - 16384
+     - 9560
+     - 0
+     - -1445
+     - 0
+     - 77
+
+They sum to 32768, so the DC gain is exactly one. A stage takes inputs
+x[0], x[1], ... and produces one output for every two inputs, when an input
+with an odd index arrives:
+
+``y[j] = sat16(rnd(sum(h[k] * x[2j+1-k] for k in 0..10), 15))``
+
+with x[i] = 0 for i < 0. The sum is exact (no intermediate rounding). R0 is the
+input itself, R1 is the output of stage 2 and R2 the output of stage 4. So R1
+sample i is produced by R0 sample 4i+3 and R2 sample i by R0 sample 16i+15.
+The delay lines are cleared when the engine starts.
+
+Window and loader
+~~~~~~~~~~~~~~~~~
+
+The window is symmetric, w[N-1-n] = w[n], and its coefficients are unsigned
+16-bit fractions (65535 is just under one). The window RAM holds a quarter
+table for each resolution r at words 128r .. 128r + N/4 - 1:
+
+``word(128r + n) = {w[n], w[N/2-1-n]}`` (w[n] in bits 31:16), for n < N/4.
+
+Frame sample x[n] and x[n+N/2] are loaded as a pair. For pair index n < N/4
+the loader reads word n and takes w[n] from the upper half and w[n+N/2] =
+w[N/2-1-n] from the lower half. For n >= N/4 it reads word N/2-1-n and swaps
+the halves. The windowed sample is
+
+``xw = rnd(x * w, 16)`` per component, which fits 16 bits without saturation.
+
+For even log2(N) (64, 256) the loader writes xw[n] to position n and
+xw[n+N/2] to position n+N/2, and the frame's exponent starts at 0.
+
+For odd log2(N) (128, 512) the loader also does the first radix-2
+decimation-in-frequency stage, with a fixed shift of 2:
+
+* ``a = xw[n] + xw[n+N/2]``, ``d = xw[n] - xw[n+N/2]`` (exact, 17 bit)
+* position n gets ``sat16(rnd(a, 2))``
+* position n+N/2 gets ``cmul(d, W(n * 512/N), 17)``
+
+and the frame's exponent starts at 2.
+
+Twiddles
+~~~~~~~~
+
+The twiddle table holds W512^k = cos(2 pi k/512) - j sin(2 pi k/512) for k =
+0 .. 255 as ``{c, s}`` (c in bits 31:16, s in bits 15:0, both signed 16-bit;
+firmware loads round(32767 cos) and round(32767 sin)). ``W(e)`` for an exponent
+e from 0 to 511 is entry e, and for e >= 256 entry e - 256 with both c and s
+negated. The complex product with a shift of m bits is
+
+``cmul(v, W, m) = sat16(rnd(vr*c + vi*s, m)) + j sat16(rnd(vi*c - vr*s, m))``
+
+with the two products summed exactly before rounding.
+
+Radix-4 passes
+~~~~~~~~~~~~~~
+
+The transform runs on sub-transforms of size M = N (even log2(N)) or M = N/2
+at base 0 and N/2 (odd log2(N)). There are P = log4(M) passes: 3 for N = 64
+and 128, 4 for N = 256 and 512. In pass p (0 .. P-1) the group length is L =
+M / 4^p and Q = L/4. For every base t, group g and j in 0 .. Q-1 the butterfly
+takes the positions
+
+``i0 = t + gL + j``, ``i1 = i0 + Q``, ``i2 = i0 + 2Q``, ``i3 = i0 + 3Q``
+
+and computes, with ``e = j * 512 / L`` and the pass shift s:
+
+* ``s0 = x0 + x2``, ``s1 = x0 - x2``, ``s2 = x1 + x3``, ``s3 = x1 - x3``
+* ``u0 = s0 + s2``, ``u2 = s0 - s2``, ``u1 = s1 - j s3``, ``u3 = s1 + j s3``
+* ``y0 = sat16(rnd(u0, s))``
+* ``y1 = cmul(u1, W(e), 15 + s)``, ``y2 = cmul(u2, W(2e), 15 + s)``,
+  ``y3 = cmul(u3, W(3e), 15 + s)``
+
+The results are written back to i0 .. i3. The largest exponent is 3e = 378,
+so no exponent reaches 512.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+The engine measures the headroom of every stage's output over the whole frame.
+For a component c, its magnitude bits are ``c XOR (c >>> 15)`` (15 bits). The
+OR of these over all components written by a stage gives M, and the headroom r
+is the number of leading zeros of M in 15 bits (15 if M is 0). The next pass
+uses ``s = max(0, 3 - r)``, and the frame's exponent grows by s.
+
+A radix-4 butterfly with a twiddle can grow a component by at most 4 sqrt(2),
+under 3 bits, so with this shift no result needs saturation. The saturation is
+kept as a guard. The exponent is at most 2 + 4 x 3 = 14 and is carried in the
+trace word.
+
+After the last pass, bin k sits at position ``rev4(k, P)`` for even log2(N),
+where rev4 reverses P base-4 digits. For odd log2(N), bin k = 2m + b sits at
+position ``b N/2 + rev4(m, P)``.
+
+Detector
+~~~~~~~~
+
+The power of a bin is ``p = X.i^2 + X.q^2`` as a 32-bit unsigned number
+(exact: at most 2^31). Point j of a frame covers bins jK .. jK+K-1, and the
+frame gives N/K points in order. The detector types are:
+
+* peak: the largest p of the K bins
+* sample: p of bin jK
+* average: the sum of the K powers, shifted right by log2(K) (truncated)
+
+Each point is sent as one trace word, ``{resolution[1:0], exponent[4:0],
+point[8:0], power[31:0]}``. The traces of one resolution leave in frame order,
+each frame's points together and in order. The order of frames of different
+resolutions follows the schedule.
+
+Banks and addressing
+--------------------
+
+The four banks (256 x 32 each) hold two frames, half 0 in words 0 .. 127 and
+half 1 in words 128 .. 255. Position i of a frame in half h lies in bank
+``bank(i)`` at word ``128h + (i >> 2)``, where
+
+``bank(i) = (sum of the base-4 digits of i mod 256 + 2 b) mod 4``
+
+and b is bit log2(N)-1 of i for odd log2(N), 0 otherwise. The four positions
+that share i >> 2 differ only in their lowest digit, so they fall in four
+different banks and the map is one to one. The following sets always fall in
+four (or two) different banks:
+
+* the four positions of a butterfly, which differ in one base-4 digit
+* the loader's pair n and n + N/2, which differ by 2 in the bank
+* the four bins 4q .. 4q+3 that the detector reads in one cycle
+
+The third item holds because bins 4q and 4q+2 differ in the lowest digit of m,
+which the digit reversal moves to the top digit, and the odd bins add 2. The
+schedule model checks all three sets exhaustively for every size (see
+Verification).
+
+Schedule
+--------
+
+Frames
+~~~~~~
+
+Each resolution r has a sample index counted from the engine start. Its
+samples from index i0 on count for framing, where i0 is the first sample
+produced by R0 sample ``PHASE(r)`` or later (the phase register, in R0
+samples). Frame k of r ends at sample ``b(k) = i0 + N - 1 + kH`` and holds the
+N samples up to it. Sample i is written at overlap buffer word ``i mod 512``.
+The frame is due when sample b(k) has been written.
+
+A frame of 512 points must start its load at once, because its first sample is
+overwritten by the next sample of its resolution. A frame of N < 512 points
+has 512 - N samples of slack.
+
+Bank halves and port grants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame holds a bank half from the start of its load until its last bins have
+been read by the detector. The frame's size, bins per point, detector type,
+resolution and exponent are stored with the half when the load is granted, and
+every unit uses that copy until the half is free again. Register writes and a
+configuration reset therefore never change a frame in flight.
+
+The scheduler grants the bank ports each cycle in the order load, unload,
+butterfly:
+
+* A load writes two words per cycle through port A. While a load runs, no
+  butterfly issues. The loader pipeline is exactly as deep as the butterfly
+  pipeline, so its first write follows the last butterfly write in flight, and
+  butterfly issue resumes only after the loader's last write.
+* An unload reads four bins per cycle through port B of all four banks, in
+  the cycles that the detector can take them.
+* A butterfly reads four words through port B and writes four through port A
+  D cycles later (D = 8). A pass starts after the last write of the one before.
+
+When two frames are due together and both halves are free, the loader
+alternates between them cycle by cycle. A pair every other cycle still
+outruns one sample every six cycles.
+
+Admission
+~~~~~~~~~
+
+* A 512-point frame that is due takes a free half at once. If no half is free,
+  it is dropped and its resolution's overflow flag is set.
+* A frame with slack is admitted earliest deadline first, and only if at least
+  one half (not necessarily its own) will be free at every 512-point frame
+  boundary that falls before it finishes. Otherwise it waits inside its slack.
+* A frame whose slack runs out before its load can start is dropped, and its
+  overflow flag is set.
+
+Frame time
+~~~~~~~~~~
+
+For a load of N/2 pairs at the highest input rate, a write into that overlap
+buffer takes port A for one cycle in six, so L = N/2 + L/6 cycles (307 for 512
+points). Each pass costs N/4 + D cycles. The unload takes N/4 read cycles at
+four bins per point and N cycles at one bin per point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - load
+     - drain
+     - passes
+     - unload at 4 bins per point
+     - engine cycles
+   * - 64
+     - 39
+     - 8
+     - 3 x (16 + 8)
+     - 16
+     - 135
+   * - 128
+     - 77
+     - 8
+     - 3 x (32 + 8)
+     - 32
+     - 237
+   * - 256
+     - 154
+     - 8
+     - 4 x (64 + 8)
+     - 64
+     - 514
+   * - 512
+     - 307
+     - 8
+     - 4 x (128 + 8)
+     - 128
+     - 987
+
+The three resolutions at 512 points and 50% overlap need one frame every 1,170
+cycles on average at the highest input rate, against 987 cycles of engine time.
+The uncontended latency of a 512-point R0 frame at one bin per point is about
+307 + 8 + 544 + 512 + 10 = 1,381 cycles, against the 1,600-cycle limit.
+
+Phase rule
+~~~~~~~~~~
+
+A 512-point frame at one bin per point holds its half for 512 cycles after its
+transform. The phase registers place the R1 and R2 boundaries 176 R0 samples
+(1,056 cycles) after an R0 boundary, past the end of R0's transform, and in
+different R0 hops from each other. The reset values are 0, 176 and 688. With
+these, in the throughput configuration no second frame arrives during R0's
+transform, and no R0 frame finds both halves taken, at one, two or four bins per
+point.
+
+Clocks, resets and test
+-----------------------
+
+Each reset is synchronized on both edges in its own domain by ``spe_reset_sync``
+(two flip-flops) and used only as a synchronous reset. No register outside the
+synchronizers has an asynchronous reset, so no reset edge can upset a crossing
+between the two clocks or a RAM pin.
+
+Core reset (``rst_n``)
+  Within three core cycles after ``rst_n`` falls, the core closes: samples are
+  ignored and ``trace_valid`` is low. The configuration side sees the closing
+  and accepts no new AXI transfer. A table request already accepted completes
+  and gets its response. Eight core cycles after closing, the core logic enters
+  reset: frames in flight are lost, the halves are freed and the status flags
+  clear. The configuration registers and the RAM contents keep their values.
+  When ``rst_n`` rises, the core leaves reset after the synchronizer, and the
+  AXI port opens again one configuration cycle later. If ``ENABLE`` is still
+  set, the engine starts anew, as after a rising ``ENABLE``.
+
+Configuration reset (``cfg_rst_n``)
+  The AXI port accepts no transfer while the synchronized ``cfg_rst_n`` is
+  asserted, and the registers return to their reset values. With ``ENABLE``
+  cleared the engine starts no new frame and finishes the frames in flight with
+  their own stored settings. The core status flags and the RAM contents are
+  kept.
+
+Scan and clock gating
+  Every register is a scan flip-flop on eight balanced chains. A chain that
+  passes from one clock tree to the other gets a lockup latch. Each unit's
+  datapath registers sit behind one clock gate (``spe_clock_gate``) enabled while
+  the unit is active, with ``scan_en`` on the gate's test enable. In
+  ``test_mode`` the reset synchronizers are bypassed, so the resets are
+  controlled from their ports. Scan is inserted after the floorplan and the
+  chains are stitched by location after global placement.
+
+Verification
+------------
+
+The bit-exact model generates the stimulus and the expected traces of every
+testbench run. The schedule model runs the admission and grant rules over every
+combination of sizes, overlaps, phases and bins per point at the highest input
+rate, and checks the bank function exhaustively.
