@@ -223,9 +223,12 @@ The four banks (256 x 32 each) hold two frames, half 0 in words 0 .. 127 and
 half 1 in words 128 .. 255. Position i of a frame in half h lies in bank
 ``bank(i)`` at word ``128h + (i >> 2)``, where
 
-``bank(i) = (sum of the base-4 digits of i mod 256 + 2 b) mod 4``
+``bank(i) = (sum of the base-4 digits of (i mod M) + 2 b) mod 4``
 
-and b is bit log2(N)-1 of i for odd log2(N), 0 otherwise. The four positions
+where M is the sub-transform size of section Radix-4 passes and b = i div M
+(the radix-2 bit for odd log2(N), 0 otherwise). Taking the digits of i mod 256
+instead would count the radix-2 bit twice at 128 points and put bins 4q and
+4q+3 in one bank. The four positions
 that share i >> 2 differ only in their lowest digit, so they fall in four
 different banks and the map is one to one. The following sets always fall in
 four (or two) different banks:
