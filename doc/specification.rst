@@ -65,7 +65,7 @@ not scale with the multiplier count.
 Arithmetic
 ----------
 
-The engine is bit-exact against the reference model. Two helper
+The engine is bit-exact against the reference model. Two
 operations are used throughout, on integers of any width:
 
 * ``rnd(v, n)`` is ``(v + 2**(n-1)) >> n`` with an arithmetic shift, for

@@ -52,7 +52,7 @@ BUFFER_WORDS = 512
 END_MARKER = 0xFFFFFFFFFFFF
 
 
-# HELPERS
+# ROUNDING AND SATURATION
 
 def rnd(value, bits):
     if bits == 0:

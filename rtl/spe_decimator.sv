@@ -212,7 +212,7 @@ module spe_decimator (
   end
 
   // CHECKS
-  request_collision: assert property (@(posedge clk) disable iff (reset || !running)
+  request_collision: assert property (@(posedge clk) disable iff (reset !== 1'b0 || running !== 1'b1)
     !(accept && next_odd[0] && product_valid && product_stage != 2'd3 && result_next_odd))
     else $error("decimator requests collide");
 

@@ -243,7 +243,7 @@ module spe_detector (
   assign idle = (free_groups == 4'(QUEUE_DEPTH)) & ~trace_valid_reg;
 
   // CHECKS
-  queue_overflow: assert property (@(posedge clk) disable iff (reset || closing) !(pair_valid && queue_count == 4'(QUEUE_DEPTH)))
+  queue_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || closing !== 1'b0) !(pair_valid && queue_count == 4'(QUEUE_DEPTH)))
     else $error("detector queue overflow: the group credit was not kept");
 
   function automatic logic [30:0] square(input logic signed [15:0] value);
