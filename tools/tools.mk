@@ -1,0 +1,54 @@
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+SKY130_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SKY130_SRAM_LIBS := $(foreach view,$(SRAM_VIEWS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(view).lib)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIBS := [$(subst $(space),$(comma)$(space),$(foreach lib,$(SKY130_LIB) $(SKY130_SRAM_LIBS),"$(lib)"))]
+
+# SYNTHESIS
+$(SYNTH_DIR)/spe.v: tools/synth.tcl $(RTL_SKY130) $(SDC_FILES)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl sky130hd $(SYNTH_DIR) $(SDC_FUNC) $(RTL_SKY130) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+
+# The same synthesis with the units kept apart, for the cell counts by unit.
+$(UNITS_DIR)/spe.v: tools/synth.tcl $(RTL_SKY130) $(SDC_FILES)
+	mkdir -p $(UNITS_DIR)
+	SYNTH_KEEP_UNITS=1 $(SYNTH_TOOL) tools/synth.tcl sky130hd $(UNITS_DIR) $(SDC_FUNC) $(RTL_SKY130) > $(UNITS_DIR)/synth.log 2>&1 \
+	  || (tail -30 $(UNITS_DIR)/synth.log; exit 1)
+
+$(IHP_DIR)/spe.v: tools/synth.tcl $(RTL_IHP) $(SDC_FILES)
+	mkdir -p $(IHP_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl ihp-sg13g2 $(IHP_DIR) $(SDC_FUNC) $(RTL_IHP) > $(IHP_DIR)/synth.log 2>&1 \
+	  || (tail -30 $(IHP_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]' $(IHP_DIR)/synth.log
+
+# PLACE AND ROUTE
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_DIR)/spe.v $(SRAM_LIBS) $(FLOOR_SCRIPTS) $(SDC_FILES)
+	$(PNR_TOOL) -exit flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -30 $(FLOW_DIR)/floorplan.log; exit 1)
+	grep -E '^outline:|^scan:|^macros:' $(FLOW_DIR)/floorplan.log
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(PNR_TOOL) -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -30 $(FLOW_DIR)/place.log; exit 1)
+	sed -n '/^Design area/,$$p' $(FLOW_DIR)/place.log | grep -v '^wrote'
+
+# EQUIVALENCE
+# The checker refuses inputs in its own folder and paths through links, so it runs in the real build
+# folder with its inputs one level below.
+$(EQUIV_DIR)/passed: $(FLOW_DIR)/3_place.def tools/equiv.yaml $(RTL_SKY130)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top spe $(foreach lib,$(SKY130_LIB) $(SKY130_SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_SKY130) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || (tail -30 $(EQUIV_DIR)/ref.log; exit 1)
+	cp $(FLOW_DIR)/3_place_equiv.v $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed 's|@LIBERTY_FILES@|$(EQUIV_LIBS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
+	grep 'Verdict' $(EQUIV_DIR)/eqcheck.out
+	touch $@
