@@ -1,0 +1,54 @@
+source flow/config.tcl
+source flow/checks.tcl
+set out_dir $::env(FLOW_OUT)
+set_thread_count $threads
+
+# DESIGN
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_liberty $slow_lib
+foreach lib $macro_libs { read_liberty $lib }
+set_dont_use $dont_use_cells
+read_db $out_dir/2_floorplan.odb
+read_constraints $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+
+# FIRST PLACEMENT
+# Only the flop positions are wanted here, for the chain order.
+global_placement -density $place_density
+source flow/scan_stitch.tcl
+write_db $out_dir/3_1_stitched.odb
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density $place_density
+write_db $out_dir/3_2_global.odb
+
+# Ports under case analysis keep their loads unless named here, and scan_en now reaches every flop.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+global_connect
+
+# CHECKS
+check_placement
+check_macros
+check_supplies
+check_endpoints $out_dir/place_unconstrained.rpt
+
+# RESULTS
+write_db $out_dir/3_place.odb
+write_def $out_dir/3_place.def
+write_verilog $out_dir/3_place.v
+
+# REPORTS
+estimate_parasitics -placement
+source flow/report_place.tcl
+
+# EQUIVALENCE NETLIST
+# The RTL ties the scan outputs low, so the copy for the equivalence check goes without them.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog $out_dir/3_place_equiv.v
