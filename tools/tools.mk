@@ -1,6 +1,14 @@
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+
+# A missing tool stops the run before any step.
+.PHONY: tools-check
+tools-check:
+	@for tool in signoff $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) openroad verilator yosys; do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
 
 SKY130_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SKY130_SRAM_LIBS := $(foreach view,$(SRAM_VIEWS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(view).lib)
