@@ -125,7 +125,7 @@ Sample input
 A sample is taken in every ``clk`` cycle in which ``in_valid`` is high while
 the engine runs (``STATUS.RUNNING``). There is no ready signal. Samples must
 be at least six cycles apart. A sample that arrives less than six cycles after
-the previous one is discarded and sets ``STATUS.INPUT_OVERRUN``. Samples
+the previous accepted one is discarded and sets ``STATUS.INPUT_OVERRUN``. Samples
 while the engine does not run are ignored.
 
 Trace output

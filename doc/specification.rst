@@ -295,6 +295,23 @@ Admission
 * A frame whose slack runs out before its load can start is dropped, and its
   overflow flag is set.
 
+The engine applies the rule with an estimate of when each half will be free.
+The estimate starts from the frame's own budget at the grant and then follows
+its progress (passes left, groups left), plus the stalls that other loads
+cause. A frame with slack is refused when two 512-point boundaries fall before
+its estimated finish, allowing one 512-point load of extra delay. Only the
+frame with the earliest deadline is tried in a cycle. A frame with slack can be
+granted until 511 - N later samples of its resolution have been written, one
+sample before its first sample would be overwritten. The estimate assumes that
+a frame held by trace backpressure resumes at full rate, so under long
+backpressure a 512-point frame can still find both halves taken and be
+dropped.
+
+A half is free again in the cycle after its last unload read is issued, and
+``BUSY`` follows the halves. If ``ENABLE`` is set again while a granted load
+still reads the overlap buffers, the engine starts only after that load ends,
+because the buffers restart at word 0.
+
 Frame time
 ~~~~~~~~~~
 
@@ -342,6 +359,50 @@ cycles on average at the highest input rate, against 987 cycles of engine time.
 The uncontended latency of a 512-point R0 frame at one bin per point is about
 307 + 8 + 544 + 512 + 10 = 1,381 cycles, against the 1,600-cycle limit.
 
+At four bins per point the unload reads 8 groups in 9 cycles, not one in
+every cycle. A group takes 4 cycles from the read decision to the detector and
+the detector frees its queue slot 4 cycles after that, which is one more than
+its 8 credits cover. This costs 16 cycles on a 512-point frame.
+
+.. list-table:: Measured frame time and latency of an uncontended 512-point R0 frame
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Measured
+     - Limit
+   * - due to last trace point, four bins per point
+     - 987 + about 10
+     - 1,015
+     - 1,024
+   * - due to last trace point, one bin per point
+     - about 1,381
+     - 1,384
+     - 1,600
+
+Both measured figures come from the testbench runs workload and latency, in
+the function sign-off run on commit 4cb4871. The frame time leaves 9 cycles
+of margin, so any added latency in the decimator, loader or detector must be
+paid for elsewhere.
+
+Real-time configurations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule model runs these rules cycle by cycle at the highest input rate
+until the schedule repeats (Schedule model results, which also lists the
+model's own assumptions). Its results on commit d9af61b:
+
+* All resolutions at 512 points and 50% overlap stay real-time at the reset
+  phases for all 27 combinations of bins per point.
+* Of the 216,000 combinations of sizes, overlaps and bins per point at the
+  reset phases, 213,913 stay real-time. Those that can drop frames have R0,
+  R1 and R2 at 512 points with an overlap under 50% in some resolution (1,269),
+  R0 at 256 points with R1 and R2 at 512 (762, R0 drops), or R0 at 512 points
+  with R1 at 64 or 128 points (56, R1 drops).
+* Away from the reset phases the throughput configuration drops frames at
+  40,014 of 110,592 phase grid points. At one bin per point it is safe for R1
+  phases from 144 to 244 with R2 phases from 512 to 1008.
+
 Phase rule
 ~~~~~~~~~~
 
@@ -365,7 +426,8 @@ Core reset (``rst_n``)
   Within three core cycles after ``rst_n`` falls, the core closes: samples are
   ignored and ``trace_valid`` is low. The configuration side sees the closing
   and accepts no new AXI transfer. A table request already accepted completes
-  and gets its response. Eight core cycles after closing, the core logic enters
+  and gets its response, because the core side of the table access is reset
+  only by the configuration reset. Eight core cycles after closing, the core logic enters
   reset: frames in flight are lost, the halves are freed and the status flags
   clear. The configuration registers and the RAM contents keep their values.
   When ``rst_n`` rises, the core leaves reset after the synchronizer, and the
@@ -387,6 +449,131 @@ Scan and clock gating
   ``test_mode`` the reset synchronizers are bypassed, so the resets are
   controlled from their ports. Scan is inserted after the floorplan and the
   chains are stitched by location after global placement.
+
+Size
+----
+
+The cells per unit come from synthesis at ss (100 C, 1.60 V) with the units
+kept apart, before scan insertion and placement (Cell counts at synthesis, on
+commit 57808aa). The plan's estimates are beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Cells
+     - Flip-flops
+     - Main cost
+   * - ``spe_fft`` (with ``spe_butterfly``)
+     - 16,000
+     - 16,106
+     - 2,555
+     - twelve 18x16 multipliers, crossbars
+   * - ``spe_detector``
+     - 4,000
+     - 7,898
+     - 1,780
+     - eight squarers, 8-group input queue
+   * - ``spe_decimator``
+     - 5,000
+     - 7,005
+     - 1,635
+     - delay lines of four stages
+   * - ``spe_scheduler``
+     - 2,500
+     - 4,467
+     - 768
+     - admission estimates, per-half settings
+   * - ``spe_loader``
+     - 4,500
+     - 4,462
+     - 582
+     - window multipliers, two load contexts
+   * - ``spe_overlap_buffer`` (3)
+     - 1,800
+     - 1,093
+     - 288
+     -
+   * - ``spe_axi_regs``
+     - 2,500
+     - 908
+     - 321
+     -
+   * - reset synchronizers, top
+     - 300
+     - 59
+     - 4
+     -
+   * - total
+     - 36,600
+     - 41,998
+     - 7,933
+     -
+
+The count is 10% over the 38,000 of the requirements' estimate, mostly in the
+detector, whose queue and eight squarers are needed for four bins per cycle,
+and in the scheduler's admission logic. The planned size is therefore
+corrected to 42,000 cells. The flat netlist that goes to layout has about
+40,000 cells of 414,000 um2, because flat synthesis shares logic across units.
+
+Floorplan
+---------
+
+The core is sized from the synthesized area, cells and macros, at 45%
+utilization and 1.4 wide to 1 high. With 414,161 um2 of cells and 2,282,429
+um2 of macros the core is 2896.6 by 2069.9 um (die 2916.9 by 2091.7 um), and the
+macros take 38% of it. The outline is fixed at RTL freeze.
+
+* West column: the three overlap buffers and the window RAM (683 by 417 um
+  each) stacked with equal gaps of about 82 um, which leaves 60 um channels
+  and room for the snap of each top edge to the 6.9 um routing tile. The
+  window RAM on top is flipped so that its AXI port faces the north edge.
+* Centre and east: the six 256x32 macros (480 by 398 um) in two rows of three.
+  The north row is flipped so that every port B read-data bus faces the
+  central band, which holds the loader, the capture registers, the crossbars,
+  the butterfly and the detector. The banks take the two columns next to the
+  loader and the twiddle copies the east column.
+* What is left across the core goes 35% to a west strip for the decimator,
+  35% to the link between the west column and the grid, and 30% to an east
+  strip for the detector's output stage.
+* Every macro keeps at least 60 um on all sides, also towards the core edge,
+  because each of its edges carries signal pins. Soft blockages cover the
+  middle of each channel and leave a 20 um strip along each macro edge for the
+  pin registers and their drivers.
+* Pins: sample input on the west edge and trace output on the east (met3),
+  AXI on the north and scan and test on the south (met2), the clocks and
+  resets within 40 um of the south-west corner.
+
+Clock tree
+----------
+
+Both clocks enter at the south-west corner. A buffered trunk with a
+double-width rule runs to the core centre, clear of the macro channels, and an
+H-tree feeds four quadrant taps, below which the tree builder works. The
+budget is 1.4 ns for the trunk and 2.2 ns for the tree, against the 4.0 ns
+limit on insertion delay, and 0.7 ns of skew. A tree rooted at the bank
+cluster would reach the west column after about 5 mm, 3.7 to 4.2 ns. The
+``cfg_clk`` tree is balanced to the same insertion, so that the single-cycle
+paths between the two clocks see little skew.
+
+Power grid
+----------
+
+The grid uses met1 rails, met4 vertical straps (1.6 um at a 27.14 um pitch)
+and met5 horizontal straps (1.6 um, one VSS and one VDD strap every 27.2 um).
+The met5 straps continue the chip's grid: VSS straps are centred at 13.6 um
+plus a multiple of 27.2 um above the block origin and VDD straps at multiples
+of 27.2 um, so the block origin must sit on a multiple of 27.2 um in the
+chip. The SRAMs join the met5 straps through their own met4 rings. Signals
+stay on met1 to met4.
+
+The static IR budget is 3% of 1.60 V, 48 mV per rail, for this block alone,
+because it is hardened flat with no level below it. The analysis feeds every
+met5 strap at both ends, where the chip grid continues it, and counts 5 mW for
+each of the ten SRAMs (an estimate from typical-only models), 50 mW in all,
+beside the logic's power from the workload run. At about 80 mW in all, some
+50 mA flows in each rail, shared by the 76 met5 straps of each net.
 
 Verification
 ------------
