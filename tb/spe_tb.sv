@@ -9,6 +9,7 @@ module spe_tb;
   localparam int AXI_TIMEOUT = 3000;        // cfg_clk cycles for one handshake
   localparam int TRACE_TIMEOUT = 20000;     // clk cycles after the last sample
   localparam int SPARE_WORD = 448;          // window words 384..511 are never read by a load
+  localparam int STALL_SAMPLES = 800;       // trace_ready low from the event sample on
 
   localparam logic [47:0] END_MARKER = 48'hffff_ffff_ffff;
 
@@ -1027,6 +1028,8 @@ module spe_tb;
   end
 
   // FIRMWARE
+  int   table_slot;                 // slot whose tables the engine holds
+
   task automatic power_on();
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1058,6 +1061,22 @@ module spe_tb;
     for (int w = 0; w < 512; w++) begin
       write_register(ADDR_WINDOW + 12'(4 * w), case_window[slot * 512 + w]);
     end
+    table_slot = slot;
+  endtask
+
+  // Only the words that differ from the tables in the engine are written.
+  task automatic change_tables(input int slot);
+    for (int k = 0; k < 256; k++) begin
+      if (case_twiddle[slot * 256 + k] != case_twiddle[table_slot * 256 + k]) begin
+        write_register(ADDR_TWIDDLE + 12'(4 * k), case_twiddle[slot * 256 + k]);
+      end
+    end
+    for (int w = 0; w < 512; w++) begin
+      if (case_window[slot * 512 + w] != case_window[table_slot * 512 + w]) begin
+        write_register(ADDR_WINDOW + 12'(4 * w), case_window[slot * 512 + w]);
+      end
+    end
+    table_slot = slot;
   endtask
 
   task automatic program_resolutions(input int slot);
@@ -1439,8 +1458,6 @@ module spe_tb;
 
   // Trace backpressure, then a stall long enough to drop frames.
   task automatic run_backpressure();
-    logic [31:0] status;
-    bit missing;
     int waited;
     watchdog_cycles = clk_cycle + 60000 + 10 * sample_count(0);
     bring_up(0);
@@ -1450,7 +1467,7 @@ module spe_tb;
     start_feed(0);
     wait_event();
     ready_mode = READY_STALL;
-    while (feed_active && feed_next < event_at + 800) begin
+    while (feed_active && feed_next < event_at + STALL_SAMPLES) begin
       @(posedge clk);
     end
     if (!feed_active) begin
@@ -1470,30 +1487,38 @@ module spe_tb;
     end
     wait_idle("after the stall");
     repeat (200) @(posedge clk);
+    check_overflow(0, "backpressure");
+    for (int r = 0; r < 3; r++) begin
+      $display("R%0d: %0d of %0d frames received", r, frames_received[r], frame_total[0][r]);
+    end
+  endtask
+
+  // Exactly the resolutions with missing frames have their OVERFLOW flag set.
+  // The stall is long enough that some R0 frame must be lost.
+  task automatic check_overflow(input int slot, input string what);
+    logic [31:0] status;
+    bit missing;
     read_status(status);
     for (int r = 0; r < 3; r++) begin
       missing = 1'b0;
-      for (int f = 0; f < frame_total[0][r]; f++) begin
+      for (int f = 0; f < frame_total[slot][r]; f++) begin
         if (frame_from[r][f] < 0) begin
           missing = 1'b1;
         end
       end
       if (status[r] !== missing) begin
-        fail($sformatf("STATUS.OVERFLOW[%0d] is %b, frames of R%0d %s", r, status[r], r,
+        fail($sformatf("%s: STATUS.OVERFLOW[%0d] is %b, frames of R%0d %s", what, r, status[r], r,
                        missing ? "were dropped" : "all arrived"));
       end
     end
     if (status[0] !== 1'b1) begin
-      fail("no R0 frame dropped in the stall");
+      fail({what, ": no R0 frame dropped in the stall"});
     end
     if (status[STATUS_INPUT_OVERRUN] !== 1'b0) begin
-      fail("STATUS.INPUT_OVERRUN set");
+      fail({what, ": STATUS.INPUT_OVERRUN set"});
     end
     write_register(ADDR_STATUS, 32'h0000_0007);
-    check_flags(4'h0, "STATUS after clearing OVERFLOW");
-    for (int r = 0; r < 3; r++) begin
-      $display("R%0d: %0d of %0d frames received", r, frames_received[r], frame_total[0][r]);
-    end
+    check_flags(4'h0, {what, ": STATUS after clearing OVERFLOW"});
   endtask
 
   // Table access while the engine runs.
@@ -1623,6 +1648,93 @@ module spe_tb;
     check_flags(4'h0, "STATUS after clearing INPUT_OVERRUN");
   endtask
 
+  // A further case in the same run. The engine is stopped and started again
+  // without a reset, so the start must clear the decimator history and the
+  // sample counters that the case before left. With stall set, trace_ready
+  // is held low for STALL_SAMPLES samples from the case's event sample, and
+  // frames may be dropped.
+  task automatic run_segment(input string name, input bit stall);
+    int slot;
+    int waited;
+    slot = 1 - table_slot;
+    write_register(ADDR_CONTROL, 32'h0);
+    wait_idle({name, ": stop before the case"});
+    load_case(name, slot);
+    watchdog_cycles = clk_cycle + 40000 + 10 * sample_count(slot);
+    change_tables(slot);
+    start_engine(slot);
+    inject_after = -1;
+    mark_sample = -1;
+    event_at = stall ? event_sample_of(slot) : -1;
+    ready_mode = READY_ALWAYS;
+    match_start(stall ? MATCH_SKIP : MATCH_EXACT, slot, slot);
+    start_feed(slot);
+    if (!stall) begin
+      finish_traces(name);
+      check_flags(4'h0, {name, ": STATUS at the end"});
+      return;
+    end
+
+    wait_event();
+    ready_mode = READY_STALL;
+    while (feed_active && feed_next < event_at + STALL_SAMPLES) begin
+      @(posedge clk);
+    end
+    if (!feed_active) begin
+      fail({name, ": the case ends inside the stall"});
+    end
+    ready_mode = READY_ALWAYS;
+    wait_feed_done();
+    waited = 0;
+    while (!match_complete() && waited < TRACE_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int r = 0; r < 3; r++) begin
+      if (frame_open[r] || frame_next[r] != frame_total[slot][r]) begin
+        fail($sformatf("%s: R%0d received frame %0d last, of %0d", name, r, frame_next[r] - 1, frame_total[slot][r]));
+      end
+    end
+    wait_idle({name, ": after the stall"});
+    repeat (200) @(posedge clk);
+    check_overflow(slot, name);
+    for (int r = 0; r < 3; r++) begin
+      $display("%s R%0d: %0d of %0d frames received", name, r, frames_received[r], frame_total[slot][r]);
+    end
+  endtask
+
+  // A low pulse on rst_n over a single clk edge, with the engine idle and ENABLE
+  // set. Whether or not the core goes through its reset, the engine must start
+  // anew with the settings of the case and no decimator history. The pulse
+  // closes the core for one cycle, a shorter stop than any ENABLE write gives,
+  // and the case frames R1 and R2 from their first sample.
+  task automatic run_reset_pulse(input string name);
+    int slot;
+    slot = 1 - table_slot;
+    wait_idle({name, ": idle before the pulse"});
+    load_case(name, slot);
+    watchdog_cycles = clk_cycle + 40000 + 10 * sample_count(slot);
+    change_tables(slot);
+    program_resolutions(slot);
+    @(posedge clk);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b1;
+    repeat (40) @(posedge clk);
+    wait_running();
+    check_flags(4'h0, {name, ": STATUS after the pulse"});
+    inject_after = -1;
+    mark_sample = -1;
+    event_at = -1;
+    ready_mode = READY_ALWAYS;
+    match_start(MATCH_EXACT, slot, slot);
+    start_feed(slot);
+    finish_traces(name);
+    check_flags(4'h0, {name, ": STATUS at the end"});
+  endtask
+
   // MAIN
   initial begin
     failures = 0;
@@ -1709,14 +1821,32 @@ module spe_tb;
 
     case (test_name)
       "workload":      run_exact("workload", 1);
-      "latency":       run_exact("latency", 2);
+      "latency": begin
+        run_exact("latency", 2);
+        run_segment("rounding", 1'b0);
+      end
       "onebin":        run_exact("onebin", 0);
-      "sizes_a":       run_exact("sizes_a", 0);
-      "sizes_b":       run_exact("sizes_b", 0);
-      "two_due":       run_exact("two_due", 0);
-      "reset_core":    run_reset_core();
+      "sizes_a": begin
+        run_exact("sizes_a", 0);
+        run_segment("contention_r0", 1'b0);
+      end
+      "sizes_b": begin
+        run_exact("sizes_b", 0);
+        run_segment("contention_r1", 1'b0);
+      end
+      "two_due": begin
+        run_exact("two_due", 0);
+        run_segment("odd_start", 1'b0);
+      end
+      "reset_core": begin
+        run_reset_core();
+        run_reset_pulse("reset_pulse");
+      end
       "reset_cfg":     run_reset_cfg();
-      "backpressure":  run_backpressure();
+      "backpressure": begin
+        run_backpressure();
+        run_segment("deadline", 1'b1);
+      end
       "tables":        run_tables();
       "config_change": run_config_change();
       "overrun":       run_overrun();

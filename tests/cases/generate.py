@@ -110,6 +110,110 @@ def occasional_short(seed, count):
     return gaps
 
 
+# ROUNDING TIES
+# Small samples keep every pass shift at 0, and R0 frames of 256 points with a rectangular window put the
+# samples straight into the first pass. One input of a first-pass butterfly in each frame is then set so that
+# a twiddle product sums to exactly half an LSB (2^14 mod 2^15). Both components and the twiddle are odd,
+# so every partial product is odd and a lost carry in a negated product shows.
+
+TIE_SIZE = 256
+TIE_LIMIT = 1500
+TIE_PRODUCTS = ((1, 0, False), (1, 1, False), (2, 0, False), (2, 1, False),
+                (3, 0, False), (3, 1, False), (3, 0, True), (3, 1, True))   # (product, component, W(3e) negated)
+
+
+def odd_twiddle(table, entry):
+    return all(value % 2 for value in model.unpack_sample(table[entry]))
+
+
+def product_tie(factor, part, generator):
+    # vr is drawn odd, and vi solved so that vr c + vi s (part 0) or vi c - vr s (part 1) is 2^14 mod 2^15
+    cosine, sine = factor
+    while True:
+        real = generator.randrange(-TIE_LIMIT, TIE_LIMIT) | 1
+        if part == 0:
+            imaginary = (16384 - real * cosine) * pow(sine, -1, 32768) % 32768
+        else:
+            imaginary = (16384 + real * sine) * pow(cosine, -1, 32768) % 32768
+        if imaginary >= 16384:
+            imaginary -= 32768
+        if abs(imaginary) < TIE_LIMIT:
+            return real, imaginary
+
+
+def tie_frame(samples, start, product, part, negated, table, generator):
+    exponents = {j: 2 * product * j if product < 3 else 6 * j for j in range(TIE_SIZE // 4)}
+    choices = [j for j, e in exponents.items() if (e >= 256) == negated and odd_twiddle(table, e % 256)]
+    j = generator.choice(choices)
+    positions = [start + j + k * TIE_SIZE // 4 for k in range(4)]
+    x = [samples[position] for position in positions]
+    s0 = (x[0][0] + x[2][0], x[0][1] + x[2][1])
+    s1 = (x[0][0] - x[2][0], x[0][1] - x[2][1])
+    s2 = (x[1][0] + x[3][0], x[1][1] + x[3][1])
+    s3 = (x[1][0] - x[3][0], x[1][1] - x[3][1])
+    u = {1: (s1[0] + s3[1], s1[1] - s3[0]), 2: (s0[0] - s2[0], s0[1] - s2[1]), 3: (s1[0] - s3[1], s1[1] + s3[0])}
+    target = product_tie(model.twiddle(table, exponents[j]), part, generator)
+    samples[positions[0]] = (x[0][0] + target[0] - u[product][0], x[0][1] + target[1] - u[product][1])
+    return set(positions)
+
+
+# An even R0 sample enters only the centre tap of one first-stage output, with weight 1/2, so adding 2d to
+# it adds exactly d to that output. Six such steps at the odd taps of an R1 sample set its stage-two sum.
+ODD_TAPS = (0, 2, 4, 6, 8, 10)
+
+
+def stage_two_sum(samples, index, part):
+    first = model.halfband(samples[:4 * index + 4])
+    return sum(coefficient * first[2 * index + 1 - tap][part] for tap, coefficient in enumerate(model.HALFBAND)
+               if coefficient and 2 * index + 1 - tap >= 0)
+
+
+def near_half(samples, index, part, residue, protected):
+    positions = {tap: 4 * index - 2 - 2 * tap for tap in ODD_TAPS}
+    if protected & set(positions.values()):
+        return False
+    total = stage_two_sum(samples, index, part)
+    inverse = pow(model.HALFBAND[0], -1, 32768)
+    best = None
+    for middle in range(-64, 65):
+        for inner in range(-64, 65):
+            outer = (residue - total - model.HALFBAND[2] * middle - model.HALFBAND[4] * inner) * inverse % 32768
+            if outer >= 16384:
+                outer -= 32768
+            cost = abs(outer) + abs(middle) + abs(inner)
+            if abs(outer) <= 64 and (best is None or cost < best[0]):
+                best = (cost, outer, middle, inner)
+    if best is None:
+        raise RuntimeError("R1 sample %d: no steps within 64 place the stage-two sum" % index)
+    _, outer, middle, inner = best
+    steps = {0: outer // 2, 10: outer - outer // 2, 2: middle // 2, 8: middle - middle // 2,
+             4: inner // 2, 6: inner - inner // 2}
+    for tap, step in steps.items():
+        value = list(samples[positions[tap]])
+        value[part] += 2 * step
+        samples[positions[tap]] = tuple(value)
+    if stage_two_sum(samples, index, part) % 32768 != residue:
+        raise RuntimeError("R1 sample %d: stage-two sum not placed" % index)
+    return True
+
+
+def rounding_samples(seed, count, r1_targets):
+    generator = random.Random(seed)
+    table = model.twiddle_table()
+    samples = [(round(generator.gauss(0, 40)), round(generator.gauss(0, 40))) for _ in range(count)]
+    protected = set()
+    for frame in range(count // TIE_SIZE):
+        product, part, negated = TIE_PRODUCTS[frame % len(TIE_PRODUCTS)]
+        protected |= tie_frame(samples, frame * TIE_SIZE, product, part, negated, table, generator)
+    # Sums one below the half (16383) must round down, and sums on it (16384) up.
+    for number, index in enumerate(r1_targets):
+        while not near_half(samples, index, number % 2, (16383, 16384)[number // 2 % 2], protected):
+            index += 1
+    if max(max(abs(i), abs(q)) for i, q in samples) >= 4096:
+        raise RuntimeError("rounding samples too large for a first pass without shift")
+    return samples
+
+
 # CASES
 
 STANDARD = [(hann, 512), (hamming, 512), (blackman, 512)]
@@ -146,6 +250,23 @@ def cases():
          window_table([(hann, 256)]), 0),
         ("config_change", change, RESET_PHASES, change_samples, highest_rate(8192), STANDARD_WINDOWS, 4000),
         ("config_change_alt", alternate, RESET_PHASES, change_samples, highest_rate(8192), STANDARD_WINDOWS, 4000),
+        # rounding ties, admission beside 512-point frames, slack deadlines, restarts
+        ("rounding", [res_config(256, 0, 1), res_config(256, 0, 1), res_config(64, 0, 1)], RESET_PHASES,
+         rounding_samples(111, 4096, range(60, 800, 40)), highest_rate(4096),
+         window_table([(rectangular, 256), (rectangular, 256), (rectangular, 64)]), 0),
+        ("contention_r0", [res_config(512, 4, 1), res_config(64, 4, 1), res_config(64, 0, 1)], RESET_PHASES,
+         tones_and_noise(112, 4096, QUARTER_SCALE, 120), highest_rate(4096),
+         window_table([(hann, 512), (hamming, 64), (blackman, 64)]), 0),
+        ("contention_r1", [res_config(256, 4, 1), res_config(512, 4, 1), res_config(256, 4, 1)], (0, 220, 80),
+         tones_and_noise(113, 6144, QUARTER_SCALE, 120), highest_rate(6144),
+         window_table([(hann, 256), (hamming, 512), (blackman, 256)]), 0),
+        ("deadline", [res_config(64, 4, 4), res_config(512, 4, 1, SAMPLE), res_config(64, 4, 2, AVERAGE)],
+         (0, 180, 688), tones_and_noise(114, 6144, QUARTER_SCALE, 120), highest_rate(6144),
+         window_table([(hann, 64), (hamming, 512), (blackman, 64)]), 1500),
+        ("reset_pulse", [res_config(64, 0, 4), res_config(64, 0, 4, AVERAGE), res_config(64, 0, 4, SAMPLE)], (0, 0, 0),
+         tones_and_noise(115, 2048, QUARTER_SCALE, 120), highest_rate(2048), window_table([(hann, 64)] * 3), 0),
+        ("odd_start", [res_config(512, 4, 4), res_config(512, 4, 1, SAMPLE), DISABLED], (1, 180, 688),
+         tones_and_noise(116, 4096, QUARTER_SCALE, 120), highest_rate(4096), window_table(STANDARD[:2]), 0),
     ]
 
 
