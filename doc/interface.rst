@@ -275,7 +275,8 @@ Resets
   ``trace_valid`` is low; a trace word on hold is lost. The AXI port stops
   accepting new transfers no later than one ``cfg_clk`` cycle after that. A
   transfer accepted before then completes with its normal response. The core
-  enters reset eight ``clk`` cycles after it closed. While it is in reset,
+  enters reset eight ``clk`` cycles after it closed. A shorter pulse only
+  closes the core, and the engine then starts anew as below. While it is in reset,
   ``STATUS.CORE_RESET`` would read 1, but the port is closed. When ``rst_n``
   rises, the core leaves reset two or three ``clk`` cycles later and the AXI
   port opens one ``cfg_clk`` cycle after that. A transfer presented in the first

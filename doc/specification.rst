@@ -303,9 +303,11 @@ its estimated finish, allowing one 512-point load of extra delay. Only the
 frame with the earliest deadline is tried in a cycle. A frame with slack can be
 granted until 511 - N later samples of its resolution have been written, one
 sample before its first sample would be overwritten. The estimate assumes that
-a frame held by trace backpressure resumes at full rate, so under long
-backpressure a 512-point frame can still find both halves taken and be
-dropped.
+a frame held by trace backpressure resumes at full rate, so under backpressure
+a 512-point frame can still find both halves taken and be dropped. This
+happens even with steady moderate backpressure: with R0 at 512 points and R1
+and R2 at 64, ``trace_ready`` low about one cycle in four dropped 4 of 15 R0
+frames in a scratch run, although the trace port had capacity to spare.
 
 A half is free again in the cycle after its last unload read is issued, and
 ``BUSY`` follows the halves. If ``ENABLE`` is set again while a granted load
@@ -429,7 +431,9 @@ Core reset (``rst_n``)
   and gets its response, because the core side of the table access is reset
   only by the configuration reset. Eight core cycles after closing, the core logic enters
   reset: frames in flight are lost, the halves are freed and the status flags
-  clear. The configuration registers and the RAM contents keep their values.
+  clear. A pulse that keeps the synchronized reset asserted for fewer than
+  eight cycles only closes the core for that time, and the engine then starts
+  anew without a reset. The configuration registers and the RAM contents keep their values.
   When ``rst_n`` rises, the core leaves reset after the synchronizer, and the
   AXI port opens again one configuration cycle later. If ``ENABLE`` is still
   set, the engine starts anew, as after a rising ``ENABLE``.
