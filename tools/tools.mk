@@ -37,7 +37,7 @@ $(IHP_DIR)/spe.v: tools/synth.tcl $(RTL_IHP) $(SDC_FILES)
 	grep -E 'FLOW-04[0-2]' $(IHP_DIR)/synth.log
 
 # PLACE AND ROUTE
-$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_DIR)/spe.v $(SRAM_LIBS) $(FLOOR_SCRIPTS) $(SDC_FILES)
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_DIR)/spe.v $(SRAM_LIBS) $(SRAM_LEFS) $(FLOOR_SCRIPTS) $(SDC_FILES)
 	$(PNR_TOOL) -exit flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -30 $(FLOW_DIR)/floorplan.log; exit 1)
 	grep -E '^outline:|^scan:|^macros:' $(FLOW_DIR)/floorplan.log
 
@@ -60,3 +60,30 @@ $(EQUIV_DIR)/passed: $(FLOW_DIR)/3_place.def tools/equiv.yaml $(RTL_SKY130)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	grep 'Verdict' $(EQUIV_DIR)/eqcheck.out
 	touch $@
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.def $(CTS_SCRIPTS) $(SDC_FILES)
+	$(PNR_TOOL) -exit flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -30 $(FLOW_DIR)/cts.log; exit 1)
+	grep -E '^tree:|^worst slack' $(FLOW_DIR)/cts.log
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(PNR_TOOL) -exit flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -30 $(FLOW_DIR)/route.log; exit 1)
+	grep -E 'GRT-9010|GRT-0012|^worst slack|Completing 100%' $(FLOW_DIR)/route.log | tail -8
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.odb $(FINAL_SCRIPTS)
+	$(PNR_TOOL) -exit flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -30 $(FLOW_DIR)/final.log; exit 1)
+	grep -E '^final:|^worst slack|^Design area' $(FLOW_DIR)/final.log
+
+$(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def $(ECO_SCRIPTS)
+	$(PNR_TOOL) -exit flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -30 $(FLOW_DIR)/eco.log; exit 1)
+	grep -E '^eco:|^worst slack|^Design area' $(FLOW_DIR)/eco.log
+
+# HAND-OFF VIEWS
+# Netlist, abstract LEF, SPEF and the ss timing view from the final database, beside the GDS and the SDCs.
+HANDOFF_DIR := build/handoff
+handoff: $(FLOW_DIR)/7_eco.gds flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
+	  || (tail -30 $(HANDOFF_DIR)/handoff.log; exit 1)
+	cp $(FLOW_DIR)/7_eco.gds $(HANDOFF_DIR)/spe.gds
+	cp $(SDC_FILES) $(HANDOFF_DIR)/
+	for view in spe.v spe.lef spe.spef spe_ss_100C_1v60.lib spe.gds; do test -s $(HANDOFF_DIR)/$$view || { echo "handoff: no $$view"; exit 1; }; done
