@@ -17,6 +17,10 @@ EQUIV_DIR := $(FLOW_DIR)/equiv
 # LAYOUT STAGES
 FLOOR_SCRIPTS := flow/config.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/config.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl
+CTS_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/route.tcl
+FINAL_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/final.tcl
+ECO_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/eco.tcl
 
 # The outline, once frozen, is given here as core width and height in um; empty sizes it from synthesis.
 CORE_SIZE ?=
@@ -29,17 +33,24 @@ export FLOW_CORE_SIZE := $(CORE_SIZE)
 
 SRAM_VIEWS := sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C
 SRAM_LIBS := $(foreach view,$(SRAM_VIEWS),$(LIB_DIR)/$(view).lib)
+SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lef)
 
-.PHONY: all synth synth-ihp counts floorplan place equiv early check image sources design function ci clean
+.PHONY: all synth synth-ihp counts floorplan place cts eco route equiv early check clock-check image congestion sources
+.PHONY: design function signoff signoff-quick handoff ci clean
 all: place equiv synth-ihp
 
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/checks.mk
 
 synth: $(SYNTH_DIR)/spe.v
 synth-ihp: $(IHP_DIR)/spe.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.def
+cts: $(FLOW_DIR)/4_cts.odb
+eco: $(FLOW_DIR)/7_eco.def
+route: $(FLOW_DIR)/7_eco.gds
 equiv: $(EQUIV_DIR)/passed
 
 # RUN-TIME SRAM VIEWS
@@ -47,6 +58,13 @@ equiv: $(EQUIV_DIR)/passed
 $(LIB_DIR)/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
 	mkdir -p $(LIB_DIR)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The kit's SRAM LEFs give their input pins no gate area, so the router would see no antenna rule on
+# the nets into them. The copies give each input the area of a small gate, and those nets get repaired.
+$(LIB_DIR)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	mkdir -p $(LIB_DIR)
+	sed '/DIRECTION INPUT *;/a\    ANTENNAGATEAREA 0.06 ;' $< > $@
+	test $$(grep -c ANTENNAGATEAREA $@) -gt 0
 
 # CELL COUNTS
 counts: runs/cell_counts.rst
@@ -60,6 +78,37 @@ early: $(FLOW_DIR)/3_place.def
 check: $(FLOW_DIR)/3_place.def
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
+# CLOCK INSERTION AND SKEW
+# Port registers and SRAM clock pins of each clock, at every sign-off corner; CLOCK_DEF=build/flow/4_cts.def
+# measures the tree before routing.
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_DEF ?= $(FLOW_DIR)/7_eco.def
+clock-check: $(CLOCK_DEF)
+	mkdir -p $(FLOW_DIR)/clocks
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_REPORT=$(FLOW_DIR)/clocks/$$corner.rpt \
+	    openroad -exit -no_init scripts/clock_check.tcl > $(FLOW_DIR)/clocks/$$corner.log 2>&1 || failed=1; \
+	  grep -E '^clocks:|^Error' $(FLOW_DIR)/clocks/$$corner.log; \
+	done; test $$failed -eq 0
+
+# GDS
+# KLayout finds the LEF files through the technology file, so a copy names them by their full paths.
+CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+LEF_FILES := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(abspath $(SRAM_LEFS))
+
+$(FLOW_DIR)/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(SRAM_LEFS)
+	sed 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(LEF_FILES),<lef-files>$(lef)</lef-files>)|' $< > $@
+	test $$(grep -o '<lef-files>/' $@ | wc -l) -eq 4
+
+$(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/klayout.lyt
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=spe -rd in_def=$< -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	  -rd layer_map= -rd seal_file= -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1)
+	! grep -iE 'error|cannot|not found' $(FLOW_DIR)/gds.log
+
 # IR FEED POINTS
 # Both ends of every met5 strap, for the sign-off configuration; made again when the outline changes.
 sources: signoff/spe_sources.toml
@@ -69,10 +118,17 @@ signoff/spe_sources.toml: $(FLOW_DIR)/3_place.def scripts/power_sources.tcl
 # LAYOUT PICTURE
 # OpenROAD draws standard cells only from about 2 um a pixel, so the picture is drawn there and scaled down.
 image: doc/layout.png
-doc/layout.png: $(FLOW_DIR)/3_place.def flow/image.tcl
+doc/layout.png: $(FLOW_DIR)/7_eco.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/layout_full.png IMAGE_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/image.tcl
 	convert $(FLOW_DIR)/layout_full.png -resize 900x -colors 64 $@
+
+# CONGESTION MAP
+# The overflowing global routing tiles of the routed run, drawn over the die and macro outlines.
+congestion: doc/congestion.png
+doc/congestion.png: $(FLOW_DIR)/congestion.rpt $(FLOW_DIR)/7_eco.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/congestion.rpt $(FLOW_DIR)/congestion.mvg
+	convert -size 900x650 xc:white -draw "$$(cat $(FLOW_DIR)/congestion.mvg)" -colors 32 $@
 
 # SIGN-OFF OF FUNCTION
 design:
@@ -80,6 +136,19 @@ design:
 
 function:
 	signoff run signoff/spe.toml --only lock,design,bench,mutants
+
+# SIGN-OFF OF THE LAYOUT
+# The whole run, then the project's own checks on the routed netlist; both run even if the first fails.
+signoff: route
+	@status=0; \
+	signoff run signoff/spe.toml -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FLOW_DIR)/7_eco.v CHECK_DEF=$(FLOW_DIR)/7_eco.def || status=1; \
+	$(MAKE) --no-print-directory clock-check || status=1; \
+	test $$status -eq 0
+
+# Slack, limits and clocks only, for comparing layouts.
+signoff-quick: route
+	signoff run signoff/spe.toml -j 8 --only slack,electrical,clocks --out build/signoff/quick
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others; the last line counts them.

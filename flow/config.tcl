@@ -1,17 +1,18 @@
 # KIT
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
-set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-set macro_lefs [list \
-  $sram_dir/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-  $sram_dir/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-# The SRAM views are read from the build folder, where the make file puts copies without the 0.04 ns
-# address and mask pin slew limit. With the kit's views, repair spends a hundred buffers on a limit that
-# no cell can meet at ss; the SDC holds those pins to its design limit instead.
+# The SRAM views are read from the build folder, where the make file puts Liberty copies without the
+# 0.04 ns address and mask pin slew limit, and LEF copies with a gate area on each input pin. With the
+# kit's views, repair spends a hundred buffers on a limit that no cell can meet at ss (the SDC holds
+# those pins to its design limit instead), and the router sees no antenna rule on the nets into them.
 set macro_lib_dir [expr {[info exists ::env(FLOW_LIB_DIR)] ? $::env(FLOW_LIB_DIR) : "build/flow/lib"}]
+set macro_lefs [list \
+  $macro_lib_dir/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $macro_lib_dir/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
 set macro_libs [list \
   $macro_lib_dir/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $macro_lib_dir/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
@@ -43,8 +44,36 @@ set met4_pitch 27.14
 set met5_pitch 27.2           ;# chip grid pitch, one VSS and one VDD strap
 set met5_vss_centre 13.6      ;# chip grid, VSS strap centre above each multiple of the pitch
 
+# ECO
+set eco_skew_limit 0.40       ;# port register clock against its clock's mean, sign-off allows 0.5
+set eco_skew_target 0.20
+
 # ROUTING LAYERS
 set signal_layers met1-met4
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_step 850.0          ;# longest stage of the trunk and the H-tree
+set trunk_offset 8.0          ;# cfg_clk trunk beside the clk trunk
+set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tree_max_skew 0.25
+set leaf_sinks 24             ;# registers on each leaf buffer
+set pad_buffer sky130_fd_sc_hd__clkbuf_2
+set pad_step 0.25             ;# delay of one pad buffer at ss
+
+# REPAIR
+set setup_margin 0.05
+set hold_margin 0.10          ;# fast corner, min RC at sign-off
+set slew_margin 20            ;# percent below the limits, for the extracted wires
+
+# ECO
+set eco_skew_limit 0.40       ;# port register clock against its clock's mean, sign-off allows 0.5
+set eco_skew_target 0.20
+
+# ROUTING
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -24,9 +24,12 @@ write_db $out_dir/3_1_stitched.odb
 global_placement -timing_driven -density $place_density
 write_db $out_dir/3_2_global.odb
 
-# Ports under case analysis keep their loads unless named here, and scan_en now reaches every flop.
+# scan_en now reaches every flop, but its case analysis would hide the net from the repair of slew and
+# load, so the case is lifted around it.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_connect
 

@@ -37,9 +37,8 @@ Results
      - 7,279 flops on 8 chains of 909 and 910, lockup latches at each clock change
 
 The floorplan check and the early sign-off of the constraints passed. The equivalence check ended
-without an answer::
-
-  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset
+without an answer (exit 2): it found no relation between the registers of the two designs and asked for
+the reset to be named.
 
 Follow-up
 ---------

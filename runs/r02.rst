@@ -2,9 +2,8 @@ r02: equivalence of kept and flat synthesis
 ===========================================
 
 After r01 the equivalence check of the placed netlist with the RTL gave no answer. With a reset of both
-resets held for 24 cycles and test_mode held at 0 it still gave none after 16 minutes::
-
-  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 952 s
+resets held for 24 cycles and test_mode held at 0 it still gave none after 16 minutes (exit 2, its
+search budget used up at 952 s).
 
 We then compared netlists straight from synthesis against the reference of one frozen copy of the RTL.
 

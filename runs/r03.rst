@@ -2,10 +2,8 @@ r03: flat netlist through placement
 ===================================
 
 With the flat netlist of r02 the flow ran through placement, and the placed netlist with scan flops,
-eight stitched chains and lockup latches was proved equal to the RTL::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers
-  free (not paired one to one), assuming inputs held at constants: scan_en=0
+eight stitched chains and lockup latches was proved equal to the RTL (exit 0). The proof holds with
+registers free to merge and copy rather than paired one to one, and with scan_en held at 0.
 
 .. list-table::
    :header-rows: 1

@@ -3,3 +3,10 @@ r01,2026-12-19,uncommitted,placement,0.30,0.00,0.43,0.099,,486991,46.8,first RTL
 r02,2026-12-20,uncommitted,synthesis,,,,,,,,equivalence study: kept-units netlist inconclusive after 2 min; flat netlist equivalent in 25 s
 r03,2026-12-20,uncommitted,placement,0.12,0.00,0.23,0.099,,509551,46.8,flat synthesis; outline 2888.80 x 2064.48 um; placed netlist with scan equivalent to the RTL; all flow checks pass
 r04,2026-12-20,uncommitted,placement,0.72,0.00,0.46,0.099,,520892,46.9,RTL of the hand-off; outline 2893.86 x 2067.20 um; 53 lockup latches; equivalent; clean CI run 3 min 35 s
+r05,2026-12-20,uncommitted,route,0.79,0.00,0.09,0,0,627199,49,first tree and route from r04's placement; 4 trunk and 2 H-tree stages of up to 650 um; slack passed; 3 limit items and 1 clock item failed (scan_en slew; no port buffers; fft port skew 0.546 ns)
+r06,2026-12-20,uncommitted,route,0.53,0.00,0.11,0,0,616197,48,rebuilt from the floorplan with SRAM LEF antenna areas; port buffers; 3 trunk stages of up to 850 um; clocks and antenna passed; one hold buffer net over slew and load; router timing
+r07,2026-12-20,uncommitted,route,0.55,0.00,0.11,0,0,616325,48,slew repair again after hold repair; sign-off limits check mixed with r08's DEF and not counted; router timing
+r08,2026-12-20,uncommitted,route,0.53,0.00,0.12,0,0,614620,48,pad buffers ahead of early clock gates and 24 registers a leaf; clk skew at ss 0.926 ns by script; 13 pins over slew at the pad inputs; router timing
+r09,2026-12-20,uncommitted,route,0.50,0.00,0.09,0,0,616597,48,twin last trunk buffer for the gates; limits and slack passed; port skew 0.678 ns at ss (2 fft SRAM registers); clk insertion 4.726 ns and skew 0.886 ns at ss by script
+r10,2026-12-20,uncommitted,eco,0.50,0.00,0.09,0,0,555909,48.4,ECO of 15 early SRAM registers (2 clock buffers each); whole sign-off: 27 passed; crossings (unused shift reset entry) and record failed; mutants open; DRC LVS IR routing antenna passed
+r11,2026-12-20,uncommitted,signoff,0.50,0.00,0.09,0,0,555909,48.4,whole sign-off of r10 with the shift reset crossing entry removed; SIGNOFF OPEN (28 passed; mutants open at 24 of 30); runs/signoff.csv recorded

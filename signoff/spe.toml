@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/spe.v"
-def = "build/flow/3_place.def"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 # MODES
 [[mode]]
@@ -15,12 +16,15 @@ name = "shift"
 sdc = ["constraints/spe_shift.sdc"]
 
 # MACROS
+# The layout is made with LEF copies that give each SRAM input a gate area for the antenna rule.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
@@ -86,8 +90,4 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each released through the two-flop spe_reset_sync of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets released while it shifts, and test_mode bypasses the synchronizers"
+# Shift mode holds both resets released by case analysis, so it has no crossing to list.
