@@ -22,8 +22,9 @@ ROUTE_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/route.tcl
 FINAL_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/final.tcl
 ECO_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/eco.tcl
 
-# The outline, once frozen, is given here as core width and height in um; empty sizes it from synthesis.
-CORE_SIZE ?=
+# The outline is frozen at RTL freeze, as core width and height in um: 45% utilization of the cells and
+# macros at synthesis, 1.4 wide to 1 high. An empty value sizes the core from synthesis again.
+CORE_SIZE ?= 2896.62 2069.92
 
 export FLOW_OUT := $(FLOW_DIR)
 export FLOW_NETLIST := $(SYNTH_DIR)/spe.v
@@ -135,7 +136,7 @@ design:
 	signoff run signoff/spe.toml --only lock,design
 
 function:
-	signoff run signoff/spe.toml --only lock,design,bench,mutants
+	signoff run signoff/spe.toml --only lock,design,bench,mutants,coverage
 
 # SIGN-OFF OF THE LAYOUT
 # The whole run, then the project's own checks on the routed netlist; both run even if the first fails.

@@ -36,7 +36,8 @@ First review
      - A frame with slack is admitted only if a half stays free at every
        512-point boundary before it finishes (rule as revised after case 2 of
        the second review).
-     - schedule model; bench runs sizes_a, sizes_b
+     - schedule model; bench runs sizes_a, sizes_b (cases contention_r0 and
+       contention_r1 with frames refused and waiting beside 512-point frames)
    * - O3, L5, B2
      - The frame time is 948 + 5D cycles to the last read, and a 64-point frame
        at 50% overlap is due every 146 cycles, against 103 + 4D.
@@ -87,14 +88,16 @@ First review
      - Each port's address and control registers sit beside its pin group. The
        limit is held to an SDC max transition and the pins are listed as macro
        pins with that reason.
-     - placed timing; the electrical check at sign-off (not yet run)
+     - routed timing and the electrical check of the whole sign-off run r11
+       (both passed)
    * - B5
      - A tree rooted at the bank cluster reaches the west registers after about
        5 mm, so the insertion delay exceeds 4.0 ns.
      - medium
      - A trunk from the south-west corner to the core centre and an H-tree to
        quadrant taps, 2.2 ns budgeted for the tree below.
-     - the insertion and skew script on the clock tree (not yet run)
+     - the insertion and skew script on the routed tree: met at tt and ff,
+       still missed at ss (4.73 ns, skew 0.89 ns), listed as open
 
 Second review
 -------------
@@ -115,7 +118,8 @@ Second review
      - high
      - Both edges of each reset are synchronized in their own domain, and the
        result is used only as a synchronous reset.
-     - bench runs reset_core, reset_cfg; crossing check at sign-off
+     - bench runs reset_core, reset_cfg; the crossing and structure checks of
+       sign-off run r11 (passed)
    * - 2
      - R0 at 512 points and R1 at 256, 50% overlap, one bin per point. The
        half-reservation rule makes every R1 frame wait for its own half, which
@@ -123,7 +127,9 @@ Second review
      - high
      - A frame with slack is admitted if at least one half, not necessarily
        its own, will be free at every 512-point boundary before it finishes.
-     - schedule model (this configuration is in its list)
+     - schedule model (this configuration is in its list); bench run
+       backpressure (case deadline, frames with slack dropped at their
+       deadline)
    * - 3
      - ``cfg_rst_n`` alone in the third pass of a 512-point frame returns the
        size register to its reset value, and the sequencer and the detector
@@ -140,4 +146,6 @@ Second review
      - high
      - The core closes first: the AXI port stops accepting, accepted table
        requests complete, and the core logic enters reset eight cycles later.
-     - bench run reset_core
+     - bench run reset_core (no transfer accepted while the core is closed,
+       the accepted write answered, an access in the first cycle after the
+       reset)

@@ -526,8 +526,19 @@ Floorplan
 
 The core is sized from the synthesized area, cells and macros, at 45%
 utilization and 1.4 wide to 1 high. With 414,161 um2 of cells and 2,282,429
-um2 of macros the core is 2896.6 by 2069.9 um (die 2916.9 by 2091.7 um), and the
-macros take 38% of it. The outline is fixed at RTL freeze.
+um2 of macros the core is 2896.62 by 2069.92 um (6,297 sites by 761 rows), and
+the macros take 38% of it. A margin of 10.12 um (22 sites) and 10.88 um (4
+rows) around the core gives a die of 2916.86 by 2091.68 um, 6.101 mm2.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ab70fa4, and the outline above is fixed from then
+on (the flow takes it as a given core size). The measured cell area at freeze
+is 414,161 um2 at synthesis and 555,909 um2 in the routed layout, with scan,
+clock tree, repair and tap cells, which fills 48.4% of the core with the
+macros. From freeze on, an RTL change needs a reason from a sign-off report, a
+review or a failing test, and gets its own record.
 
 * West column: the three overlap buffers and the window RAM (683 by 417 um
   each) stacked with equal gaps of about 82 um, which leaves 60 um channels
@@ -586,3 +597,52 @@ The bit-exact model generates the stimulus and the expected traces of every
 testbench run. The schedule model runs the admission and grant rules over every
 combination of sizes, overlaps, phases and bins per point at the highest input
 rate, and checks the bank function exhaustively.
+
+The testbench has twelve runs. Each compares the trace stream bit-exactly with
+the model's vectors (or, where frames may drop, as an ordered subsequence with
+the overflow flags checked) and checks the AXI and trace handshakes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - What it shows
+   * - workload
+     - workload
+     - all resolutions at 512 points, 50% overlap, highest rate, four bins per
+       point on R0, no drop; frame time and multiplier count
+   * - latency
+     - latency, rounding
+     - uncontended latency; products and filter sums on exact rounding halves
+   * - onebin
+     - onebin
+     - the throughput configuration at one bin per point, no drop
+   * - sizes_a, sizes_b
+     - sizes_a, contention_r0; sizes_b, contention_r1
+     - sizes 64 to 512, overlaps 0 to 50%, every detector; frames with slack
+       refused and waiting beside 512-point frames
+   * - two_due
+     - two_due, odd_start
+     - two 512-point frames due together; frames starting on an odd word
+   * - reset_core
+     - traffic, restart, reset_pulse
+     - ``rst_n`` alone in traffic, the closed port, an access in the first
+       cycle after it; a one-edge pulse
+   * - reset_cfg
+     - traffic, restart
+     - ``cfg_rst_n`` alone with a frame in flight, register reset values, an
+       access in the first cycle after it
+   * - backpressure
+     - traffic, deadline
+     - random and long trace stalls, dropped frames and their flags, frames
+       with slack dropped at their deadline
+   * - tables
+     - traffic
+     - table access while the engine runs
+   * - config_change
+     - config_change, config_change_alt
+     - settings changed with frames in flight
+   * - overrun
+     - overrun
+     - samples closer than six cycles discarded and flagged
