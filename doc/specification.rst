@@ -392,7 +392,7 @@ Real-time configurations
 
 The schedule model runs these rules cycle by cycle at the highest input rate
 until the schedule repeats (Schedule model results, which also lists the
-model's own assumptions). Its results on commit d9af61b:
+model's own assumptions). Its results on commit 525d304:
 
 * All resolutions at 512 points and 50% overlap stay real-time at the reset
   phases for all 27 combinations of bins per point.
