@@ -10,3 +10,4 @@ r08,2026-12-20,uncommitted,route,0.53,0.00,0.12,0,0,614620,48,pad buffers ahead 
 r09,2026-12-20,uncommitted,route,0.50,0.00,0.09,0,0,616597,48,twin last trunk buffer for the gates; limits and slack passed; port skew 0.678 ns at ss (2 fft SRAM registers); clk insertion 4.726 ns and skew 0.886 ns at ss by script
 r10,2026-12-20,uncommitted,eco,0.50,0.00,0.09,0,0,555909,48.4,ECO of 15 early SRAM registers (2 clock buffers each); whole sign-off: 27 passed; crossings (unused shift reset entry) and record failed; mutants open; DRC LVS IR routing antenna passed
 r11,2026-12-20,uncommitted,signoff,0.50,0.00,0.09,0,0,555909,48.4,whole sign-off of r10 with the shift reset crossing entry removed; SIGNOFF OPEN (28 passed; mutants open at 24 of 30); runs/signoff.csv recorded
+r12,2026-12-20,ab70fa4,signoff,0.51,0.00,0.09,0,0,555909,48.4,placement repair without the router-only option; rebuilt to GDS; whole sign-off PASS (29 checks); own clock script fails at ss (4.73 ns insertion and 0.89 ns skew)

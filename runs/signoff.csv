@@ -2,17 +2,17 @@ name,figure,value
 spe,bench_complex_multipliers,3
 spe,bench_frame_cycles,1015
 spe,bench_latency_cycles,1384
-spe,cell_area_um2,555909
+spe,cell_area_um2,555907
 spe,core_area_um2,5.99577e+06
 spe,die_area_um2,6.10114e+06
 spe,excepted_endpoints,8
 spe,exceptions,7
 spe,frame_cycles_at_three_multipliers,1015
-spe,hold_slack_ns,0.0873
+spe,hold_slack_ns,0.085152
 spe,max_delays_ns,13.333
 spe,period_ns,13.333
-spe,power_mw,126.997
-spe,setup_slack_ns,0.498142
+spe,power_mw,126.999
+spe,setup_slack_ns,0.506441
 spe,synth_cells,40333
 spe,timed_endpoints,32946
-spe,wire_length_um,3.00957e+06
+spe,wire_length_um,3.00962e+06
