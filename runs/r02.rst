@@ -24,6 +24,6 @@ Decision
 --------
 
 The netlist for layout is synthesized flat. The cell counts by unit come from a second run of the same
-synthesis with the units kept apart, which is only counted (runs/cell_counts.rst gives both totals).
+synthesis with the units kept apart, which is only counted (Cell counts at synthesis gives both totals).
 Register names keep their unit prefix in the flat netlist, so the placement report still sorts endpoints
 by unit. The job keeps scan_en at 0 and names no reset, as the flat netlist needs neither.

@@ -97,15 +97,17 @@ and ihp-sg13g2, found through `PDK_ROOT`.
 
 ## Documents
 
-- `doc/specification.rst`: function, arithmetic, schedule, size, floorplan,
-  clock tree and power grid
-- `doc/interface.rst`: ports, trace word, registers, and the outcome where
-  requests meet
-- `doc/design_review.rst`: the review findings and what covers each
-- `doc/schedule_results.rst`: the schedule model's real-time list (generated)
-- `doc/integration.rst`: notes for the chip integrator
-- `runs/`: the table of layout runs and a record of each run that decided
-  something
+- Spectrum engine specification (`doc/specification.rst`): function,
+  arithmetic, schedule, size, floorplan, clock tree and power grid
+- Spectrum engine interface (`doc/interface.rst`): ports, trace word,
+  registers, and the outcome where requests meet
+- Design review (`doc/design_review.rst`): the review findings and what
+  covers each
+- Schedule model results (`doc/schedule_results.rst`, generated): the
+  real-time list
+- Integration notes (`doc/integration.rst`): for the chip integrator
+- Runs (`runs/`): the table of layout runs and a record of each run that
+  decided something
 
 ## Repository
 
