@@ -79,3 +79,8 @@ max = 1024
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1600
+
+# Outline fixed at RTL freeze: 2916.86 by 2091.68 um of die, 45% utilization at synthesis, 1.4:1 core
+[[goal]]
+figure = "die_area_um2"
+max = 6101200
