@@ -1,5 +1,5 @@
 source flow/config.tcl
-set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/3_place.def"}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(FLOW_OUT)/3_place.def"}]
 if {![file exists $def_file]} { puts "check: no placed design at $def_file"; exit 1 }
 
 read_lef $tech_lef
@@ -228,6 +228,9 @@ proc next_in_chain {net} {
   }
   return $found
 }
+
+# The clock port behind a pin, through clock gates, buffers and inverters. Flops of one unit may hang
+# on several copies of its clock gate.
 proc clock_port {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -235,8 +238,14 @@ proc clock_port {inst pin} {
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
     if {$driver eq ""} break
-    set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
-    set net [[$driver findITerm $input] getNet]
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set inputs {}
+      foreach iterm [$driver getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm } }
+      if {[llength $inputs] != 1} break
+      set input [lindex $inputs 0]
+    }
+    set net [$input getNet]
   }
   return none
 }
@@ -259,14 +268,22 @@ foreach inst $cells {
   if {[regexp {__(dfxtp|dfxbp|dfrtp|dfstp|edfxtp)_} $master]} { lappend faults "[$inst getName] is not a scan flop ($master)" }
   if {[is_scan_flop $inst]} { incr all_flops }
 }
+
+# A chain may pass between the clock trees once, through exactly one lockup latch on the clock of the
+# flop before it.
 set on_chain {}
 set lengths {}
+set chain_lines {}
 for {set k 0} {$k < 8} {incr k} {
   set bterm [$block findBTerm "scan_in\[$k\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend faults "scan_in\[$k\] drives nothing"; continue }
   set net [$bterm getNet]
   set length 0
+  set crossings 0
+  set lockups 0
+  set latches 0
   set previous ""
+  set previous_clock ""
   set ended 0
   while {!$ended} {
     set next [next_in_chain $net]
@@ -276,35 +293,47 @@ for {set k 0} {$k < 8} {incr k} {
       port {
         if {$item ne "scan_out\[$k\]"} { lappend faults "chain $k ends at $item" }
         if {$previous ne "" && [first_stage $previous]} { lappend faults "chain $k ends on the synchronizer stage [$previous getName]" }
+        if {$latches} { lappend faults "chain $k ends on a lockup latch" }
         set ended 1
       }
       lockup {
-        if {$previous eq "" || [[[$item findITerm GATE_N] getNet] getName] ne [[[$previous findITerm CLK] getNet] getName]} {
+        if {$previous eq "" || [clock_port $item GATE_N] ne $previous_clock} {
           lappend faults "lockup latch [$item getName] is not clocked by the flop before it"
         }
-        set lockup_seen 1
+        incr latches
+        incr lockups
         set net [output_of $item]
       }
       flop {
         if {[dict exists $on_chain [$item getName]]} { lappend faults "chain $k loops at [$item getName]"; break }
         dict set on_chain [$item getName] $k
-        if {$previous ne "" && [clock_port $previous CLK] ne [clock_port $item CLK] && ![info exists lockup_seen]} {
-          lappend faults "chain $k passes from [clock_port $previous CLK] to [clock_port $item CLK] without a lockup latch at [$item getName]"
+        set clock [clock_port $item CLK]
+        if {$clock eq "none"} { lappend faults "no clock port found for [$item getName]" }
+        set crossing [expr {$previous ne "" && $clock ne $previous_clock}]
+        if {$crossing} { incr crossings }
+        if {$crossing && !$latches} {
+          lappend faults "chain $k passes from $previous_clock to $clock without a lockup latch at [$item getName]"
+        } elseif {$latches != $crossing} {
+          lappend faults "chain $k has $latches lockup latches before [$item getName], from $previous_clock to $clock"
         }
-        unset -nocomplain lockup_seen
+        set latches 0
         if {[[$item findITerm SCE] getNet] eq "NULL"} { lappend faults "[$item getName] has no scan enable" }
         incr length
         set previous $item
+        set previous_clock $clock
         set net [output_of $item]
       }
     }
   }
+  if {$crossings > 1} { lappend faults "chain $k passes between the clock trees $crossings times" }
   lappend lengths $length
+  lappend chain_lines "scan: chain $k: $length flops, $crossings crossings, $lockups lockup latches"
 }
 if {[dict size $on_chain] != $all_flops} { lappend faults "[expr {$all_flops - [dict size $on_chain]}] scan flops are on no chain" }
 if {[llength $lengths] == 8 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   lappend faults "chain lengths $lengths are not balanced"
 }
+foreach line $chain_lines { puts $line }
 puts "scan: $all_flops flops, chain lengths $lengths"
 result "scan chains" $faults
 

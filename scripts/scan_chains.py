@@ -210,6 +210,53 @@ class Netlist:
         self.instances[name] = (cell, pins)
 
 
+# CLOCKS
+def clock_tracer(netlist, cells):
+    # The clock port behind a net, through clock gates, buffers and inverters, or None.
+    drivers = {}
+    for name, (cell, pins) in netlist.instances.items():
+        library = cells.get(cell)
+        if library is None:
+            continue
+        for pin, nets in pins.items():
+            if library["pins"].get(pin, ("", ""))[0] == "output" and len(nets) == 1:
+                drivers[netlist.find(nets[0])] = name
+    inputs = {}
+    for port, direction in netlist.ports.items():
+        if direction == "input":
+            for bit in netlist.bits([("name", port)]):
+                inputs[netlist.find(bit)] = bit
+    known = {}
+
+    def root(net):
+        path = []
+        result = None
+        for _ in range(16):
+            net = netlist.find(net)
+            if net in known:
+                result = known[net]
+                break
+            path.append(net)
+            if net in inputs:
+                result = inputs[net]
+                break
+            if net not in drivers:
+                break
+            cell, pins = netlist.instances[drivers[net]]
+            through = pass_through(cells[cell])
+            if len(pins.get("CLK", [])) == 1:
+                net = pins["CLK"][0]
+            elif through and len(pins.get(through[0], [])) == 1:
+                net = pins[through[0]][0]
+            else:
+                break
+        for seen in path:
+            known[seen] = result
+        return result
+
+    return root
+
+
 # TRACING
 def trace(netlist, cells, scan_pin, chain_count):
     loads = {}
@@ -220,6 +267,12 @@ def trace(netlist, cells, scan_pin, chain_count):
         for pin, nets in pins.items():
             if library["pins"].get(pin, ("", ""))[0] == "input" and len(nets) == 1:
                 loads.setdefault(netlist.find(nets[0]), []).append((name, pin))
+    clock_of = clock_tracer(netlist, cells)
+
+    def clock_pin(instance, pin):
+        nets = netlist.instances[instance][1].get(pin, [])
+        return clock_of(nets[0]) if len(nets) == 1 else None
+
     port_of = {}
     for port, direction in netlist.ports.items():
         if direction == "output":
@@ -268,11 +321,16 @@ def trace(netlist, cells, scan_pin, chain_count):
     unknown = {cell for cell, pins in netlist.instances.values() if cell not in cells and scan_pin in pins}
     if unknown:
         faults.append(f"cells with a {scan_pin} pin that the library lacks: {', '.join(sorted(unknown))}")
+    # A chain may pass between the clock trees once, through exactly one lockup latch on the clock of
+    # the flop before it.
     for k in range(chain_count):
         net = netlist.find(f"scan_in[{k}]")
         inverted = False
         order = []
         lockups = 0
+        crossings = 0
+        clock = None
+        latches = []
         while True:
             found = next_elements(net, inverted)
             if len(found) != 1:
@@ -283,18 +341,38 @@ def trace(netlist, cells, scan_pin, chain_count):
             if kind == "port":
                 if name != f"scan_out[{k}]":
                     faults.append(f"chain {k} ends at {name}")
+                if latches:
+                    faults.append(f"chain {k} ends on the lockup latch {latches[-1]}")
                 break
             if kind == "flop":
                 if name in on_chain:
                     faults.append(f"{name} is on chain {on_chain[name]} and chain {k}")
                     break
                 on_chain[name] = k
+                flop_clock = clock_pin(name, "CLK")
+                if flop_clock is None:
+                    faults.append(f"no clock port found for {name}")
+                crossing = clock is not None and flop_clock != clock
+                if crossing:
+                    crossings += 1
+                if len(latches) != int(crossing):
+                    faults.append(f"chain {k} has {len(latches)} lockup latches before {name}, "
+                                  f"from {clock} to {flop_clock}")
+                clock = flop_clock
+                latches = []
                 order.append(name)
                 net = output_net(name, "Q")
             else:
+                latch_clock = clock_pin(name, "GATE_N")
+                if clock is None or latch_clock != clock:
+                    faults.append(f"lockup latch {name} is clocked by {latch_clock}, not by the flop before it")
+                latches.append(name)
                 lockups += 1
                 net = output_net(name, "Q")
-        chains.append({"length": len(order), "lockups": lockups, "inverted": inverted, "order": order})
+        if crossings > 1:
+            faults.append(f"chain {k} passes between the clock trees {crossings} times")
+        chains.append({"length": len(order), "lockups": lockups, "crossings": crossings, "inverted": inverted,
+                       "order": order})
     missing = scan_flops - set(on_chain)
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
@@ -304,10 +382,18 @@ def trace(netlist, cells, scan_pin, chain_count):
 def compare_report(path, chains, flop_count, faults):
     try:
         with open(path) as log:
-            lines = [line for line in log if re.match(r"scan: \d+ flops in \d+ chains", line)]
+            text = log.readlines()
     except OSError as error:
         faults.append(f"no stitch report: {error}")
         return
+    summaries = [index for index, line in enumerate(text) if re.match(r"scan: \d+ flops in \d+ chains", line)]
+    lines = [text[index] for index in summaries]
+    chain_lines = []
+    if summaries:
+        index = summaries[-1] - 1
+        while index >= 0 and text[index].startswith("scan: chain "):
+            chain_lines.insert(0, text[index])
+            index -= 1
     if not lines:
         faults.append(f"no chain summary in {path}")
         return
@@ -321,6 +407,23 @@ def compare_report(path, chains, flop_count, faults):
     if traced != (total, count, shortest, longest, lockups):
         faults.append(f"the stitch report gives {lines[-1].strip()}, the netlist {traced[0]} flops in "
                       f"{traced[1]} chains of {traced[2]} to {traced[3]}, {traced[4]} lockup latches")
+
+    # The lines of each chain come just before the summary of their stitch.
+    reported = {}
+    for line in chain_lines:
+        found = re.match(r"scan: chain (\d+): (\d+) flops \([^)]*\), crossings (\d+), lockup latches (\d+)", line)
+        if not found:
+            faults.append(f"chain line not understood: {line.strip()}")
+            continue
+        k, length, crossings, lockups = map(int, found.groups())
+        reported[k] = (length, crossings, lockups)
+    for k, chain in enumerate(chains):
+        traced = (chain["length"], chain["crossings"], chain["lockups"])
+        if k not in reported:
+            faults.append(f"no line for chain {k} in {path}")
+        elif reported[k] != traced:
+            faults.append(f"the stitch report gives chain {k} {reported[k][0]} flops, {reported[k][1]} crossings and "
+                          f"{reported[k][2]} lockup latches, the netlist {traced[0]}, {traced[1]} and {traced[2]}")
 
 
 def main():
@@ -341,7 +444,7 @@ def main():
         compare_report(args.report, chains, flop_count, faults)
 
     for k, chain in enumerate(chains):
-        print(f"chain {k}: {chain['length']} flops, {chain['lockups']} lockup latches"
+        print(f"chain {k}: {chain['length']} flops, {chain['crossings']} crossings, {chain['lockups']} lockup latches"
               f"{', inverting' if chain['inverted'] else ''}")
     print(f"scan_chains: {flop_count} scan flops, {sum(chain['length'] for chain in chains)} on chains")
     if faults:
