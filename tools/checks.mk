@@ -1,6 +1,6 @@
 # OWN CHECKS
 # CHECK_NETLIST and CHECK_DEF pick the layout stage; after routing give build/flow/6_final.v and .def.
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECK_NETLIST ?= $(FLOW_DIR)/3_place.v
 CHECK_DEF ?= $(FLOW_DIR)/3_place.def
 SCAN_REPORT ?= $(FLOW_DIR)/place.log
