@@ -83,32 +83,42 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # LATENCIES
 # Each clock pin's rising arrival, the mean of early and late, from the clock's own edge at the port.
+# Every sink is judged: registers, lockup latches and SRAM clock pins. The port registers and SRAMs are
+# printed on a line of their own, because the neighbours balance their interface flops against them.
 set report [open $report_file w]
 puts $report [format "%-8s %-8s %-16s %6s %10s %10s %10s %10s" corner clock group pins "min (ns)" "mean (ns)" "max (ns)" "skew (ns)"]
 set failures {}
 set measured 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
-  set groups [dict create port_registers {} macros {} all_registers {}]
-  foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
+  set groups [dict create interface {} registers {} latches {} macros {} all_sinks {}]
+  set pins [concat [all_registers -clock $clock_name -clock_pins -edge_triggered] \
+    [all_registers -clock $clock_name -clock_pins -level_sensitive]]
+  foreach pin $pins {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq "" || abs($late) > 1e6} continue
-    set latency [expr {($early + $late) / 2.0}]
     set cell [$pin instance]
     set cell_name [get_full_name $cell]
-    dict lappend groups all_registers $latency
+    set master [get_property $cell ref_name]
+    if {[regexp {__s?dlclkp_} $master]} continue
+    if {$early eq "" || $late eq "" || abs($late) > 1e6} {
+      lappend failures "$corner $clock_name: no arrival at [get_full_name $pin]"
+      continue
+    }
+    set latency [expr {($early + $late) / 2.0}]
+    dict lappend groups all_sinks $latency
     if {[dict exists $macro_cells $cell_name]} {
       dict lappend groups macros $latency
-    } elseif {[dict exists $port_cells $cell_name]} {
-      dict lappend groups port_registers $latency
+      dict lappend groups interface $latency
+    } elseif {[regexp {__dlx} $master]} {
+      dict lappend groups latches $latency
+    } else {
+      dict lappend groups registers $latency
+      if {[dict exists $port_cells $cell_name]} { dict lappend groups interface $latency }
     }
   }
 
-  # Insertion and skew are judged at the port registers and the macros together.
-  set judged [concat [dict get $groups port_registers] [dict get $groups macros]]
-  dict set groups judged $judged
-  foreach group {port_registers macros judged all_registers} {
+  foreach group {interface registers latches macros all_sinks} {
     set values [dict get $groups $group]
     if {![llength $values]} {
       puts $report [format "%-8s %-8s %-16s %6d %10s %10s %10s %10s" $corner $clock_name $group 0 - - - -]
@@ -119,7 +129,7 @@ foreach clock [all_clocks] {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts $report [format "%-8s %-8s %-16s %6d %10.3f %10.3f %10.3f %10.3f" $corner $clock_name $group \
       [llength $values] $low $mean $high [expr {$high - $low}]]
-    if {$group ne "judged"} continue
+    if {$group ne "all_sinks"} continue
     incr measured
     if {$high > $insertion_limit} {
       lappend failures [format "%s %s insertion %.3f ns over %.1f ns" $corner $clock_name $high $insertion_limit]
@@ -128,7 +138,7 @@ foreach clock [all_clocks] {
       lappend failures [format "%s %s skew %.3f ns over %.1f ns" $corner $clock_name [expr {$high - $low}] $skew_limit]
     }
   }
-  if {![llength $judged]} { lappend failures "$corner $clock_name: no port register or macro found" }
+  if {![llength [dict get $groups interface]]} { lappend failures "$corner $clock_name: no port register or macro found" }
 }
 close $report
 
