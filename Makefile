@@ -17,7 +17,7 @@ EQUIV_DIR := $(FLOW_DIR)/equiv
 # LAYOUT STAGES
 FLOOR_SCRIPTS := flow/config.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/config.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl
-CTS_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/clock_cells.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/route.tcl
 FINAL_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/final.tcl
 ECO_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/eco.tcl

@@ -44,10 +44,6 @@ set met4_pitch 27.14
 set met5_pitch 27.2           ;# chip grid pitch, one VSS and one VDD strap
 set met5_vss_centre 13.6      ;# chip grid, VSS strap centre above each multiple of the pitch
 
-# ECO
-set eco_skew_limit 0.40       ;# port register clock against its clock's mean, sign-off allows 0.5
-set eco_skew_target 0.20
-
 # ROUTING LAYERS
 set signal_layers met1-met4
 
@@ -56,13 +52,15 @@ set place_density 0.60
 
 # CLOCK TREE
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_step 850.0          ;# longest stage of the trunk and the H-tree
-set trunk_offset 8.0          ;# cfg_clk trunk beside the clk trunk
-set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set tree_max_skew 0.25
-set leaf_sinks 24             ;# registers on each leaf buffer
-set pad_buffer sky130_fd_sc_hd__clkbuf_2
-set pad_step 0.25             ;# delay of one pad buffer at ss
+set tree_inverter sky130_fd_sc_hd__clkinv_16
+set trunk_step 1000.0         ;# longest trunk stage
+set trunk_layers met3-met4
+set tree_levels 3             ;# quarter splits above the leaf drivers
+set leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set leaf_sinks 24             ;# free sinks on a leaf buffer
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set gated_sinks 16            ;# registers on a clock gate copy
+set leaf_reach 200.0          ;# half perimeter of a leaf group, um
 
 # REPAIR
 set setup_margin 0.05
@@ -70,8 +68,9 @@ set hold_margin 0.10          ;# fast corner, min RC at sign-off
 set slew_margin 20            ;# percent below the limits, for the extracted wires
 
 # ECO
-set eco_skew_limit 0.40       ;# port register clock against its clock's mean, sign-off allows 0.5
-set eco_skew_target 0.20
+set pad_buffer sky130_fd_sc_hd__clkbuf_2
+set pad_step 0.18             ;# delay of one pad buffer ahead of a leaf driver at ss
+set pad_limit 8               ;# delay buffers ahead of one leaf driver
 
 # ROUTING
 set diode_cell sky130_fd_sc_hd__diode_2

@@ -19,8 +19,6 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 set centre_x [expr {($core_lx + $core_ux) / 2}]
 set centre_y [expr {($core_ly + $core_uy) / 2}]
 
-proc micron {value} { return [expr {round($value * $::dbu)}] }
-
 proc port_location {name} {
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
@@ -52,40 +50,58 @@ proc points_along {corners step {count 0}} {
   return $points
 }
 
-# A chain of trunk buffers from a driving net through the given points; returns the last output net.
-proc buffer_chain {input_net points prefix} {
-  global db block trunk_buffer
-  set master [$db findMaster $trunk_buffer]
-  set net $input_net
-  set index 0
-  foreach {x y} $points {
-    set name "${prefix}_$index"
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [micron [expr {$x - [$master getWidth] / 2.0 / $::dbu}]] [micron $y]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_out"]
-    $net setSigType CLOCK
-    [$inst findITerm X] connect $net
-    lappend ::trunk_nets [$net getName]
-    incr index
-  }
-  return $net
-}
+source flow/clock_cells.tcl
 
 # SINKS
-# Registers and SRAM clock pins leave the port nets for the taps, clock gates for their own branch.
+# Registers, latches and SRAM clock pins leave the port nets; clock gates are taken apart below.
 set sinks [dict create clk {} cfg_clk {}]
 set gates [dict create clk {} cfg_clk {}]
 foreach clock {clk cfg_clk} {
   set port_net [[$block findBTerm $clock] getNet]
   foreach iterm [$port_net getITerms] {
     if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
-      dict lappend gates $clock $iterm
+      dict lappend gates $clock [$iterm getInst]
     } else {
       dict lappend sinks $clock $iterm
     }
     $iterm disconnect
+  }
+}
+set tree_cells {}
+
+# LEAF DRIVERS
+# Sinks are grouped by place under clock buffers, the free ones and each clock gate's registers apart.
+proc leaf_buffers {iterms prefix} {
+  set inputs {}
+  set index 0
+  foreach group [clusters [pin_points $iterms] $::leaf_sinks $::leaf_reach] {
+    lassign [centre_of $group] x y
+    set net [new_clock_net "${prefix}_$index"]
+    foreach point $group {
+      [lindex $point 2] disconnect
+      [lindex $point 2] connect $net
+    }
+    set inst [clock_cell $::leaf_buffer "${prefix}_$index" $x $y]
+    [output_pin $inst] connect $net
+    lappend inputs [input_pin $inst]
+    incr index
+  }
+  return $inputs
+}
+
+set leaf_drivers [dict create]
+foreach clock {clk cfg_clk} {
+  dict set leaf_drivers $clock [leaf_buffers [dict get $sinks $clock] clock_leaf_$clock]
+  puts "tree: $clock, [llength [dict get $sinks $clock]] free sinks under [llength [dict get $leaf_drivers $clock]] leaf buffers"
+  set index 0
+  foreach gate [dict get $gates $clock] {
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend registers $iterm }
+    }
+    dict set leaf_drivers [$gate getName] [leaf_buffers $registers clock_leaf_${clock}_gate_${index}]
+    puts "tree: [$gate getName], [llength $registers] registers under [llength [dict get $leaf_drivers [$gate getName]]] leaf buffers"
+    incr index
   }
 }
 
@@ -117,191 +133,114 @@ proc nearest_corridor {x low high} {
   return $best
 }
 
-proc centroid {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x / double($::dbu)}]
-    set sum_y [expr {$sum_y + $y / double($::dbu)}]
+# UPPER TREE
+# Every leaf driver is the same number of stages from the root. Each level splits its group into
+# quarters of equal count, and a clock inverter at a quarter's centre drives the next level, so
+# that no stage drives more than a quarter of its parent's span.
+proc quarters {points} {
+  set result {}
+  foreach half [halves $points] {
+    if {[llength $half] < 2} {
+      if {[llength $half]} { lappend result $half }
+      continue
+    }
+    foreach quarter [halves $half] {
+      if {[llength $quarter]} { lappend result $quarter }
+    }
   }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+  return $result
+}
+
+proc build_level {input_net points level last prefix} {
+  lassign [centre_of $points] x y
+  set net [drive $input_net $::tree_inverter $prefix $x $y]
+  if {$level == $last} {
+    foreach point $points { [lindex $point 2] connect $net }
+    return
+  }
+  set index 0
+  foreach quarter [quarters $points] {
+    build_level $net $quarter [expr {$level + 1}] $last "${prefix}_$index"
+    incr index
+  }
 }
 
 # TRUNKS
-# Both clocks enter at the south-west corner. The clk trunk runs east along the south core edge, north
-# through the free column between the west macro column and the macro grid, and east to the core centre,
-# away from the pin strips of every macro.
+# Each clock runs from its port along the south edge, north through the free column next to the west
+# SRAM column and on to the centre of its leaf drivers. The top level of the tree sits there as one
+# inverter for each quarter, so that the far quarters have a driver each. The trunk's first cell is
+# a buffer or an inverter, whichever leaves the root with the port's polarity.
+#
+# The clock gates sit at the root too, each with one buffer for each quarter of its own leaf buffers
+# and one level fewer below, so that a gated register is as many stages from the root as a free one.
 set link_x [nearest_corridor $centre_x $core_lx $centre_x]
 set south_y [expr {$core_ly + 2 * $row_height}]
 set trunk_nets {}
-set tap_nets {}
-
-lassign [port_location clk] port_x port_y
-set trunk_corners [list $port_x $core_ly $port_x $south_y $link_x $south_y $link_x $centre_y $centre_x $centre_y]
-set trunk_points [points_along $trunk_corners $trunk_step]
-set clk_trunk [buffer_chain [[$block findBTerm clk] getNet] $trunk_points clock_trunk_clk]
-
-# CLOCK GATES
-# The gates sit near the centre and drive deeper trees than the taps, so they are clocked one stage
-# ahead of the taps, by a twin of the last trunk buffer. One buffer for both loads gave 0.9 ns of slew.
-set last_stage [expr {[llength $trunk_points] / 2 - 1}]
-set last_trunk [$block findInst clock_trunk_clk_$last_stage]
-set trunk_feed [[$last_trunk findITerm A] getNet]
-lassign [$last_trunk getLocation] x y
-set gate_net [buffer_chain $trunk_feed [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $row_height}]] \
-  clock_trunk_clk_gates]
-foreach iterm [dict get $gates clk] { $iterm connect $gate_net }
-
-# H-TREE
-# Two arms run from the centre along the middle of the band to the free column nearest each half's
-# registers, and each branches north and south by a quarter of the core to its tap. Arms and branches
-# have equal stages on both sides, so that the taps are reached together. An arm shorter than a trunk
-# stage gets no buffer of its own.
-set quarter_y [expr {($core_uy - $core_ly) / 4}]
-set arm_x [dict create]
-foreach side {west east} {
-  set members {}
-  foreach iterm [dict get $sinks clk] {
-    lassign [[$iterm getInst] getLocation] x y
-    if {($side eq "west") == ($x / double($dbu) < $centre_x)} { lappend members $iterm }
+set gate_master [$db findMaster $gate_cell]
+foreach clock {clk cfg_clk} offset {0.0 8.0} {
+  set drivers [pin_points [dict get $leaf_drivers $clock]]
+  lassign [centre_of $drivers] root_x root_y
+  lassign [free_point $root_x $root_y] root_x root_y
+  lassign [port_location $clock] port_x port_y
+  set lane_x [expr {$link_x + $offset}]
+  set lane_y [expr {$south_y + $offset}]
+  set corners [list $port_x $core_ly $port_x $lane_y $lane_x $lane_y $lane_x $root_y $root_x $root_y]
+  set points [points_along $corners $trunk_step]
+  set first_cell [expr {[llength $points] / 2 % 2 ? $tree_inverter : $trunk_buffer}]
+  set net [drive [[$block findBTerm $clock] getNet] $first_cell "clock_trunk_${clock}_0" $port_x [expr {$core_ly + $row_height}]]
+  lappend trunk_nets [$net getName]
+  set index 1
+  foreach {x y} $points {
+    set net [drive $net $tree_inverter "clock_trunk_${clock}_$index" $x $y]
+    lappend trunk_nets [$net getName]
+    incr index
   }
-  set target [lindex [centroid $members] 0]
-  dict set arm_x $side [expr {$side eq "west" ? [nearest_corridor $target $core_lx $centre_x] : [nearest_corridor $target $centre_x $core_ux]}]
-}
-set arm_stages 0
-foreach side {west east} {
-  set arm_stages [expr {max($arm_stages, int(abs([dict get $arm_x $side] - $centre_x) / $trunk_step))}]
-}
-set branch_stages [expr {int(ceil($quarter_y / $trunk_step - 1e-6))}]
-foreach side {west east} {
-  set x [dict get $arm_x $side]
-  set arm_net $clk_trunk
-  if {$arm_stages > 0} {
-    set arm_net [buffer_chain $clk_trunk \
-      [points_along [list $centre_x $centre_y $x $centre_y] $trunk_step $arm_stages] clock_htree_$side]
+  puts [format "tree: %s, trunk of %d cells to %.0f %.0f" $clock $index $root_x $root_y]
+
+  set index 0
+  foreach quarter [quarters $drivers] {
+    set bank_net [drive $net $tree_inverter "clock_tree_${clock}_top_$index" $root_x $root_y]
+    build_level $bank_net $quarter 1 $tree_levels "clock_tree_${clock}_$index"
+    incr index
   }
-  foreach level {south north} level_sign {-1 1} {
-    set tap_y [expr {$centre_y + $level_sign * $quarter_y}]
-    set tap_net [buffer_chain $arm_net [points_along [list $x $centre_y $x $tap_y] $trunk_step $branch_stages] \
-      clock_htree_${side}_$level]
-    dict set taps clk_${level}_$side [list $tap_net $x $tap_y]
-  }
-}
 
-# CFG_CLK
-# The cfg_clk registers sit in the north band. Their trunk runs beside the clk trunk to the free
-# column, north along it and then along the band to their centre, with as many stages as the clk trunk
-# and one arm and branch, so that both clocks reach their taps at about the same time.
-lassign [centroid [dict get $sinks cfg_clk]] cfg_x cfg_y
-lassign [port_location cfg_clk] port_x port_y
-set cfg_lane_x [expr {$link_x + $trunk_offset}]
-set cfg_lane_y [expr {$south_y + $trunk_offset}]
-set cfg_corners [list $port_x $core_ly $port_x $cfg_lane_y $cfg_lane_x $cfg_lane_y $cfg_lane_x $cfg_y $cfg_x $cfg_y]
-set cfg_stages [expr {[llength $trunk_points] / 2 + $arm_stages + $branch_stages}]
-set cfg_points [points_along $cfg_corners $trunk_step $cfg_stages]
-set cfg_feed [buffer_chain [[$block findBTerm cfg_clk] getNet] [lrange $cfg_points 0 end-2] clock_trunk_cfg_clk]
-set cfg_net [buffer_chain $cfg_feed [lrange $cfg_points end-1 end] clock_htree_cfg_clk]
-
-# The cfg_clk gate takes its clock one stage ahead of the tap, for the same reason as the clk gates.
-foreach iterm [dict get $gates cfg_clk] { $iterm connect $cfg_feed }
-dict set taps cfg_clk [list $cfg_net $cfg_x $cfg_y]
-
-# Each register and SRAM clock pin joins the tap of its quadrant.
-foreach iterm [dict get $sinks clk] {
-  lassign [[$iterm getInst] getLocation] x y
-  set level [expr {$y / double($dbu) < $centre_y ? "south" : "north"}]
-  set side [expr {$x / double($dbu) < $centre_x ? "west" : "east"}]
-  $iterm connect [lindex [dict get $taps clk_${level}_$side] 0]
-}
-foreach iterm [dict get $sinks cfg_clk] {
-  $iterm connect [lindex [dict get $taps cfg_clk] 0]
-}
-foreach tap [dict keys $taps] {
-  set net [lindex [dict get $taps $tap] 0]
-  lappend tap_nets [$net getName]
-  puts "tree: tap $tap at [format {%.0f %.0f} {*}[lrange [dict get $taps $tap] 1 2]], [llength [$net getITerms]] pins"
-}
-puts "tree: [llength $trunk_nets] trunk and H-tree buffers"
-
-# Trunk cells are legalized now and stay put through the later placements.
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|htree)_} [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
-
-# TRUNK ROUTING RULE
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach name $trunk_nets { assign_ndr -ndr clock_trunk -net $name }
-
-# TREES BELOW THE TAPS
-# Gated clocks are listed too, or their registers would get no tree.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
-  lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
-}
-set_propagated_clock [all_clocks]
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] -buf_list $tree_buffers \
-  -root_buf [lindex $tree_buffers end] -max_skew $tree_max_skew -sink_clustering_size $leaf_sinks
-
-# GATED TREES
-# Each gate's tree is built on its own, so a small one reaches its registers well before the taps'
-# registers. Buffers ahead of such a gate bring its registers to the taps' mean late arrival, which
-# with both corners loaded is the slow one.
-proc register_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {__(clk)?buf_} $master]} {
-      set pins [concat $pins [register_pins [[$inst findITerm X] getNet]]]
-    } elseif {![string match *__sdlclkp_* $master] && ![[$inst getMaster] isBlock]} {
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+  set gate_index 0
+  foreach gate [dict get $gates $clock] {
+    $gate swapMaster $gate_master
+    $gate setLocation [micron [expr {$root_x - [$gate_master getWidth] / 2.0 / $dbu}]] [micron $root_y]
+    [$gate findITerm CLK] connect $net
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set index 0
+    foreach quarter [quarters [pin_points [dict get $leaf_drivers [$gate getName]]]] {
+      set bank_net [drive $gated_net $trunk_buffer "clock_tree_${clock}_gate_${gate_index}_top_$index" $root_x $root_y]
+      build_level $bank_net $quarter 2 $tree_levels "clock_tree_${clock}_gate_${gate_index}_$index"
+      incr index
     }
+    incr gate_index
   }
-  return $pins
 }
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach name $pins {
-    set pin [get_pins $name]
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach clock {clk cfg_clk} {
-  set tap_pins {}
-  foreach tap [dict keys $taps] {
-    if {($tap eq "cfg_clk") != ($clock eq "cfg_clk")} continue
-    set tap_pins [concat $tap_pins [register_pins [lindex [dict get $taps $tap] 0]]]
-  }
-  set target [mean_arrival $tap_pins]
-  foreach iterm [dict get $gates $clock] {
-    set gate [$iterm getInst]
-    set gated_pins [register_pins [[$gate findITerm GCLK] getNet]]
-    set early [expr {$target - [mean_arrival $gated_pins]}]
-    set added 0
-    while {$early > $pad_step / 2 && $added < 8} {
-      lassign [$gate getLocation] x y
-      insert_buffer -buffer_cell $pad_buffer -load_pins [list "[$gate getName]/CLK"] \
-        -buffer_name clock_pad -net_name clock_pad_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      estimate_parasitics -placement
-      set early [expr {$target - [mean_arrival $gated_pins]}]
-      incr added
-    }
-    puts [format "tree: %s, %d registers, %d pad buffers, %.3f ns from the taps' mean" [$gate getName] \
-      [llength $gated_pins] $added [expr {-$early}]]
-  }
-}
+# Cells are legalized now and stay where they are through the later placements.
 detailed_placement
+foreach name $tree_cells {
+  set inst [$block findInst $name]
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus FIRM
+}
+
+# ROUTING RULES
+# Trunk and upper nets run on met3 and met4 at double spacing, where a long clock wire has the least
+# capacitance that this stack offers.
+create_ndr -name clock_trunk -spacing *2
+set upper_nets $trunk_nets
+foreach net [$block getNets] {
+  if {[string match clock_tree_* [$net getName]]} { lappend upper_nets [$net getName] }
+}
+foreach name $upper_nets { assign_ndr -ndr clock_trunk -net $name }
+set_net_routing -layers $trunk_layers [get_nets $upper_nets]
+
+# Later repairs would resize or rebuild cells placed by hand, so the whole tree is kept as it stands.
+set_dont_touch [get_cells $tree_cells]
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
@@ -337,3 +276,4 @@ report_worst_slack -min
 report_design_area
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/cts_endpoints.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out_dir/cts_hold_endpoints.rpt
+

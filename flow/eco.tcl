@@ -13,62 +13,40 @@ read_spef $out_dir/7_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# PORT REGISTERS
-# Registers on paths from inputs, to outputs and to or from the SRAMs, as the sign-off clock check
-# counts them. Ports under case analysis and the asynchronous resets reach every register.
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ni {scan_en test_mode rst_n cfg_rst_n}} { lappend inputs $port }
-}
-set macro_inputs {}
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
-    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {![llength $pin]} continue
-    if {[sta::is_clock $pin]} { lappend macro_clocks $pin } else { lappend macro_inputs $pin }
-  }
-}
-set port_cells [dict create]
-foreach {option pins side} [list -from $inputs end -to [all_outputs] start -to $macro_inputs start -from $macro_clocks end] {
-  foreach path_end [find_timing_paths $option $pins -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [expr {$side eq "end" ? [$path_end pin] : [get_property $path_end startpoint]}]
-    set cell [$pin instance]
-    if {$cell ne "NULL"} { dict set port_cells [get_full_name $cell] 1 }
-  }
-}
-
-# EARLY PORT REGISTERS
-# The late slow arrival of each port register is held against the mean of all registers of its
-# clock. Those that come too early get a buffer in front of their clock pin.
-proc late_arrival {pin} { return [get_property $pin arrival_max_rise] }
-
-set macro_cells [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { dict set macro_cells [$inst getName] 1 }
-}
-
-set early_pins {}
-foreach clock [all_clocks] {
-  set clock_name [get_name $clock]
-  set pins [all_registers -clock $clock_name -clock_pins -edge_triggered]
+# CLOCK BALANCE
+# The tree was balanced by stage count, but its stages differ in load, and the estimates before routing
+# miss by a few tenths of a nanosecond. Each leaf driver's registers are now timed on the extracted
+# wires, and delay buffers ahead of the early drivers bring the mean of each group to within half a
+# buffer of the latest group of either clock.
+proc mean_arrival {inst} {
   set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [late_arrival $pin]}] }
-  set mean [expr {$sum / [llength $pins]}]
-  foreach pin $pins {
-    set cell_name [get_full_name [$pin instance]]
-    if {![dict exists $port_cells $cell_name] || [dict exists $macro_cells $cell_name]} continue
-    set offset [expr {[late_arrival $pin] - $mean}]
-    if {$offset < -$eco_skew_limit} {
-      set count [expr {max(1, round((-$offset - $eco_skew_target) / $pad_step))}]
-      lappend early_pins $pin $count
-      puts [format "eco: %s %.3f ns before the mean of %s, %d buffers" [get_full_name $pin] [expr {-$offset}] \
-        $clock_name $count]
-    }
+  set count 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
   }
+  return [expr {$sum / $count}]
 }
+
+set leaf_drivers {}
+set target 0.0
+foreach inst [$block getInsts] {
+  if {![string match clock_leaf_* [$inst getName]]} continue
+  set arrival [mean_arrival $inst]
+  lappend leaf_drivers [list $inst $arrival]
+  set target [expr {max($target, $arrival)}]
+}
+set early_pins {}
+foreach entry $leaf_drivers {
+  lassign $entry inst arrival
+  set count [expr {min($pad_limit, round(($target - $arrival) / $pad_step))}]
+  if {$count > 0} { lappend early_pins [get_pins "[$inst getName]/A"] $count }
+}
+puts [format "eco: latest leaf group %.3f ns at the slow corner, %d of %d leaf drivers delayed" $target \
+  [expr {[llength $early_pins] / 2}] [llength $leaf_drivers]]
+unset_dont_touch [get_cells clock_leaf_*]
 
 # EDITS
 # Cells already in place are locked, so that only the new buffers move when legalized.
@@ -89,7 +67,7 @@ foreach {pin count} $early_pins {
   lappend touched [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $pad_buffer -load_pins [list $pin] -buffer_name clock_skew -net_name clock_skew_net \
+    insert_buffer -buffer_cell $pad_buffer -load_pins [list $pin] -buffer_name clock_pad -net_name clock_pad_net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }
@@ -99,10 +77,34 @@ foreach net $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -allow_congestion
-puts "eco: [expr {[llength $early_pins] / 2}] clock pins delayed"
+set_dont_touch [get_cells {clock_leaf_* clock_pad*}]
 
-# ROUTE AND FILL
 detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+
+# HOLD AND SETUP AFTER THE BALANCE
+# The delay buffers move the capture clocks of some paths later, above all at the ports, so the paths
+# are timed again on extracted wires and repaired in a second round.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/7_eco_balanced.spef
+read_spef $out_dir/7_eco_balanced.spef
+report_worst_slack -max
+report_worst_slack -min
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+
+# FILL
 filler_placement $filler_cells
 global_connect
 
