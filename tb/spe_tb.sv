@@ -10,6 +10,7 @@ module spe_tb;
   localparam int TRACE_TIMEOUT = 20000;     // clk cycles after the last sample
   localparam int SPARE_WORD = 448;          // window words 384..511 are never read by a load
   localparam int STALL_SAMPLES = 800;       // trace_ready low from the event sample on
+  localparam int DROP_LATENCY = 6;          // R0 samples from a slack drop to OVERFLOW in STATUS
 
   localparam logic [47:0] END_MARKER = 48'hffff_ffff_ffff;
 
@@ -272,6 +273,14 @@ module spe_tb;
     int step;
     step = 1 << (2 * r);
     return (first_index(slot, r) + points_of(slot, r) - 1 + k * hop_of(slot, r)) * step + step - 1;
+  endfunction
+
+  // R0 sample that writes sample b(k) + 512 - N of r. A frame with slack that
+  // has not been granted when this sample is written is dropped.
+  function automatic int slack_end_sample(input int slot, input int r, input int k);
+    int step;
+    step = 1 << (2 * r);
+    return (first_index(slot, r) + 511 + k * hop_of(slot, r)) * step + step - 1;
   endfunction
 
   // Frames of r that are due once the first accepted R0 samples have arrived.
@@ -1703,6 +1712,103 @@ module spe_tb;
     end
   endtask
 
+  // A stall that holds both halves past the slack of the first R2 frame due in
+  // it. STATUS is read back to back around the end of that slack, and
+  // OVERFLOW[2] must rise with the R2 sample that ends it. R2 samples are 16 R0
+  // samples apart, so a drop one R2 sample early or late fails.
+  task automatic run_slack_deadline(input string name);
+    logic [31:0] status;
+    int slot;
+    int lost_frame;
+    int slack_end;
+    int stall_end;
+    int fed_before;
+    int waited;
+    int reads;
+    slot = 1 - table_slot;
+    write_register(ADDR_CONTROL, 32'h0);
+    wait_idle({name, ": stop before the case"});
+    load_case(name, slot);
+    watchdog_cycles = clk_cycle + 40000 + 10 * sample_count(slot);
+    change_tables(slot);
+    start_engine(slot);
+    inject_after = -1;
+    mark_sample = -1;
+    event_at = event_sample_of(slot);
+
+    lost_frame = 0;
+    while (fed_index_of(slot, due_sample(slot, 2, lost_frame)) <= event_at && lost_frame < frame_total[slot][2]) begin
+      lost_frame++;
+    end
+    slack_end = fed_index_of(slot, slack_end_sample(slot, 2, lost_frame));
+    stall_end = slack_end + 32;
+    if (points_of(slot, 2) == 512 || lost_frame >= frame_total[slot][2] || slack_end < 0
+        || stall_end >= sample_count(slot)) begin
+      fail($sformatf("vectors: %s has no R2 frame with slack that ends inside the case", name));
+      return;
+    end
+
+    ready_mode = READY_ALWAYS;
+    match_start(MATCH_SKIP, slot, slot);
+    start_feed(slot);
+    wait_event();
+    ready_mode = READY_STALL;
+    while (feed_active && feed_next < slack_end - 48) begin
+      @(posedge clk);
+    end
+
+    // OVERFLOW[2] around the end of the slack
+    reads = 0;
+    while (feed_active && feed_next < slack_end + 16) begin
+      fed_before = feed_next;
+      read_status(status);
+      reads++;
+      if (status[2] === 1'b1 && feed_next <= slack_end) begin
+        fail($sformatf("%s: OVERFLOW[2] set before R0 sample %0d, which ends the slack of R2 frame %0d", name,
+                       slack_end, lost_frame));
+      end
+      if (status[2] !== 1'b1 && fed_before > slack_end + DROP_LATENCY) begin
+        fail($sformatf("%s: OVERFLOW[2] clear %0d samples after R0 sample %0d, which ends the slack of R2 frame %0d",
+                       name, fed_before - slack_end - 1, slack_end, lost_frame));
+      end
+    end
+    if (reads < 20) begin
+      fail($sformatf("%s: only %0d STATUS reads around the end of the slack", name, reads));
+    end
+
+    while (feed_active && feed_next < stall_end) begin
+      @(posedge clk);
+    end
+    if (!feed_active) begin
+      fail({name, ": the case ends inside the stall"});
+    end
+    ready_mode = READY_ALWAYS;
+    wait_feed_done();
+    waited = 0;
+    while (!match_complete() && waited < TRACE_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int r = 0; r < 3; r++) begin
+      if (frame_open[r] || frame_next[r] != frame_total[slot][r]) begin
+        fail($sformatf("%s: R%0d received frame %0d last, of %0d", name, r, frame_next[r] - 1, frame_total[slot][r]));
+      end
+    end
+    for (int f = 0; f < frame_total[slot][2]; f++) begin
+      if (f == lost_frame && frame_from[2][f] >= 0) begin
+        fail($sformatf("%s: R2 frame %0d arrived after its slack ended in the stall", name, f));
+      end else if (f != lost_frame && frame_from[2][f] < 0) begin
+        fail($sformatf("%s: R2 frame %0d is missing", name, f));
+      end
+    end
+    wait_idle({name, ": after the stall"});
+    repeat (200) @(posedge clk);
+    check_overflow(slot, name);
+    for (int r = 0; r < 3; r++) begin
+      $display("%s R%0d: %0d of %0d frames received", name, r, frames_received[r], frame_total[slot][r]);
+    end
+  endtask
+
   // A low pulse on rst_n over a single clk edge, with the engine idle and ENABLE
   // set. Whether or not the core goes through its reset, the engine must start
   // anew with the settings of the case and no decimator history. The pulse
@@ -1846,6 +1952,7 @@ module spe_tb;
       "backpressure": begin
         run_backpressure();
         run_segment("deadline", 1'b1);
+        run_slack_deadline("deadline_r2");
       end
       "tables":        run_tables();
       "config_change": run_config_change();
