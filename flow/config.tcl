@@ -55,6 +55,7 @@ set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_inverter sky130_fd_sc_hd__clkinv_16
 set trunk_step 1000.0         ;# longest trunk stage
 set trunk_layers met3-met4
+set repeater_reach 1150.0     ;# longest tree stage; a clkbuf_16 on 1200 um of met3 left 0.79 ns of slew at ss
 set tree_levels 3             ;# quarter splits above the leaf drivers
 set leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set leaf_sinks 24             ;# free sinks on a leaf buffer

@@ -151,8 +151,12 @@ proc quarters {points} {
   return $result
 }
 
-proc build_level {input_net points level last prefix} {
+# A stage longer than repeater_reach gets a buffer half way, which keeps the polarity and the slew.
+proc build_level {input_net points level last prefix from_x from_y} {
   lassign [centre_of $points] x y
+  if {abs($x - $from_x) + abs($y - $from_y) > $::repeater_reach} {
+    set input_net [drive $input_net $::trunk_buffer "${prefix}_repeater" [expr {($x + $from_x) / 2}] [expr {($y + $from_y) / 2}]]
+  }
   set net [drive $input_net $::tree_inverter $prefix $x $y]
   if {$level == $last} {
     foreach point $points { [lindex $point 2] connect $net }
@@ -160,14 +164,14 @@ proc build_level {input_net points level last prefix} {
   }
   set index 0
   foreach quarter [quarters $points] {
-    build_level $net $quarter [expr {$level + 1}] $last "${prefix}_$index"
+    build_level $net $quarter [expr {$level + 1}] $last "${prefix}_$index" $x $y
     incr index
   }
 }
 
 # TRUNKS
 # Each clock runs from its port along the south edge, north through the free column next to the west
-# SRAM column and on to the centre of its leaf drivers. The top level of the tree sits there as one
+# SRAM column and on to the centre of all its leaf drivers, gated or not. The top level of the tree sits there as one
 # inverter for each quarter, so that the far quarters have a driver each. The trunk's first cell is
 # a buffer or an inverter, whichever leaves the root with the port's polarity.
 #
@@ -179,7 +183,11 @@ set trunk_nets {}
 set gate_master [$db findMaster $gate_cell]
 foreach clock {clk cfg_clk} offset {0.0 8.0} {
   set drivers [pin_points [dict get $leaf_drivers $clock]]
-  lassign [centre_of $drivers] root_x root_y
+  set all_drivers $drivers
+  foreach gate [dict get $gates $clock] {
+    lappend all_drivers {*}[pin_points [dict get $leaf_drivers [$gate getName]]]
+  }
+  lassign [centre_of $all_drivers] root_x root_y
   lassign [free_point $root_x $root_y] root_x root_y
   lassign [port_location $clock] port_x port_y
   set lane_x [expr {$link_x + $offset}]
@@ -200,7 +208,7 @@ foreach clock {clk cfg_clk} offset {0.0 8.0} {
   set index 0
   foreach quarter [quarters $drivers] {
     set bank_net [drive $net $tree_inverter "clock_tree_${clock}_top_$index" $root_x $root_y]
-    build_level $bank_net $quarter 1 $tree_levels "clock_tree_${clock}_$index"
+    build_level $bank_net $quarter 1 $tree_levels "clock_tree_${clock}_$index" $root_x $root_y
     incr index
   }
 
@@ -213,7 +221,7 @@ foreach clock {clk cfg_clk} offset {0.0 8.0} {
     set index 0
     foreach quarter [quarters [pin_points [dict get $leaf_drivers [$gate getName]]]] {
       set bank_net [drive $gated_net $trunk_buffer "clock_tree_${clock}_gate_${gate_index}_top_$index" $root_x $root_y]
-      build_level $bank_net $quarter 2 $tree_levels "clock_tree_${clock}_gate_${gate_index}_$index"
+      build_level $bank_net $quarter 2 $tree_levels "clock_tree_${clock}_gate_${gate_index}_$index" $root_x $root_y
       incr index
     }
     incr gate_index

@@ -81,7 +81,7 @@ set_dont_touch [get_cells {clock_leaf_* clock_pad*}]
 
 detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
 
-# HOLD AND SETUP AFTER THE BALANCE
+# REPAIR AFTER THE BALANCE
 # The delay buffers move the capture clocks of some paths later, above all at the ports, so the paths
 # are timed again on extracted wires and repaired in a second round.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -99,6 +99,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# Slew and load are repaired on the extracted wires too, with the case on the test controls lifted as
+# in the route stage.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 global_route -end_incremental -allow_congestion
