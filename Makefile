@@ -151,6 +151,82 @@ signoff: route
 signoff-quick: route
 	signoff run signoff/spe.toml -j 8 --only slack,electrical,clocks --out build/signoff/quick
 
+# HAND-OFF
+# The router writes the netlist, the abstract and the ss timing view; the parasitics come from the routed
+# DEF as sign-off extracts them, and the SDCs from the project's constraints on the hand-off netlist.
+# Every view is then read back and checked as the chip will read it.
+HANDOFF_RELEASE := 1.0
+HANDOFF_THREADS ?= 4
+HANDOFF_DEF ?= $(FLOW_DIR)/7_eco.def
+HANDOFF_IHP_NETLIST ?= $(IHP_DIR)/spe.v
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/checks
+HANDOFF_SDCS = sky130hd:$(HANDOFF_DIR)/spe.v:$(HANDOFF_DIR)/spe_func.sdc \
+  sky130hd:$(HANDOFF_DIR)/spe.v:$(HANDOFF_DIR)/spe_shift.sdc \
+  ihp-sg13g2:$(HANDOFF_DIR)/ihp/spe.v:$(HANDOFF_DIR)/ihp/spe_func.sdc
+HANDOFF_CHECKS := handoff-sdc-check handoff-model-check handoff-lef-check
+export HANDOFF_RELEASE HANDOFF_THREADS
+
+.PHONY: handoff-spef handoff-sdc handoff-check $(HANDOFF_CHECKS)
+
+handoff-spef: scripts/extract_handoff_spef.tcl
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR) openroad -exit -no_init scripts/extract_handoff_spef.tcl \
+	  > $(HANDOFF_DIR)/spef.log 2>&1 || (tail -20 $(HANDOFF_DIR)/spef.log; exit 1)
+	for rc in max nom min; do test -s $(HANDOFF_DIR)/spe_$$rc.spef || { echo "handoff: no spe_$$rc.spef"; exit 1; }; done
+
+# The IHP reference netlist has no layout, so it is read at the slow corner with ideal clocks.
+handoff-sdc: $(HANDOFF_IHP_NETLIST) scripts/write_handoff_sdc.tcl $(SDC_FILES)
+	mkdir -p $(HANDOFF_DIR)/ihp
+	cp $(HANDOFF_IHP_NETLIST) $(HANDOFF_DIR)/ihp/spe.v
+	@failed=0; \
+	for job in sky130hd:$(HANDOFF_DIR):$(SDC_FUNC) sky130hd:$(HANDOFF_DIR):$(SDC_SHIFT) ihp-sg13g2:$(HANDOFF_DIR)/ihp:$(SDC_FUNC); do \
+	  kit=$${job%%:*}; rest=$${job#*:}; dir=$${rest%%:*}; sdc=$${rest#*:}; \
+	  out=$$dir/$$(basename $$sdc); \
+	  HANDOFF_KIT=$$kit HANDOFF_NETLIST=$$dir/spe.v HANDOFF_SOURCE_SDC=$$sdc HANDOFF_OUT=$$out HANDOFF_SPEF_DIR=$(HANDOFF_DIR) \
+	    openroad -exit -no_init scripts/write_handoff_sdc.tcl > $$out.log 2>&1 \
+	    || { tail -5 $$out.log; failed=1; }; \
+	  grep '^handoff sdc' $$out.log; \
+	done; \
+	test $$failed -eq 0
+
+# Every check runs, so that one failure does not hide the others.
+handoff-check:
+	@passed=0; failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); echo "handoff-check: $$check passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "handoff-check: $$check FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+handoff-sdc-check: scripts/check_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@failed=0; \
+	for job in $(HANDOFF_SDCS); do \
+	  kit=$${job%%:*}; rest=$${job#*:}; netlist=$${rest%%:*}; sdc=$${rest#*:}; \
+	  name=$$kit-$$(basename $$sdc .sdc); \
+	  CHECK_KIT=$$kit CHECK_NETLIST=$$netlist CHECK_SDC=$$sdc CHECK_REPORT=$(HANDOFF_CHECK_DIR)/$$name.rpt \
+	    timeout 600 sta -no_init -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/$$name.log 2>&1 || failed=1; \
+	  grep '^sdc check' $(HANDOFF_CHECK_DIR)/$$name.log || { echo "sdc check: no verdict for $$sdc"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+handoff-model-check: scripts/compare_timing_model.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@for side in block model; do \
+	  COMPARE_SIDE=$$side COMPARE_DIR=$(HANDOFF_DIR) COMPARE_RESULTS=$(HANDOFF_CHECK_DIR)/model_block.txt \
+	    timeout 600 sta -no_init -exit scripts/compare_timing_model.tcl > $(HANDOFF_CHECK_DIR)/model_$$side.log 2>&1 \
+	    || { sed -n '/^arc /,$$p' $(HANDOFF_CHECK_DIR)/model_$$side.log; grep '^Error' $(HANDOFF_CHECK_DIR)/model_$$side.log; exit 1; }; \
+	done; \
+	sed -n '/^arc /,$$p' $(HANDOFF_CHECK_DIR)/model_model.log; \
+	grep -qx 'compare: passed' $(HANDOFF_CHECK_DIR)/model_model.log
+
+handoff-lef-check: scripts/check_abstract.py
+	python3 scripts/check_abstract.py $(HANDOFF_DIR)/spe.lef $(HANDOFF_DEF) --release $(HANDOFF_RELEASE)
+
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others; the last line counts them.
 CI_STEPS := function place equiv early check synth-ihp

@@ -1,22 +1,68 @@
-set stage_db $::env(FLOW_OUT)/7_eco.odb
-source flow/load.tcl
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+source flow/config.tcl
+source flow/checks.tcl
 set handoff_dir $::env(HANDOFF_DIR)
-file mkdir $handoff_dir
+set release $::env(HANDOFF_RELEASE)
 
-# NETLIST AND ABSTRACT
-write_verilog $handoff_dir/spe.v
-write_abstract_lef $handoff_dir/spe.lef
+# DESIGN AT SS
+# Only the slow corner is loaded, because the timing view takes its delays from every corner of the session.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_liberty $slow_lib
+foreach lib $macro_libs { read_liberty $lib }
+set_dont_use $dont_use_cells
+read_db $::env(FLOW_OUT)/7_eco.odb
+set_thread_count $::env(HANDOFF_THREADS)
 
-# PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/spe.spef
-read_spef $handoff_dir/spe.spef
+proc read_file {file_name} {
+  set channel [open $file_name]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_file {file_name text} {
+  set channel [open $file_name w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# NETLIST
+# Fill and tap cells have no logic and no timing view, so they stay in the GDS only.
+set netlist_file $handoff_dir/spe.v
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $netlist_file
+set header "// spe release $release, netlist of the routed block without fill and tap cells, written by flow/handoff.tcl\n"
+write_file $netlist_file "$header[read_file $netlist_file]"
+
+# ABSTRACT
+# Every layer that the block uses is closed over the whole die. met5 is opened again, because it holds
+# only the VDD and VSS straps, which are pins, and the chip may route between them.
+set lef_file $handoff_dir/spe.lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+set text [read_file $lef_file]
+set obstructions [string last "\n  OBS\n" $text]
+set tail [string range $text $obstructions end]
+if {$obstructions < 0 || ![regsub {\n *LAYER met5 ;\n(?: *RECT [^\n]*;\n)+} $tail "\n" tail]} {
+  error "handoff: no met5 obstruction in $lef_file"
+}
+set header "# spe release $release, abstract of the routed block, written by flow/handoff.tcl\n"
+write_file $lef_file "$header[string range $text 0 $obstructions-1]$tail"
 
 # TIMING VIEW AT SS
-# The view is written with ideal input edges, because a driving cell on the ports would be counted into
-# every arc and hide hold at the chip level.
-set_input_transition 0.0 [all_inputs]
-write_timing_model -corner slow -library_name spe_ss_100C_1v60 $handoff_dir/spe_ss_100C_1v60.lib
+# The ports get no driving cell here, because write_timing_model counts a driver into every arc, and
+# the chip, which times the view with its own drivers, would count it twice and read hold too late.
+read_spef $handoff_dir/spe_max.spef
+set ::clock_tree_built 1
+rename set_driving_cell handoff_set_driving_cell
+proc set_driving_cell {args} {}
+read_constraints $::env(FLOW_SDC)
+rename set_driving_cell {}
+rename handoff_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+
+set lib_file $handoff_dir/spe_ss_100C_1v60.lib
+write_timing_model -library_name spe_ss_100C_1v60 $lib_file
+set comment "spe release $release, func mode at ss 100C 1.60V with max RC and ideal input edges, written by flow/handoff.tcl"
+set text [read_file $lib_file]
+if {![regsub {\n( *comment : )"[^"\n]*";} $text "\n\\1\"$comment\";" text]} { error "handoff: no comment line in $lib_file" }
+write_file $lib_file $text
