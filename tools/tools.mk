@@ -78,12 +78,18 @@ $(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def $(ECO_SCRIPTS)
 	grep -E '^eco:|^worst slack|^Design area' $(FLOW_DIR)/eco.log
 
 # HAND-OFF VIEWS
-# Netlist, abstract LEF, SPEF and the ss timing view from the final database, beside the GDS and the SDCs.
+# Netlist, abstract and ss timing view from the final database, after the parasitics and before the
+# SDCs of the Makefile's hand-off section. Every view is checked at the end.
 HANDOFF_DIR := build/handoff
+HANDOFF_VIEWS := spe.gds spe.v spe.lef spe_max.spef spe_nom.spef spe_min.spef spe_ss_100C_1v60.lib \
+  spe_func.sdc spe_shift.sdc ihp/spe.v ihp/spe_func.sdc
 handoff: $(FLOW_DIR)/7_eco.gds flow/handoff.tcl
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-spef
 	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
 	  || (tail -30 $(HANDOFF_DIR)/handoff.log; exit 1)
 	cp $(FLOW_DIR)/7_eco.gds $(HANDOFF_DIR)/spe.gds
-	cp $(SDC_FILES) $(HANDOFF_DIR)/
-	for view in spe.v spe.lef spe.spef spe_ss_100C_1v60.lib spe.gds; do test -s $(HANDOFF_DIR)/$$view || { echo "handoff: no $$view"; exit 1; }; done
+	$(MAKE) --no-print-directory handoff-sdc
+	for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "handoff: no $$view"; exit 1; }; done
+	$(MAKE) --no-print-directory handoff-check
