@@ -38,7 +38,7 @@ SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lef)
 
 .PHONY: all synth synth-ihp counts floorplan place cts eco route equiv early check clock-check image congestion sources
-.PHONY: design function signoff signoff-quick handoff ci clean
+.PHONY: design function signoff signoff-quick handoff ci clean paths
 all: place equiv synth-ihp
 
 include tools/tools.mk
@@ -130,6 +130,19 @@ congestion: doc/congestion.png
 doc/congestion.png: $(FLOW_DIR)/congestion.rpt $(FLOW_DIR)/7_eco.def scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/congestion.rpt $(FLOW_DIR)/congestion.mvg
 	convert -size 900x650 xc:white -draw "$$(cat $(FLOW_DIR)/congestion.mvg)" -colors 32 $@
+
+# WORST PATHS
+# The ten worst setup ends at ss and hold ends at ff of each clock, on sign-off's parasitics of the
+# whole run, for the run records.
+PATHS_SPEF_DIR ?= build/signoff/full/parasitics
+paths:
+	@for check in setup:ss_100C_1v60 hold:ff_n40C_1v95; do \
+	  PATHS_KIND=$${check%%:*} PATHS_CORNER=$${check#*:} PATHS_DEF=$(FLOW_DIR)/7_eco.def \
+	    PATHS_SPEF=$(PATHS_SPEF_DIR)/$${check#*:}.spef \
+	    openroad -exit -no_init scripts/worst_paths.tcl > $(FLOW_DIR)/paths_$${check%%:*}.rpt 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/paths_$${check%%:*}.rpt; exit 1; }; \
+	  echo "paths: $(FLOW_DIR)/paths_$${check%%:*}.rpt"; \
+	done
 
 # SIGN-OFF OF FUNCTION
 design:

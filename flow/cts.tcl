@@ -76,7 +76,7 @@ proc leaf_buffers {iterms prefix} {
   set index 0
   foreach group [clusters [pin_points $iterms] $::leaf_sinks $::leaf_reach] {
     lassign [centre_of $group] x y
-    set net [new_clock_net "${prefix}_$index"]
+    set net [new_clock_net "${prefix}_${index}_out"]
     foreach point $group {
       [lindex $point 2] disconnect
       [lindex $point 2] connect $net
