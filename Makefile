@@ -38,7 +38,7 @@ SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lef)
 
 .PHONY: all synth synth-ihp counts floorplan place cts eco route equiv early check clock-check image congestion sources
-.PHONY: design function signoff signoff-quick handoff ci clean paths
+.PHONY: design function signoff signoff-quick handoff ci clean paths clock-map
 all: place equiv synth-ihp
 
 include tools/tools.mk
@@ -143,6 +143,14 @@ paths:
 	    || { tail -5 $(FLOW_DIR)/paths_$${check%%:*}.rpt; exit 1; }; \
 	  echo "paths: $(FLOW_DIR)/paths_$${check%%:*}.rpt"; \
 	done
+
+# CLOCK TREE MAP
+# The trunk, the root and the levels above the leaf buffers of the routed run, as straight links from
+# each cell to its loads, over the die and macro outlines.
+clock-map: doc/clock_tree.png
+doc/clock_tree.png: $(FLOW_DIR)/7_eco.def scripts/clock_map.py scripts/congestion_map.py
+	cd scripts && python3 clock_map.py ../$(FLOW_DIR)/7_eco.def ../$(FLOW_DIR)/clock_map.mvg
+	convert -size 900x650 xc:white -draw "$$(cat $(FLOW_DIR)/clock_map.mvg)" -colors 32 $@
 
 # SIGN-OFF OF FUNCTION
 design:

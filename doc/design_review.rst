@@ -94,10 +94,12 @@ First review
      - A tree rooted at the bank cluster reaches the west registers after about
        5 mm, so the insertion delay exceeds 4.0 ns.
      - medium
-     - A trunk from the south-west corner to the core centre and an H-tree to
-       quadrant taps, 2.2 ns budgeted for the tree below.
-     - the insertion and skew script on the routed tree: met at tt and ff,
-       still missed at ss (4.73 ns, skew 0.89 ns), listed as open
+     - A clock-inverter trunk from the south-west corner to the centre of the
+       leaf drivers, three quarter-split levels below it, and leaf groups
+       balanced on extracted wires (specification, section Clock tree).
+     - the insertion and skew script over every sink on the routed tree of the
+       release run r18: 3.54 ns and 0.33 ns at ss for ``clk``, 3.58 ns and
+       0.33 ns for ``cfg_clk``, met at tt and ff
 
 Second review
 -------------

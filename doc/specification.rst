@@ -563,14 +563,63 @@ review or a failing test, and gets its own record.
 Clock tree
 ----------
 
-Both clocks enter at the south-west corner. A buffered trunk with a
-double-width rule runs to the core centre, clear of the macro channels, and an
-H-tree feeds four quadrant taps, below which the tree builder works. The
-budget is 1.4 ns for the trunk and 2.2 ns for the tree, against the 4.0 ns
-limit on insertion delay, and 0.7 ns of skew. A tree rooted at the bank
-cluster would reach the west column after about 5 mm, 3.7 to 4.2 ns. The
-``cfg_clk`` tree is balanced to the same insertion, so that the single-cycle
-paths between the two clocks see little skew.
+Both clocks enter at the south-west corner, about 2.5 mm of wire from the
+middle of the registers, and the tree must reach every sink within 4.0 ns with
+0.7 ns of skew at ss. The sinks are every register, lockup latch and SRAM
+clock pin of a clock: 7,746 for ``clk`` (5,588 of them behind the units' eight
+clock gates, and 20 SRAM pins) and 210 for ``cfg_clk`` (127 behind the
+register file's gate). Insertion is the mean of the early and late rising
+arrival at the pin, without derate, from the clock's edge at the port, so it
+includes the port's assumed driver. Skew is the spread of that figure over all
+sinks of one clock.
+
+The stage delays at ss set the structure. A ``clkbuf_16`` driving 850 um of
+trunk took 0.47 to 0.54 ns in the first tree, and up to 0.74 ns with four
+branches on it; a ``clkinv_16`` drives 1,000 um of met3 and met4 in 0.22 to
+0.35 ns, because it has one stage where the buffer has two. The trunk is
+therefore built from clock inverters, 1,000 um a stage on met3 and met4 at
+double spacing (the least capacitance this stack offers). It runs along the
+south edge, up the free column beside the west SRAM column and on to the root,
+the centre of all leaf drivers of the clock.
+
+Below the root every register is the same number of stages away:
+
+* free sinks are grouped by place into leaf groups of at most 24 sinks and
+  200 um of half perimeter, each under a ``clkbuf_8``;
+* above the leaf buffers, three levels split each group into quarters of equal
+  count, with a clock inverter at each quarter's centre, and the root holds one
+  inverter for each top quarter, so that the far quarters have a driver each;
+* each clock gate (a ``sdlclkp_4``) sits at the root and drives one buffer for
+  each quarter of its own leaf buffers, and two inverter levels below, so that
+  a gated register sees the gate and a buffer where a free one sees two
+  inverters;
+* a stage longer than 1,150 um gets a buffer half way, because a
+  ``clkbuf_16`` on 1,200 um of met3 left 0.79 ns of slew at a pin.
+
+The budget at ss is about 1.2 ns to the root, 1.5 ns through the tree to the
+leaf buffers and 0.3 ns in the leaf buffers, 3.0 ns against the 4.0 ns limit.
+The stages still differ in load, and the estimates before routing miss by a
+few tenths of a nanosecond, so the ECO stage times each leaf group on the
+extracted wires and puts ``clkbuf_2`` delay buffers (about 0.18 ns each)
+ahead of the early ones, until each group's mean is within half a buffer of
+the latest group of either clock. That also brings ``cfg_clk`` to the arrival
+of ``clk``, which matters because the paths between the two are single-cycle.
+The hold repair runs again after the balance. The routed figures are in the
+Verification table.
+
+Three other structures were weighed:
+
+* A second H-tree level with 16 taps and the tree builder below them. The
+  builder put four to seven levels under each tap or gate (1.1 ns even for 32
+  registers), and a tree of its own from the port reached 4.78 ns at ss.
+* A copy of each unit's clock gate for every leaf group, so that no gate
+  drives across its unit. The copies were made at placement, but the
+  equivalence check of the placed netlist found no partner for them and ended
+  undecided after 20 minutes, where the netlist without copies passes in
+  under a minute. The gates therefore stay one per unit, as synthesized, and
+  only their size and place change in the layout.
+* Quadrant taps as in the first tree, with pad buffers ahead of the early
+  gates. That tree reached 4.74 ns and 0.90 ns of skew at ss.
 
 Power grid
 ----------
@@ -634,9 +683,10 @@ the overflow flags checked) and checks the AXI and trace handshakes.
      - ``cfg_rst_n`` alone with a frame in flight, register reset values, an
        access in the first cycle after it
    * - backpressure
-     - traffic, deadline
+     - traffic, deadline, deadline_r2
      - random and long trace stalls, dropped frames and their flags, frames
-       with slack dropped at their deadline
+       with slack dropped at their deadline; the overflow flag of an R2 frame
+       read back to back around the end of its slack, exact to one R2 sample
    * - tables
      - traffic
      - table access while the engine runs

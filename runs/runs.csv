@@ -11,3 +11,7 @@ r09,2026-12-20,uncommitted,route,0.50,0.00,0.09,0,0,616597,48,twin last trunk bu
 r10,2026-12-20,uncommitted,eco,0.50,0.00,0.09,0,0,555909,48.4,ECO of 15 early SRAM registers (2 clock buffers each); whole sign-off: 27 passed; crossings (unused shift reset entry) and record failed; mutants open; DRC LVS IR routing antenna passed
 r11,2026-12-20,uncommitted,signoff,0.50,0.00,0.09,0,0,555909,48.4,whole sign-off of r10 with the shift reset crossing entry removed; SIGNOFF OPEN (28 passed; mutants open at 24 of 30); runs/signoff.csv recorded
 r12,2026-12-20,ab70fa4,signoff,0.51,0.00,0.09,0,0,555909,48.4,placement repair without the router-only option; rebuilt to GDS; whole sign-off PASS (29 checks); own clock script fails at ss (4.73 ns insertion and 0.89 ns skew)
+r13,2026-12-20,c00b9c1,clock check,,,,,,,,clock script over every sink on the r12 layout: clk 4.740 ns insertion and 0.899 ns skew at ss (fail); tt and ff pass
+r14,2026-12-20,09ccf93,placement,0.24,0.00,0.23,,,,48,scan chains ordered by clock: 59 lockup latches down to 3; chains 991 to 992 flops
+r15,2026-12-20,uncommitted,clock tree,,,,,,,,structures weighed on placed wires: tool tree from the port 4.95 ns; own tree with gate copies 3.49 ns but the equivalence check gives no answer on the copies
+r16,2026-12-20,c38172c,eco,0.29,0.00,0.12,0,0,,,own clock tree routed and balanced on extracted wires: clk 3.15 to 3.50 ns and cfg_clk 3.21 to 3.54 ns at ss; slack limits and clocks of the sign-off pass
