@@ -57,3 +57,13 @@ slack fell from +0.51 ns (r12) to +0.29 ns. The worst ends are now in ``u_loader
 ``u_decimator``, whose registers sit furthest from the root, and whose capture clocks reach them before
 the launch clocks of the loads they feed. Hold at ff rose from +0.085 to +0.116 ns. The release run
 (r18) lists the ten worst paths of each kind.
+
+Until commit 60d05b3 each leaf buffer and the net it drives had the same name. OpenROAD's SPEF reader
+then took the net's internal nodes for pins of the buffer and dropped them, so the figures of the
+steps above, read by the clock script, miss the wire of every leaf net, about 0.03 ns at ss. The
+hand-off's view check found it (view and block 30 to 105 ps apart). The nets are now named apart, and
+the clock script, the hand-off SDC writer and the view check refuse a SPEF that leaves a loaded driver
+unannotated in full. On the old layout the clock script now fails::
+
+    clocks: old.spef leaves 206 drivers unannotated (0 with a load), 634 in part
+    Error: clock_check.tcl, 40 clocks: build/clocks_guard/old.spef does not reach every load, so the clock arrivals cannot be taken from it (first drivers: clock_leaf_cfg_clk_0/X clock_leaf_cfg_clk_1/X clock_leaf_cfg_clk_10/X)

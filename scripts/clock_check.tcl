@@ -1,4 +1,5 @@
 source flow/config.tcl
+source scripts/spef_annotation.tcl
 
 set corner $::env(CLOCK_CORNER)
 set def_file $::env(CLOCK_DEF)
@@ -33,6 +34,7 @@ if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef_file
   read_spef $spef_file
+  check_annotation $spef_file clocks "the clock arrivals cannot be taken from it"
 } else {
   estimate_parasitics -placement
 }

@@ -9,6 +9,8 @@ proc read_file {file_name} {
   return $text
 }
 
+source scripts/spef_annotation.tcl
+
 # The delivered SDC without its drivers, port delays and uncertainty, so that both sides see ideal
 # input edges and zero port delays. The view keeps the derates of every cell and net, as the chip applies
 # them to it, and drops those of the SRAMs, which it does not contain.
@@ -79,7 +81,12 @@ if {$side eq "block"} {
   }
   read_verilog $handoff_dir/spe.v
   link_design spe
+  sta::redirect_string_begin
   read_spef $handoff_dir/spe_max.spef
+  set spef_messages [split [string trim [sta::redirect_string_end]] "\n"]
+  if {[llength $spef_messages]} { puts "compare: [llength $spef_messages] messages reading spe_max.spef, first [lindex $spef_messages 0]" }
+  check_annotation $handoff_dir/spe_max.spef compare "the block cannot be timed from it"
+  if {[llength $spef_messages]} { error "compare: $handoff_dir/spe_max.spef does not read cleanly" }
   read_stripped_sdc $handoff_dir/spe_func.sdc $results_file.sdc \
     {set_driving_cell set_input_delay set_output_delay set_clock_uncertainty}
 } else {

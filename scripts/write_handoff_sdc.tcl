@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/checks.tcl
+source scripts/spef_annotation.tcl
 set kit $::env(HANDOFF_KIT)
 set netlist $::env(HANDOFF_NETLIST)
 set source_sdc $::env(HANDOFF_SOURCE_SDC)
@@ -48,6 +49,7 @@ proc command_kind {line} {
   return $command
 }
 
+
 # LIBRARIES
 # sky130 is read at the three sign-off corners, so that the reference pins suit every corner.
 if {$kit eq "sky130hd"} {
@@ -81,7 +83,19 @@ link_design spe
 # delays count from the register nearest the mean arrival. The IHP netlist has no tree, so its ports
 # count from the ideal clock edge.
 if {$kit eq "sky130hd"} {
-  dict for {corner rc} $corners { read_spef -corner $corner $spef_dir/spe_$rc.spef }
+  dict for {corner rc} $corners {
+    sta::redirect_string_begin
+    read_spef -corner $corner $spef_dir/spe_$rc.spef
+    dict set spef_messages $rc [split [string trim [sta::redirect_string_end]] "\n"]
+  }
+  dict for {corner rc} $corners {
+    set messages [dict get $spef_messages $rc]
+    if {[llength $messages]} { puts "handoff sdc: [llength $messages] messages reading spe_$rc.spef, first [lindex $messages 0]" }
+    sta::set_cmd_scene [sta::find_scene $corner]
+    check_annotation $spef_dir/spe_$rc.spef "handoff sdc" "the clock arrivals cannot be taken from it"
+    if {[llength $messages]} { error "handoff sdc: $spef_dir/spe_$rc.spef does not read cleanly" }
+  }
+  sta::set_cmd_scene [sta::find_scene [lindex [dict keys $corners] 0]]
   set ::clock_tree_built 1
 }
 
