@@ -98,7 +98,7 @@ First review
        leaf drivers, three quarter-split levels below it, and leaf groups
        balanced on extracted wires (specification, section Clock tree).
      - the insertion and skew script over every sink on the routed tree of the
-       release run r18: 3.54 ns and 0.33 ns at ss for ``clk``, 3.58 ns and
+       release run r19: 3.54 ns and 0.33 ns at ss for ``clk``, 3.58 ns and
        0.33 ns for ``cfg_clk``, met at tt and ff
 
 Second review

@@ -9,13 +9,18 @@ interface, and the function and plan in the Spectrum engine specification.
 Placement in the chip
 ---------------------
 
+The block is 2916.86 by 2091.68 um (6,101,200 um2), with its origin at the
+lower-left corner of the die and the core 10.12 um in from the west and east
+edges and 10.88 um from the south and north edges.
+
 * The block's met5 straps continue the chip's grid: one VSS and one VDD strap
   (1.6 um wide) every 27.2 um, VSS centred 13.6 um above a multiple of 27.2 um
   and VDD on the multiples, counted from the block origin. The block origin
   must therefore sit on a multiple of 27.2 um in the chip's coordinates, and
   the chip grid must feed every met5 strap at both of its ends.
 * The block uses met1 to met4 for signals and its own met4 straps; nothing of
-  the chip may cross it below met5.
+  the chip may cross it below met5. The chip may route on met5 between the
+  block's straps, which the abstract leaves open.
 * The clocks and resets enter within 40 um of the south-west corner, which
   faces the chip's clock divider. The sample input is on the west edge
   (towards the down-converter), the trace output on the east, AXI4-Lite on the
@@ -45,9 +50,40 @@ Clocks
      - tester through the clock block
      - edges aligned
 
-The insertion delay inside the block is limited to 4.0 ns and the skew to
-0.7 ns. The neighbours' interface flops must be clocked at the block's mean
-clock arrival, to which the port budgets below are referred.
+The tree inside the block reaches every sink within 4.0 ns with 0.7 ns of
+skew at ss. The neighbours' interface flops must be clocked at the block's
+mean clock arrival, to which the port budgets below are referred. The figures
+are from the clock script on the release layout (run r19), the mean of the
+early and late arrival at each sink, from the clock's edge at the port and
+with the port driver of the constraints (a ``clkbuf_4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean, range (ns)
+     - ``clk`` port registers and SRAMs, mean (ns)
+     - ``cfg_clk`` mean, range (ns)
+   * - ss 100 C 1.60 V
+     - 3.343, 3.211 to 3.540
+     - 3.353
+     - 3.368, 3.244 to 3.578
+   * - tt 25 C 1.80 V
+     - 1.940, 1.832 to 2.062
+     - 1.946
+     - 1.947, 1.883 to 2.073
+   * - ff -40 C 1.95 V
+     - 1.365, 1.273 to 1.461
+     - 1.367
+     - 1.365, 1.316 to 1.454
+
+The ``cfg_clk`` tree is balanced to the arrival of ``clk``, because the paths
+between the two clocks are single-cycle. The port budgets and the hand-off
+SDCs count from the sign-off's mean arrival at the port registers, which takes
+the late arrival with the 5% derate: 3.468 ns for ``clk`` and 3.458 ns for
+``cfg_clk`` at ss, 1.966 and 1.952 ns at tt, 1.341 and 1.326 ns at ff (run
+r19). The port registers lie within 0.16 ns (``clk``) and 0.20 ns
+(``cfg_clk``) of that mean at ss.
 
 Port budgets
 ------------
@@ -92,11 +128,12 @@ Test
 ----
 
 Every register is on one of eight scan chains (``scan_in[k]`` to
-``scan_out[k]``), stitched by location, with lockup latches where a chain
-passes between the two clock trees. In shift mode ``scan_en`` and
-``test_mode`` are high, both resets are held released, and both clocks run at
-25 MHz with aligned edges. ``test_mode`` bypasses the two reset synchronizers,
-so that the resets are controlled from their ports during capture.
+``scan_out[k]``) of 991 or 992 flops, stitched by location. Each chain crosses
+between the two clock trees at most once, with a lockup latch there, three in
+all. In shift mode ``scan_en`` and ``test_mode`` are high, both resets are
+held released, and both clocks run at 25 MHz with aligned edges.
+``test_mode`` bypasses the two reset synchronizers, so that the resets are
+controlled from their ports during capture.
 
 Power
 -----
@@ -105,21 +142,103 @@ The ten SRAMs are counted at 5 mW each. That figure, and all SRAM timing, are
 estimates from the typical-only models of the sky130 SRAM macros, and the SRAM
 arcs carry a 10% derate at every corner. The IR-drop limit of 3% per rail
 holds for the block alone, fed at the ends of its met5 straps; the chip's own
-drop to those points adds to it.
+drop to those points adds to it. The release run r19 reads 0.354% on VDD and
+0.351% on VSS, at ``u_bank1`` (an estimate, as the SRAM power is), and 134 mW
+for the workload at tt, of which the SRAMs' 50 mW is an estimate.
+
+Metal fill
+----------
+
+The block is delivered without metal fill, and the chip fills it. Only the
+kit's filler and tap cells are placed. We chose this because the density
+rules of sky130 are judged over windows of the whole chip, and a window
+across the block's edge cannot be judged from the block alone. The chip's fill
+must keep the rules' spacing to the block's wires on met1 to met4, and must
+leave the ten SRAM macros as they are, since they carry their own layout. The
+block's timing is extracted without fill. Fill beside a wire adds to its
+capacitance, so the chip must time the block with its fill in, against the
+setup slack of +0.305 ns at ss and the hold slack of +0.145 ns at ff (run
+r19). The upper clock nets run at double spacing on met3 and met4, which
+keeps fill further from them than from other wires.
 
 Hand-off views
 --------------
 
+``make handoff`` writes every view of release 1.0 into ``build/handoff`` from
+the routed layout after the ECO, then reads each one back as the chip will
+read it. The netlist, the abstract and the timing view come from the router's
+final database. The parasitics are extracted from the routed DEF with the
+kit's rule files, as sign-off extracts them, and the SDCs are written from
+the project's constraints in a session that has read the hand-off netlist and
+those parasitics.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-   * - GDS (merged with the SRAM GDS), LEF, final netlist, SPEF at each corner,
-       SDC of each mode, Liberty at ss
-     - ``make handoff``
-   * - IHP reference netlist with its SDC
-     - ``make synth-ihp``
+   * - File
+     - What it is
+     - How it is made
+     - What it leaves out
+   * - ``spe.gds``
+     - layout, merged with the cell and SRAM layouts
+     - copy of the GDS of ``make route``
+     - metal fill; the pin shapes are on the pin datatype (16) only, so the
+       chip's wires must reach the drawn wire behind each pin
+   * - ``spe.v``
+     - flat netlist of the routed block
+     - the router's ``write_verilog``
+     - fill and tap cells, which have no logic, and supply connections
+   * - ``spe.lef``
+     - abstract: signal pins, VDD and VSS straps on met5 as pins,
+       obstructions
+     - the router's abstract with every used layer closed, and met5 opened
+       again
+     - every detail below met5, which is closed over the whole block (met1 to
+       met4, li1 and the wells)
+   * - ``spe_max.spef``, ``spe_nom.spef``, ``spe_min.spef``
+     - parasitics with max, nominal and min RC, for ss, tt and ff
+     - OpenROAD's extraction with the kit's rule files, as sign-off
+     - the supply nets
+   * - ``spe_ss_100C_1v60.lib``
+     - timing view of the func mode at ss 100 C 1.60 V with max RC
+     - the router's timing model, with the slow corner alone and no port
+       drivers
+     - tt and ff, the shift mode, power, clock uncertainty
+   * - ``spe_func.sdc``, ``spe_shift.sdc``
+     - self-contained constraints of each mode for ``spe.v``
+     - ``write_sdc`` after reading the project's constraints at the three
+       sign-off corners
+     - the chip's own clocking; the reasons for the exceptions are in the
+       header
+   * - ``ihp/spe.v``, ``ihp/spe_func.sdc``
+     - IHP SG13G2 reference netlist and its func constraints
+     - ``make synth-ihp``, then ``write_sdc`` at the slow corner with sg13g2
+       drivers
+     - layout, parasitics, clock tree (its clocks are ideal), the shift mode
+
+Port delays in the sky130 SDCs count from the clock pin named by
+``-reference_pin``, the register nearest the block's mean clock arrival at
+all three corners, and the header of each SDC gives the mean arrivals. The
+SDCs need no file of the project or of the sign-off installation.
+
+The timing view holds the clock tree of the block, so its arcs start at the
+clock port. Its setup and hold checks already contain the 5% derates and its
+delay arcs do not, so the chip must time it with the same 5% cell derates.
+
+``make handoff-check`` runs three checks, and ``make handoff`` ends with it:
+
+* every delivered SDC is read in a fresh OpenSTA session with its netlist
+  and the kit's Liberty, and a name that matches nothing, an unknown command,
+  an unclocked register or an endpoint that no constraint times fails it;
+* the timing view is compared with the routed block at ss on the sample
+  input, the trace output and the AXI4-Lite data, and every bit must agree
+  within 20 ps;
+* the abstract must place every signal pin on the edge and layer of the
+  layout, close met1 to met4 over the block, and carry each met5 strap of the
+  layout as a VDD or VSS pin on the 27.2 um grid.
+
+In the release run r19 all three checks passed. The view agreed with the
+routed block within 5 ps on every bit of the compared ports.
 
 Macro and clock-cell map
 ------------------------
@@ -142,7 +261,8 @@ Macro and clock-cell map
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
    * - ``spe_clock_gate``
      - one per unit
-     - ``sky130_fd_sc_hd__sdlclkp_1``
+     - ``sky130_fd_sc_hd__sdlclkp_1`` in the netlist, sized to
+       ``sdlclkp_4`` by the clock tree stage
      - ``sg13g2_slgcp_1``
 
 Each RAM wrapper presents read data in the cycle after the address on both

@@ -566,7 +566,7 @@ Clock tree
 Both clocks enter at the south-west corner, about 2.5 mm of wire from the
 middle of the registers, and the tree must reach every sink within 4.0 ns with
 0.7 ns of skew at ss. The sinks are every register, lockup latch and SRAM
-clock pin of a clock: 7,746 for ``clk`` (5,588 of them behind the units' eight
+clock pin of a clock: 7,746 for ``clk`` (5,620 of them behind the units' eight
 clock gates, and 20 SRAM pins) and 210 for ``cfg_clk`` (127 behind the
 register file's gate). Insertion is the mean of the early and late rising
 arrival at the pin, without derate, from the clock's edge at the port, so it
@@ -596,16 +596,21 @@ Below the root every register is the same number of stages away:
 * a stage longer than 1,150 um gets a buffer half way, because a
   ``clkbuf_16`` on 1,200 um of met3 left 0.79 ns of slew at a pin.
 
-The budget at ss is about 1.2 ns to the root, 1.5 ns through the tree to the
-leaf buffers and 0.3 ns in the leaf buffers, 3.0 ns against the 4.0 ns limit.
+The budget at ss is about 1.2 ns to the root, 1.7 ns through the three levels
+and 0.3 ns in the leaf buffers, 3.2 ns against the 4.0 ns limit, which leaves
+room for the balance below and for the routed extraction. The release run r19
+reads 1.18 ns at the root and 3.54 ns at the latest sink.
+
 The stages still differ in load, and the estimates before routing miss by a
 few tenths of a nanosecond, so the ECO stage times each leaf group on the
 extracted wires and puts ``clkbuf_2`` delay buffers (about 0.18 ns each)
 ahead of the early ones, until each group's mean is within half a buffer of
 the latest group of either clock. That also brings ``cfg_clk`` to the arrival
 of ``clk``, which matters because the paths between the two are single-cycle.
-The hold repair runs again after the balance. The routed figures are in the
-Verification table.
+The hold repair runs again after the balance. On the release layout (run
+r19) the clock script reads 3.21 to 3.54 ns for ``clk`` and 3.24 to 3.58 ns
+for ``cfg_clk`` at ss, with 2,322 delay buffers ahead of 689 of the 697 leaf
+drivers.
 
 Three other structures were weighed:
 

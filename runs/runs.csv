@@ -15,3 +15,6 @@ r13,2026-12-20,c00b9c1,clock check,,,,,,,,clock script over every sink on the r1
 r14,2026-12-20,09ccf93,placement,0.24,0.00,0.23,,,,48,scan chains ordered by clock: 59 lockup latches down to 3; chains 991 to 992 flops
 r15,2026-12-20,uncommitted,clock tree,,,,,,,,structures weighed on placed wires: tool tree from the port 4.95 ns; own tree with gate copies 3.49 ns but the equivalence check gives no answer on the copies
 r16,2026-12-20,c38172c,eco,0.29,0.00,0.12,0,0,,,own clock tree routed and balanced on extracted wires: clk 3.15 to 3.50 ns and cfg_clk 3.21 to 3.54 ns at ss; slack limits and clocks of the sign-off pass
+r17,2026-12-20,b872aa1,function,,,,,,,,second mutant pass: deadline_r2 segment kills control mutant 90; 26 of 30 and 19 of 20; five survivors listed
+r18,2026-12-20,60d05b3,signoff,0.31,0.00,0.14,0,0,573070,,release run from a clean clone: 29 checks passed and record failed on the moved figures; own checks and clock script pass; hand-off passed
+r19,2026-12-20,3ddf1fa,release,0.31,0.00,0.14,0,0,573070,,release 1.0 from a clean clone: SIGNOFF PASS (30 checks); own checks and clock script pass at every corner; make handoff passed its three checks

@@ -12,34 +12,38 @@ The block is closed on sky130hd at 75 MHz at the ss corner (1.60 V, 100 C),
 one flat hardened block with ten SRAM macros. The IHP SG13G2 build is the
 reference: the same RTL, only synthesized at its slow corner.
 
-![placed layout](doc/layout.png)
+![routed layout of release 1.0](doc/layout.png)
+
+The clock tree of the release (trunk, root and the levels above the leaf
+buffers) is drawn in `doc/clock_tree.png`.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of the routed
-layout (run r12 on commit ab70fa4) gives SIGNOFF PASS, but the project's own
-clock script misses the insertion-delay and skew targets at ss, and that miss
-stays open in `signoff/pending`. The RTL is frozen (see the specification,
-section RTL freeze), with the outline fixed at 2916.86 by 2091.68 um of die.
+This is release 1.0. The release run r19 (`make signoff` and `make handoff`
+on a clean checkout of commit 3ddf1fa) gives **SIGNOFF PASS** (30 checks), and every own
+check passes, among them the clock script over every sink at ss, tt and ff.
+The RTL is frozen (see the specification, section RTL freeze), with the
+outline fixed at 2916.86 by 2091.68 um of die.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.51 ns slack (func), +14.14 ns (shift) | sign-off r12 |
-| Hold at ss and ff, 50 ps uncertainty | 0 | +0.09 ns at ff, +0.44 ns at ss | sign-off r12 |
-| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met (inside the slack above) | sign-off r12 |
-| Clock insertion delay, port registers and SRAM pins | 4.0 ns | **4.73 ns at ss** (2.75 tt, 1.91 ff) | clock script, r12 layout |
-| Clock skew, port registers and SRAM pins | 0.7 ns | **0.89 ns at ss** (0.52 tt, 0.36 ff) | clock script, r12 layout |
-| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.36% VDD, 0.35% VSS | sign-off r12 |
-| Utilization at RTL freeze | 45% | 45% at synthesis, 48.4% routed | floorplan, sign-off r12 |
-| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r12 |
-| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r12 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.305 ns slack (func), +14.69 ns (shift) | sign-off r19 |
+| Hold at ss and ff, 50 ps uncertainty | 0 | +0.145 ns at ff, +0.506 ns at ss | sign-off r19 |
+| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew 0.16 ns (clk), 0.20 ns (cfg_clk) | sign-off r19 |
+| Clock insertion delay, every sink | 4.0 ns at ss | 3.54 ns clk, 3.58 ns cfg_clk (2.07 tt, 1.46 ff) | clock script, r19 |
+| Clock skew, every sink | 0.7 ns at ss | 0.33 ns clk, 0.33 ns cfg_clk (0.23 tt, 0.19 ff) | clock script, r19 |
+| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.35% VDD, 0.35% VSS | sign-off r19 |
+| Utilization at RTL freeze | 45% | 45% at synthesis, 47.6% of the core routed (bound 48%) | floorplan, own check r19 |
+| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r19 |
+| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r19 |
 | Complex multipliers | 2 to 3 | 3 | bench workload |
-| Planned size | about 38,000 cells | 41,998 by unit, 40,333 flat | synthesis on commit 57808aa, sign-off r12 |
-| DRC, LVS, antennas | clean | clean | sign-off r12 |
-| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r12 (gatesim), own checks |
-| Coverage, lines and branches | 90% | 99.7%, 98.0% | sign-off r12 |
-| Mutants, general and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off r12 |
-| Power, workload at tt | | 127 mW (SRAMs 50 mW of it, an estimate) | sign-off r12 |
+| Planned size | about 38,000 cells | 41,998 by unit, 40,333 flat | synthesis on commit 57808aa, sign-off r19 |
+| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r19 |
+| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r19 (gatesim), own checks |
+| Coverage, lines and branches | 90% | 99.7%, 98.0% | sign-off r19 |
+| Mutants, general and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off r19 |
+| Scan chains | 8, balanced | 8 of 991 or 992 flops, 3 lockup latches | scan shift check, r19 |
+| Power, workload at tt | | 134 mW (SRAMs 50 mW of it, an estimate) | sign-off r19 |
 
 SRAM timing and power rest on typical-only models, derated by 10%, so every
 figure that touches an SRAM is an estimate.
@@ -49,27 +53,35 @@ Closed:
 - Specification, interface, review table, bit-exact and schedule models.
 - RTL of every unit, testbench with twelve runs, coverage and mutants.
 - Constraints by mode, synthesis (sky130hd and the IHP reference), floorplan,
-  power grid, scan (eight chains, lockup latches), placement, clock tree,
-  routing, ECO stage, GDS merged with the SRAM GDS, hand-off views
-  (`make handoff`).
+  power grid, scan (eight chains, each crossing between the clock trees at
+  most once), placement, clock tree (specification, section Clock tree),
+  routing, ECO stage with the clock balance, GDS merged with the SRAM GDS.
+- Hand-off views of release 1.0 (`make handoff`, see the integration notes):
+  self-contained SDCs, SPEF at three RC corners, ss timing view, abstract,
+  netlist, GDS, IHP netlist and SDC, each checked as the chip will read it.
 - Own checks: scan shift through every chain, no unknown control output after
   reset, the IHP netlist through the testbench and the equivalence check,
-  only the kit wrappers differ, utilization.
+  only the kit wrappers differ, utilization, clock insertion and skew over
+  every sink.
+- Metal fill: the block is delivered unfilled and the chip fills it
+  (integration notes, section Metal fill).
 
 Open:
 
-- Clock insertion delay and skew at ss (own clock script). The trunk and tap
-  take 1.9 ns and four to five tree levels follow; meeting 4.0 ns needs about
-  two levels fewer.
-- No metal fill was added and metal density is not checked.
+- Five mutants survive (runs/r17.rst). Two change no output in a zero-delay
+  simulation and were not proved equivalent; three move only the admission
+  cycle of a frame with slack, which the specification does not fix to the
+  cycle. The general draw meets its bar with no margin.
 - The admission estimate ignores trace backpressure, so steady moderate
   backpressure can drop 512-point frames (specification, section Admission).
 - Only `COMPLEX_MULTIPLIERS` = 3 is built.
-- `make signoff` has not been run in one go from a clean checkout. A clean
-  clone rebuilt the layout through GDS and the hand-off views with a DEF
-  identical to the signed-off one, and the sign-off command and the own checks
-  ran on that layout in the working tree.
-
+- The timing with the chip's metal fill in is not checked; the block is timed
+  without fill.
+- The clock slew at tt is 141 ps against the sign-off's 150 ps limit, on a
+  leaf of the decimator.
+- The clock gates are not copied per region: the equivalence check gives no
+  answer on copied gates (runs/r15.rst), so each unit keeps one gate at the
+  root and a subtree of its own.
 
 ## Building and testing
 
@@ -84,13 +96,16 @@ check, and the IHP synthesis.
 | `make ci` | the CI checks above |
 | `make bench-verilator`, `make bench` | the twelve testbench runs in Verilator and in the four-state simulator |
 | `make place` | synthesis, floorplan, scan, placement |
-| `make route` | clock tree, routing, GDS |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make route` | clock tree, routing, ECO with the clock balance, GDS |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command, the project's own checks and the clock script |
+| `make handoff` | the hand-off views of release 1.0 and their checks (after `make signoff`) |
+| `make clock-check` | clock insertion and skew over every sink at ss, tt and ff |
+| `make paths`, `make image`, `make clock-map` | worst paths for the run records, the layout picture, the clock tree map |
 | `make synth-ihp` | the IHP reference netlist |
 
 The project needs the `signoff` command (the project's sign-off; only
-SIGNOFF PASS is signed off), OpenROAD, Yosys, Verilator, KLayout, Python 3
-with NumPy, and the synthesis, layout, simulation and equivalence tools named
+SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys, Verilator,
+KLayout, ImageMagick, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools named
 in `tools/README.rst`, which also gives their versions and which tool runs
 each step. The PDKs are sky130A (sky130_fd_sc_hd and the sky130 SRAM macros)
 and ihp-sg13g2, found through `PDK_ROOT`.
@@ -107,7 +122,7 @@ and ihp-sg13g2, found through `PDK_ROOT`.
   real-time list
 - Integration notes (`doc/integration.rst`): for the chip integrator
 - Runs (`runs/`): the table of layout runs and a record of each run that
-  decided something
+  decided something; r19 is the release run
 
 ## Repository
 
@@ -119,6 +134,6 @@ and ihp-sg13g2, found through `PDK_ROOT`.
 | `tests/cases/` | testbench vectors and their generator |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree and routing scripts |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits and the IR feed points |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
