@@ -78,17 +78,22 @@ $(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def $(ECO_SCRIPTS)
 	grep -E '^eco:|^worst slack|^Design area' $(FLOW_DIR)/eco.log
 
 # HAND-OFF VIEWS
-# Netlist, abstract and ss timing view from the final database, after the parasitics and before the
-# SDCs of the Makefile's hand-off section. Every view is checked at the end.
+# Netlist and abstract from the final database, then one session for each corner's timing view, after
+# the parasitics and before the SDCs of the Makefile's hand-off section. Every view is checked at the end.
 HANDOFF_DIR := build/handoff
-HANDOFF_VIEWS := spe.gds spe.v spe.lef spe_max.spef spe_nom.spef spe_min.spef spe_ss_100C_1v60.lib \
+HANDOFF_VIEWS := spe.gds spe.v spe.lef spe_max.spef spe_nom.spef spe_min.spef \
+  spe_ss_100C_1v60.lib spe_tt_025C_1v80.lib spe_ff_n40C_1v95.lib \
   spe_func.sdc spe_shift.sdc ihp/spe.v ihp/spe_func.sdc
-handoff: $(FLOW_DIR)/7_eco.gds flow/handoff.tcl
+handoff: $(FLOW_DIR)/7_eco.gds flow/handoff.tcl flow/handoff_view.tcl
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory handoff-spef
 	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
 	  || (tail -30 $(HANDOFF_DIR)/handoff.log; exit 1)
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(PNR_TOOL) -exit flow/handoff_view.tcl \
+	    > $(HANDOFF_DIR)/view_$$corner.log 2>&1 || { tail -30 $(HANDOFF_DIR)/view_$$corner.log; exit 1; }; \
+	done
 	cp $(FLOW_DIR)/7_eco.gds $(HANDOFF_DIR)/spe.gds
 	$(MAKE) --no-print-directory handoff-sdc
 	for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "handoff: no $$view"; exit 1; }; done
