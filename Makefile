@@ -173,10 +173,12 @@ signoff-quick: route
 	signoff run signoff/spe.toml -j 8 --only slack,electrical,clocks --out build/signoff/quick
 
 # HAND-OFF
-# The router writes the netlist, the abstract and the ss timing view; the parasitics come from the routed
-# DEF as sign-off extracts them, and the SDCs from the project's constraints on the hand-off netlist.
-# Every view is then read back and checked as the chip will read it.
+# The router writes the netlist and the abstract, then the timing view of each sign-off corner in a
+# session of its own; the parasitics come from the routed DEF as sign-off extracts them, and the SDCs
+# from the project's constraints on the hand-off netlist. Every view is then read back and checked as
+# the chip will read it.
 HANDOFF_RELEASE := 1.0
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_THREADS ?= 4
 HANDOFF_DEF ?= $(FLOW_DIR)/7_eco.def
 HANDOFF_IHP_NETLIST ?= $(IHP_DIR)/spe.v
@@ -235,15 +237,22 @@ handoff-sdc-check: scripts/check_handoff_sdc.tcl
 	done; \
 	test $$failed -eq 0
 
+# Each view against the routed block at its own corner, one corner a session on both sides.
 handoff-model-check: scripts/compare_timing_model.tcl
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@for side in block model; do \
-	  COMPARE_SIDE=$$side COMPARE_DIR=$(HANDOFF_DIR) COMPARE_RESULTS=$(HANDOFF_CHECK_DIR)/model_block.txt \
-	    timeout 600 sta -no_init -exit scripts/compare_timing_model.tcl > $(HANDOFF_CHECK_DIR)/model_$$side.log 2>&1 \
-	    || { sed -n '/^arc /,$$p' $(HANDOFF_CHECK_DIR)/model_$$side.log; grep '^Error' $(HANDOFF_CHECK_DIR)/model_$$side.log; exit 1; }; \
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for side in block model; do \
+	    log=$(HANDOFF_CHECK_DIR)/model_$${corner}_$$side.log; \
+	    COMPARE_CORNER=$$corner COMPARE_SIDE=$$side COMPARE_DIR=$(HANDOFF_DIR) \
+	      COMPARE_RESULTS=$(HANDOFF_CHECK_DIR)/model_$${corner}_block.txt \
+	      timeout 600 sta -no_init -exit scripts/compare_timing_model.tcl > $$log 2>&1 || break; \
+	  done; \
+	  sed -n '/^arc /,$$p' $$log; \
+	  grep '^Error' $$log; \
+	  grep -qx "compare: $$corner passed" $$log || failed=1; \
 	done; \
-	sed -n '/^arc /,$$p' $(HANDOFF_CHECK_DIR)/model_model.log; \
-	grep -qx 'compare: passed' $(HANDOFF_CHECK_DIR)/model_model.log
+	test $$failed -eq 0
 
 handoff-lef-check: scripts/check_abstract.py
 	python3 scripts/check_abstract.py $(HANDOFF_DIR)/spe.lef $(HANDOFF_DEF) --release $(HANDOFF_RELEASE)

@@ -166,7 +166,7 @@ Hand-off views
 
 ``make handoff`` writes every view of release 1.0 into ``build/handoff`` from
 the routed layout after the ECO, then reads each one back as the chip will
-read it. The netlist, the abstract and the timing view come from the router's
+read it. The netlist, the abstract and the timing views come from the router's
 final database. The parasitics are extracted from the routed DEF with the
 kit's rule files, as sign-off extracts them, and the SDCs are written from
 the project's constraints in a session that has read the hand-off netlist and
@@ -199,11 +199,13 @@ those parasitics.
      - parasitics with max, nominal and min RC, for ss, tt and ff
      - OpenROAD's extraction with the kit's rule files, as sign-off
      - the supply nets
-   * - ``spe_ss_100C_1v60.lib``
-     - timing view of the func mode at ss 100 C 1.60 V with max RC
-     - the router's timing model, with the slow corner alone and no port
-       drivers
-     - tt and ff, the shift mode, power, clock uncertainty
+   * - ``spe_ss_100C_1v60.lib``, ``spe_tt_025C_1v80.lib``,
+       ``spe_ff_n40C_1v95.lib``
+     - timing views of the func mode at ss 100 C 1.60 V with max RC, tt
+       25 C 1.80 V with nominal RC and ff -40 C 1.95 V with min RC
+     - the router's timing model, one session for each corner with only that
+       corner's cell Liberty and SPEF, and no port drivers
+     - the shift mode, power, clock uncertainty
    * - ``spe_func.sdc``, ``spe_shift.sdc``
      - self-contained constraints of each mode for ``spe.v``
      - ``write_sdc`` after reading the project's constraints at the three
@@ -221,24 +223,47 @@ Port delays in the sky130 SDCs count from the clock pin named by
 all three corners, and the header of each SDC gives the mean arrivals. The
 SDCs need no file of the project or of the sign-off installation.
 
-The timing view holds the clock tree of the block, so its arcs start at the
-clock port. Its setup and hold checks already contain the 5% derates and its
-delay arcs do not, so the chip must time it with the same 5% cell derates.
+Each timing view holds the clock tree of the block, so its arcs start at the
+clock port. Their setup and hold checks already contain the 5% derates and
+their delay arcs do not, so the chip must time them with the same 5% cell
+derates. The chip times the block at each corner with that corner's view. The
+SRAM arcs inside every view come from the SRAMs' typical model, as at
+sign-off.
+
+Each view is written in a session that has loaded only its own corner, so
+that no delay of another corner can reach it. A fast view written with the
+slow corner loaded can carry the slow clock to output, which would hide hold
+misses at the chip.
 
 ``make handoff-check`` runs three checks, and ``make handoff`` ends with it:
 
 * every delivered SDC is read in a fresh OpenSTA session with its netlist
   and the kit's Liberty, and a name that matches nothing, an unknown command,
   an unclocked register or an endpoint that no constraint times fails it;
-* the timing view is compared with the routed block at ss on the sample
-  input, the trace output and the AXI4-Lite data, and every bit must agree
-  within 20 ps;
+* each timing view is compared with the routed block at its own corner, one
+  corner to a session on both sides, on the sample input, the trace output
+  and the AXI4-Lite data. Every bit must agree within 20 ps, and a missing
+  view, arc or bit fails the check;
 * the abstract must place every signal pin on the edge and layer of the
   layout, close met1 to met4 over the block, and carry each met5 strap of the
   layout as a VDD or VSS pin on the 27.2 um grid.
 
-In the release run r19 all three checks passed. The view agreed with the
-routed block within 5 ps on every bit of the compared ports.
+In the release run r19 all three checks passed. The ss view agreed with the
+routed block within 5 ps on every bit of the compared ports. The tt and ff
+views were added after r19. On a layout rebuilt from the sources of r19, the
+ss view gave the same figures, and the largest differences over all bits were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Largest difference (ps)
+   * - ``spe_ss_100C_1v60.lib``
+     - 5
+   * - ``spe_tt_025C_1v80.lib``
+     - 4
+   * - ``spe_ff_n40C_1v95.lib``
+     - 2
 
 Macro and clock-cell map
 ------------------------

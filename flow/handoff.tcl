@@ -3,8 +3,7 @@ source flow/checks.tcl
 set handoff_dir $::env(HANDOFF_DIR)
 set release $::env(HANDOFF_RELEASE)
 
-# DESIGN AT SS
-# Only the slow corner is loaded, because the timing view takes its delays from every corner of the session.
+# DESIGN
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
@@ -48,21 +47,3 @@ if {$obstructions < 0 || ![regsub {\n *LAYER met5 ;\n(?: *RECT [^\n]*;\n)+} $tai
 set header "# spe release $release, abstract of the routed block, written by flow/handoff.tcl\n"
 write_file $lef_file "$header[string range $text 0 $obstructions-1]$tail"
 
-# TIMING VIEW AT SS
-# The ports get no driving cell here, because write_timing_model counts a driver into every arc, and
-# the chip, which times the view with its own drivers, would count it twice and read hold too late.
-read_spef $handoff_dir/spe_max.spef
-set ::clock_tree_built 1
-rename set_driving_cell handoff_set_driving_cell
-proc set_driving_cell {args} {}
-read_constraints $::env(FLOW_SDC)
-rename set_driving_cell {}
-rename handoff_set_driving_cell set_driving_cell
-set_propagated_clock [all_clocks]
-
-set lib_file $handoff_dir/spe_ss_100C_1v60.lib
-write_timing_model -library_name spe_ss_100C_1v60 $lib_file
-set comment "spe release $release, func mode at ss 100C 1.60V with max RC and ideal input edges, written by flow/handoff.tcl"
-set text [read_file $lib_file]
-if {![regsub {\n( *comment : )"[^"\n]*";} $text "\n\\1\"$comment\";" text]} { error "handoff: no comment line in $lib_file" }
-write_file $lib_file $text

@@ -1,4 +1,5 @@
 set side $::env(COMPARE_SIDE)
+set corner $::env(COMPARE_CORNER)
 set handoff_dir $::env(COMPARE_DIR)
 set results_file $::env(COMPARE_RESULTS)
 
@@ -72,27 +73,33 @@ proc measure {arcs} {
   return $found
 }
 
+# Each side loads one corner, the block with the parasitics that sign-off pairs with it.
+set rc_corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+if {![dict exists $rc_corners $corner]} { error "compare: $corner is no sign-off corner" }
+set spef_file $handoff_dir/spe_[dict get $rc_corners $corner].spef
+
 if {$side eq "block"} {
-  # ROUTED BLOCK AT SS
+  # ROUTED BLOCK
   set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-  read_liberty $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+  read_liberty $lib_dir/sky130_fd_sc_hd__$corner.lib
   foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
     read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${name}_TT_1p8V_25C.lib
   }
   read_verilog $handoff_dir/spe.v
   link_design spe
   sta::redirect_string_begin
-  read_spef $handoff_dir/spe_max.spef
+  read_spef $spef_file
   set spef_messages [split [string trim [sta::redirect_string_end]] "\n"]
-  if {[llength $spef_messages]} { puts "compare: [llength $spef_messages] messages reading spe_max.spef, first [lindex $spef_messages 0]" }
-  check_annotation $handoff_dir/spe_max.spef compare "the block cannot be timed from it"
-  if {[llength $spef_messages]} { error "compare: $handoff_dir/spe_max.spef does not read cleanly" }
+  if {[llength $spef_messages]} { puts "compare: [llength $spef_messages] messages reading [file tail $spef_file], first [lindex $spef_messages 0]" }
+  check_annotation $spef_file compare "the block cannot be timed from it"
+  if {[llength $spef_messages]} { error "compare: $spef_file does not read cleanly" }
   read_stripped_sdc $handoff_dir/spe_func.sdc $results_file.sdc \
     {set_driving_cell set_input_delay set_output_delay set_clock_uncertainty}
 } else {
   # TIMING VIEW
   # The view is instantiated in a wrapper with the ports of the block, taken from the netlist.
-  read_liberty $handoff_dir/spe_ss_100C_1v60.lib
+  read_liberty $handoff_dir/spe_$corner.lib
+  if {![llength [get_libs -quiet spe_$corner]]} { error "compare: spe_$corner.lib holds no library spe_$corner" }
   set netlist [read_file $handoff_dir/spe.v]
   if {![regexp {module spe ?\(([^;]*)\);} $netlist -> port_list]} { error "compare: no module spe in $handoff_dir/spe.v" }
   set declarations [regexp -all -inline -line {^\s*(?:input|output|inout)\s[^;]*;} $netlist]
@@ -127,7 +134,7 @@ if {$side eq "block"} {
   set channel [open $results_file w]
   puts $channel $values
   close $channel
-  puts "compare: block values written to $results_file"
+  puts "compare: block values at $corner written to $results_file"
   exit 0
 }
 
@@ -139,6 +146,13 @@ set tolerance 0.020
 set block_values [read_file $results_file]
 set worst 0.0
 set faults {}
+dict for {name arc} $arcs {
+  if {![dict exists $values $name]} { lappend faults "$name: no bit in the view" }
+  if {![dict exists $block_values $name]} { lappend faults "$name: no bit on the block side"; continue }
+  dict for {port block} [dict get $block_values $name] {
+    if {![dict exists $values $name $port]} { lappend faults "$name: $port missing in the view" }
+  }
+}
 puts [format "%-30s %-16s %10s %10s %10s" arc "worst bit" "view (ns)" "block (ns)" "diff (ns)"]
 dict for {name ports} $values {
   set shown ""
@@ -155,12 +169,13 @@ dict for {name ports} $values {
       set shown_value $value
     }
   }
+  if {$shown eq ""} continue
   puts [format "%-30s %-16s %10.3f %10.3f %10.3f" $name $shown $shown_value $shown_block [expr {$shown_value - $shown_block}]]
 }
-puts [format "compare: largest difference over all bits %.3f ns, tolerance %.3f ns" $worst $tolerance]
+puts [format "compare: %s largest difference over all bits %.3f ns, tolerance %.3f ns" $corner $worst $tolerance]
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 19] { puts "compare: $fault" }
-  puts "compare: FAILED, [llength $faults] bits outside the tolerance"
+  puts "compare: $corner FAILED, [llength $faults] bits missing or outside the tolerance"
   exit 1
 }
-puts "compare: passed"
+puts "compare: $corner passed"

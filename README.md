@@ -57,8 +57,9 @@ Closed:
   most once), placement, clock tree (specification, section Clock tree),
   routing, ECO stage with the clock balance, GDS merged with the SRAM GDS.
 - Hand-off views of release 1.0 (`make handoff`, see the integration notes):
-  self-contained SDCs, SPEF at three RC corners, ss timing view, abstract,
-  netlist, GDS, IHP netlist and SDC, each checked as the chip will read it.
+  self-contained SDCs, SPEF at three RC corners, timing views at ss, tt and
+  ff, abstract, netlist, GDS, IHP netlist and SDC, each checked as the chip
+  will read it.
 - Own checks: scan shift through every chain, no unknown control output after
   reset, the IHP netlist through the testbench and the equivalence check,
   only the kit wrappers differ, utilization, clock insertion and skew over
