@@ -309,6 +309,46 @@ happens even with steady moderate backpressure: with R0 at 512 points and R1
 and R2 at 64, ``trace_ready`` low about one cycle in four dropped 4 of 15 R0
 frames in a scratch run, although the trace port had capacity to spare.
 
+Admission estimate
+~~~~~~~~~~~~~~~~~~
+
+The estimate is kept in cycles. For a frame of N points and K bins per point
+the budget is E = L + 8 + P + U + 40, with the load L (39, 77, 154 and 307
+cycles for 64 to 512 points), the passes P (72, 120, 288 and 544), the unload
+U = N/K and 40 cycles of pipeline to the detector.
+
+Each busy half h keeps a remaining time R(h), which changes every cycle:
+
+* at the grant, R = max(E + A(o), B(o) + U), where o is the other half;
+* when a load starts in the other half and h has not reached its unload, R
+  grows by that load's L;
+* from the third cycle of its unload, R = G * 4/K + G/8 + 16, where G is the
+  number of groups of four bins still to read (at four bins per point the
+  detector takes eight groups in nine cycles);
+* from the third cycle of its passes, R = C + 16 + L' + U, where C is the
+  number of butterflies and drains left in its passes plus 9 and L' the load
+  cycles still to run;
+* otherwise R falls by one, but not below P + U before the last butterfly and
+  U + 16 after it.
+
+The progress counts reach the scheduler through registers, which is why they
+are used from the third cycle of a phase. A(h) = max(R(h) - U(h), 0) + N(h)/4
+is the time until h stops taking port B from another frame, B(h) = R(h) + 16
+the time until its unload has left the detector, and both are zero for a free
+half. Both are a cycle old when used.
+
+The waiting frame X with the earliest deadline is the candidate. Its target
+is half 0 if that is free, else half 1, and o is the other half. Its finish is
+F = max(E(X) + A(o), B(o) + U(X)). For each resolution r at 512 points, T(r)
+is the time to its next frame end at the highest input rate: the samples of r
+still to come times 6 * 4^r cycles, at most 8,191. The other half's free time
+is D = R(o), plus L(X) while o has not reached its unload, because the
+candidate's load holds o's passes. X is admitted if no T(r) is below F, or if
+at most one T(r) is below F + 320 and o is free or D <= T(r) for every r with
+T(r) below F. The check takes four cycles from the choice of the candidate to
+the grant. A grant of either half in the last four cycles, or a 512-point
+frame due in the cycle of the grant, voids it.
+
 A half is free again in the cycle after its last unload read is issued, and
 ``BUSY`` follows the halves. If ``ENABLE`` is set again while a granted load
 still reads the overlap buffers, the engine starts only after that load ends,
@@ -677,8 +717,10 @@ the overflow flags checked) and checks the AXI and trace handshakes.
      - sizes 64 to 512, overlaps 0 to 50%, every detector; frames with slack
        refused and waiting beside 512-point frames
    * - two_due
-     - two_due, odd_start
-     - two 512-point frames due together; frames starting on an odd word
+     - two_due, odd_start, boundary_r2
+     - two 512-point frames due together; frames starting on an odd word; a
+       frame with slack held back from the half that a 512-point frame needs
+       (see below)
    * - reset_core
      - traffic, restart, reset_pulse
      - ``rst_n`` alone in traffic, the closed port, an access in the first
@@ -701,3 +743,18 @@ the overflow flags checked) and checks the AXI and trace handshakes.
    * - overrun
      - overrun
      - samples closer than six cycles discarded and flagged
+
+The case boundary_r2 checks the admission estimate where a 512-point frame
+end falls inside another frame's unload. R0 runs at 512 points, one bin per
+point and no overlap, R1 at 64 points, four bins per point and 50% overlap,
+and R2 at 512 points, four bins per point and 50% overlap, with phases 286, 8
+and 0. The R0 frame due at R0 sample 7965 takes half 1, because an R1 frame
+still holds half 0, and the next R1 frame falls due while it transforms. The
+first R2 frame ends at R0 sample 8191, and ``trace_ready`` is held low from
+sample 8140 until eight samples after it, so the R0 frame still holds half 1
+at that frame end. From the R1 frame's due time to the R2 frame end, the R0
+frame's free time D exceeds T(2) by 11 cycles or more in every cycle, with
+T(2) below F, so the R1 frame must wait and half 0 must be free for the R2
+frame. Every frame arrives and no overflow flag is set. Once the stall ends,
+the R0 frame's unload ends about 1,370 cycles before the next R0 frame falls
+due.

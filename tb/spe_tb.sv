@@ -1712,6 +1712,49 @@ module spe_tb;
     end
   endtask
 
+  // A 512-point R2 frame falls due while the R0 frame in half 1 is held by a
+  // stall, with an R1 frame waiting for half 0. By the admission estimate the
+  // R0 frame will not be free by the R2 frame end, so the R1 frame must wait
+  // and half 0 must be free for the R2 frame. Every frame arrives and no
+  // OVERFLOW flag is set.
+  task automatic run_boundary_stall(input string name);
+    int slot;
+    int boundary;
+    int stall_end;
+    slot = 1 - table_slot;
+    write_register(ADDR_CONTROL, 32'h0);
+    wait_idle({name, ": stop before the case"});
+    load_case(name, slot);
+    watchdog_cycles = clk_cycle + 40000 + 10 * sample_count(slot);
+    change_tables(slot);
+    start_engine(slot);
+    inject_after = -1;
+    mark_sample = -1;
+    event_at = event_sample_of(slot);
+    boundary = fed_index_of(slot, due_sample(slot, 2, 0));
+    stall_end = boundary + 8;
+    if (points_of(slot, 2) != 512 || frame_total[slot][2] == 0 || boundary < 0 || event_at >= boundary
+        || stall_end >= sample_count(slot)) begin
+      fail($sformatf("vectors: %s has no 512-point R2 frame end after the stall starts", name));
+      return;
+    end
+
+    ready_mode = READY_ALWAYS;
+    match_start(MATCH_EXACT, slot, slot);
+    start_feed(slot);
+    wait_event();
+    ready_mode = READY_STALL;
+    while (feed_active && feed_next < stall_end) begin
+      @(posedge clk);
+    end
+    if (!feed_active) begin
+      fail({name, ": the case ends inside the stall"});
+    end
+    ready_mode = READY_ALWAYS;
+    finish_traces(name);
+    check_flags(4'h0, {name, ": STATUS at the end"});
+  endtask
+
   // A stall that holds both halves past the slack of the first R2 frame due in
   // it. STATUS is read back to back around the end of that slack, and
   // OVERFLOW[2] must rise with the R2 sample that ends it. R2 samples are 16 R0
@@ -1943,6 +1986,7 @@ module spe_tb;
       "two_due": begin
         run_exact("two_due", 0);
         run_segment("odd_start", 1'b0);
+        run_boundary_stall("boundary_r2");
       end
       "reset_core": begin
         run_reset_core();

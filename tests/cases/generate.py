@@ -267,6 +267,10 @@ def cases():
          tones_and_noise(115, 2048, QUARTER_SCALE, 120), highest_rate(2048), window_table([(hann, 64)] * 3), 0),
         ("odd_start", [res_config(512, 4, 4), res_config(512, 4, 1, SAMPLE), DISABLED], (1, 180, 688),
          tones_and_noise(116, 4096, QUARTER_SCALE, 120), highest_rate(4096), window_table(STANDARD[:2]), 0),
+        # R2 frame 0 falls due at sample 8191 while the R0 frame in half 1 is held by a stall from sample 8140
+        ("boundary_r2", [res_config(512, 0, 1), res_config(64, 4, 4), res_config(512, 4, 4)], (286, 8, 0),
+         tones_and_noise(118, 8600, QUARTER_SCALE, 120), highest_rate(8600),
+         window_table([(hann, 512), (hamming, 64), (blackman, 512)]), 8140),
         # R2 frame 0 falls due at sample 4095 and runs out of slack at sample 8191, inside the stall
         ("deadline_r2", [res_config(512, 4, 4), DISABLED, res_config(256, 4, 2, AVERAGE)], (0, 176, 0),
          tones_and_noise(117, 9000, QUARTER_SCALE, 120), highest_rate(9000),
