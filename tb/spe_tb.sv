@@ -1657,14 +1657,9 @@ module spe_tb;
     check_flags(4'h0, "STATUS after clearing INPUT_OVERRUN");
   endtask
 
-  // A further case in the same run. The engine is stopped and started again
-  // without a reset, so the start must clear the decimator history and the
-  // sample counters that the case before left. With stall set, trace_ready
-  // is held low for STALL_SAMPLES samples from the case's event sample, and
-  // frames may be dropped.
-  task automatic run_segment(input string name, input bit stall);
-    int slot;
-    int waited;
+  // The engine is stopped, the case is loaded into the slot that the tables
+  // do not hold, and the engine starts again with its settings.
+  task automatic start_segment(input string name, output int slot);
     slot = 1 - table_slot;
     write_register(ADDR_CONTROL, 32'h0);
     wait_idle({name, ": stop before the case"});
@@ -1674,6 +1669,17 @@ module spe_tb;
     start_engine(slot);
     inject_after = -1;
     mark_sample = -1;
+  endtask
+
+  // A further case in the same run. The engine is stopped and started again
+  // without a reset, so the start must clear the decimator history and the
+  // sample counters that the case before left. With stall set, trace_ready
+  // is held low for STALL_SAMPLES samples from the case's event sample, and
+  // frames may be dropped.
+  task automatic run_segment(input string name, input bit stall);
+    int slot;
+    int waited;
+    start_segment(name, slot);
     event_at = stall ? event_sample_of(slot) : -1;
     ready_mode = READY_ALWAYS;
     match_start(stall ? MATCH_SKIP : MATCH_EXACT, slot, slot);
@@ -1721,15 +1727,7 @@ module spe_tb;
     int slot;
     int boundary;
     int stall_end;
-    slot = 1 - table_slot;
-    write_register(ADDR_CONTROL, 32'h0);
-    wait_idle({name, ": stop before the case"});
-    load_case(name, slot);
-    watchdog_cycles = clk_cycle + 40000 + 10 * sample_count(slot);
-    change_tables(slot);
-    start_engine(slot);
-    inject_after = -1;
-    mark_sample = -1;
+    start_segment(name, slot);
     event_at = event_sample_of(slot);
     boundary = fed_index_of(slot, due_sample(slot, 2, 0));
     stall_end = boundary + 8;
@@ -1768,15 +1766,7 @@ module spe_tb;
     int fed_before;
     int waited;
     int reads;
-    slot = 1 - table_slot;
-    write_register(ADDR_CONTROL, 32'h0);
-    wait_idle({name, ": stop before the case"});
-    load_case(name, slot);
-    watchdog_cycles = clk_cycle + 40000 + 10 * sample_count(slot);
-    change_tables(slot);
-    start_engine(slot);
-    inject_after = -1;
-    mark_sample = -1;
+    start_segment(name, slot);
     event_at = event_sample_of(slot);
 
     lost_frame = 0;
