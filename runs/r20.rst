@@ -74,5 +74,8 @@ survivor and a listed weakness of the testbench.
   the trace timing of a few frames (up to 68 cycles earlier), and never which frames arrive or their
   order. The testbench checks no trace timing to the cycle, because no model predicts it.
 
+The same scratch search ran 40 random configurations against 11 and 12: the trace matched the
+design's to the cycle in every one.
+
 Killing 24 and 92 needs a cycle-exact model of the engine's progress beside the bit-exact model,
 so that a case can fix the cycle of a grant or of a trace word. That model is not built.
