@@ -68,11 +68,21 @@ survivor and a listed weakness of the testbench.
   cycle the progress count already belongs to the new frame, so the remaining time of the half
   changes for one cycle only, by a few cycles (544 instead of 538 in the trace). Admission changes
   only if a check decides in exactly that cycle with its threshold in that gap. In 480 random
-  configurations with one or two 512-point resolutions, the trace was identical to the design's.
-* 92 (control): a 128-point candidate's load counts 76 cycles instead of 77 in the other half's
-  free time D. Admission changes only where D equals T(r) + 1. In 480 random configurations it moved
-  the trace timing of a few frames (up to 68 cycles earlier), and never which frames arrive or their
-  order. The testbench checks no trace timing to the cycle, because no model predicts it.
+  configurations with at least one 512-point resolution, the trace was identical to the design's.
+* 92 (control): the constant that the mutant inverts is the case label of 128 points in the load
+  table of the candidate, which then reads as the label of 64 points. A 64-point candidate adds 77
+  cycles of load to the other half's free time D instead of 39, and a 128-point candidate 307
+  instead of 77, so such a candidate can be refused where the design admits it, while the other
+  half has not reached its unload. In 480 random configurations the trace timing changed in 26 and
+  the order of frames across resolutions in 3, and which frames arrive never changed. The order
+  change that was examined rests on an admission 15 cycles inside its threshold, and moving R0's
+  phase by two samples either way removed it, so it makes no robust case. A directed case was tried in which a 128-point R1 frame is admitted during the passes of a
+  512-point R0 frame, whose passes its load then holds, so that the R0 frame's trace comes about 67
+  cycles later than without it. With the mutant the candidate was still admitted during those
+  passes, 70 cycles later, because the 512-point R2 frame end that made the check matter moves in
+  steps of 96 cycles and the finish F passed it first. The R0 frame's trace then moved by 6 cycles
+  only, which no check could hold from the specification. The testbench checks no trace timing to
+  the cycle, because no model predicts it.
 
 The same scratch search ran 40 random configurations against 11 and 12: the trace matched the
 design's to the cycle in every one.

@@ -73,9 +73,10 @@ Open:
 
 - Four mutants survive (runs/r20.rst), and none is proved equivalent. Two
   (11, 12) change no port in a zero-delay simulation. Two (24, 92) change the
-  admission estimate by a cycle and, in 480 random configurations, at most the
-  trace timing, which no check covers to the cycle; that would need a
-  cycle-exact model of the engine.
+  admission estimate and, in 480 random configurations, at most the trace
+  timing and the order of frames, never which frames arrive. No check covers
+  trace timing to the cycle, which would need a cycle-exact model of the
+  engine.
 - The admission estimate ignores trace backpressure, so steady moderate
   backpressure can drop 512-point frames (specification, section Admission).
 - Only `COMPLEX_MULTIPLIERS` = 3 is built.
