@@ -79,6 +79,9 @@ Open:
   engine.
 - The admission estimate ignores trace backpressure, so steady moderate
   backpressure can drop 512-point frames (specification, section Admission).
+- The schedule model admits frames with its own lookahead bound, not with the
+  engine's estimate (specification, section Admission estimate), so its
+  real-time list can differ from the engine in edge configurations.
 - Only `COMPLEX_MULTIPLIERS` = 3 is built.
 - The timing with the chip's metal fill in is not checked; the block is timed
   without fill.
