@@ -707,8 +707,10 @@ the overflow flags checked) and checks the AXI and trace handshakes.
      - all resolutions at 512 points, 50% overlap, highest rate, four bins per
        point on R0, no drop; frame time and multiplier count
    * - latency
-     - latency, rounding
-     - uncontended latency; products and filter sums on exact rounding halves
+     - latency, rounding, load_r2
+     - uncontended latency; products and filter sums on exact rounding halves;
+       a frame with slack admitted beside a 512-point frame end, whose load
+       holds another frame's passes (see below)
    * - onebin
      - onebin
      - the throughput configuration at one bin per point, no drop
@@ -743,6 +745,20 @@ the overflow flags checked) and checks the AXI and trace handshakes.
    * - overrun
      - overrun
      - samples closer than six cycles discarded and flagged
+
+The case load_r2 checks the estimate's load term. R0 runs at 512 points, one
+bin per point and no overlap, R1 at 512 points, four bins per point and 50%
+overlap, and R2 at 128 points, one bin per point and no overlap, with phases
+4, 256 and 96. Each R2 frame falls due 80 samples into the passes of an R0
+frame, with half 1 free and an R1 frame end 160 samples ahead. At its check
+T(1) = 936 cycles and R = 825 for the R0 frame, so D = 825 + 77 = 902 is 34
+cycles inside T(1), F = 971 lies 35 cycles beyond it, and R1 is the only
+resolution with a frame end before F + 320. The R2 frame is therefore
+admitted at once, and its load of 64 pairs holds the R0 frame's passes: at
+least 64 cycles less one drain of 8, and at most 77 plus the butterfly
+pipeline of 8. The testbench requires each such R0 frame to send its first
+word 56 to 85 cycles later after its due sample than the R0 frame before it,
+which has no load in its passes. The engine gives 65 cycles for all four.
 
 The case boundary_r2 checks the admission estimate where a 512-point frame
 end falls inside another frame's unload. R0 runs at 512 points, one bin per

@@ -423,6 +423,7 @@ module spe_tb;
   bit   event_reached;
   int   mark_sample;          // the in_valid cycle of this sample is kept for the latency figure
   int   mark_cycle;
+  int   feed_cycle [MAX_SAMPLES];   // clk cycle in which each sample was presented
   logic [31:0] noise_state;
 
   initial begin
@@ -455,6 +456,7 @@ module spe_tb;
         end
         in_valid = 1'b1;
         in_data = case_sample[feed_slot * MAX_SAMPLES + i];
+        feed_cycle[i] = clk_cycle;
         if (i == mark_sample) begin
           mark_cycle = clk_cycle;
         end
@@ -508,6 +510,7 @@ module spe_tb;
   int   frames_received [0:2];
   int   words_received;
   int   frame_zero_cycle;
+  int   frame_start_cycle [0:2][0:MAX_FRAMES-1];   // cycle of each frame's first word, in exact matching
 
   int   ready_mode;
   logic [31:0] ready_state;
@@ -603,6 +606,7 @@ module spe_tb;
         return;
       end
       frame_open[r] = 1'b1;
+      frame_start_cycle[r][frame_next[r]] = clk_cycle;
       frame_word[r] = 0;
       frame_first[r] = frame_next[r];
       frame_last[r] = (match_mode == MATCH_SKIP) ? frame_total[match_slot][r] - 1 : frame_next[r];
@@ -1718,6 +1722,51 @@ module spe_tb;
     end
   endtask
 
+  // Each 128-point R2 frame falls due in the passes of an R0 frame, with half 1
+  // free and an R1 frame end ahead. By the admission estimate it is admitted
+  // at once, and its load of 64 pairs holds the R0 frame's passes, at least 64
+  // cycles less one drain of 8 and at most 77 plus the butterfly pipeline of 8.
+  // The R0 frame before it has no load in its passes and is the reference.
+  task automatic run_load_hold(input string name);
+    int slot;
+    int held;
+    start_segment(name, slot);
+    event_at = -1;
+    ready_mode = READY_ALWAYS;
+    match_start(MATCH_EXACT, slot, slot);
+    start_feed(slot);
+    finish_traces(name);
+    check_flags(4'h0, {name, ": STATUS at the end"});
+
+    held = 0;
+    for (int k = 0; k < frame_total[slot][2]; k++) begin
+      int due;
+      int frame;
+      int latency;
+      int reference;
+      due = due_sample(slot, 2, k);
+      frame = 0;
+      while (frame + 1 < frame_total[slot][0] && due_sample(slot, 0, frame + 1) <= due) begin
+        frame++;
+      end
+      if (frame < 1 || due_sample(slot, 0, frame) > due) begin
+        continue;
+      end
+      latency = frame_start_cycle[0][frame] - feed_cycle[fed_index_of(slot, due_sample(slot, 0, frame))];
+      reference = frame_start_cycle[0][frame - 1] - feed_cycle[fed_index_of(slot, due_sample(slot, 0, frame - 1))];
+      $display("%s: R0 frame %0d sends its first word %0d cycles after its due sample, %0d later than R0 frame %0d",
+               name, frame, latency, latency - reference, frame - 1);
+      if (latency - reference < 56 || latency - reference > 85) begin
+        fail($sformatf("%s: R0 frame %0d is held %0d cycles by the load of R2 frame %0d, not 56 to 85", name, frame,
+                       latency - reference, k));
+      end
+      held++;
+    end
+    if (held == 0) begin
+      fail($sformatf("vectors: %s has no R2 frame due in the passes of an R0 frame", name));
+    end
+  endtask
+
   // A 512-point R2 frame falls due while the R0 frame in half 1 is held by a
   // stall, with an R1 frame waiting for half 0. By the admission estimate the
   // R0 frame will not be free by the R2 frame end, so the R1 frame must wait
@@ -1963,6 +2012,7 @@ module spe_tb;
       "latency": begin
         run_exact("latency", 2);
         run_segment("rounding", 1'b0);
+        run_load_hold("load_r2");
       end
       "onebin":        run_exact("onebin", 0);
       "sizes_a": begin

@@ -267,6 +267,10 @@ def cases():
          tones_and_noise(115, 2048, QUARTER_SCALE, 120), highest_rate(2048), window_table([(hann, 64)] * 3), 0),
         ("odd_start", [res_config(512, 4, 4), res_config(512, 4, 1, SAMPLE), DISABLED], (1, 180, 688),
          tones_and_noise(116, 4096, QUARTER_SCALE, 120), highest_rate(4096), window_table(STANDARD[:2]), 0),
+        # every R2 frame falls due 80 samples into the passes of an R0 frame and 160 samples before an R1 frame end
+        ("load_r2", [res_config(512, 0, 1), res_config(512, 4, 4), res_config(128, 0, 1)], (4, 256, 96),
+         tones_and_noise(119, 8600, QUARTER_SCALE, 120), highest_rate(8600),
+         window_table([(hann, 512), (hamming, 512), (blackman, 128)]), 0),
         # R2 frame 0 falls due at sample 8191 while the R0 frame in half 1 is held by a stall from sample 8140
         ("boundary_r2", [res_config(512, 0, 1), res_config(64, 4, 4), res_config(512, 4, 4)], (286, 8, 0),
          tones_and_noise(118, 8600, QUARTER_SCALE, 120), highest_rate(8600),
