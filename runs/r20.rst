@@ -40,15 +40,46 @@ Verilator and in the four-state simulator (1.1 s for the ``two_due`` run).
      - 27 of 30 (bar 26)
    * - Control draw caught
      - 19 of 20
-     - 19 of 20 (bar 14)
+     - 20 of 20 (bar 14)
    * - Lines, branches covered
      - 99.69%, 97.95%
      - 99.69%, 97.95%
 
+Mutant 92
+---------
+
+The constant that mutant 92 inverts is the case label of 128 points in the load table of the
+candidate, which then reads as the label of 64 points. A 64-point candidate adds 77 cycles of load
+to the other half's free time D instead of 39, and a 128-point candidate 307 instead of 77, so such
+a candidate is refused where the design admits it, until the other half reaches its unload.
+
+In 480 random configurations it changed the trace timing in 26 and the order of frames across
+resolutions in 3, and never which frames arrive. The order change that was examined rested on an
+admission 15 cycles inside its threshold and went away when R0's phase moved by two samples, so it
+made no robust case. A first directed case, with the frame end of a 512-point R2 frame, failed as
+well: R2's frame end moves in steps of 96 cycles, and the candidate's finish F passed it within
+those steps, so the mutant still admitted the candidate in the passes, 70 cycles late, and the trace
+moved by 6 cycles only.
+
+The segment ``load_r2`` in the ``latency`` run takes the frame end from R1, which moves in steps of
+24 cycles. Each 128-point R2 frame falls due 80 samples into the passes of a 512-point R0 frame,
+with half 1 free and an R1 frame end 936 cycles ahead. By the estimate (specification, section
+Verification) D is 34 cycles inside T(1) and F 35 cycles beyond it, so the design admits the frame
+at once, and its load holds the R0 frame's passes. The testbench measures each such R0 frame's
+first word against its due sample and requires it 56 to 85 cycles later than for the R0 frame
+before it. The design gives 65 cycles at all four. With the mutant, F never reaches T(1) while the
+R0 frame transforms, the R2 frame is admitted only when the unload starts, and the R0 frame is not
+held::
+
+    BENCH FAIL load_r2: R0 frame 3 is held 0 cycles by the load of R2 frame 0, not 56 to 85 [run latency, ...]
+
+R0 phases 4 to 8 all kill the mutant; the case uses 4, where the two margins are equal. The segment
+passes in Verilator and in the four-state simulator.
+
 Survivors
 ---------
 
-Four mutants survive. None was proved equivalent by the sign-off command, so each stays a
+Three mutants survive. None was proved equivalent by the sign-off command, so each stays a
 survivor and a listed weakness of the testbench.
 
 * 11: the pass sequencer's counter bit 6 is inverted when the last butterfly of the last pass
@@ -69,23 +100,8 @@ survivor and a listed weakness of the testbench.
   changes for one cycle only, by a few cycles (544 instead of 538 in the trace). Admission changes
   only if a check decides in exactly that cycle with its threshold in that gap. In 480 random
   configurations with at least one 512-point resolution, the trace was identical to the design's.
-* 92 (control): the constant that the mutant inverts is the case label of 128 points in the load
-  table of the candidate, which then reads as the label of 64 points. A 64-point candidate adds 77
-  cycles of load to the other half's free time D instead of 39, and a 128-point candidate 307
-  instead of 77, so such a candidate can be refused where the design admits it, while the other
-  half has not reached its unload. In 480 random configurations the trace timing changed in 26 and
-  the order of frames across resolutions in 3, and which frames arrive never changed. The order
-  change that was examined rests on an admission 15 cycles inside its threshold, and moving R0's
-  phase by two samples either way removed it, so it makes no robust case. A directed case was tried in which a 128-point R1 frame is admitted during the passes of a
-  512-point R0 frame, whose passes its load then holds, so that the R0 frame's trace comes about 67
-  cycles later than without it. With the mutant the candidate was still admitted during those
-  passes, 70 cycles later, because the 512-point R2 frame end that made the check matter moves in
-  steps of 96 cycles and the finish F passed it first. The R0 frame's trace then moved by 6 cycles
-  only, which no check could hold from the specification. The testbench checks no trace timing to
-  the cycle, because no model predicts it.
-
 The same scratch search ran 40 random configurations against 11 and 12: the trace matched the
 design's to the cycle in every one.
 
-Killing 24 and 92 needs a cycle-exact model of the engine's progress beside the bit-exact model,
-so that a case can fix the cycle of a grant or of a trace word. That model is not built.
+Killing 24 needs a case that fixes the cycle of a grant, and so a cycle-exact model of the
+engine's progress beside the bit-exact model. That model is not built.
