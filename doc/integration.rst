@@ -53,7 +53,7 @@ Clocks
 The tree inside the block reaches every sink within 4.0 ns with 0.7 ns of
 skew at ss. The neighbours' interface flops must be clocked at the block's
 mean clock arrival, to which the port budgets below are referred. The figures
-are from the clock script on the release layout (run r21), the mean of the
+are from the clock script on the release layout (run r22), the mean of the
 early and late arrival at each sink, from the clock's edge at the port and
 with the port driver of the constraints (a ``clkbuf_4``):
 
@@ -82,7 +82,7 @@ between the two clocks are single-cycle. The port budgets and the hand-off
 SDCs count from the sign-off's mean arrival at the port registers, which takes
 the late arrival with the 5% derate: 3.468 ns for ``clk`` and 3.458 ns for
 ``cfg_clk`` at ss, 1.966 and 1.952 ns at tt, 1.341 and 1.326 ns at ff (run
-r21). The port registers lie within 0.16 ns (``clk``) and 0.20 ns
+r22). The port registers lie within 0.16 ns (``clk``) and 0.20 ns
 (``cfg_clk``) of that mean at ss.
 
 Port budgets
@@ -142,7 +142,7 @@ The ten SRAMs are counted at 5 mW each. That figure, and all SRAM timing, are
 estimates from the typical-only models of the sky130 SRAM macros, and the SRAM
 arcs carry a 10% derate at every corner. The IR-drop limit of 3% per rail
 holds for the block alone, fed at the ends of its met5 straps; the chip's own
-drop to those points adds to it. The release run r21 reads 0.354% on VDD and
+drop to those points adds to it. The release run r22 reads 0.354% on VDD and
 0.351% on VSS, at ``u_bank1`` (an estimate, as the SRAM power is), and 134 mW
 for the workload at tt, of which the SRAMs' 50 mW is an estimate.
 
@@ -158,7 +158,7 @@ leave the ten SRAM macros as they are, since they carry their own layout. The
 block's timing is extracted without fill. Fill beside a wire adds to its
 capacitance, so the chip must time the block with its fill in, against the
 setup slack of +0.305 ns at ss and the hold slack of +0.145 ns at ff (run
-r21). The upper clock nets run at double spacing on met3 and met4, which
+r22). The upper clock nets run at double spacing on met3 and met4, which
 keeps fill further from them than from other wires.
 
 Hand-off views
@@ -248,7 +248,7 @@ misses at the chip.
   layout, close met1 to met4 over the block, and carry each met5 strap of the
   layout as a VDD or VSS pin on the 27.2 um grid.
 
-In the release run r21 all three checks passed. The largest differences
+In the release run r22 all three checks passed. The largest differences
 between each view and the routed block, over all bits of the compared ports,
 were:
 
