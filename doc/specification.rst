@@ -331,6 +331,8 @@ Each busy half h keeps a remaining time R(h), which changes every cycle:
 * otherwise R falls by one, but not below P + U before the last butterfly and
   U + 16 after it.
 
+Each rule gives the value that R takes at the end of the cycle that it names,
+so a value set from the third cycle of the unload is first seen in the fourth.
 The progress counts reach the scheduler through registers, which is why they
 are used from the third cycle of a phase. A(h) = max(R(h) - U(h), 0) + N(h)/4
 is the time until h stops taking port B from another frame, B(h) = R(h) + 16
@@ -712,8 +714,10 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        a frame with slack admitted beside a 512-point frame end, whose load
        holds another frame's passes (see below)
    * - onebin
-     - onebin
-     - the throughput configuration at one bin per point, no drop
+     - onebin, unload_r2
+     - the throughput configuration at one bin per point, no drop; a frame
+       with slack checked against a 512-point frame in the first cycles of its
+       unload (see below)
    * - sizes_a, sizes_b
      - sizes_a, contention_r0; sizes_b, contention_r1
      - sizes 64 to 512, overlaps 0 to 50%, every detector; frames with slack
@@ -759,6 +763,29 @@ least 64 cycles less one drain of 8, and at most 77 plus the butterfly
 pipeline of 8. The testbench requires each such R0 frame to send its first
 word 56 to 85 cycles later after its due sample than the R0 frame before it,
 which has no load in its passes. The engine gives 65 cycles for all four.
+
+The case unload_r2 checks when the unload term of R enters the estimate. R0
+runs at 512 points, four bins per point and no overlap, R1 at 128 points, four
+bins per point and no overlap, and R2 at 512 points, four bins per point and
+50% overlap, with phases 160, 132 and 0. The gap before R0 sample 8290 is 26
+cycles instead of 6, which moves the later samples against the engine so that
+R1 frame 15 falls due in the first cycle of the unload of R2 frame 0 in half
+0, with half 1 free and an R0 frame end 26 R0 samples ahead (T(0) = 156). Its
+first check reads R of the R2 half as it stands in the third cycle of that
+unload. The value that follows the unload is taken at the end of that cycle,
+so R is still counted down, D = 154, and D lies 2 cycles inside T(0). F = 277 +
+154 = 431 lies beyond T(0), and R0 is the only resolution with a frame end
+before F + 320, so the frame is admitted at once. With the unload value of 160,
+D would exceed T(0) by 4 cycles, and as both fall by about a cycle per cycle
+the frame would wait until the R2 half is free, about 150 cycles later. The
+admitted frame waits only while the R2 unload takes port B, A = 154 cycles
+against 85 for its own load and drain. The frame before it, R1 frame 14, finds
+the engine idle, and the load of an R0 frame that falls due 162 cycles after
+each holds the passes of both alike. The testbench requires R1 frame 15 to send
+its first word 40 to 100 cycles later after its due sample than R1 frame 14.
+The engine gives 61 cycles. A frame that waited for the R2 half would start
+its load only once that half is free and would push the R0 frame's load back
+by as much, about 130 cycles in all.
 
 The case boundary_r2 checks the admission estimate where a 512-point frame
 end falls inside another frame's unload. R0 runs at 512 points, one bin per

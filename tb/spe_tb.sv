@@ -1767,6 +1767,46 @@ module spe_tb;
     end
   endtask
 
+  // The first R1 frame due after R2 frame 0 falls due in the first cycle of
+  // that frame's unload, with the other half free and an R0 frame end 26 R0
+  // samples ahead. By the admission estimate its first check reads the R2
+  // half's remaining time of the third unload cycle, still counted down (154
+  // cycles), against 156 cycles to the R0 frame end, so it is admitted at once.
+  // It then waits only while the R2 unload takes port B: its first word comes
+  // 40 to 100 cycles later after its due sample than that of the R1 frame
+  // before it, which finds the engine idle. Had it waited for the R2 half, it
+  // would come at least 130 cycles later.
+  task automatic run_unload_admit(input string name);
+    int slot;
+    int frame;
+    int latency;
+    int reference;
+    start_segment(name, slot);
+    event_at = -1;
+    ready_mode = READY_ALWAYS;
+    match_start(MATCH_EXACT, slot, slot);
+    start_feed(slot);
+    finish_traces(name);
+    check_flags(4'h0, {name, ": STATUS at the end"});
+
+    frame = 0;
+    while (frame < frame_total[slot][1] && due_sample(slot, 1, frame) <= due_sample(slot, 2, 0)) begin
+      frame++;
+    end
+    if (points_of(slot, 2) != 512 || frame_total[slot][2] == 0 || frame < 1 || frame >= frame_total[slot][1]) begin
+      fail($sformatf("vectors: %s has no R1 frame due after the first 512-point R2 frame", name));
+      return;
+    end
+    latency = frame_start_cycle[1][frame] - feed_cycle[fed_index_of(slot, due_sample(slot, 1, frame))];
+    reference = frame_start_cycle[1][frame - 1] - feed_cycle[fed_index_of(slot, due_sample(slot, 1, frame - 1))];
+    $display("%s: R1 frame %0d sends its first word %0d cycles after its due sample, %0d later than R1 frame %0d",
+             name, frame, latency, latency - reference, frame - 1);
+    if (latency - reference < 40 || latency - reference > 100) begin
+      fail($sformatf("%s: R1 frame %0d comes %0d cycles later than R1 frame %0d, not 40 to 100", name, frame,
+                     latency - reference, frame - 1));
+    end
+  endtask
+
   // A 512-point R2 frame falls due while the R0 frame in half 1 is held by a
   // stall, with an R1 frame waiting for half 0. By the admission estimate the
   // R0 frame will not be free by the R2 frame end, so the R1 frame must wait
@@ -2014,7 +2054,10 @@ module spe_tb;
         run_segment("rounding", 1'b0);
         run_load_hold("load_r2");
       end
-      "onebin":        run_exact("onebin", 0);
+      "onebin": begin
+        run_exact("onebin", 0);
+        run_unload_admit("unload_r2");
+      end
       "sizes_a": begin
         run_exact("sizes_a", 0);
         run_segment("contention_r0", 1'b0);

@@ -94,6 +94,12 @@ def highest_rate(count):
     return [6] * count
 
 
+def one_long_gap(count, index, extra):
+    gaps = [6] * count
+    gaps[index] += extra
+    return gaps
+
+
 def occasional_slow(seed, count):
     generator = random.Random(seed)
     return [generator.randint(7, 12) if generator.random() < 0.025 else 6 for _ in range(count)]
@@ -275,6 +281,10 @@ def cases():
         ("boundary_r2", [res_config(512, 0, 1), res_config(64, 4, 4), res_config(512, 4, 4)], (286, 8, 0),
          tones_and_noise(118, 8600, QUARTER_SCALE, 120), highest_rate(8600),
          window_table([(hann, 512), (hamming, 64), (blackman, 512)]), 8140),
+        # R1 frame 46 falls due in the first cycle of the unload of R2 frame 0, 26 R0 samples before an R0 frame end
+        ("unload_r2", [res_config(512, 0, 4), res_config(128, 0, 4), res_config(512, 4, 4)], (160, 132, 0),
+         tones_and_noise(120, 8600, QUARTER_SCALE, 120), one_long_gap(8600, 8290, 20),
+         window_table([(hann, 512), (hann, 128), (hann, 512)]), 0),
         # R2 frame 0 falls due at sample 4095 and runs out of slack at sample 8191, inside the stall
         ("deadline_r2", [res_config(512, 4, 4), DISABLED, res_config(256, 4, 2, AVERAGE)], (0, 176, 0),
          tones_and_noise(117, 9000, QUARTER_SCALE, 120), highest_rate(9000),
