@@ -21,3 +21,4 @@ r19,2026-12-20,3ddf1fa,release,0.31,0.00,0.14,0,0,573070,,release 1.0 from a cle
 r20,2026-12-20,d42d2d5,function,,,,,,,,third mutant pass: admission estimate specified to the cycle; boundary_r2 segment kills mutant 20; 27 of 30 and 19 of 20; four survivors listed
 r21,2026-12-20,a25b9e7,release,0.31,0.00,0.14,0,0,573070,,release 1.1 from a clean clone: SIGNOFF PASS (30 checks); layout identical to r19; own checks and clock script pass; make handoff passed with views at three corners
 r22,2026-12-20,7f18d6b,release,0.31,0.00,0.14,0,0,573070,,release 1.1 final run from a clean clone: SIGNOFF PASS (30 checks); mutants 27 of 30 and 20 of 20; layout and views identical to r21; own checks and clock script pass; make handoff passed
+r23,2026-12-20,34078a7,function,,,,,,,,fourth mutant pass: unload_r2 segment kills mutant 24 (exact to the cycle); 28 of 30 and 20 of 20; survivors 11 and 12 undecidable by the command's proof

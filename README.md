@@ -43,7 +43,7 @@ outline fixed at 2916.86 by 2091.68 um of die.
 | DRC, LVS, antennas | clean | clean (density not checked) | sign-off r22 |
 | Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r22 (gatesim), own checks |
 | Coverage, lines and branches | 90% | 99.7%, 98.0% | sign-off r22 |
-| Mutants, general and control draws | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off r22 |
+| Mutants, general and control draws | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | function sign-off r23 (commit 34078a7) |
 | Scan chains | 8, balanced | 8 of 991 or 992 flops, 3 lockup latches | scan shift check, r22 |
 | Power, workload at tt | | 134 mW (SRAMs 50 mW of it, an estimate) | sign-off r22 |
 
@@ -71,11 +71,18 @@ Closed:
 
 Open:
 
-- Three mutants survive (runs/r20.rst), and none is proved equivalent. Two
-  (11, 12) change no port in a zero-delay simulation, so only a proof could
-  settle them, and the sign-off command's proof gives no answer. One (24)
-  changes a half's estimate for one cycle and changed no trace in 480 random
-  configurations; a kill would need a cycle-exact model of the engine.
+- Two mutants survive (runs/r23.rst), and neither is proved equivalent.
+  Neither can change a port in a zero-delay simulation: 11 changes the idle
+  pass sequencer's counter, which only SRAM pins with their enables low and a
+  count that the scheduler ignores until the next start see, and 12 clocks the
+  decimator's gated registers half a cycle early from values that do not
+  change within the cycle. Only a proof could settle them. tool: the sign-off
+  command's proof stops undecided at its time limit on 11 and cuts the clock
+  gate out on 12, so it cannot decide either; no own proof stands in. The
+  mutant check passes its bars with them, so no pending row can hold them.
+- The testbench segment that kills mutant 24 (unload_r2) is exact to the
+  cycle: it rests on one admission check that decides with 2 cycles of margin
+  (specification, section Verification).
 - The admission estimate ignores trace backpressure, so steady moderate
   backpressure can drop 512-point frames (specification, section Admission).
 - The schedule model admits frames with its own lookahead bound, not with the
