@@ -109,4 +109,43 @@ Survivors
 
 Both stay survivors and listed weaknesses. The mutant check passes its bars with them, so there is
 no failing item under which a pending row could stand; the README lists them as open, with the
-limit of the command's proof as the reason. No own proof stands in for either.
+limit of the command's proof as the reason. No own proof stands in for either (see the attempt
+below).
+
+Own proof attempt for mutant 11
+-------------------------------
+
+An own proof of mutant 11 was tried in a scratch folder with Yosys and ABC and was not kept. The
+clock gates were modelled as clock enables of their registers, the SRAMs cut out (their read data
+as inputs shared by both copies, their pins compared only where they act), and each design started
+from zeros. It was split at the sequencer's outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Claim
+     - Result (ABC, property-directed reachability)
+   * - sequencer
+     - the sequencer with the mutant gives the same idle, half and candidate_valid, the same
+       candidate fields whenever candidate_valid is set, and the same count of cycles left after
+       any cycle in which it was active
+     - proved in 2 s; fails in frame 50 when the count is compared in every cycle
+   * - scheduler
+     - two schedulers whose counts differ only after a cycle in which the sequencer was idle give
+       the same outputs; a half in its passes implies an active sequencer
+     - undecided after 800 s on the outputs alone; proved in 16 s with every register pair
+       compared as well (the estimate of the passes only after two active cycles); fails in frame
+       1 when that estimate is compared in every cycle
+   * - transform engine
+     - the engine reads the candidate fields only when they are valid
+     - undecided: with the butterfly's multipliers in both copies, bounded model checking reached
+       6 frames in 200 s and the reachability proof stayed at frame 4 for over 5 minutes
+   * - whole design, both copies
+     - same ports and SRAM accesses
+     - undecided: signal correspondence found few pairs from random simulation, and a reachability
+       run stopped at frame 30 after 310 s
+
+The last step is missing, so 11 stays a survivor. Mutant 12 would need a model with both clock
+edges, which was not tried.
+
