@@ -38,7 +38,7 @@ SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lef)
 
 .PHONY: all synth synth-ihp counts floorplan place cts eco route equiv early check clock-check image congestion sources
-.PHONY: design function signoff signoff-quick handoff ci clean paths clock-map
+.PHONY: design function signoff signoff-quick handoff ci clean paths clock-map mutant-proof
 all: place equiv synth-ihp
 
 include tools/tools.mk
@@ -158,6 +158,15 @@ design:
 
 function:
 	signoff run signoff/spe.toml --only lock,design,bench,mutants,coverage
+
+# MUTANT PROOF
+# The sign-off command's proof leaves general mutant 11 undecided; this own proof shows that it changes
+# no port, and that its checks refute two wrong claims (scripts/mutant_proof/run.py).
+MUTANT_PROOF_DIR := build/mutant_proof
+OWN_CHECKS += mutant-proof
+
+mutant-proof:
+	python3 scripts/mutant_proof/run.py --controls --out $(MUTANT_PROOF_DIR)
 
 # SIGN-OFF OF THE LAYOUT
 # The whole run, then the project's own checks on the routed netlist; both run even if the first fails.

@@ -801,3 +801,39 @@ T(2) below F, so the R1 frame must wait and half 0 must be free for the R2
 frame. Every frame arrives and no overflow flag is set. Once the stall ends,
 the R0 frame's unload ends about 1,370 cycles before the next R0 frame falls
 due.
+
+Mutant proof
+~~~~~~~~~~~~
+
+The sign-off's mutant check sets a mutant aside when its proof shows that the
+mutant changes no output, and that proof leaves general mutant 11 undecided.
+Mutant 11 inverts bit 6 of the pass sequencer's counter when the last
+butterfly of the last pass issues, so the idle sequencer holds another
+counter. The project's own proof (``make mutant-proof``, an own check of
+``make signoff``) shows that it changes no port. It splits the design at the
+count of cycles left in the passes, which the transform engine gives the
+scheduler alone:
+
+* the engine with the mutant gives the same outputs as the engine without it,
+  from the same inputs, except that count after a cycle in which the
+  sequencer was idle, and except SRAM pins in a cycle in which their enable
+  is low (write data: in which no write is made);
+* two schedulers whose counts differ only after a cycle in which the
+  sequencer was idle give the same outputs, given that a half in its passes
+  means an active sequencer.
+
+All else in ``spe`` is the same in both designs, so by induction over the
+cycles both drive the same ports and make the same SRAM accesses. Each claim
+is proved by property-directed reachability from a start of zeros, with every
+register pair of the two copies compared as well (apart from the counter and
+the pipeline registers that carry the sequencer's fields whether or not their
+stage is valid). The clock gates are modelled as the clock enables of the
+registers behind them, and the products of the complex multipliers are cut
+out as functions that give equal products for equal operands in both copies.
+The same run must refute two wrong claims: the scheduler's estimate of the
+passes equal in every cycle, and the engines equal with their products not
+assumed equal.
+
+General mutant 12, which feeds the decimator's clock gate the inverted clock,
+is not covered: it needs a model with both clock edges, and such a model of
+the decimator stayed undecided (run record r25).

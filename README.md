@@ -67,23 +67,24 @@ Closed:
 - Own checks: scan shift through every chain, no unknown control output after
   reset, the IHP netlist through the testbench and the equivalence check,
   only the kit wrappers differ, utilization, clock insertion and skew over
-  every sink.
+  every sink, and the proof that mutant 11 changes no port.
 - Metal fill: the block is delivered unfilled and the chip fills it
   (integration notes, section Metal fill).
 
 Open:
 
-- Two mutants survive (runs/r23.rst), and neither is proved equivalent.
-  Neither can change a port in a zero-delay simulation: 11 changes the idle
-  pass sequencer's counter, which only SRAM pins with their enables low and a
-  count that the scheduler ignores until the next start see, and 12 clocks the
-  decimator's gated registers half a cycle early from values that do not
-  change within the cycle. Only a proof could settle them. tool: the sign-off
-  command's proof stops undecided at its time limit on 11 and cuts the clock
-  gate out on 12, so it cannot decide either. No own proof stands in: an
-  attempt for 11 proved two of its three steps and is described in
-  runs/r23.rst. The mutant check passes its bars with them, so no pending row
-  can hold them.
+- Two mutants survive the sign-off's mutant check (runs/r23.rst), and the
+  check passes its bars with them, so no pending row can hold them. Neither
+  can change a port in a zero-delay simulation, so only a proof can settle
+  them. tool: the sign-off command's proof stops undecided at its time limit
+  on 11 and cuts the clock gate out on 12, so it decides neither.
+  - 11 (the idle pass sequencer's counter): the own proof `make mutant-proof`
+    stands in and shows that it changes no port (specification, section
+    Mutant proof; runs/r25.rst).
+  - 12 (the decimator's clock gate on the inverted clock, so its registers
+    load half a cycle early from values that do not change within the
+    cycle): no own proof stands in. Its consumer side is proved, but a model
+    of the decimator with both clock edges stayed undecided (runs/r25.rst).
 - The testbench segment that kills mutant 24 (unload_r2) is exact to the
   cycle: it rests on one admission check that decides with 2 cycles of margin
   (specification, section Verification).
@@ -118,11 +119,12 @@ check, and the IHP synthesis.
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command, the project's own checks and the clock script |
 | `make handoff` | the hand-off views of release 1.1 and their checks (after `make signoff`) |
 | `make clock-check` | clock insertion and skew over every sink at ss, tt and ff |
+| `make mutant-proof` | the own proof that mutant 11 changes no port, with two wrong claims that it must refute |
 | `make paths`, `make image`, `make clock-map` | worst paths for the run records, the layout picture, the clock tree map |
 | `make synth-ihp` | the IHP reference netlist |
 
 The project needs the `signoff` command (the project's sign-off; only
-SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys, Verilator,
+SIGNOFF PASS is signed off), OpenROAD and OpenSTA, Yosys (with its ABC and its Python scripting), Verilator,
 KLayout, ImageMagick, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools named
 in `tools/README.rst`, which also gives their versions and which tool runs
 each step. The PDKs are sky130A (sky130_fd_sc_hd and the sky130 SRAM macros)
