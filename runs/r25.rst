@@ -82,7 +82,9 @@ folder, not kept:
 * decimator: the mutant and the decimator give the same outputs, sample words compared in the low
   phase of a cycle with a valid sample, with every register pair compared in the high phase and the
   constant products cut out as functions: no difference in 24 frames of bounded model checking, but
-  k-induction stayed undecided up to 10 frames and reachability was still at frame 12 after 1,300 s.
+  k-induction stayed undecided up to 4 frames, and reachability ended undecided at its limit of
+  2,000 s, in frame 12. Without the products cut out, k-induction stayed undecided at 6 frames
+  (607 s) and reachability reached frame 11 in 1,790 s.
 
 So mutant 12 stays a survivor, with no own proof in its place.
 
