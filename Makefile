@@ -160,8 +160,8 @@ function:
 	signoff run signoff/spe.toml --only lock,design,bench,mutants,coverage
 
 # MUTANT PROOF
-# The sign-off command's proof leaves general mutant 11 undecided; this own proof shows that it changes
-# no port, and that its checks refute two wrong claims (scripts/mutant_proof/run.py).
+# The sign-off command's proof leaves general mutants 11 and 12 undecided; this own proof shows that
+# they change no port, and that its checks refute seven wrong claims (scripts/mutant_proof/run.py).
 MUTANT_PROOF_DIR := build/mutant_proof
 OWN_CHECKS += mutant-proof
 

@@ -806,7 +806,8 @@ Mutant proof
 ~~~~~~~~~~~~
 
 The sign-off's mutant check sets a mutant aside when its proof shows that the
-mutant changes no output, and that proof leaves general mutant 11 undecided.
+mutant changes no output, and that proof leaves general mutants 11 and 12
+undecided.
 Mutant 11 inverts bit 6 of the pass sequencer's counter when the last
 butterfly of the last pass issues, so the idle sequencer holds another
 counter. The project's own proof (``make mutant-proof``, an own check of
@@ -834,6 +835,46 @@ The same run must refute two wrong claims: the scheduler's estimate of the
 passes equal in every cycle, and the engines equal with their products not
 assumed equal.
 
-General mutant 12, which feeds the decimator's clock gate the inverted clock,
-is not covered: it needs a model with both clock edges, and such a model of
-the decimator stayed undecided (run record r25).
+General mutant 12 feeds the decimator's clock gate the inverted clock. The
+gate's latch then opens while the clock is high, and the registers behind it
+load on the falling edge, half a cycle before the rising edge at which they
+load without the mutant, from values that do not change within the cycle. No
+zero-delay simulation of the ports can see this, and the sign-off's proof
+models the gate as a cut point, so it finds a difference at the gate's clock
+pin and no more. The own proof covers it in four parts:
+
+* the decimator with the mutant against the decimator without it, in a model
+  with both clock edges, in which one step is half a cycle. The inputs
+  ``reset``, ``scan_en``, ``running`` and ``closing`` change only with a
+  rising edge; ``in_valid`` and ``in_data`` may change in every half cycle.
+  Then ``overrun``, ``sample_valid`` and every register that loads on the
+  rising edge in both designs are equal at all times; after each rising edge
+  every register pair is equal; and before each rising edge each part of the
+  sample words is equal unless that edge loads the part (L0: a sample is
+  accepted; L1 and L2: the R1 or R2 filter result is written);
+* in the decimator without the mutant, ``sample_valid`` of a part is never
+  high in a cycle whose edge loads that part;
+* two overlap buffers whose sample words differ only in cycles without a
+  valid sample give the same outputs, SRAM pins whose enable is low aside,
+  for each of the three resolutions;
+* the structure of ``spe``: the sample words reach only the overlap buffers,
+  part R buffer R together with bit R of ``sample_valid``, and the four held
+  inputs of the decimator come only from registers outside it that load on
+  the rising edge of ``clk``, from constants and from the port ``scan_en``,
+  which the function mode holds at 0.
+
+Before each rising edge, where the overlap buffers and every other register
+take them, the decimator's outputs with the mutant therefore equal those
+without it wherever they are read, and in the high half of each cycle they
+are equal outright; the rest of ``spe`` is the same in both designs. The
+first part is proved by k-induction (no failure in 24 half cycles from the
+start, and the inductive step over three half cycles), with the coefficient
+products cut out as functions: equal operands give equal products in both
+copies and in consecutive half cycles of one copy, and a zero operand gives
+zero. The others are proved by property-directed reachability, and the
+structure is read from the elaborated design. All models start from zeros.
+The same run must refute the sample words compared before every rising edge,
+a load of part 0 in the cycle before its valid, and buffer 0 with words that
+are equal only in bits 0 to 30 while valid, and the structure check must
+fail on buffer R given part R+1 and on held inputs allowed from no register.
+

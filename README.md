@@ -68,7 +68,7 @@ Closed:
 - Own checks: scan shift through every chain, no unknown control output after
   reset, the IHP netlist through the testbench and the equivalence check,
   only the kit wrappers differ, utilization, clock insertion and skew over
-  every sink, and the proof that mutant 11 changes no port.
+  every sink, and the proof that mutants 11 and 12 change no port.
 - Metal fill: the block is delivered unfilled and the chip fills it
   (integration notes, section Metal fill).
 
@@ -78,14 +78,18 @@ Open:
   check passes its bars with them, so no pending row can hold them. Neither
   can change a port in a zero-delay simulation, so only a proof can settle
   them. tool: the sign-off command's proof stops undecided at its time limit
-  on 11 and cuts the clock gate out on 12, so it decides neither.
-  - 11 (the idle pass sequencer's counter): the own proof `make mutant-proof`
-    stands in and shows that it changes no port (specification, section
-    Mutant proof; runs/r25.rst).
+  on 11 and cuts the clock gate out on 12, so it decides neither. The own
+  proof `make mutant-proof` stands in for it on both (specification, section
+  Mutant proof), and both are proved there; they stay listed here because
+  only the command's proof counts at its mutant check.
+  - 11 (the idle pass sequencer's counter): proved in two parts, engine and
+    scheduler (runs/r25.rst).
   - 12 (the decimator's clock gate on the inverted clock, so its registers
     load half a cycle early from values that do not change within the
-    cycle): no own proof stands in. Its consumer side is proved, but a model
-    of the decimator with both clock edges stayed undecided (runs/r25.rst).
+    cycle): proved in a model with both clock edges, with the held sample
+    words, the overlap buffers and the structure of the top as further
+    parts (runs/r27.rst). The proof assumes a start from zeros and
+    `scan_en` held at 0, as the function mode does.
 - The testbench segment that kills mutant 24 (unload_r2) is exact to the
   cycle: it rests on one admission check that decides with 2 cycles of margin
   (specification, section Verification).
@@ -120,7 +124,7 @@ check, and the IHP synthesis.
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command, the project's own checks and the clock script |
 | `make handoff` | the hand-off views of release 1.1 and their checks (after `make signoff`) |
 | `make clock-check` | clock insertion and skew over every sink at ss, tt and ff |
-| `make mutant-proof` | the own proof that mutant 11 changes no port, with two wrong claims that it must refute |
+| `make mutant-proof` | the own proof that mutants 11 and 12 change no port, with seven wrong claims that it must refute |
 | `make paths`, `make image`, `make clock-map` | worst paths for the run records, the layout picture, the clock tree map |
 | `make synth-ihp` | the IHP reference netlist |
 
