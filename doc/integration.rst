@@ -249,8 +249,8 @@ misses at the chip.
   layout as a VDD or VSS pin on the 27.2 um grid.
 
 In the release run r22 all three checks passed, and again in the sign-off runs
-r24 and r26 (commits 3988bb8 and 7e53132, the same design with a stronger
-testbench and an own mutant proof), which wrote the same views. The largest differences between each view and the routed
+r24, r26 and r28 (commits 3988bb8, 7e53132 and b64f1d6, the same design with a
+stronger testbench and an own mutant proof), which wrote the same views. The largest differences between each view and the routed
 block, over all bits of the compared ports, were:
 
 .. list-table::

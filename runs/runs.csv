@@ -26,3 +26,4 @@ r24,2026-12-20,3988bb8,signoff,0.31,0.00,0.14,0,0,573070,,sign-off from a clean 
 r25,2026-12-20,7e53132,function,,,,,,,,own proof of mutant 11 (engine and scheduler claims proved; two wrong claims refuted); mutant 12 undecided in a two-edge model (consumer side proved)
 r26,2026-12-20,7e53132,signoff,0.31,0.00,0.14,0,0,573070,,sign-off from a clean clone with the own mutant proof: SIGNOFF PASS (30 checks); mutants 28 of 30 and 20 of 20; all six own checks pass (mutant 11 proved) and the clock script; layout and hand-off views identical to r24
 r27,2026-12-20,ab9fd3d,function,,,,,,,,own proof of mutant 12: two-edge decimator claim proved by k-induction; held sample words, three overlap buffers and the top's structure; five more wrong claims refuted or failed
+r28,2026-12-20,b64f1d6,signoff,0.31,0.00,0.14,0,0,573070,,sign-off from a clean clone with the own proof of mutants 11 and 12: SIGNOFF PASS (30 checks); mutants 28 of 30 and 20 of 20; all six own checks pass (both survivors proved, seven wrong claims refuted or failed) and the clock script; layout and hand-off views identical to r26

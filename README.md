@@ -19,11 +19,11 @@ buffers) is drawn in `doc/clock_tree.png`.
 
 ## Status
 
-This is release 1.1. The latest whole sign-off, run r26 (`make signoff` and
-`make handoff` on a clean checkout of commit 7e53132), gives **SIGNOFF PASS**
+This is release 1.1. The latest whole sign-off, run r28 (`make signoff` and
+`make handoff` on a clean checkout of commit b64f1d6), gives **SIGNOFF PASS**
 (30 checks), and every own check passes, among them the clock script over
-every sink at ss, tt and ff and the proof that mutant 11 changes no port.
-Commit 7e53132 is release 1.1 (run r22, commit 7f18d6b) with one more
+every sink at ss, tt and ff and the proof that mutants 11 and 12 change no
+port. Commit b64f1d6 is release 1.1 (run r22, commit 7f18d6b) with one more
 testbench segment and that proof; the design, its routed layout and its
 hand-off views are those of release 1.1, whose layout is that of release 1.0
 (run r19), unchanged.
@@ -32,23 +32,23 @@ outline fixed at 2916.86 by 2091.68 um of die.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.305 ns slack (func), +14.69 ns (shift) | sign-off r26 |
-| Hold at ss and ff, 50 ps uncertainty | 0 | +0.145 ns at ff, +0.506 ns at ss | sign-off r26 |
-| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew 0.16 ns (clk), 0.20 ns (cfg_clk) | sign-off r26 |
-| Clock insertion delay, every sink | 4.0 ns at ss | 3.54 ns clk, 3.58 ns cfg_clk (2.07 tt, 1.46 ff) | clock script, r26 |
-| Clock skew, every sink | 0.7 ns at ss | 0.33 ns clk, 0.33 ns cfg_clk (0.23 tt, 0.19 ff) | clock script, r26 |
-| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.35% VDD, 0.35% VSS | sign-off r26 |
-| Utilization at RTL freeze | 45% | 45% at synthesis, 47.6% of the core routed (bound 48%) | floorplan, own check r26 |
-| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r26 |
-| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r26 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.305 ns slack (func), +14.69 ns (shift) | sign-off r28 |
+| Hold at ss and ff, 50 ps uncertainty | 0 | +0.145 ns at ff, +0.506 ns at ss | sign-off r28 |
+| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew 0.16 ns (clk), 0.20 ns (cfg_clk) | sign-off r28 |
+| Clock insertion delay, every sink | 4.0 ns at ss | 3.54 ns clk, 3.58 ns cfg_clk (2.07 tt, 1.46 ff) | clock script, r28 |
+| Clock skew, every sink | 0.7 ns at ss | 0.33 ns clk, 0.33 ns cfg_clk (0.23 tt, 0.19 ff) | clock script, r28 |
+| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.35% VDD, 0.35% VSS | sign-off r28 |
+| Utilization at RTL freeze | 45% | 45% at synthesis, 47.6% of the core routed (bound 48%) | floorplan, own check r28 |
+| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r28 |
+| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r28 |
 | Complex multipliers | 2 to 3 | 3 | bench workload |
-| Planned size | about 38,000 cells | 41,998 by unit, 40,333 flat | synthesis on commit 57808aa, sign-off r26 |
-| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r26 |
-| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r26 (gatesim), own checks |
-| Coverage, lines and branches | 90% | 99.7%, 98.0% | sign-off r26 |
-| Mutants, general and control draws | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off r26 |
-| Scan chains | 8, balanced | 8 of 991 or 992 flops, 3 lockup latches | scan shift check, r26 |
-| Power, workload at tt | | 134 mW (SRAMs 50 mW of it, an estimate) | sign-off r26 |
+| Planned size | about 38,000 cells | 41,998 by unit, 40,333 flat | synthesis on commit 57808aa, sign-off r28 |
+| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r28 |
+| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r28 (gatesim), own checks |
+| Coverage, lines and branches | 90% | 99.7%, 98.0% | sign-off r28 |
+| Mutants, general and control draws | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off r28 |
+| Scan chains | 8, balanced | 8 of 991 or 992 flops, 3 lockup latches | scan shift check, r28 |
+| Power, workload at tt | | 134 mW (SRAMs 50 mW of it, an estimate) | sign-off r28 |
 
 SRAM timing and power rest on typical-only models, derated by 10%, so every
 figure that touches an SRAM is an estimate.
@@ -147,7 +147,7 @@ and ihp-sg13g2, found through `PDK_ROOT`.
   real-time list
 - Integration notes (`doc/integration.rst`): for the chip integrator
 - Runs (`runs/`): the table of layout runs and a record of each run that
-  decided something; r22 is the run of release 1.1, r26 the latest whole
+  decided something; r22 is the run of release 1.1, r28 the latest whole
   sign-off
 
 ## Repository
