@@ -84,3 +84,19 @@ max = 1600
 [[goal]]
 figure = "die_area_um2"
 max = 6101200
+
+# Release 1.2: clock tree and power recovery
+# Workload power at tt, back to the figure before the clock balance buffers (127 mW); SRAMs at 5 mW each
+[[goal]]
+figure = "power_mw"
+max = 127.0
+
+# Clock-pin slew at tt, with margin against the 150 ps bar
+[[goal]]
+figure = "clock_slew_ps"
+max = 130
+
+# Setup margin at ss kept at least at release 1.1's
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
