@@ -73,9 +73,13 @@ $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_route.odb $(FINAL_SCRIPTS)
 	$(PNR_TOOL) -exit flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -30 $(FLOW_DIR)/final.log; exit 1)
 	grep -E '^final:|^worst slack|^Design area' $(FLOW_DIR)/final.log
 
-$(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def $(ECO_SCRIPTS)
+$(FLOW_DIR)/7_1_balanced.odb: $(FLOW_DIR)/6_final.def $(ECO_SCRIPTS)
 	$(PNR_TOOL) -exit flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -30 $(FLOW_DIR)/eco.log; exit 1)
-	grep -E '^eco:|^worst slack|^Design area' $(FLOW_DIR)/eco.log
+	grep -E '^eco: [^c]|^worst slack|^Design area' $(FLOW_DIR)/eco.log
+
+$(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/7_1_balanced.odb $(RECOVER_SCRIPTS)
+	$(PNR_TOOL) -exit flow/recover.tcl > $(FLOW_DIR)/recover.log 2>&1 || (tail -30 $(FLOW_DIR)/recover.log; exit 1)
+	grep -E '^recover:|^worst slack|^Design area' $(FLOW_DIR)/recover.log
 
 # HAND-OFF VIEWS
 # Netlist and abstract from the final database, then one session for each corner's timing view, after
