@@ -20,7 +20,8 @@ PLACE_SCRIPTS := flow/config.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch
 CTS_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/clock_cells.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/route.tcl
 FINAL_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/final.tcl
-ECO_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/clock_cells.tcl flow/eco.tcl
+RECOVER_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/recover.tcl
 
 # The outline is frozen at RTL freeze, as core width and height in um: 45% utilization of the cells and
 # macros at synthesis, 1.4 wide to 1 high. An empty value sizes the core from synthesis again.
@@ -170,9 +171,11 @@ mutant-proof:
 
 # SIGN-OFF OF THE LAYOUT
 # The whole run, then the project's own checks on the routed netlist; both run even if the first fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a release.
+SIGNOFF_FLAGS ?=
 signoff: route
 	@status=0; \
-	signoff run signoff/spe.toml -j 8 --out build/signoff/full || status=1; \
+	signoff run signoff/spe.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FLOW_DIR)/7_eco.v CHECK_DEF=$(FLOW_DIR)/7_eco.def || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	test $$status -eq 0
@@ -186,7 +189,7 @@ signoff-quick: route
 # session of its own; the parasitics come from the routed DEF as sign-off extracts them, and the SDCs
 # from the project's constraints on the hand-off netlist. Every view is then read back and checked as
 # the chip will read it.
-HANDOFF_RELEASE := 1.1
+HANDOFF_RELEASE := 1.2
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_THREADS ?= 4
 HANDOFF_DEF ?= $(FLOW_DIR)/7_eco.def

@@ -31,3 +31,8 @@ if {[llength $sram_cells]} {
 # The SRAM view limits its address and mask pins to 0.04 ns, which no cell meets at ss.
 # Those pins are held to this design limit instead.
 set_max_transition 0.75 [current_design]
+
+# CLOCK SLEW LIMIT
+# The clock pins may see 150 ps at tt. The tree's cells give 1.56 times their tt transition at ss, so
+# every clock net is held to 0.23 ns at ss.
+set_max_transition 0.23 -clock_path [all_clocks]

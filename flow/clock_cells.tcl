@@ -53,15 +53,59 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
 }
 
+# Upper tree cells keep a wider clearance, set in ::clearance, which clears the channels between
+# stacked SRAMs: a clock net into a channel is routed round the macros.
+set clearance 0.0
 proc free_point {x y} {
-  foreach box $::macro_boxes {
-    lassign $box lx ly ux uy
-    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} continue
-    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
-      [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach box $::macro_boxes {
+      lassign $box lx ly ux uy
+      set lx [expr {$lx - $::clearance}]
+      set ly [expr {$ly - $::clearance}]
+      set ux [expr {$ux + $::clearance}]
+      set uy [expr {$uy + $::clearance}]
+      if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} continue
+      set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
+        [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+      set moved 1
+    }
+    if {!$moved} break
   }
   return [list $x $y]
+}
+
+# The point at a share of the way from one point to another, along the L-shaped path, x first or y
+# first, that runs over less macro area. Clock wires on met3 and met4 go round the SRAMs, so a straight
+# line would hide the detour from the wire estimate.
+proc macro_crossing {x0 y0 x1 y1} {
+  set length 0.0
+  foreach box $::macro_boxes {
+    lassign $box lx ly ux uy
+    if {$y0 == $y1 && $y0 > $ly && $y0 < $uy} {
+      set length [expr {$length + max(0.0, min(max($x0, $x1), $ux) - max(min($x0, $x1), $lx))}]
+    } elseif {$x0 == $x1 && $x0 > $lx && $x0 < $ux} {
+      set length [expr {$length + max(0.0, min(max($y0, $y1), $uy) - max(min($y0, $y1), $ly))}]
+    }
+  }
+  return $length
+}
+
+proc path_point {x0 y0 x1 y1 share} {
+  set x_first [expr {[macro_crossing $x0 $y0 $x1 $y0] + [macro_crossing $x1 $y0 $x1 $y1]}]
+  set y_first [expr {[macro_crossing $x0 $y0 $x0 $y1] + [macro_crossing $x0 $y1 $x1 $y1]}]
+  lassign [expr {$x_first <= $y_first ? [list $x1 $y0] : [list $x0 $y1]}] cx cy
+  set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+  set total [expr {$first + abs($x1 - $cx) + abs($y1 - $cy)}]
+  set travel [expr {$share * $total}]
+  if {$travel <= $first} {
+    set fraction [expr {$first > 0 ? $travel / $first : 0.0}]
+    return [list [expr {$x0 + $fraction * ($cx - $x0)}] [expr {$y0 + $fraction * ($cy - $y0)}]]
+  }
+  set rest [expr {$total - $first}]
+  set fraction [expr {$rest > 0 ? ($travel - $first) / $rest : 0.0}]
+  return [list [expr {$cx + $fraction * ($x1 - $cx)}] [expr {$cy + $fraction * ($y1 - $cy)}]]
 }
 
 # Points of a pin list as {x y iterm}, taken at the pin itself.

@@ -51,17 +51,32 @@ set signal_layers met1-met4
 set place_density 0.60
 
 # CLOCK TREE
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_inverter sky130_fd_sc_hd__clkinv_16
-set trunk_step 1000.0         ;# longest trunk stage
+set port_buffer sky130_fd_sc_hd__clkbuf_8
+set feed_buffer sky130_fd_sc_hd__clkbuf_16
+set twin_buffer sky130_fd_sc_hd__clkbuf_4   ;# head of the free sinks, the delay of a clock gate at ss
+set trunk_step 800.0          ;# longest trunk stage
 set trunk_layers met3-met4
-set repeater_reach 1150.0     ;# longest tree stage; a clkbuf_16 on 1200 um of met3 left 0.79 ns of slew at ss
-set tree_levels 3             ;# quarter splits above the leaf drivers
 set leaf_buffer sky130_fd_sc_hd__clkbuf_8
-set leaf_sinks 24             ;# free sinks on a leaf buffer
+set leaf_sinks 32             ;# sinks on a leaf buffer before the load bound splits it
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
-set gated_sinks 16            ;# registers on a clock gate copy
-set leaf_reach 200.0          ;# half perimeter of a leaf group, um
+set leaf_reach 300.0          ;# half perimeter of a leaf group before the load bound splits it, um
+set tree_load 0.170           ;# clkinv_16 load bound at ss, pF
+set feed_load 0.110           ;# clkbuf_16 load bound at ss, pF
+set feed_reach 400.0          ;# wire that the first feed stage drives to the inverter after it, um
+set head_load 0.035           ;# clkbuf_4 load bound at ss, pF
+set gate_load 0.036           ;# sdlclkp_4 load at 0.20 ns at ss, pF, checked only: a gate is never copied
+set leaf_load 0.055           ;# leaf clkbuf_8 load bound, below the cell's for the leaf wires' resistance, pF
+set small_inverter sky130_fd_sc_hd__clkinv_8
+set small_inverter_load 0.090  ;# clkinv_8 load bound at ss, pF
+set feed_load_small 0.060     ;# a first feed stage this light takes a clkbuf_8, pF
+set smallest_inverter sky130_fd_sc_hd__clkinv_4
+set smallest_inverter_load 0.045  ;# clkinv_4 load bound at ss, pF
+set small_leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set small_leaf_load 0.030     ;# clkbuf_4 leaf load bound at ss, pF
+set tree_clearance 45.0       ;# upper tree cells from a macro, which clears the SRAM channels, um
+set clock_wire_capacitance 1.65e-4  ;# routed clock nets at double spacing, pF/um
+set clock_wire_resistance 1.567e-4  ;# met3 and met4, kohm/um
 
 # REPAIR
 set setup_margin 0.05
@@ -69,9 +84,20 @@ set hold_margin 0.10          ;# fast corner, min RC at sign-off
 set slew_margin 20            ;# percent below the limits, for the extracted wires
 
 # ECO
+set clock_slew_bound 0.215    ;# routed single-load clock net over this at ss gets a repeater, ns
+set repeater_rounds 3         ;# rounds of repeaters, each routed and extracted
+set repeater_gap 30.0         ;# least distance from a repeater to its driver, um
+set balance_budget 0.30       ;# leaf group spread left unbalanced at ss, ns
 set pad_buffer sky130_fd_sc_hd__clkbuf_2
-set pad_step 0.18             ;# delay of one pad buffer ahead of a leaf driver at ss
-set pad_limit 8               ;# delay buffers ahead of one leaf driver
+set pad_step 0.18             ;# delay of one pad buffer ahead of a clock buffer at ss
+set pad_buffer_inverter sky130_fd_sc_hd__clkbuf_8
+set pad_step_inverter 0.30    ;# the same ahead of a clock inverter
+set pad_limit 8               ;# delay buffers ahead of one cell
+
+# POWER RECOVERY
+set recover_slack 0.50        ;# setup slack at a cell's output before it may be made smaller, ns
+set recover_rounds 2          ;# smaller sizes taken in turn
+set recover_margin 0.50       ;# setup slack kept at ss, ns
 
 # ROUTING
 set diode_cell sky130_fd_sc_hd__diode_2

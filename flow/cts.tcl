@@ -133,10 +133,13 @@ proc nearest_corridor {x low high} {
   return $best
 }
 
-# UPPER TREE
-# Every leaf driver is the same number of stages from the root. Each level splits its group into
-# quarters of equal count, and a clock inverter at a quarter's centre drives the next level, so
-# that no stage drives more than a quarter of its parent's span.
+# DOMAINS
+# Each clock has one domain for its free sinks and one for each clock gate. Every domain is built
+# from the same stages, so that a register sees the same cells whichever domain it is in: a head at
+# the root (the clock gate, or a clkbuf_4 whose delay matches the gate's for the free sinks), a
+# clkbuf_16 beside it, a clock inverter a quarter of the way to the domain's centre but no further
+# than the clkbuf_16 can drive, one half way from there, one at the centre, one at the centre of each
+# quarter of its leaf drivers, and the leaf buffers.
 proc quarters {points} {
   set result {}
   foreach half [halves $points] {
@@ -151,39 +154,49 @@ proc quarters {points} {
   return $result
 }
 
-# A stage longer than repeater_reach gets a buffer half way, which keeps the polarity and the slew.
-proc build_level {input_net points level last prefix from_x from_y} {
-  lassign [centre_of $points] x y
-  if {abs($x - $from_x) + abs($y - $from_y) > $::repeater_reach} {
-    set input_net [drive $input_net $::trunk_buffer "${prefix}_repeater" [expr {($x + $from_x) / 2}] [expr {($y + $from_y) / 2}]]
-  }
-  set net [drive $input_net $::tree_inverter $prefix $x $y]
-  if {$level == $last} {
-    foreach point $points { [lindex $point 2] connect $net }
-    return
-  }
+proc tag {inst level} {
+  lappend ::stage_cells($level) [$inst getName]
+  return $inst
+}
+
+proc build_domain {head_net drivers prefix root_x root_y} {
+  global tree_inverter feed_buffer block
+  set ::clearance $::tree_clearance
+  lassign [free_point {*}[centre_of $drivers]] x y
+  set net [drive $head_net $feed_buffer "${prefix}_feed_0" $root_x $root_y]
+  tag [$block findInst "${prefix}_feed_0"] feed_0
+  set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+  set share [expr {$distance > 0 ? min(0.25, $::feed_reach / $distance) : 0.0}]
+  lassign [free_point {*}[path_point $root_x $root_y $x $y $share]] near_x near_y
+  set net [drive $net $tree_inverter "${prefix}_feed_1" $near_x $near_y]
+  tag [$block findInst "${prefix}_feed_1"] feed_1
+  lassign [free_point {*}[path_point $root_x $root_y $x $y [expr {($share + 1.0) / 2}]]] mid_x mid_y
+  set net [drive $net $tree_inverter "${prefix}_feed_2" $mid_x $mid_y]
+  tag [$block findInst "${prefix}_feed_2"] feed_2
+  set net [drive $net $tree_inverter "${prefix}_centre" $x $y]
+  tag [$block findInst "${prefix}_centre"] centre
   set index 0
-  foreach quarter [quarters $points] {
-    build_level $net $quarter [expr {$level + 1}] $last "${prefix}_$index" $x $y
+  foreach quarter [quarters $drivers] {
+    lassign [free_point {*}[centre_of $quarter]] quarter_x quarter_y
+    set quarter_net [drive $net $tree_inverter "${prefix}_quarter_$index" $quarter_x $quarter_y]
+    tag [$block findInst "${prefix}_quarter_$index"] quarter
+    foreach point $quarter { [lindex $point 2] connect $quarter_net }
     incr index
   }
 }
 
 # TRUNKS
 # Each clock runs from its port along the south edge, north through the free column next to the west
-# SRAM column and on to the centre of all its leaf drivers, gated or not. The top level of the tree sits there as one
-# inverter for each quarter, so that the far quarters have a driver each. The trunk's first cell is
-# a buffer or an inverter, whichever leaves the root with the port's polarity.
-#
-# The clock gates sit at the root too, each with one buffer for each quarter of its own leaf buffers
-# and one level fewer below, so that a gated register is as many stages from the root as a free one.
+# SRAM column and on to the root, the centre of all its leaf drivers. A clkbuf_8 at the pin keeps the
+# port's load small and drives a clock inverter beside it, and an odd count of inverters along the
+# way keeps the root in phase with the port.
 set link_x [nearest_corridor $centre_x $core_lx $centre_x]
 set south_y [expr {$core_ly + 2 * $row_height}]
 set trunk_nets {}
 set gate_master [$db findMaster $gate_cell]
 foreach clock {clk cfg_clk} offset {0.0 8.0} {
-  set drivers [pin_points [dict get $leaf_drivers $clock]]
-  set all_drivers $drivers
+  set ::clearance 0.0
+  set all_drivers [pin_points [dict get $leaf_drivers $clock]]
   foreach gate [dict get $gates $clock] {
     lappend all_drivers {*}[pin_points [dict get $leaf_drivers [$gate getName]]]
   }
@@ -194,10 +207,14 @@ foreach clock {clk cfg_clk} offset {0.0 8.0} {
   set lane_y [expr {$south_y + $offset}]
   set corners [list $port_x $core_ly $port_x $lane_y $lane_x $lane_y $lane_x $root_y $root_x $root_y]
   set points [points_along $corners $trunk_step]
-  set first_cell [expr {[llength $points] / 2 % 2 ? $tree_inverter : $trunk_buffer}]
-  set net [drive [[$block findBTerm $clock] getNet] $first_cell "clock_trunk_${clock}_0" $port_x [expr {$core_ly + $row_height}]]
+  if {[llength $points] / 2 % 2 == 0} {
+    set points [points_along $corners $trunk_step [expr {[llength $points] / 2 + 1}]]
+  }
+  set net [drive [[$block findBTerm $clock] getNet] $port_buffer "clock_trunk_${clock}_0" $port_x [expr {$core_ly + $row_height}]]
   lappend trunk_nets [$net getName]
-  set index 1
+  set net [drive $net $tree_inverter "clock_trunk_${clock}_1" $port_x [expr {$core_ly + $row_height}]]
+  lappend trunk_nets [$net getName]
+  set index 2
   foreach {x y} $points {
     set net [drive $net $tree_inverter "clock_trunk_${clock}_$index" $x $y]
     lappend trunk_nets [$net getName]
@@ -205,28 +222,196 @@ foreach clock {clk cfg_clk} offset {0.0 8.0} {
   }
   puts [format "tree: %s, trunk of %d cells to %.0f %.0f" $clock $index $root_x $root_y]
 
-  set index 0
-  foreach quarter [quarters $drivers] {
-    set bank_net [drive $net $tree_inverter "clock_tree_${clock}_top_$index" $root_x $root_y]
-    build_level $bank_net $quarter 1 $tree_levels "clock_tree_${clock}_$index" $root_x $root_y
-    incr index
-  }
+  set head [clock_cell $twin_buffer "clock_tree_${clock}_free_head" $root_x $root_y]
+  [input_pin $head] connect $net
+  set head_net [new_clock_net "clock_tree_${clock}_free_head_out"]
+  [output_pin $head] connect $head_net
+  tag $head head
+  build_domain $head_net [pin_points [dict get $leaf_drivers $clock]] "clock_tree_${clock}_free" $root_x $root_y
 
   set gate_index 0
   foreach gate [dict get $gates $clock] {
     $gate swapMaster $gate_master
     $gate setLocation [micron [expr {$root_x - [$gate_master getWidth] / 2.0 / $dbu}]] [micron $root_y]
     [$gate findITerm CLK] connect $net
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set index 0
-    foreach quarter [quarters [pin_points [dict get $leaf_drivers [$gate getName]]]] {
-      set bank_net [drive $gated_net $trunk_buffer "clock_tree_${clock}_gate_${gate_index}_top_$index" $root_x $root_y]
-      build_level $bank_net $quarter 2 $tree_levels "clock_tree_${clock}_gate_${gate_index}_$index" $root_x $root_y
-      incr index
-    }
+    build_domain [[$gate findITerm GCLK] getNet] [pin_points [dict get $leaf_drivers [$gate getName]]] \
+      "clock_tree_${clock}_gate_${gate_index}" $root_x $root_y
     incr gate_index
   }
 }
+foreach name [dict values $leaf_drivers] {
+  foreach iterm $name { tag [$iterm getInst] leaf }
+}
+
+# STAGE LOADS
+# A stage whose load is over its cell's bound is split, from the leaves up, into as many copies of
+# its driver as the load needs, each with a share of the loads. The copies of a leaf or quarter
+# driver go to the centre of their share, those of a centre stage half way from the driver to that
+# centre, so that the wire is shared between the stage and the one above. A split adds inputs to
+# the stage above, which is checked next. The bounds keep every clock transition within the plan's
+# at ss, with the wires estimated as the routed clock nets measured.
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+set_propagated_clock [all_clocks]
+set scene [sta::cmd_scene]
+set inverter_input [get_property [lindex [get_lib_pins */[file tail $tree_inverter]/A] 0] capacitance]
+
+# Shares of near equal count, cut across the longer side of their box.
+proc shares {points count} {
+  if {$count < 2 || [llength $points] < 2} { return [list $points] }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set low_count [expr {$count / 2}]
+  set cut [expr {max(1, min([llength $sorted] - 1, round([llength $sorted] * double($low_count) / $count)))}]
+  return [concat [shares [lrange $sorted 0 $cut-1] $low_count] [shares [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+}
+
+proc split_stage {inst bound place upstream_bound} {
+  global block scene
+  set net [[output_pin $inst] getNet]
+  set load [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e12}]
+  if {$load <= $bound} { return 0 }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  set count [expr {min([llength $sinks], int(ceil($load / $bound)))}]
+  if {$count < 2} {
+    if {$place eq "home" || ([info exists ::moved([$inst getName])] && $::moved([$inst getName]) >= 3)} {
+      puts [format "tree: %s drives %.3f pF on one load, over its %.3f pF bound" [$inst getName] $load $bound]
+      return 0
+    }
+    lassign [centre_of [pin_points $sinks]] x y
+    lassign [$inst getLocation] home_x home_y
+    set home_x [expr {$home_x / double($::dbu)}]
+    set home_y [expr {$home_y / double($::dbu)}]
+    set reach [expr {($upstream_bound - $::inverter_input) / $::clock_wire_capacitance}]
+    set upstream ""
+    foreach iterm [[[input_pin $inst] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set upstream [$iterm getInst] }
+    }
+    set share 0.5
+    if {$upstream ne ""} {
+      lassign [$upstream getLocation] up_x up_y
+      set up_x [expr {$up_x / double($::dbu)}]
+      set up_y [expr {$up_y / double($::dbu)}]
+      while {$share > 0.0} {
+        lassign [path_point $home_x $home_y $x $y $share] try_x try_y
+        if {abs($try_x - $up_x) + abs($try_y - $up_y) <= $reach} break
+        set share [expr {$share - 0.05}]
+      }
+    }
+    lassign [free_point {*}[path_point $home_x $home_y $x $y [expr {max(0.0, $share)}]]] x y
+    $inst setLocation [micron [expr {$x - [[$inst getMaster] getWidth] / 2.0 / $::dbu}]] [micron $y]
+    incr ::moved([$inst getName])
+    set ::changed 1
+    return 0
+  }
+  set input_net [[input_pin $inst] getNet]
+  set master [[$inst getMaster] getName]
+  lassign [$inst getLocation] home_x home_y
+  set home_x [expr {$home_x / double($::dbu) + [[$inst getMaster] getWidth] / 2.0 / $::dbu}]
+  set home_y [expr {$home_y / double($::dbu)}]
+  set index 0
+  foreach share [shares [pin_points $sinks] $count] {
+    lassign [centre_of $share] x y
+    if {$place eq "half"} {
+      lassign [path_point $home_x $home_y $x $y 0.5] x y
+    } elseif {$place in {home near}} {
+      set x $home_x
+      set y $home_y
+    }
+    lassign [free_point $x $y] x y
+    if {$index == 0} {
+      set copy $inst
+      set copy_net $net
+      $copy setLocation [micron [expr {$x - [[$copy getMaster] getWidth] / 2.0 / $::dbu}]] [micron $y]
+    } else {
+      set suffix $index
+      while {[$block findInst "[$inst getName]_copy_$suffix"] ne "NULL"} { incr suffix }
+      set copy_name "[$inst getName]_copy_$suffix"
+      set copy_net [drive $input_net $master $copy_name $x $y]
+      lappend ::new_copies $copy_name
+      foreach point $share {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $copy_net
+      }
+    }
+    incr index
+  }
+  return [expr {$count - 1}]
+}
+
+# A share can still be over its bound where its loads lie far apart, so each level is split again
+# until none is, on legal places, since the cells at the root spread out when legalized. The feed
+# stages and the free sinks' head keep their copies where they are. A centre or an inverting feed
+# stage with one load far away moves towards it, at most three times and half way each time, and no
+# further from the stage above than that stage can drive on its own. A second pass from the leaves up
+# lets a stage move again once the stage above it has moved.
+foreach pass {1 2} {
+  foreach {level bound place upstream_bound} [list leaf $leaf_load share 0 quarter $tree_load share 0 \
+      centre $tree_load half $tree_load feed_2 $tree_load near $tree_load feed_1 $tree_load near $feed_load \
+      feed_0 $feed_load home 0 head $head_load home 0] {
+    set added 0
+    set ::clearance [expr {$level eq "leaf" ? 0.0 : $tree_clearance}]
+    for {set round 0} {$round < 4} {incr round} {
+      detailed_placement
+      estimate_parasitics -placement
+      set round_added 0
+      set ::changed 0
+      set ::new_copies {}
+      foreach name $stage_cells($level) {
+        incr round_added [split_stage [$block findInst $name] $bound $place $upstream_bound]
+      }
+      lappend stage_cells($level) {*}$::new_copies
+      incr added $round_added
+      if {!$round_added && !$::changed} break
+    }
+    puts "tree: pass $pass, $level stages, $added copies added for their loads, [array size ::moved] stages moved in all"
+  }
+}
+
+# SIZES
+# A stage with a light load gets the next smaller cell of its kind, where that still meets the slew
+# bound. That halves its internal power and its input's load on the stage above.
+detailed_placement
+estimate_parasitics -placement
+set resized [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clock_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  set load [expr {[[get_nets [[[output_pin $inst] getNet] getName]] capacitance $scene max] * 1e12}]
+  foreach {large small bound} [list $tree_inverter $smallest_inverter $smallest_inverter_load \
+      $tree_inverter $small_inverter $small_inverter_load $feed_buffer $leaf_buffer $feed_load_small \
+      $leaf_buffer $small_leaf_buffer $small_leaf_load] {
+    if {$master ne $large || $load > $bound} continue
+    $inst swapMaster [$db findMaster $small]
+    dict incr resized [file tail $small]
+    break
+  }
+}
+puts "tree: smaller cells for light stages, [dict get $resized]"
+
+# Every clock net, the trunk and the clock gates' outputs too, against its driver's bound.
+detailed_placement
+estimate_parasitics -placement
+set bounds [dict create $tree_inverter $tree_load $small_inverter $small_inverter_load \
+  $smallest_inverter $smallest_inverter_load $feed_buffer $feed_load $leaf_buffer $leaf_load \
+  $small_leaf_buffer $small_leaf_load $twin_buffer $head_load $gate_cell $gate_load]
+set over 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clock_* [$inst getName]] && $master ne $gate_cell} continue
+  if {![dict exists $bounds $master]} continue
+  set load [expr {[[get_nets [[[output_pin $inst] getNet] getName]] capacitance $scene max] * 1e12}]
+  if {$load > [dict get $bounds $master]} {
+    puts [format "tree: %s (%s) drives %.3f pF, over its %.3f pF bound" [$inst getName] [file tail $master] $load [dict get $bounds $master]]
+    incr over
+  }
+}
+puts "tree: $over clock stages over their bound"
 
 # Cells are legalized now and stay where they are through the later placements.
 detailed_placement
@@ -247,8 +432,22 @@ foreach net [$block getNets] {
 foreach name $upper_nets { assign_ndr -ndr clock_trunk -net $name }
 set_net_routing -layers $trunk_layers [get_nets $upper_nets]
 
-# Later repairs would resize or rebuild cells placed by hand, so the whole tree is kept as it stands.
+# The leaf nets keep double spacing too, on every layer, since they switch every cycle and a third of
+# their wire capacitance is to their neighbours.
+foreach net [$block getNets] {
+  if {[string match clock_leaf_* [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
+}
+
+# Later repairs would resize or rebuild cells placed by hand, or buffer a clock net against the slew
+# margin of the signal repair, so the whole tree is kept as it stands, its nets too.
 set_dont_touch [get_cells $tree_cells]
+set clock_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clock_* [$inst getName]] && ![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+  set net [[output_pin $inst] getNet]
+  if {$net ne "NULL"} { lappend clock_nets [$net getName] }
+}
+set_dont_touch [get_nets $clock_nets]
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1

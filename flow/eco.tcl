@@ -14,10 +14,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # CLOCK BALANCE
-# The tree was balanced by stage count, but its stages differ in load, and the estimates before routing
-# miss by a few tenths of a nanosecond. Each leaf driver's registers are now timed on the extracted
-# wires, and delay buffers ahead of the early drivers bring the mean of each group to within half a
-# buffer of the latest group of either clock.
+# The domains are matched by their stages, but wire lengths still spread the leaf groups. Each leaf
+# driver's registers are timed on the extracted wires, and only groups more than the balance budget
+# earlier than the latest group of either clock are delayed. A branch whose groups are all early
+# gets its delay once, ahead of the branch, and a leaf group only what its branch leaves.
 proc mean_arrival {inst} {
   set sum 0.0
   set count 0
@@ -30,23 +30,178 @@ proc mean_arrival {inst} {
   return [expr {$sum / $count}]
 }
 
-set leaf_drivers {}
-set target 0.0
+proc tree_output {inst} {
+  foreach name {X Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return ""
+}
+
+proc is_tree_cell {inst} {
+  return [expr {[string match clock_* [$inst getName]] || [string match *__sdlclkp_* [[$inst getMaster] getName]]}]
+}
+
+proc children {inst} {
+  set result {}
+  set output [tree_output $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} { return $result }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} { lappend result [$iterm getInst] }
+  }
+  return $result
+}
+
+# Earliest and latest leaf group below each cell.
+proc group_range {inst} {
+  global range
+  set name [$inst getName]
+  if {[string match clock_leaf_* $name]} {
+    set arrival [mean_arrival $inst]
+    set range($name) [list $arrival $arrival]
+    return $range($name)
+  }
+  set low 1e9
+  set high -1e9
+  foreach child [children $inst] {
+    lassign [group_range $child] child_low child_high
+    set low [expr {min($low, $child_low)}]
+    set high [expr {max($high, $child_high)}]
+  }
+  set range($name) [list $low $high]
+  return $range($name)
+}
+
+# CLOCK SLEW
+# The tree was checked on estimated wires. A single-load clock net whose route went round the SRAMs
+# can come out over the design slew at ss, so it gets a clkbuf_16 half way along the path to its
+# load, and the balance below sees the added stage. Where the channel clearance would put it beside
+# its own driver, it goes next to the macro instead.
+source flow/clock_cells.tcl
+set repeater_count 0
+for {set round 0} {$round < $repeater_rounds} {incr round} {
+  set long_nets {}
+  foreach inst [$block getInsts] {
+    if {![is_tree_cell $inst] || [string match clock_leaf_* [$inst getName]]} continue
+    set output [tree_output $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    set pin [get_pins "[[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $clock_slew_bound} { lappend long_nets [list $inst [lindex $loads 0] $pin $slew] }
+  }
+  puts "eco: round $round, [llength $long_nets] single-load clock nets over $clock_slew_bound ns at ss get a repeater"
+  if {![llength $long_nets]} break
+
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set touched {}
+  foreach entry $long_nets {
+    lassign $entry driver load pin slew
+    set net [$load getNet]
+    lappend touched $net
+    unset_dont_touch [get_nets [$net getName]]
+    unset_dont_touch [get_cells [[$load getInst] getName]]
+    lassign [pin_points [list [tree_output $driver]]] from
+    lassign [pin_points [list $load]] to
+    lassign [path_point [lindex $from 0] [lindex $from 1] [lindex $to 0] [lindex $to 1] 0.5] half_x half_y
+    set ::clearance $tree_clearance
+    lassign [free_point $half_x $half_y] x y
+    if {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]) < $repeater_gap} {
+      set ::clearance 0.0
+      lassign [free_point $half_x $half_y] x y
+    }
+    puts [format "eco: %s at %.3f ns, repeater at %.0f %.0f" [$net getName] $slew $x $y]
+    insert_buffer -buffer_cell $feed_buffer -load_pins [list $pin] -buffer_name clock_repeater \
+      -net_name clock_repeater_net -location [list $x $y]
+    set_dont_touch [get_nets [list [$net getName] [[$load getNet] getName]]]
+    set_dont_touch [get_cells [[$load getInst] getName]]
+    incr repeater_count
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  set_dont_touch [get_cells clock_repeater*]
+  detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/7_eco_repeated.spef
+  read_spef $out_dir/7_eco_repeated.spef
+}
+puts "eco: $repeater_count repeaters on long clock nets"
+
+set roots {}
+foreach clock {clk cfg_clk} {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend roots [$iterm getInst] }
+  }
+}
+set latest -1e9
+set earliest 1e9
+foreach root $roots {
+  lassign [group_range $root] low high
+  set latest [expr {max($latest, $high)}]
+  set earliest [expr {min($earliest, $low)}]
+}
+set window_low [expr {$latest - $balance_budget}]
+set leaf_count 0
 foreach inst [$block getInsts] {
-  if {![string match clock_leaf_* [$inst getName]]} continue
-  set arrival [mean_arrival $inst]
-  lappend leaf_drivers [list $inst $arrival]
-  set target [expr {max($target, $arrival)}]
+  if {[string match clock_leaf_* [$inst getName]]} { incr leaf_count }
 }
-set early_pins {}
-foreach entry $leaf_drivers {
-  lassign $entry inst arrival
-  set count [expr {min($pad_limit, round(($target - $arrival) / $pad_step))}]
-  if {$count > 0} { lappend early_pins [get_pins "[$inst getName]/A"] $count }
+if {[array size range] == 0 || [llength [array names range clock_leaf_*]] != $leaf_count} {
+  error "eco: [expr {$leaf_count - [llength [array names range clock_leaf_*]]}] of $leaf_count leaf buffers are not reached from the clock ports through the tree's cells"
 }
-puts [format "eco: latest leaf group %.3f ns at the slow corner, %d of %d leaf drivers delayed" $target \
-  [expr {[llength $early_pins] / 2}] [llength $leaf_drivers]]
-unset_dont_touch [get_cells clock_leaf_*]
+
+# A buffer goes ahead of a leaf buffer or a domain's first buffer; a clock inverter's input takes a
+# clkbuf_8, since a smaller cell would break the clock slew limit there.
+proc pad_plan {inst shift} {
+  global range window_low latest pads
+  set name [$inst getName]
+  lassign $range($name) low high
+  set low [expr {$low + $shift}]
+  set high [expr {$high + $shift}]
+  if {$low < $window_low && ![string match *__sdlclkp_* [[$inst getMaster] getName]] && ![string match clock_trunk_* $name]} {
+    set inverter [string match *clkinv* [[$inst getMaster] getName]]
+    set step [expr {$inverter ? $::pad_step_inverter : $::pad_step}]
+    set room [expr {int(floor(($latest - $high) / $step + 1e-6))}]
+    set need [expr {int(ceil(($window_low - $low) / $step - 1e-6))}]
+    set count [expr {min($room, $need, $::pad_limit)}]
+    if {$count > 0} {
+      lappend pads [list $inst $count $inverter]
+      set shift [expr {$shift + $count * $step}]
+    }
+  }
+  foreach child [children $inst] { pad_plan $child $shift }
+}
+
+set pads {}
+foreach root $roots { pad_plan $root 0.0 }
+set counts [dict create leaf 0 branch 0 buffers 0]
+foreach entry $pads {
+  lassign $entry inst count
+  dict incr counts [expr {[string match clock_leaf_* [$inst getName]] ? "leaf" : "branch"}]
+  dict incr counts buffers $count
+}
+puts [format "eco: leaf groups from %.3f to %.3f ns at ss, budget %.2f ns; %d delay buffers ahead of %d branches and %d leaf groups" \
+  $earliest $latest $balance_budget [dict get $counts buffers] [dict get $counts branch] [dict get $counts leaf]]
+foreach entry $pads {
+  lassign $entry inst count
+  lassign $range([$inst getName]) low high
+  puts [format "eco: %s, groups %.3f to %.3f ns, %d delay buffers" [$inst getName] $low $high $count]
+}
 
 # EDITS
 # Cells already in place are locked, so that only the new buffers move when legalized.
@@ -59,15 +214,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tree's cells and nets are kept from the repairs, so the padded ones are freed for the edit.
+set padded [lmap entry $pads {[lindex $entry 0] getName}]
+set padded_nets [lmap entry $pads {[[[lindex $entry 0] findITerm [expr {[[lindex $entry 0] findITerm A] ne "NULL" ? "A" : "CLK"}]] getNet] getName}]
+if {[llength $padded]} {
+  unset_dont_touch [get_cells $padded]
+  unset_dont_touch [get_nets $padded_nets]
+}
 global_route -start_incremental
 set touched {}
-foreach {pin count} $early_pins {
-  set inst [$block findInst [get_full_name [$pin instance]]]
-  if {$inst eq "NULL"} { error "eco: no instance [get_full_name [$pin instance]]" }
+foreach entry $pads {
+  lassign $entry inst count inverter
+  set name [$inst getName]
+  set pin [get_pins $name/[expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
   lappend touched [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $pad_buffer -load_pins [list $pin] -buffer_name clock_pad -net_name clock_pad_net \
+    insert_buffer -buffer_cell [expr {$inverter ? $pad_buffer_inverter : $pad_buffer}] -load_pins [list $pin] \
+      -buffer_name clock_pad -net_name clock_pad_net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }
@@ -77,7 +241,10 @@ foreach net $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -allow_congestion
-set_dont_touch [get_cells {clock_leaf_* clock_pad*}]
+if {[llength $padded]} {
+  set_dont_touch [get_cells [concat $padded clock_pad*]]
+  set_dont_touch [get_nets [concat $padded_nets clock_pad_net*]]
+}
 
 detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
 
@@ -124,14 +291,12 @@ set antennas [check_antennas -report_file $out_dir/eco_antenna.rpt]
 puts "eco: $markers router markers, $antennas antenna violations"
 
 # RESULTS
-write_db $out_dir/7_eco.odb
-write_def $out_dir/7_eco.def
-write_verilog $out_dir/7_eco.v
+write_db $out_dir/7_1_balanced.odb
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/7_eco.spef
-read_spef $out_dir/7_eco.spef
+write_spef $out_dir/7_1_balanced.spef
+read_spef $out_dir/7_1_balanced.spef
 report_tns
 report_wns
 report_worst_slack -max

@@ -4,7 +4,7 @@ import sys
 from congestion_map import HEIGHT, MARGIN, WIDTH, macro_sizes, read_def
 
 # Colours by stage: trunk, root quarters and gates, then the levels below.
-COLOURS = {"trunk": "#c00000", "root": "#e07000", "gate": "#8000a0", 1: "#e07000", 2: "#208020", 3: "#2050c0"}
+COLOURS = {"trunk": "#c00000", "head": "#8000a0", "feed": "#e07000", "centre": "#208020", "quarter": "#2050c0"}
 
 
 def clock_cells(path):
@@ -54,13 +54,11 @@ def clock_nets(path, cells):
 def stage(name):
     if name.startswith("clock_trunk_"):
         return "trunk"
-    if "u_clock_gate" in name or "_gate_" in name:
-        return "gate"
-    if "_top_" in name:
-        return "root"
-    match = re.match(r"clock_tree_(?:clk|cfg_clk)_([\d_]+)(_repeater)?$", name)
+    if "u_clock_gate" in name or "_head" in name or "_feed_0" in name:
+        return "head"
+    match = re.match(r"clock_tree_.*_(feed_[12]|centre|quarter)", name)
     if match:
-        return min(3, len(match.group(1).split("_")))
+        return "feed" if match.group(1).startswith("feed") else match.group(1)
     return None
 
 
@@ -98,7 +96,7 @@ def main():
             continue
         x0, y0 = point(*cells[driver])
         x1, y1 = point(*cells[load])
-        width = 2.5 if level == "trunk" else 1.5 if level in ("root", 1, "gate") else 1
+        width = 2.5 if level == "trunk" else 1.5 if level in ("head", "feed") else 1
         lines += [f"stroke {COLOURS[level]}", f"stroke-width {width}", f"polyline {x0:.1f},{y0:.1f} {x1:.1f},{y0:.1f} {x1:.1f},{y1:.1f}"]
         drawn += 1
     with open(out_path, "w") as handle:
