@@ -95,9 +95,9 @@ set pad_step_inverter 0.30    ;# the same ahead of a clock inverter
 set pad_limit 8               ;# delay buffers ahead of one cell
 
 # POWER RECOVERY
-set recover_slack 0.50        ;# setup slack at a cell's output before it may be made smaller, ns
+set recover_slack 0.55        ;# setup slack at a cell's output before it may be made smaller, ns
 set recover_rounds 2          ;# smaller sizes taken in turn
-set recover_margin 0.50       ;# setup slack kept at ss, ns
+set recover_margin 0.45       ;# setup slack kept at ss, ns
 
 # ROUTING
 set diode_cell sky130_fd_sc_hd__diode_2

@@ -99,6 +99,46 @@ puts "recover: [llength $resized] cells resized, [dict size $touched] nets route
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $out_dir/recover_drc.rpt -verbose 1
 
+# REPAIR ON EXTRACTED WIRES
+# A smaller driver on a net that the router took round a macro can still break the slew limit, which
+# only the extracted wires show, so slew, load and setup are repaired once more on them.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/7_2_recover_routed.spef
+read_spef $out_dir/7_2_recover_routed.spef
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $recover_margin
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "recover: [llength $changed] cells changed by the repairs on extracted wires"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $out_dir/recover_drc.rpt -verbose 1
+
 # FILL
 filler_placement $filler_cells
 global_connect
