@@ -151,3 +151,94 @@ Second review
      - bench run reset_core (no transfer accepted while the core is closed,
        the accepted write answered, an access in the first cycle after the
        reset)
+
+Clock tree review
+-----------------
+
+The clock tree plan of release 1.2 was reviewed before its layout runs were
+judged, by a reviewer who had only the requirements and the plan. The
+reviewer recomputed the cell figures from the Liberty files and worked the
+wire loads at the plan's estimate (0.165 fF/um) and at the worst measured
+0.194 fF/um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A trunk inverter 900 um from the next carries 0.187 pF at the
+       estimate and 0.213 pF at 0.194 fF/um (0.234 ns, over the 0.23 ns
+       limit). The trunk sits above the root, so the bound check below the
+       root never sees it.
+     - high
+     - Trunk stages at most 800 um apart, and the final bound check of the
+       tree stage covers every clock net, the trunk and the clock gates too.
+       Routed trunk nets measure up to 0.151 pF and 0.169 ns at ss.
+     - stage table of the release run; sign-off electrical check
+   * - T2
+     - The plan's "odd count" of trunk inverters, if it counts the one beside
+       the port buffer, clocks every sink on the falling edge.
+     - low
+     - The text gives the total: an even count of inverters between the port
+       buffer and the root, the one beside the buffer included.
+     - gate-level simulation and scan shift of the routed netlist
+   * - T3
+     - At the plan's own bounds the decimator path below the root takes
+       2.16 ns at ss, so insertion is about 3.5 ns, not 3.2 ns, and the
+       port's assumed driver is not named.
+     - medium
+     - The budget is restated from the stage delays and the measured
+       insertion, with the driver (``clkbuf_4`` in the constraints) named.
+     - own clock script at ss, tt and ff
+   * - T4
+     - Inverter stages scale by 0.47 from ss to ff and the delay buffers by
+       0.40, so a group padded by 0.30 ns keeps more of its lead at ff. A
+       group 0.78 ns early and padded by 0.30 ns is 0.25 ns early at ff, over
+       the 0.23 ns hold slack of the paths between the clocks. The plan's
+       "any spread below 0.5 ns" claim is wrong.
+     - medium
+     - The claim is dropped. The budget stays at 0.30 ns, which leaves at
+       most about 0.18 ns at ff, and the crossings are timed at ff with 5% OCV
+       by the sign-off's slack check on the balanced layout.
+     - sign-off slack check (hold, ff, both modes)
+   * - T5
+     - The clock gate heads its domain but has no bound, and five
+       ``clkbuf_16`` first feed stages (0.037 pF) put it over 0.20 ns. A
+       split of the head would copy the gate, which the equivalence check
+       cannot match.
+     - medium
+     - A gate is never copied: only the free sinks' ``clkbuf_4`` head is in
+       the split levels. The gate's load is checked against 0.036 pF in the
+       final bound check and reported.
+     - stage table of the release run
+   * - T6
+     - A port register can lie the group spread plus 0.1 ns from the clock's
+       mean, so the 0.5 ns port skew rule allows a spread of 0.40 ns, not
+       0.45 ns.
+     - low
+     - Corrected to 0.40 ns. The 0.30 ns budget meets it.
+     - sign-off clocks check (port skew)
+   * - T7
+     - 32 flop clock pins load about 0.053 pF before wire, so every full leaf
+       group is split, and the plan does not say that shares are formed by
+       place. The SRAM clock-pin capacitance is not given.
+     - low
+     - The text says that a group is split into shares cut across the longer
+       side of its box, and gives the SRAM clock pin (0.0069 pF). The initial
+       groups stay at 32 sinks, and the load bound sets the final size (about
+       10 sinks a leaf on average).
+     - stage table of the release run
+   * - T8
+     - The stage table puts the last feed stage half way to the domain's
+       centre, but the split rule keeps feed copies at the root, so a copy
+       at the root would drive the decimator's 1,500 um.
+     - low
+     - Copies of a feed stage stay where that stage is, which for the last
+       one is half way out, and a copy with a single far load moves towards
+       it. The text now says so.
+     - stage table of the release run

@@ -615,58 +615,227 @@ arrival at the pin, without derate, from the clock's edge at the port, so it
 includes the port's assumed driver. Skew is the spread of that figure over all
 sinks of one clock.
 
-The stage delays at ss set the structure. A ``clkbuf_16`` driving 850 um of
-trunk took 0.47 to 0.54 ns in the first tree, and up to 0.74 ns with four
-branches on it; a ``clkinv_16`` drives 1,000 um of met3 and met4 in 0.22 to
-0.35 ns, because it has one stage where the buffer has two. The trunk is
-therefore built from clock inverters, 1,000 um a stage on met3 and met4 at
-double spacing (the least capacitance this stack offers). It runs along the
-south edge, up the free column beside the west SRAM column and on to the root,
-the centre of all leaf drivers of the clock.
+Slew
+~~~~
 
-Below the root every register is the same number of stages away:
+The sign-off holds every register clock pin to 150 ps at tt, and the release
+goal is 130 ps. The register pins are driven by the leaf buffers
+(``clkbuf_8`` and ``clkbuf_4``), whose output transition at tt is 0.63 of that
+at ss, so 150 ps at tt is 0.238 ns at ss and 130 ps is 0.206 ns. The
+constraints therefore hold every clock net to 0.23 ns at ss
+(``set_max_transition -clock_path``), which the sign-off's electrical check
+reads, and the tree is designed for 0.20 ns at ss on every stage, which leaves
+about 13% for the difference between the flow's wire estimate and the
+sign-off's extraction at maximum RC.
 
-* free sinks are grouped by place into leaf groups of at most 24 sinks and
-  200 um of half perimeter, each under a ``clkbuf_8``;
-* above the leaf buffers, three levels split each group into quarters of equal
-  count, with a clock inverter at each quarter's centre, and the root holds one
-  inverter for each top quarter, so that the far quarters have a driver each;
-* each clock gate (a ``sdlclkp_4``) sits at the root and drives one buffer for
-  each quarter of its own leaf buffers, and two inverter levels below, so that
-  a gated register sees the gate and a buffer where a free one sees two
-  inverters;
-* a stage longer than 1,150 um gets a buffer half way, because a
-  ``clkbuf_16`` on 1,200 um of met3 left 0.79 ns of slew at a pin.
+Each stage is sized by its load. The table gives the Liberty figures of the
+tree's cells at ss with an input transition of 0.20 ns: the largest load that
+keeps the output within 0.20 ns, the delay at that load at each corner, and the
+ratio of the output transition at tt and ff to that at ss (``clock_plan.py`` in
+``scripts``, which reads the kit's tables).
 
-The budget at ss is about 1.2 ns to the root, 1.7 ns through the three levels
-and 0.3 ns in the leaf buffers, 3.2 ns against the 4.0 ns limit, which leaves
-room for the balance below and for the routed extraction. The release run r19
-reads 1.18 ns at the root and 3.54 ns at the latest sink.
+.. list-table::
+   :header-rows: 1
 
-The stages still differ in load, and the estimates before routing miss by a
-few tenths of a nanosecond, so the ECO stage times each leaf group on the
-extracted wires and puts ``clkbuf_2`` delay buffers (about 0.18 ns each)
-ahead of the early ones, until each group's mean is within half a buffer of
-the latest group of either clock. That also brings ``cfg_clk`` to the arrival
-of ``clk``, which matters because the paths between the two are single-cycle.
-The hold repair runs again after the balance. On the release layout (run
-r19) the clock script reads 3.21 to 3.54 ns for ``clk`` and 3.24 to 3.58 ns
-for ``cfg_clk`` at ss, with 2,322 delay buffers ahead of 689 of the 697 leaf
-drivers.
+   * - Cell
+     - Input (pF)
+     - Load at 0.20 ns (pF)
+     - Delay ss / tt / ff (ns)
+     - Slew tt/ss, ff/ss
+     - Bound used (pF)
+   * - ``clkinv_16``
+     - 0.038
+     - 0.176
+     - 0.254 / 0.158 / 0.120
+     - 0.69, 0.56
+     - 0.170
+   * - ``clkinv_8``
+     - 0.020
+     - 0.102
+     - 0.250 / 0.147 / 0.110
+     - 0.63, 0.51
+     - 0.090
+   * - ``clkinv_4``
+     - 0.010
+     - 0.055
+     - 0.252 / 0.136 / 0.100
+     - 0.56, 0.44
+     - 0.045
+   * - ``clkbuf_16``
+     - 0.008
+     - 0.114
+     - 0.405 / 0.239 / 0.167
+     - 0.65, 0.50
+     - 0.110
+   * - ``clkbuf_8``
+     - 0.004
+     - 0.067
+     - 0.390 / 0.225 / 0.155
+     - 0.63, 0.48
+     - 0.060 (leaf 0.055)
+   * - ``clkbuf_4``
+     - 0.002
+     - 0.038
+     - 0.401 / 0.225 / 0.155
+     - 0.63, 0.48
+     - 0.035 (leaf 0.032)
+   * - ``sdlclkp_4``
+     - 0.004
+     - 0.036
+     - 0.454 / 0.242 / 0.163
+     - 0.62, 0.46
+     - (gate)
 
-Three other structures were weighed:
+The flow estimates clock wires at 0.165 fF/um. The routed upper clock nets of
+release 1.1, on met3 and met4 at double spacing, measured 0.147 fF/um of
+Manhattan distance on average and up to 0.194. The leaf nets keep double
+spacing too, on every layer, but their lower-metal wires add resistance, so the
+leaf bound is lower than the cell's. The SRAM clock pins load 0.0069 pF each.
+In release 1.1
+a first-level ``clkinv_16`` drove 0.558 pF with 0.544 ns of slew at ss,
+because its four loads were quarter centres up to 1 mm apart, and 68 clock
+nets were over 0.23 ns.
 
+Structure
+~~~~~~~~~
+
+The trunk of each clock runs from its port along the south edge, north
+through the free column beside the west SRAM column and on to the root, the
+centre of all its leaf drivers. The port's assumed driver is a ``clkbuf_4``
+(set in the constraints). A ``clkbuf_8`` at the pin keeps the port's load at
+0.016 pF and drives a ``clkinv_16`` beside it, and further ``clkinv_16`` at
+most 800 um apart carry the edge to the root, on met3 and met4 at double
+spacing. The inverters from the one beside the buffer to the root are even in
+number, so the root is in phase with the port.
+
+Below the root, each clock has one domain for its free sinks and one for each
+clock gate, and every domain is built from the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Place
+   * - head
+     - the clock gate (``sdlclkp_4``), or ``clkbuf_4`` for the free sinks
+     - root
+   * - feed 0
+     - ``clkbuf_16``
+     - root
+   * - feed 1
+     - ``clkinv_16``
+     - root
+   * - feed 2
+     - ``clkinv_16``
+     - half way from the root to the domain's centre
+   * - centre
+     - ``clkinv_16``
+     - centre of the domain's leaf drivers
+   * - quarter
+     - ``clkinv_16``
+     - centre of each quarter of the leaf drivers
+   * - leaf
+     - ``clkbuf_8``
+     - centre of its sinks
+
+A gated register and a free one therefore see the same cells from the root,
+and the only difference by construction is the head. At the load of its first
+feed buffers (0.01 to 0.03 pF) the clock gate takes 0.35 to 0.42 ns at ss and
+the ``clkbuf_4`` 0.29 to 0.36 ns, so the free sinks are about 0.06 ns early at
+ss (0.03 at tt, 0.02 at ff). The two scale alike between corners (0.56 and 0.57
+of the ss delay at tt), so the match holds at every corner. Two feed stages of
+up to about 900 um each reach the farthest domain, the decimator at the west
+edge, 1,500 um from the root. The first inverter sits a quarter of the way
+out, but no more than 400 um, which is what the ``clkbuf_16`` before it can
+drive, and the second half way from there to the centre. The path to a far
+domain bends once, x first or y first, whichever crosses less macro area, and
+the upper cells keep 45 um from every macro, which clears the channels between
+stacked SRAMs. A clock net into such a channel is routed round the macros.
+
+The leaf groups are formed by place, each domain apart, with at most 32 sinks
+and 300 um of half perimeter. Then every stage is checked against its bound
+from the leaves up, on legal places and estimated wires, in two passes. A
+stage over its bound is split into as many copies of its driver as the load
+needs, each with a share of the loads of near equal count, cut across the
+longer side of their box. The copies of a leaf or quarter driver go to the
+centre of their share and those of a centre half way towards it. The copies
+of a feed stage or of the free sinks' head stay where that stage is. A split
+adds inputs to the stage above, which is checked next, so that the tree
+widens where its loads are spread. A centre or inverting feed stage with a
+single far load moves towards it, at most three times and half way each time,
+and no further from the stage above than that stage can drive alone. A clock
+gate is never copied, because the equivalence check of the placed netlist
+cannot match the copies. Its load is only checked, against 0.036 pF. Finally
+each stage with a light load takes the smallest cell of its kind that meets
+the bound (``clkinv_8`` or ``clkinv_4``, ``clkbuf_8`` for a feed buffer,
+``clkbuf_4`` for a leaf), which cuts its internal power and halves its input's
+load on the stage above. A last check lists every clock net, the trunk and the
+gates included, whose estimated load is over its driver's bound.
+
+Balance
+~~~~~~~
+
+The stages are matched, but their wires are not. The feed stages of a domain
+near the root are short and those of the decimator long, and the loads of
+split stages differ within their bounds. These spread the leaf groups' mean
+arrival by about 0.6 ns at ss.
+
+The stages were checked on estimated wires, and a route can go round the
+SRAMs. The ECO stage therefore times every single-load clock net on the
+extracted wires first, and one over 0.215 ns at ss gets a ``clkbuf_16`` half
+way along the path to its load, in up to three rounds, each routed and
+extracted again. A repeater adds a stage to its branch, which the balance
+then sees.
+
+The balance budget follows from what the timing needs of the spread of the
+leaf groups' mean arrival at ss:
+
+* The skew limit is 0.7 ns over all sinks, and the sinks of one leaf group
+  spread by up to 0.1 ns, so the groups must lie within 0.6 ns.
+* The sign-off holds every port register within 0.5 ns of the clock's mean
+  arrival, at every corner. A port register can lie the groups' spread plus
+  the 0.1 ns within its group from that mean, so the groups must lie within
+  0.40 ns.
+* The paths between ``clk`` and ``cfg_clk`` are single-cycle. Their worst
+  setup slack is about 4 ns at ss and their worst hold slack 0.23 ns at ff.
+  A spread on the inverter stages shrinks to 0.47 of it at ff and the delay
+  buffers to 0.40, so a group padded by 0.30 ns keeps more of its lead at ff.
+  With the budget at 0.30 ns the spread at ff stays near 0.18 ns. The
+  sign-off times these paths at ff with 5% OCV on the balanced layout.
+* Hold at ff inside each clock is repaired by buffers, one for every few tens
+  of picoseconds of spread against a short path, so every tenth of a
+  nanosecond at ss costs hold buffers.
+
+The budget is 0.30 ns at ss, which leaves room under the port skew limit and
+costs only a few hold buffers. The ECO stage times every leaf group on the
+extracted wires and delays only groups earlier than the latest group of
+either clock less the budget. The delay goes on the branch: from the root
+down, a cell whose groups are all early gets delay buffers at its input for
+the earliest of them, as far as the latest of them allows, and a leaf group
+gets only what its branches leave. A ``clkbuf_2`` (0.18 ns at ss) goes ahead
+of a buffer and a ``clkbuf_8`` (0.30 ns) ahead of an inverter, whose input a
+smaller cell would drive too slowly.
+
+The budget at ss is about 1.2 ns to the root, 0.4 ns in the head and 1.0 to
+1.3 ns from the first feed buffer to the leaf buffer, and 0.3 ns in the leaf,
+about 3.2 ns against the 4.0 ns limit.
+
+Alternatives
+~~~~~~~~~~~~
+
+* Release 1.1 balanced a tree of equal stage counts by padding every leaf
+  group to the latest group of either clock: 2,322 ``clkbuf_2`` ahead of 689
+  of the 697 leaf buffers, 5.1 mW at the workload, behind a gated branch with
+  a repeater stage that the free branches lacked.
 * A second H-tree level with 16 taps and the tree builder below them. The
   builder put four to seven levels under each tap or gate (1.1 ns even for 32
   registers), and a tree of its own from the port reached 4.78 ns at ss.
 * A copy of each unit's clock gate for every leaf group, so that no gate
-  drives across its unit. The copies were made at placement, but the
-  equivalence check of the placed netlist found no partner for them and ended
-  undecided after 20 minutes, where the netlist without copies passes in
-  under a minute. The gates therefore stay one per unit, as synthesized, and
-  only their size and place change in the layout.
-* Quadrant taps as in the first tree, with pad buffers ahead of the early
-  gates. That tree reached 4.74 ns and 0.90 ns of skew at ss.
+  drives across its unit. The equivalence check of the placed netlist found no
+  partner for the copies and ended undecided after 20 minutes, so the gates
+  stay one per unit, as synthesized, and only their size and place change in
+  the layout.
 
 Power grid
 ----------
