@@ -98,6 +98,7 @@ set pad_limit 8               ;# delay buffers ahead of one cell
 set recover_slack 0.55        ;# setup slack at a cell's output before it may be made smaller, ns
 set recover_rounds 2          ;# smaller sizes taken in turn
 set recover_margin 0.45       ;# setup slack kept at ss, ns
+set recover_load 0.025        ;# heaviest output load of a cell that may be made smaller, pF
 
 # ROUTING
 set diode_cell sky130_fd_sc_hd__diode_2

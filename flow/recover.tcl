@@ -13,11 +13,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # POWER RECOVERY
-# Logic cells whose output has slack to spare at ss take the next smaller size of their kind. They
-# are taken from the most slack down, and each is judged on the timing as it stands after the ones
-# before it, so that no path loses more than one resize below the threshold. Clock cells, port
-# buffers and the scan lockups keep their size.
+# Logic cells whose output has slack to spare at ss, and a light load, take the next smaller size of
+# their kind. A driver of a long net keeps its size, since a smaller one breaks the slew limit on the
+# wires that the sign-off extracts. They are taken from the most slack down, and each is judged on
+# the timing as it stands after the ones before it, so that no path loses more than one resize below
+# the threshold. Clock cells, port buffers and the scan lockups keep their size.
 remove_fillers
+set scene [sta::cmd_scene]
 set masters [dict create]
 set sizes [dict create]
 foreach library [[ord::get_db] getLibs] {
@@ -49,6 +51,7 @@ for {set round 0} {$round < $recover_rounds} {incr round} {
     set pin [get_pins "$name/[[$output getMTerm] getName]"]
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack < $recover_slack} continue
+    if {[[get_nets [[$output getNet] getName]] capacitance $scene max] * 1e12 > $recover_load} continue
     lappend candidates [list $slack $inst $pin "${kind}_[lindex $smaller end]"]
   }
   set round_count 0
