@@ -432,12 +432,6 @@ foreach net [$block getNets] {
 foreach name $upper_nets { assign_ndr -ndr clock_trunk -net $name }
 set_net_routing -layers $trunk_layers [get_nets $upper_nets]
 
-# The leaf nets keep double spacing too, on every layer, since they switch every cycle and a third of
-# their wire capacitance is to their neighbours.
-foreach net [$block getNets] {
-  if {[string match clock_leaf_* [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
-}
-
 # Later repairs would resize or rebuild cells placed by hand, or buffer a clock net against the slew
 # margin of the signal repair, so the whole tree is kept as it stands, its nets too.
 set_dont_touch [get_cells $tree_cells]
