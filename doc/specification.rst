@@ -855,6 +855,38 @@ each of the ten SRAMs (an estimate from typical-only models), 50 mW in all,
 beside the logic's power from the workload run. At about 80 mW in all, some
 50 mA flows in each rail, shared by the 76 met5 straps of each net.
 
+Power
+-----
+
+The power figure is the sign-off's, for the workload run of the testbench at
+tt, with the activity of every net from a zero-delay simulation of the routed
+netlist. The SRAMs have only typical views, so the sign-off counts each at
+5 mW beside the Liberty figures of the instance table, and every SRAM figure is
+an estimate.
+
+The release target is 127.0 mW, the figure before release 1.1 padded its clock
+tree. The SRAMs take 84.1 mW of it and the registers 16.5 mW, mostly the
+internal power of their clock pins, both fixed by the frozen RTL, which leaves
+about 26.4 mW for the clock tree, its delay buffers and the logic. Power is
+recovered in three places:
+
+* The tree is balanced by structure, so only branches outside the 0.30 ns
+  budget get delay buffers, one set ahead of each early branch (specification,
+  section Clock tree).
+* Each tree stage takes the smallest cell that meets its slew bound.
+* A recovery stage after the ECO takes a logic cell to the next smaller size
+  of its kind where the setup slack at its output is at least 0.55 ns at ss and
+  its load at most 0.025 pF, in two rounds, from the most slack down. Slew,
+  load and setup are then repaired at a 0.45 ns margin, once on global routes
+  and once on the extracted wires. A driver of a heavier load keeps its size,
+  because a smaller one broke the 0.75 ns slew limit at sign-off on nets that
+  the router had taken round a macro.
+
+The release run r30 reads 128.5 mW, against 134.0 mW in release 1.1. By class,
+the tree takes 13.6 mW, its delay buffers 0.2 mW, the registers 16.6 mW, the
+combinational logic 14.0 mW and the SRAMs 84.1 mW. The goal is missed by
+1.5 mW and stands in the pending list (runs/r29.rst gives the attempts).
+
 Verification
 ------------
 
