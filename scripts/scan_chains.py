@@ -231,7 +231,7 @@ def clock_tracer(netlist, cells):
     def root(net):
         path = []
         result = None
-        for _ in range(16):
+        for _ in range(64):
             net = netlist.find(net)
             if net in known:
                 result = known[net]
