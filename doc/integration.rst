@@ -53,7 +53,7 @@ Clocks
 The tree inside the block reaches every sink within 4.0 ns with 0.7 ns of
 skew at ss. The neighbours' interface flops must be clocked at the block's
 mean clock arrival, to which the port budgets below are referred. The figures
-are from the clock script on the release layout (run r22), the mean of the
+are from the clock script on the release layout (run r31), the mean of the
 early and late arrival at each sink, from the clock's edge at the port and
 with the port driver of the constraints (a ``clkbuf_4``):
 
@@ -65,24 +65,25 @@ with the port driver of the constraints (a ``clkbuf_4``):
      - ``clk`` port registers and SRAMs, mean (ns)
      - ``cfg_clk`` mean, range (ns)
    * - ss 100 C 1.60 V
-     - 3.343, 3.211 to 3.540
-     - 3.353
-     - 3.368, 3.244 to 3.578
+     - 3.402, 3.207 to 3.689
+     - 3.446
+     - 3.451, 3.352 to 3.597
    * - tt 25 C 1.80 V
-     - 1.940, 1.832 to 2.062
-     - 1.946
-     - 1.947, 1.883 to 2.073
+     - 1.960, 1.823 to 2.143
+     - 1.979
+     - 1.968, 1.898 to 2.080
    * - ff -40 C 1.95 V
-     - 1.365, 1.273 to 1.461
-     - 1.367
-     - 1.365, 1.316 to 1.454
+     - 1.370, 1.265 to 1.513
+     - 1.381
+     - 1.367, 1.313 to 1.456
 
-The ``cfg_clk`` tree is balanced to the arrival of ``clk``, because the paths
-between the two clocks are single-cycle. The port budgets and the hand-off
-SDCs count from the sign-off's mean arrival at the port registers, which takes
-the late arrival with the 5% derate: 3.468 ns for ``clk`` and 3.458 ns for
-``cfg_clk`` at ss, 1.966 and 1.952 ns at tt, 1.341 and 1.326 ns at ff (run
-r22). The port registers lie within 0.16 ns (``clk``) and 0.20 ns
+Both clocks' leaf groups are balanced to within 0.30 ns of the latest group of
+either clock at ss, because the paths between the two clocks are single-cycle
+(specification, section Clock tree). The port budgets and the hand-off SDCs
+count from the sign-off's mean arrival at the port registers, which takes the
+late arrival with the 5% derate: 3.536 ns for ``clk`` and 3.565 ns for
+``cfg_clk`` at ss, 1.986 and 1.985 ns at tt, 1.351 and 1.346 ns at ff (run
+r31). The port registers lie within 0.28 ns (``clk``) and 0.19 ns
 (``cfg_clk``) of that mean at ss.
 
 Port budgets
@@ -142,9 +143,12 @@ The ten SRAMs are counted at 5 mW each. That figure, and all SRAM timing, are
 estimates from the typical-only models of the sky130 SRAM macros, and the SRAM
 arcs carry a 10% derate at every corner. The IR-drop limit of 3% per rail
 holds for the block alone, fed at the ends of its met5 straps; the chip's own
-drop to those points adds to it. The release run r22 reads 0.354% on VDD and
-0.351% on VSS, at ``u_bank1`` (an estimate, as the SRAM power is), and 134 mW
-for the workload at tt, of which the SRAMs' 50 mW is an estimate.
+drop to those points adds to it. The release run r31 reads 0.341% on VDD and
+0.337% on VSS, at ``u_bank1`` (an estimate, as the SRAM power is), and
+128.5 mW for the workload at tt, of which the SRAMs take 84.1 mW, 50 mW of it
+counted at 5 mW a macro. By class, the clock tree takes 13.6 mW, its delay
+buffers 0.2 mW, the registers 16.6 mW and the combinational logic 14.0 mW.
+Release 1.1 read 134.0 mW, with 5.1 mW in the tree's delay buffers.
 
 Metal fill
 ----------
@@ -157,14 +161,14 @@ must keep the rules' spacing to the block's wires on met1 to met4, and must
 leave the ten SRAM macros as they are, since they carry their own layout. The
 block's timing is extracted without fill. Fill beside a wire adds to its
 capacitance, so the chip must time the block with its fill in, against the
-setup slack of +0.305 ns at ss and the hold slack of +0.145 ns at ff (run
-r22). The upper clock nets run at double spacing on met3 and met4, which
+setup slack of +0.434 ns at ss and the hold slack of +0.125 ns at ff (run
+r31). The upper clock nets run at double spacing on met3 and met4, which
 keeps fill further from them than from other wires.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.1 into ``build/handoff`` from
+``make handoff`` writes every view of release 1.2 into ``build/handoff`` from
 the routed layout after the ECO, then reads each one back as the chip will
 read it. The netlist, the abstract and the timing views come from the router's
 final database. The parasitics are extracted from the routed DEF with the
@@ -248,10 +252,9 @@ misses at the chip.
   layout, close met1 to met4 over the block, and carry each met5 strap of the
   layout as a VDD or VSS pin on the 27.2 um grid.
 
-In the release run r22 all three checks passed, and again in the sign-off runs
-r24, r26 and r28 (commits 3988bb8, 7e53132 and b64f1d6, the same design with a
-stronger testbench and an own mutant proof), which wrote the same views. The largest differences between each view and the routed
-block, over all bits of the compared ports, were:
+In the release run r31 all three checks passed. The largest differences
+between each view and the routed block, over all bits of the compared ports,
+were:
 
 .. list-table::
    :header-rows: 1
@@ -259,9 +262,9 @@ block, over all bits of the compared ports, were:
    * - View
      - Largest difference (ps)
    * - ``spe_ss_100C_1v60.lib``
-     - 5
+     - 7
    * - ``spe_tt_025C_1v80.lib``
-     - 4
+     - 2
    * - ``spe_ff_n40C_1v95.lib``
      - 2
 

@@ -688,9 +688,9 @@ ratio of the output transition at tt and ff to that at ss (``clock_plan.py`` in
 
 The flow estimates clock wires at 0.165 fF/um. The routed upper clock nets of
 release 1.1, on met3 and met4 at double spacing, measured 0.147 fF/um of
-Manhattan distance on average and up to 0.194. The leaf nets keep double
-spacing too, on every layer, but their lower-metal wires add resistance, so the
-leaf bound is lower than the cell's. The SRAM clock pins load 0.0069 pF each.
+Manhattan distance on average and up to 0.194. The leaf nets are routed on
+every layer without the wider spacing, so the leaf bound is lower than the
+cell's. The SRAM clock pins load 0.0069 pF each.
 In release 1.1
 a first-level ``clkinv_16`` drove 0.558 pF with 0.544 ns of slew at ss,
 because its four loads were quarter centres up to 1 mm apart, and 68 clock
@@ -744,11 +744,12 @@ and the only difference by construction is the head. At the load of its first
 feed buffers (0.01 to 0.03 pF) the clock gate takes 0.35 to 0.42 ns at ss and
 the ``clkbuf_4`` 0.29 to 0.36 ns, so the free sinks are about 0.06 ns early at
 ss (0.03 at tt, 0.02 at ff). The two scale alike between corners (0.56 and 0.57
-of the ss delay at tt), so the match holds at every corner. Two feed stages of
-up to about 900 um each reach the farthest domain, the decimator at the west
-edge, 1,500 um from the root. The first inverter sits a quarter of the way
-out, but no more than 400 um, which is what the ``clkbuf_16`` before it can
-drive, and the second half way from there to the centre. The path to a far
+of the ss delay at tt), so the match holds at every corner. The first feed
+inverter sits a quarter of the way out, but no more than 400 um from the root,
+which is what the ``clkbuf_16`` before it can drive, and the second half way
+from there to the domain's centre. The two inverting feed stages therefore
+drive about 550 um each to the farthest domain, the decimator at the west edge,
+1,500 um from the root. The path to a far
 domain bends once, x first or y first, whichever crosses less macro area, and
 the upper cells keep 45 um from every macro, which clears the channels between
 stacked SRAMs. A clock net into such a channel is routed round the macros.
@@ -815,11 +816,18 @@ down, a cell whose groups are all early gets delay buffers at its input for
 the earliest of them, as far as the latest of them allows, and a leaf group
 gets only what its branches leave. A ``clkbuf_2`` (0.18 ns at ss) goes ahead
 of a buffer and a ``clkbuf_8`` (0.30 ns) ahead of an inverter, whose input a
-smaller cell would drive too slowly.
+smaller cell would drive too slowly. On the release layout (run r31) the ECO
+stage puts 92 delay buffers ahead of 26 branches and 10 leaf groups, and 5
+repeaters on long nets, where release 1.1 had 2,322 delay buffers.
 
-The budget at ss is about 1.2 ns to the root, 0.4 ns in the head and 1.0 to
-1.3 ns from the first feed buffer to the leaf buffer, and 0.3 ns in the leaf,
-about 3.2 ns against the 4.0 ns limit.
+At ss the trunk brings the edge to the root in about 1.2 ns, counted from the
+port with its ``clkbuf_4`` driver. Below the root the head takes about
+0.33 ns, the first feed buffer 0.36 ns, each of the four inverting stages 0.15
+to 0.21 ns and the leaf 0.27 to 0.39 ns, about 1.8 to 2.1 ns, so a group
+without delay buffers arrives at 3.0 to 3.3 ns. Repeaters and delay buffers
+add to the branches that get them. The release layout reads 3.21 to 3.69 ns
+over every sink of ``clk`` and 3.35 to 3.60 ns over those of ``cfg_clk``
+(run r31), against the 4.0 ns limit.
 
 Alternatives
 ~~~~~~~~~~~~
@@ -882,7 +890,7 @@ recovered in three places:
   because a smaller one broke the 0.75 ns slew limit at sign-off on nets that
   the router had taken round a macro.
 
-The release run r30 reads 128.5 mW, against 134.0 mW in release 1.1. By class,
+The release run r31 reads 128.5 mW, against 134.0 mW in release 1.1. By class,
 the tree takes 13.6 mW, its delay buffers 0.2 mW, the registers 16.6 mW, the
 combinational logic 14.0 mW and the SRAMs 84.1 mW. The goal is missed by
 1.5 mW and stands in the pending list (runs/r29.rst gives the attempts).

@@ -160,6 +160,6 @@ What failed or went unchecked
 -----------------------------
 
 * The power goal, as above.
-* These runs judged power, slack, electrical limits and clocks only. The release run (r30) runs
+* These runs judged power, slack, electrical limits and clocks only. The release run (r31) runs
   every check.
 * Each figure above is from its own layout, and only the last row's layout is kept.

@@ -27,3 +27,6 @@ r25,2026-12-20,7e53132,function,,,,,,,,own proof of mutant 11 (engine and schedu
 r26,2026-12-20,7e53132,signoff,0.31,0.00,0.14,0,0,573070,,sign-off from a clean clone with the own mutant proof: SIGNOFF PASS (30 checks); mutants 28 of 30 and 20 of 20; all six own checks pass (mutant 11 proved) and the clock script; layout and hand-off views identical to r24
 r27,2026-12-20,ab9fd3d,function,,,,,,,,own proof of mutant 12: two-edge decimator claim proved by k-induction; held sample words, three overlap buffers and the top's structure; five more wrong claims refuted or failed
 r28,2026-12-20,b64f1d6,signoff,0.31,0.00,0.14,0,0,573070,,sign-off from a clean clone with the own proof of mutants 11 and 12: SIGNOFF PASS (30 checks); mutants 28 of 30 and 20 of 20; all six own checks pass (both survivors proved, seven wrong claims refuted or failed) and the clock script; layout and hand-off views identical to r26
+r29,2026-12-20,d326bc9,layout,0.43,0.00,0.12,,0,541906,,layout runs of release 1.2 (commits 5d99b63 to d326bc9): clock tree by structure with a 0.30 ns balance budget and power recovery; power 134.0 to 128.5 mW; three attempts at the 127.0 mW goal missed it
+r30,2026-12-21,d03c447,signoff,0.43,0.00,0.12,0,0,541906,,release attempt from a clean clone: SIGNOFF OPEN (28 passed; power goal open at 128.48 mW); own scan shift check failed on the 210 cfg_clk registers (clock trace limited to 16 cells); make handoff passed
+r31,2026-12-21,d14d247,signoff,0.43,0.00,0.12,0,0,541906,,release 1.2 from a clean clone with --record: SIGNOFF OPEN (28 passed; power goal open at 128.48 mW); clock-pin slew 120.5 ps at tt; setup +0.434 ns; 92 delay buffers and 5 repeaters; all six own checks and the clock script pass
