@@ -24,8 +24,9 @@ This is release 1.2. Run r31 (`make signoff SIGNOFF_FLAGS=--record` and
 every check passes except one goal, the workload power, which stands in the
 pending list (`signoff/pending`) at 128.5 mW against 127.0 mW. Every own check
 passes, among them the clock script over every sink at ss, tt and ff and the
-proof that mutants 11 and 12 change no port. Later commits change only
-documents and run records. The RTL is frozen (see the specification, section
+proof that mutants 11 and 12 change no port. Later commits add the figures
+that r31 recorded (`runs/signoff.csv`, which the sign-off's record check
+compares a plain `make signoff` against), the run records and documents. The RTL is frozen (see the specification, section
 RTL freeze), with the outline fixed at 2916.86 by 2091.68 um of die.
 
 | Release | Commit | Run | What changed |
