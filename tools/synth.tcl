@@ -20,6 +20,7 @@ if {$kit eq "sky130hd"} {
   }
   set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
   set clock_gate_cell sky130_fd_sc_hd__sdlclkp_1
+  set gate_most_bits 10    ;# leaf load bound of the tree: 0.0355 pF on an sdlclkp_4 at 0.20 ns, 0.0035 pF a register with its wire
 } elseif {$kit eq "ihp-sg13g2"} {
   set sram_dir $pdk/ihp-sg13g2/libs.ref/sg13g2_sram
   read_liberty $pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -29,6 +30,7 @@ if {$kit eq "sky130hd"} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
   set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
   set clock_gate_cell sg13g2_slgcp_1
+  set gate_most_bits 8     ;# the kit's fan-out limit of 8
 } else {
   error "unknown kit $kit"
 }
@@ -53,6 +55,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # An instantiated clock gate whose enable turns out constant would be removed without this.
 set_dont_touch [get_cells -hierarchical -quiet -filter "ref_name == $clock_gate_cell"]
+
+# CLOCK GATES
+# Registers that share an enable go behind a clock gate of the kit, at least 4 and at most the leaf load
+# bound to a gate (specification, section Clock gating). The layout makes each such gate a leaf driver
+# and joins its test enable to scan_en; synthesis ties it low.
+set_clock_gating -cells $clock_gate_cell -min_bits 4 -max_bits $gate_most_bits
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
