@@ -63,9 +63,12 @@ set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set leaf_reach 300.0          ;# half perimeter of a leaf group before the load bound splits it, um
 set tree_load 0.170           ;# clkinv_16 load bound at ss, pF
 set feed_load 0.110           ;# clkbuf_16 load bound at ss, pF
-set feed_reach 400.0          ;# wire that the first feed stage drives to the inverter after it, um
+set feed_reach 300.0          ;# wire that the first feed stage drives to the inverter after it, um
 set head_load 0.035           ;# clkbuf_4 load bound at ss, pF
-set gate_load 0.036           ;# sdlclkp_4 load at 0.20 ns at ss, pF, checked only: a gate is never copied
+set gate_load 0.036           ;# sdlclkp_4 load at 0.20 ns at ss, pF
+set gate_load_2 0.021         ;# sdlclkp_2 load at 0.20 ns at ss, pF, for a leaf gate
+set gate_load_1 0.011         ;# sdlclkp_1 load at 0.20 ns at ss, pF, for a leaf gate
+set leaf_gate_loads {0.009 0.017 0.028}  ;# sdlclkp_1, _2 and _4 as leaf gates on estimated wires, 0.8 of the above, pF
 set leaf_load 0.055           ;# leaf clkbuf_8 load bound, below the cell's for the leaf wires' resistance, pF
 set small_inverter sky130_fd_sc_hd__clkinv_8
 set small_inverter_load 0.090  ;# clkinv_8 load bound at ss, pF

@@ -53,13 +53,23 @@ proc points_along {corners step {count 0}} {
 source flow/clock_cells.tcl
 
 # SINKS
-# Registers, latches and SRAM clock pins leave the port nets; clock gates are taken apart below.
+# Registers, latches and SRAM clock pins leave the port nets; clock gates are taken apart below. A
+# unit's clock gate from the RTL heads a domain of its own. A clock gate that synthesis made for
+# registers with a shared enable is a leaf driver of the domain that it sits in, in place of a leaf
+# buffer, so that its registers see the same stages as a free register.
+proc is_leaf_gate {inst} {
+  return [expr {[string match *__sdlclkp_* [[$inst getMaster] getName]] && ![string match *u_clock_gate* [$inst getName]]}]
+}
+
 set sinks [dict create clk {} cfg_clk {}]
 set gates [dict create clk {} cfg_clk {}]
+set leaf_gates [dict create clk {} cfg_clk {}]
 foreach clock {clk cfg_clk} {
   set port_net [[$block findBTerm $clock] getNet]
   foreach iterm [$port_net getITerms] {
-    if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+    if {[is_leaf_gate [$iterm getInst]]} {
+      dict lappend leaf_gates $clock $iterm
+    } elseif {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
       dict lappend gates $clock [$iterm getInst]
     } else {
       dict lappend sinks $clock $iterm
@@ -73,6 +83,7 @@ set tree_cells {}
 # Sinks are grouped by place under clock buffers, the free ones and each clock gate's registers apart.
 proc leaf_buffers {iterms prefix} {
   set inputs {}
+  if {![llength $iterms]} { return $inputs }
   set index 0
   foreach group [clusters [pin_points $iterms] $::leaf_sinks $::leaf_reach] {
     lassign [centre_of $group] x y
@@ -90,17 +101,27 @@ proc leaf_buffers {iterms prefix} {
 }
 
 set leaf_drivers [dict create]
+set all_leaf_gates {}
 foreach clock {clk cfg_clk} {
-  dict set leaf_drivers $clock [leaf_buffers [dict get $sinks $clock] clock_leaf_$clock]
-  puts "tree: $clock, [llength [dict get $sinks $clock]] free sinks under [llength [dict get $leaf_drivers $clock]] leaf buffers"
+  dict set leaf_drivers $clock [concat [leaf_buffers [dict get $sinks $clock] clock_leaf_$clock] [dict get $leaf_gates $clock]]
+  lappend all_leaf_gates {*}[dict get $leaf_gates $clock]
+  puts "tree: $clock, [llength [dict get $sinks $clock]] free sinks under [expr {[llength [dict get $leaf_drivers $clock]] - [llength [dict get $leaf_gates $clock]]}] leaf buffers and [llength [dict get $leaf_gates $clock]] leaf gates"
   set index 0
   foreach gate [dict get $gates $clock] {
     set registers {}
+    set gate_leaves {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { lappend registers $iterm }
+      if {![$iterm isInputSignal]} continue
+      if {[is_leaf_gate [$iterm getInst]]} {
+        $iterm disconnect
+        lappend gate_leaves $iterm
+      } else {
+        lappend registers $iterm
+      }
     }
-    dict set leaf_drivers [$gate getName] [leaf_buffers $registers clock_leaf_${clock}_gate_${index}]
-    puts "tree: [$gate getName], [llength $registers] registers under [llength [dict get $leaf_drivers [$gate getName]]] leaf buffers"
+    lappend all_leaf_gates {*}$gate_leaves
+    dict set leaf_drivers [$gate getName] [concat [leaf_buffers $registers clock_leaf_${clock}_gate_${index}] $gate_leaves]
+    puts "tree: [$gate getName], [llength $registers] registers under [expr {[llength [dict get $leaf_drivers [$gate getName]]] - [llength $gate_leaves]}] leaf buffers and [llength $gate_leaves] leaf gates"
     incr index
   }
 }
@@ -234,13 +255,23 @@ foreach clock {clk cfg_clk} offset {0.0 8.0} {
     $gate swapMaster $gate_master
     $gate setLocation [micron [expr {$root_x - [$gate_master getWidth] / 2.0 / $dbu}]] [micron $root_y]
     [$gate findITerm CLK] connect $net
+    tag $gate gate_head
     build_domain [[$gate findITerm GCLK] getNet] [pin_points [dict get $leaf_drivers [$gate getName]]] \
       "clock_tree_${clock}_gate_${gate_index}" $root_x $root_y
     incr gate_index
   }
 }
 foreach name [dict values $leaf_drivers] {
-  foreach iterm $name { tag [$iterm getInst] leaf }
+  foreach iterm $name {
+    if {[is_leaf_gate [$iterm getInst]]} {
+      set inst [$iterm getInst]
+      $inst swapMaster $gate_master
+      lappend tree_cells [$inst getName]
+      tag $inst leaf_gate
+    } else {
+      tag [$iterm getInst] leaf
+    }
+  }
 }
 
 # STAGE LOADS
@@ -254,6 +285,7 @@ set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_c
 set_propagated_clock [all_clocks]
 set scene [sta::cmd_scene]
 set inverter_input [get_property [lindex [get_lib_pins */[file tail $tree_inverter]/A] 0] capacitance]
+
 
 # Shares of near equal count, cut across the longer side of their box.
 proc shares {points count} {
@@ -333,6 +365,10 @@ proc split_stage {inst bound place upstream_bound} {
       while {[$block findInst "[$inst getName]_copy_$suffix"] ne "NULL"} { incr suffix }
       set copy_name "[$inst getName]_copy_$suffix"
       set copy_net [drive $input_net $master $copy_name $x $y]
+      foreach pin {GATE SCE} {
+        set from [$inst findITerm $pin]
+        if {$from ne "NULL"} { [[$block findInst $copy_name] findITerm $pin] connect [$from getNet] }
+      }
       lappend ::new_copies $copy_name
       foreach point $share {
         [lindex $point 2] disconnect
@@ -351,11 +387,11 @@ proc split_stage {inst bound place upstream_bound} {
 # further from the stage above than that stage can drive on its own. A second pass from the leaves up
 # lets a stage move again once the stage above it has moved.
 foreach pass {1 2} {
-  foreach {level bound place upstream_bound} [list leaf $leaf_load share 0 quarter $tree_load share 0 \
+  foreach {level bound place upstream_bound} [list leaf_gate [lindex $leaf_gate_loads 2] share 0 leaf $leaf_load share 0 quarter $tree_load share 0 \
       centre $tree_load half $tree_load feed_2 $tree_load near $tree_load feed_1 $tree_load near $feed_load \
-      feed_0 $feed_load home 0 head $head_load home 0] {
+      feed_0 $feed_load home 0 head $head_load home 0 gate_head $gate_load home 0] {
     set added 0
-    set ::clearance [expr {$level eq "leaf" ? 0.0 : $tree_clearance}]
+    set ::clearance [expr {$level in {leaf leaf_gate} ? 0.0 : $tree_clearance}]
     for {set round 0} {$round < 4} {incr round} {
       detailed_placement
       estimate_parasitics -placement
@@ -394,12 +430,34 @@ foreach inst [$block getInsts] {
 }
 puts "tree: smaller cells for light stages, [dict get $resized]"
 
+# A leaf gate and its copies take the smallest gate of the kit that drives their registers within the
+# slew bound. On the first layout with these gates the routed leaf loads came out at up to 1.26 times
+# the estimate (99% within 1.13), so the bounds are 0.8 of the cells'.
+set gate_sizes [list sky130_fd_sc_hd__sdlclkp_1 [lindex $leaf_gate_loads 0] sky130_fd_sc_hd__sdlclkp_2 [lindex $leaf_gate_loads 1] $gate_cell [lindex $leaf_gate_loads 2]]
+set gate_counts [dict create]
+foreach name $stage_cells(leaf_gate) {
+  set inst [$block findInst $name]
+  set load [expr {[[get_nets [[[output_pin $inst] getNet] getName]] capacitance $scene max] * 1e12}]
+  set chosen $gate_cell
+  foreach {master bound} $gate_sizes {
+    if {$load <= $bound} {
+      set chosen $master
+      break
+    }
+  }
+  if {[[$inst getMaster] getName] ne $chosen} { $inst swapMaster [$db findMaster $chosen] }
+  dict incr gate_counts [file tail $chosen]
+}
+puts "tree: [llength $all_leaf_gates] gates of synthesis as [llength $stage_cells(leaf_gate)] leaf gates, [dict get $gate_counts]"
+
+
 # Every clock net, the trunk and the clock gates' outputs too, against its driver's bound.
 detailed_placement
 estimate_parasitics -placement
 set bounds [dict create $tree_inverter $tree_load $small_inverter $small_inverter_load \
   $smallest_inverter $smallest_inverter_load $feed_buffer $feed_load $leaf_buffer $leaf_load \
-  $small_leaf_buffer $small_leaf_load $twin_buffer $head_load $gate_cell $gate_load]
+  $small_leaf_buffer $small_leaf_load $twin_buffer $head_load $gate_cell $gate_load \
+  sky130_fd_sc_hd__sdlclkp_2 $gate_load_2 sky130_fd_sc_hd__sdlclkp_1 $gate_load_1]
 set over 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -417,7 +475,7 @@ puts "tree: $over clock stages over their bound"
 detailed_placement
 foreach name $tree_cells {
   set inst [$block findInst $name]
-  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && ![is_leaf_gate $inst]} continue
   $inst setPlacementStatus FIRM
 }
 

@@ -21,12 +21,13 @@ report_worst_slack -min
 proc mean_arrival {inst} {
   set sum 0.0
   set count 0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     incr count
   }
+  if {$count == 0} { error "eco: leaf driver [$inst getName] drives no sink" }
   return [expr {$sum / $count}]
 }
 
@@ -40,6 +41,16 @@ proc tree_output {inst} {
 
 proc is_tree_cell {inst} {
   return [expr {[string match clock_* [$inst getName]] || [string match *__sdlclkp_* [[$inst getMaster] getName]]}]
+}
+
+# A leaf driver is a leaf buffer or a clock gate that synthesis made for registers with a shared
+# enable; a unit's clock gate from the RTL heads a domain.
+proc is_leaf_gate {inst} {
+  return [expr {[string match *__sdlclkp_* [[$inst getMaster] getName]] && ![string match *u_clock_gate* [$inst getName]]}]
+}
+
+proc is_leaf_driver {inst} {
+  return [expr {[string match clock_leaf_* [$inst getName]] || [is_leaf_gate $inst]}]
 }
 
 proc children {inst} {
@@ -56,7 +67,7 @@ proc children {inst} {
 proc group_range {inst} {
   global range
   set name [$inst getName]
-  if {[string match clock_leaf_* $name]} {
+  if {[is_leaf_driver $inst]} {
     set arrival [mean_arrival $inst]
     set range($name) [list $arrival $arrival]
     return $range($name)
@@ -82,7 +93,7 @@ set repeater_count 0
 for {set round 0} {$round < $repeater_rounds} {incr round} {
   set long_nets {}
   foreach inst [$block getInsts] {
-    if {![is_tree_cell $inst] || [string match clock_leaf_* [$inst getName]]} continue
+    if {![is_tree_cell $inst] || [is_leaf_driver $inst]} continue
     set output [tree_output $inst]
     if {$output eq "" || [$output getNet] eq "NULL"} continue
     set loads {}
@@ -157,12 +168,36 @@ foreach root $roots {
   set earliest [expr {min($earliest, $low)}]
 }
 set window_low [expr {$latest - $balance_budget}]
-set leaf_count 0
-foreach inst [$block getInsts] {
-  if {[string match clock_leaf_* [$inst getName]]} { incr leaf_count }
+
+# The latest group and the cells above it, which set the window.
+set latest_leaf ""
+foreach name [array names range] {
+  set inst [$block findInst $name]
+  if {![is_leaf_driver $inst]} continue
+  if {$latest_leaf eq "" || [lindex $range($name) 1] > [lindex $range($latest_leaf) 1]} { set latest_leaf $name }
 }
-if {[array size range] == 0 || [llength [array names range clock_leaf_*]] != $leaf_count} {
-  error "eco: [expr {$leaf_count - [llength [array names range clock_leaf_*]]}] of $leaf_count leaf buffers are not reached from the clock ports through the tree's cells"
+set branch {}
+set inst [$block findInst $latest_leaf]
+while {$inst ne "NULL" && [llength $branch] < 30} {
+  lappend branch "[$inst getName] ([regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}])"
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+  set upstream "NULL"
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set upstream [$iterm getInst] }
+  }
+  set inst $upstream
+}
+puts [format "eco: latest group %s at %.3f ns, below %s" $latest_leaf [lindex $range($latest_leaf) 1] [join [lrange $branch 1 end] ", "]]
+set leaf_count 0
+set reached 0
+foreach inst [$block getInsts] {
+  if {![is_leaf_driver $inst]} continue
+  incr leaf_count
+  if {[info exists range([$inst getName])]} { incr reached }
+}
+if {$leaf_count == 0 || $reached != $leaf_count} {
+  error "eco: [expr {$leaf_count - $reached}] of $leaf_count leaf drivers are not reached from the clock ports through the tree's cells"
 }
 
 # A buffer goes ahead of a leaf buffer or a domain's first buffer; a clock inverter's input takes a
@@ -173,7 +208,8 @@ proc pad_plan {inst shift} {
   lassign $range($name) low high
   set low [expr {$low + $shift}]
   set high [expr {$high + $shift}]
-  if {$low < $window_low && ![string match *__sdlclkp_* [[$inst getMaster] getName]] && ![string match clock_trunk_* $name]} {
+  set unit_gate [expr {[string match *__sdlclkp_* [[$inst getMaster] getName]] && ![is_leaf_gate $inst]}]
+  if {$low < $window_low && !$unit_gate && ![string match clock_trunk_* $name]} {
     set inverter [string match *clkinv* [[$inst getMaster] getName]]
     set step [expr {$inverter ? $::pad_step_inverter : $::pad_step}]
     set room [expr {int(floor(($latest - $high) / $step + 1e-6))}]
@@ -192,7 +228,7 @@ foreach root $roots { pad_plan $root 0.0 }
 set counts [dict create leaf 0 branch 0 buffers 0]
 foreach entry $pads {
   lassign $entry inst count
-  dict incr counts [expr {[string match clock_leaf_* [$inst getName]] ? "leaf" : "branch"}]
+  dict incr counts [expr {[is_leaf_driver $inst] ? "leaf" : "branch"}]
   dict incr counts buffers $count
 }
 puts [format "eco: leaf groups from %.3f to %.3f ns at ss, budget %.2f ns; %d delay buffers ahead of %d branches and %d leaf groups" \

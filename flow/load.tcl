@@ -16,3 +16,7 @@ foreach lib $macro_libs {
 set_dont_use $dont_use_cells
 read_db $stage_db
 source $platform_dir/setRC.tcl
+
+# A tie cell keeps a site free on each side at every legalization, since beside some cells it breaks
+# the kit's npc.2 rule.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

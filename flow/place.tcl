@@ -24,6 +24,13 @@ write_db $out_dir/3_1_stitched.odb
 global_placement -timing_driven -density $place_density
 write_db $out_dir/3_2_global.odb
 
+# TIE CELLS
+# Each constant input gets a tie cell of its own beside it, so that no constant net crosses the die.
+# A tie cell keeps a site free on each side, since beside some cells it breaks the kit's npc.2 rule.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_tie_fanout -separation 1.0 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 1.0 sky130_fd_sc_hd__conb_1/HI
+
 # scan_en now reaches every flop, but its case analysis would hide the net from the repair of slew and
 # load, so the case is lifted around it.
 estimate_parasitics -placement

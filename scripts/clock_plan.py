@@ -20,6 +20,8 @@ CELLS = {
     "clkbuf_4": ("A", "X"),
     "clkbuf_2": ("A", "X"),
     "sdlclkp_4": ("CLK", "GCLK"),
+    "sdlclkp_2": ("CLK", "GCLK"),
+    "sdlclkp_1": ("CLK", "GCLK"),
 }
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Power by class from the sign-off's power instance table.
 
-The classes are the clock tree cells, the clock balance (delay) buffers, the registers and clock
-gates, the combinational logic and the SRAMs. The SRAM row adds the fixed power per macro that the
+The classes are the clock tree cells (with the repeaters on long clock nets), the clock gates (those
+of the RTL and those of synthesis), the clock balance (delay) buffers, the registers and lockup
+latches, the combinational logic and the SRAMs. The SRAM row adds the fixed power per macro that the
 sign-off counts beside the table (its report's macro figure less the table's own SRAM rows).
 """
 import argparse
@@ -11,14 +12,17 @@ import json
 import re
 import sys
 
-REGISTER = re.compile(r"__(s?dfx|s?dfr|s?dfs|s?dfb|edf|dlx|dlr|s?dlclkp)")
+REGISTER = re.compile(r"__(s?dfx|s?dfr|s?dfs|s?dfb|edf|dlx|dlr)")
+GATE = re.compile(r"__s?dlclkp")
 
 
 def classify(instance, cell):
     if instance.startswith("clock_pad"):
         return "delay buffers"
-    if instance.startswith(("clock_trunk", "clock_tree", "clock_leaf")):
+    if instance.startswith(("clock_trunk", "clock_tree", "clock_leaf", "clock_repeater")):
         return "tree cells"
+    if GATE.search(cell):
+        return "clock gates"
     if "sram" in cell:
         return "SRAMs"
     if REGISTER.search(cell):
@@ -57,7 +61,7 @@ def main():
     count, watts = totals.get("SRAMs", (0, 0.0))
     totals["SRAMs"] = (count, figures["macro_power_mw"] / 1e3)
     fixed = figures["macro_power_mw"] - table_sram
-    classes = ("tree cells", "delay buffers", "registers", "combinational", "SRAMs")
+    classes = ("tree cells", "clock gates", "delay buffers", "registers", "combinational", "SRAMs")
     total = sum(totals.get(name, (0, 0.0))[1] for name in classes) * 1e3
     if abs(total - figures["power_mw"]) > 0.05:
         print(f"power classes: the classes add up to {total:.2f} mW, the report gives {figures['power_mw']:.2f}",

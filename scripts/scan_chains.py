@@ -211,7 +211,7 @@ class Netlist:
 
 
 # CLOCKS
-def clock_tracer(netlist, cells):
+def clock_tracer(netlist, cells, closed_gates):
     # The clock port behind a net, through clock gates, buffers and inverters, or None.
     drivers = {}
     for name, (cell, pins) in netlist.instances.items():
@@ -227,6 +227,24 @@ def clock_tracer(netlist, cells):
             for bit in netlist.bits([("name", port)]):
                 inputs[netlist.find(bit)] = bit
     known = {}
+    scan_enable = netlist.find("scan_en")
+
+    def from_scan_enable(net):
+        # scan_en itself, or behind buffers and an even count of inverters
+        inverted = False
+        for _ in range(64):
+            net = netlist.find(net)
+            if net == scan_enable:
+                return not inverted
+            if net not in drivers:
+                return False
+            cell, pins = netlist.instances[drivers[net]]
+            through = pass_through(cells[cell])
+            if not through or len(pins.get(through[0], [])) != 1:
+                return False
+            inverted ^= through[2]
+            net = pins[through[0]][0]
+        return False
 
     def root(net):
         path = []
@@ -244,6 +262,9 @@ def clock_tracer(netlist, cells):
                 break
             cell, pins = netlist.instances[drivers[net]]
             through = pass_through(cells[cell])
+            # A clock gate passes the clock in shift only with its test enable on scan_en.
+            if "SCE" in pins and (len(pins["SCE"]) != 1 or not from_scan_enable(pins["SCE"][0])):
+                closed_gates.add(drivers[net])
             if len(pins.get("CLK", [])) == 1:
                 net = pins["CLK"][0]
             elif through and len(pins.get(through[0], [])) == 1:
@@ -267,7 +288,8 @@ def trace(netlist, cells, scan_pin, chain_count):
         for pin, nets in pins.items():
             if library["pins"].get(pin, ("", ""))[0] == "input" and len(nets) == 1:
                 loads.setdefault(netlist.find(nets[0]), []).append((name, pin))
-    clock_of = clock_tracer(netlist, cells)
+    closed_gates = set()
+    clock_of = clock_tracer(netlist, cells, closed_gates)
 
     def clock_pin(instance, pin):
         nets = netlist.instances[instance][1].get(pin, [])
@@ -373,6 +395,9 @@ def trace(netlist, cells, scan_pin, chain_count):
             faults.append(f"chain {k} passes between the clock trees {crossings} times")
         chains.append({"length": len(order), "lockups": lockups, "crossings": crossings, "inverted": inverted,
                        "order": order})
+    if closed_gates:
+        faults.append(f"{len(closed_gates)} clock gates on the clock of scan flops have their test enable off "
+                      f"scan_en, such as {sorted(closed_gates)[0]}")
     missing = scan_flops - set(on_chain)
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
