@@ -189,7 +189,7 @@ signoff-quick: route
 # session of its own; the parasitics come from the routed DEF as sign-off extracts them, and the SDCs
 # from the project's constraints on the hand-off netlist. Every view is then read back and checked as
 # the chip will read it.
-HANDOFF_RELEASE := 1.2
+HANDOFF_RELEASE := 1.3
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_THREADS ?= 4
 HANDOFF_DEF ?= $(FLOW_DIR)/7_eco.def
