@@ -242,3 +242,101 @@ wire loads at the plan's estimate (0.165 fF/um) and at the worst measured
        one is half way out, and a copy with a single far load moves towards
        it. The text now says so.
      - stage table of the release run
+
+Clock gating review
+-------------------
+
+The clock gating plan of release 1.3 was reviewed before its layout runs were
+judged, by a reviewer who had only the requirements and the plan. The
+reviewer recomputed the cell figures from the Liberty files at ss, tt and ff
+and estimated the gates' power at 75 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan gives no reset rule. A gate whose enable lacks the reset
+       term would hold a synchronously reset register unclocked through
+       reset, and a gate with an unknown enable gives an unknown clock in a
+       four-state run of the netlist.
+     - high
+     - The plan states that a register loaded by a synchronous reset has the
+       reset in its enable, so its gate is open in reset, which the
+       equivalence checks prove. The x-check runs the synthesized and the
+       routed netlist from an unknown state through reset.
+     - ``make equiv``, sign-off ``equiv`` and ``rtl``, own x-check
+   * - G2
+     - 10 bits at 0.0035 pF each leave 0.9 fF under the 0.0355 pF bound, so
+       most gates are split, and a copy can hold 1 to 3 bits, below the
+       4-bit rule.
+     - medium
+     - Gates are split by load like leaf buffers, at 0.8 of the cell bound,
+       and each copy takes the smallest gate that meets its load. The release
+       record gives gates, copies and registers by unit.
+     - release record, sign-off clocks check (slew)
+   * - G3
+     - No rule for gates that are open in most cycles: a 4-bit gate open in
+       95% of the cycles costs more than it saves.
+     - medium
+     - The release record gives each unit's share of open cycles in the
+       workload, weighted by registers (1 to 15%), and the power by class
+       against release 1.2.
+     - sign-off power check, ``scripts/gate_shares.py``
+   * - G4
+     - "Before any layout run" named checks that run on layout netlists; the
+       routed netlist and the scan_en condition of the sign-off's check were
+       not named, nor how the checkers model the gate.
+     - medium
+     - The Equivalence subsection names each check, its netlist and its
+       held inputs, and that the checkers read the gate from Liberty.
+     - sign-off ``equiv`` and ``rtl`` of the release run
+   * - G5
+     - The IHP netlist keeps its gates' test enables low, so its scan would
+       not shift through them.
+     - medium
+     - The IHP reference has no scan; its scan insertion would join the test
+       enables in the same step as on sky130hd. The plan says so.
+     - not covered: the IHP reference has no scan insertion
+   * - G6
+     - "Late" has no number in synthesis, unit-gate enables lose the whole
+       tree latency, and enables from the other clock do not share the
+       quarter stage.
+     - medium
+     - The sign-off times every gate's enable at every corner, and the release
+       record lists the ten worst setup paths with those that end at a gate.
+       Unit-gate enables and the crossings are timed as before.
+     - sign-off slack check, release record
+   * - G7
+     - The leaf delay offset was given at the bounds and at tt only. A
+       ``clkbuf_8`` with one sink takes 0.25 ns at ss, so the spread is larger.
+     - low
+     - The plan gives the leaf delays over the release layout's loads at ss
+       and ff.
+     - own clock script at ss, tt and ff
+   * - G8
+     - The least-bits rule used average figures of the release 1.2 power
+       table, which include cycles with the unit gates closed.
+     - low
+     - The rule is derived from the Liberty clock-pin energy at tt (40 fJ a
+       cycle).
+     - sign-off power check
+   * - G9
+     - The IHP limit of 8 bits was justified by a tree that the IHP netlist
+       does not have, and no check covers the IHP gates.
+     - low
+     - The text says that the limit is the kit's fan-out limit of 8 and that
+       the IHP netlist has no layout. The own IHP check proves that netlist
+       equal to the RTL and runs the testbench on it, gates included.
+     - own IHP check
+   * - G10
+     - The decimator's later stages were said to take one sample in 12 to 96;
+       each half-band stage halves the rate.
+     - low
+     - Reworded.
+     - none needed

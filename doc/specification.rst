@@ -491,7 +491,9 @@ Scan and clock gating
   Every register is a scan flip-flop on eight balanced chains. A chain that
   passes from one clock tree to the other gets a lockup latch. Each unit's
   datapath registers sit behind one clock gate (``spe_clock_gate``) enabled while
-  the unit is active, with ``scan_en`` on the gate's test enable. In
+  the unit is active, with ``scan_en`` on the gate's test enable. Registers that
+  share an enable are gated again by clock gates that synthesis makes (section
+  Clock gating), whose test enables the layout also joins to ``scan_en``. In
   ``test_mode`` the reset synchronizers are bypassed, so the resets are
   controlled from their ports. Scan is inserted after the floorplan and the
   chains are stitched by location after global placement.
@@ -610,7 +612,8 @@ middle of the registers, and the tree must reach every sink within 4.0 ns with
 0.7 ns of skew at ss. The sinks are every register, lockup latch and SRAM
 clock pin of a clock: 7,746 for ``clk`` (5,620 of them behind the units' eight
 clock gates, and 20 SRAM pins) and 210 for ``cfg_clk`` (127 behind the
-register file's gate). Insertion is the mean of the early and late rising
+register file's gate). 3,143 of the registers sit behind a further gate that
+synthesis made for their shared enable (section Clock gating). Insertion is the mean of the early and late rising
 arrival at the pin, without derate, from the clock's edge at the port, so it
 includes the port's assumed driver. Skew is the spread of that figure over all
 sinks of one clock.
@@ -684,7 +687,19 @@ ratio of the output transition at tt and ff to that at ss (``clock_plan.py`` in
      - 0.036
      - 0.454 / 0.242 / 0.163
      - 0.62, 0.46
-     - (gate)
+     - 0.036 (unit gate), 0.028 (leaf gate)
+   * - ``sdlclkp_2``
+     - 0.003
+     - 0.021
+     - 0.437 / 0.226 / 0.147
+     - 0.63, 0.48
+     - 0.017 (leaf gate)
+   * - ``sdlclkp_1``
+     - 0.004
+     - 0.012
+     - 0.378 / 0.201 / 0.131
+     - 0.64, 0.49
+     - 0.009 (leaf gate)
 
 The flow estimates clock wires at 0.165 fF/um. The routed upper clock nets of
 release 1.1, on met3 and met4 at double spacing, measured 0.147 fF/um of
@@ -718,7 +733,7 @@ clock gate, and every domain is built from the same stages:
      - Cell
      - Place
    * - head
-     - the clock gate (``sdlclkp_4``), or ``clkbuf_4`` for the free sinks
+     - the unit's clock gate (``sdlclkp_4``), or ``clkbuf_4`` for the free sinks
      - root
    * - feed 0
      - ``clkbuf_16``
@@ -736,20 +751,21 @@ clock gate, and every domain is built from the same stages:
      - ``clkinv_16``
      - centre of each quarter of the leaf drivers
    * - leaf
-     - ``clkbuf_8``
+     - ``clkbuf_8``, or a clock gate of synthesis (``sdlclkp_1``, ``_2`` or
+       ``_4``) for registers that share an enable
      - centre of its sinks
 
 A gated register and a free one therefore see the same cells from the root,
-and the only difference by construction is the head. At the load of its first
+and the only differences by construction are the head and the leaf. At the load of its first
 feed buffers (0.01 to 0.03 pF) the clock gate takes 0.35 to 0.42 ns at ss and
 the ``clkbuf_4`` 0.29 to 0.36 ns, so the free sinks are about 0.06 ns early at
 ss (0.03 at tt, 0.02 at ff). The two scale alike between corners (0.56 and 0.57
 of the ss delay at tt), so the match holds at every corner. The first feed
-inverter sits a quarter of the way out, but no more than 400 um from the root,
-which is what the ``clkbuf_16`` before it can drive, and the second half way
-from there to the domain's centre. The two inverting feed stages therefore
-drive about 550 um each to the farthest domain, the decimator at the west edge,
-1,500 um from the root. The path to a far
+inverter sits a quarter of the way out, but no more than 300 um from the root,
+which the ``clkbuf_16`` before it drives within its bound with room for a
+detour of the route, and the second half way from there to the domain's
+centre. The two inverting feed stages therefore drive about 600 um each to the
+farthest domain, the decimator at the west edge, 1,500 um from the root. The path to a far
 domain bends once, x first or y first, whichever crosses less macro area, and
 the upper cells keep 45 um from every macro, which clears the channels between
 stacked SRAMs. A clock net into such a channel is routed round the macros.
@@ -761,13 +777,15 @@ stage over its bound is split into as many copies of its driver as the load
 needs, each with a share of the loads of near equal count, cut across the
 longer side of their box. The copies of a leaf or quarter driver go to the
 centre of their share and those of a centre half way towards it. The copies
-of a feed stage or of the free sinks' head stay where that stage is. A split
+of a feed stage or of a head stay where that stage is. A split
 adds inputs to the stage above, which is checked next, so that the tree
 widens where its loads are spread. A centre or inverting feed stage with a
 single far load moves towards it, at most three times and half way each time,
-and no further from the stage above than that stage can drive alone. A clock
-gate is never copied, because the equivalence check of the placed netlist
-cannot match the copies. Its load is only checked, against 0.036 pF. Finally
+and no further from the stage above than that stage can drive alone. A unit's
+clock gate is split like the free sinks' head, against 0.036 pF, and a gate of
+synthesis like a leaf buffer (section Clock gating). The copies are made
+after the equivalence check of the placed netlist, and the sign-off's
+equivalence check of the final netlist sees them. Finally
 each stage with a light load takes the smallest cell of its kind that meets
 the bound (``clkinv_8`` or ``clkinv_4``, ``clkbuf_8`` for a feed buffer,
 ``clkbuf_4`` for a leaf), which cuts its internal power and halves its input's
@@ -840,10 +858,143 @@ Alternatives
   builder put four to seven levels under each tap or gate (1.1 ns even for 32
   registers), and a tree of its own from the port reached 4.78 ns at ss.
 * A copy of each unit's clock gate for every leaf group, so that no gate
-  drives across its unit. The equivalence check of the placed netlist found no
-  partner for the copies and ended undecided after 20 minutes, so the gates
-  stay one per unit, as synthesized, and only their size and place change in
-  the layout.
+  drives across its unit, made before the equivalence check of the placed
+  netlist. That check found no partner for the copies and ended undecided
+  after 20 minutes. Copies made by the tree builder, after that check, pass the
+  sign-off's equivalence check, so the unit gates are now split by load at the
+  root only.
+* Release 1.3 first kept each unit gate whole. The decimator's gate then drove
+  nine first feed buffers (0.071 pF) with 0.38 ns of slew and took 0.59 ns at
+  ss, so its groups arrived 0.27 ns after every other domain's, and 124 delay
+  buffers matched them. Split in three it takes 0.43 ns, its first feed
+  buffers see a sharper edge, and 25 delay buffers remain.
+* With the first feed stage up to 400 um from the root, the routes of the
+  west domains' first feed nets came out over 0.215 ns at ss and took three
+  to five repeaters, the latest group sat behind two of them (3.89 ns at ss), and
+  126 delay buffers matched it. At 300 um no repeater is needed.
+
+Clock gating
+------------
+
+Each unit's datapath registers sit behind the unit's clock gate from the RTL
+(``spe_clock_gate``, nine in all), which is open while the unit is active.
+Inside an active unit most registers still load only in some cycles. 3,332 of
+the 7,933 flip-flops have an enable, a hold arm in the RTL that synthesis would
+otherwise build as a multiplexer from Q back to D. At the highest input rate
+the decimator's first stage takes a sample one cycle in 6, and each later
+half-band stage half as often. Behind the unit gates alone these registers
+took 4.8 mW of the workload power in release 1.2 (run r31).
+
+Synthesis turns a shared enable into a clock gate of the kit (``sdlclkp`` on
+sky130hd), so the RTL stays as frozen:
+
+* A gate needs at least 4 register bits that share one enable. A gate takes
+  the place of a leaf buffer in the tree (below), so it costs about what a leaf
+  buffer does. At tt an ``sdfxtp_1`` clock pin takes 40 fJ a cycle, 3.0 uW at
+  75 MHz, and its share of the leaf wire about 0.8 uW more. Four bits saving
+  3.8 uW each in every closed cycle outweigh the gate's extra internal power
+  once the gate is closed in more than about a quarter of the cycles.
+* A gate drives at most 10 bits. The tree's leaf bound for a gate is
+  0.0355 pF on an ``sdlclkp_4`` (0.20 ns output transition at ss). A
+  register's clock pin is 0.0017 pF, and the routed leaf nets of release 1.2
+  carried about 0.0018 pF of wire per sink, so 10 compact bits fit.
+* An enable that synthesis finds late or untimed, or a set of fewer than 4
+  bits, keeps its multiplexer.
+* A register that a synchronous reset loads has the reset in its enable, so
+  its gate is open while the reset is asserted. The equivalence checks prove
+  this with the rest of the next-state function.
+
+On this RTL synthesis makes 344 gates for 3,167 bits (its own count). Two of
+them drive nothing in the netlist and are removed at the floorplan, which
+leaves 342 gates over 3,143 registers. The other 189 enable registers keep
+their multiplexers: 124 bits in sets below 4 (synthesis reports them), and the
+rest in sets that synthesis left without a stated reason (the configuration
+fields, ``run_phase`` and ``twiddle1_a_wdata``, each loaded in reset and on a
+write). The gates nest: a gate for registers inside a unit takes its clock from
+that unit's gate.
+
+Place in the tree
+~~~~~~~~~~~~~~~~~
+
+A gate of synthesis is a leaf driver. It takes the place of a leaf buffer in
+the domain that it sits in (the free sinks of its clock, or its unit's gate),
+and is driven by that domain's quarter stage. A gated register therefore sees
+the same head, feed, centre and quarter stages as a free one, with a gate
+where a free register has its leaf ``clkbuf_8``.
+
+The registers of one enable are placed by their data, not by their clock, and
+can lie further apart than one gate can drive. The tree builder then splits
+the gate as it splits a leaf buffer: each copy takes a share of the
+registers, sits at the centre of its share, and gets the gate's clock, enable
+and test enable. Each gate and copy then takes the smallest size
+(``sdlclkp_1``, ``_2`` or ``_4``) whose bound covers its load. The bounds are
+0.8 of the cells' own (0.009, 0.017 and 0.028 pF on estimated wires), because
+the routed leaf loads of the first layout with these gates came out at up to
+1.26 times the estimate. A copy can hold fewer than 4 bits; the release
+record gives the count of gates, copies and registers by unit. The ECO stage
+counts a gate as a leaf group, and may put delay buffers ahead of its clock pin
+as ahead of a leaf buffer.
+
+The leaf gate is a little slower than the leaf buffer. Over the loads of the
+release layout the gates take 0.25 to 0.45 ns at ss (median 0.39 ns) and the
+leaf buffers 0.20 to 0.41 ns (median 0.33 ns), so a gated group arrives about
+0.06 ns after a free group on the same quarter stage, within the balance
+budget of the ECO stage. At ff both take 0.07 to 0.15 ns, with medians within
+5 ps.
+
+Test enable
+~~~~~~~~~~~
+
+Synthesis ties the test enable (``SCE``) of its gates low. The floorplan step,
+which swaps the flip-flops for scan flip-flops, joins every gate's test enable
+to ``scan_en`` before the chains are stitched, as the RTL does for the unit
+gates. With ``scan_en`` high every gate is open, so every chain shifts. The
+scan shift check fails on any gate on a scan flop's clock path whose test
+enable is not ``scan_en`` behind buffers (seen to fail on a netlist with one
+gate's test enable tied low), and then flushes every chain in the simulator.
+The IHP reference is a netlist of synthesis without scan. Its scan insertion
+would join the test enables in the same step.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate latches its enable while its clock is low and is timed by the clock
+gating setup check at the rising edge of its clock pin. That pin sees the
+quarter stage's edge, one leaf stage (0.25 to 0.45 ns at ss) before the
+registers that launch the enable, so an enable path has that much less time
+than a path between registers, and hold into the enable gains as much. A unit
+gate's enable loses the whole way from the root to the leaves, as it did
+before. Enables that come from the other clock are timed as the crossings
+between the clocks already are (single-cycle at ss and ff). The sign-off's
+slack check times every gate's enable at each corner, and the release record
+lists the ten worst setup paths with any that end at a gate.
+
+Equivalence
+~~~~~~~~~~~
+
+The gates are proved in these checks:
+
+* before the tree, the equivalence check of the placed netlist against the
+  RTL (``make equiv``), with ``scan_en`` held at 0 and the stages of synthesis
+  as hints;
+* the sign-off's ``equiv`` (final netlist against the synthesized one) and
+  ``rtl`` (final netlist against the RTL), both with ``scan_en`` and
+  ``test_mode`` at 0: both on the placed netlist before the first layout run,
+  ``equiv`` again on the netlist after the tree builder's copies, and both in
+  every sign-off of the routed netlist;
+* the x-check, which runs the synthesized and the routed netlist from an
+  unknown state through reset and requires every control output known.
+
+Both checkers take the gate's function from the kit's Liberty.
+
+The IHP reference
+~~~~~~~~~~~~~~~~~
+
+The IHP netlist is synthesized with the same rule and the kit's
+``sg13g2_slgcp_1``, at most 8 bits to a gate, because the kit's fan-out limit
+of 8 would bind a gate's leaf there (407 gates). It has no layout, so no gate
+is copied. The own IHP check proves it equal to the RTL and runs the
+testbench on it.
 
 Power grid
 ----------
@@ -873,14 +1024,16 @@ netlist. The SRAMs have only typical views, so the sign-off counts each at
 an estimate.
 
 The release target is 127.0 mW, the figure before release 1.1 padded its clock
-tree. The SRAMs take 84.1 mW of it and the registers 16.5 mW, mostly the
-internal power of their clock pins, both fixed by the frozen RTL, which leaves
-about 26.4 mW for the clock tree, its delay buffers and the logic. Power is
-recovered in three places:
+tree. The SRAMs take 84.1 mW of it. The registers' clock pins are not fixed by
+the frozen RTL, as release 1.2 assumed: 3,332 of them have an enable, and their
+clock pins toggled in every cycle that their unit's gate was open. Power is
+recovered in four places:
 
+* Registers that share an enable are clock gated by synthesis, and each gate
+  is a leaf driver of the tree (section Clock gating).
 * The tree is balanced by structure, so only branches outside the 0.30 ns
-  budget get delay buffers, one set ahead of each early branch (specification,
-  section Clock tree).
+  budget get delay buffers, one set ahead of each early branch (section Clock
+  tree).
 * Each tree stage takes the smallest cell that meets its slew bound.
 * A recovery stage after the ECO takes a logic cell to the next smaller size
   of its kind where the setup slack at its output is at least 0.55 ns at ss and
@@ -890,10 +1043,100 @@ recovered in three places:
   because a smaller one broke the 0.75 ns slew limit at sign-off on nets that
   the router had taken round a macro.
 
-The release run r31 reads 128.5 mW, against 134.0 mW in release 1.1. By class,
-the tree takes 13.6 mW, its delay buffers 0.2 mW, the registers 16.6 mW, the
-combinational logic 14.0 mW and the SRAMs 84.1 mW. The goal is missed by
-1.5 mW and stands in the pending list (runs/r29.rst gives the attempts).
+The release run r33 reads 124.65 mW, against 128.48 mW in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 (r31), mW
+     - Release 1.3 (r33), mW
+   * - tree cells and repeaters
+     - 13.73
+     - 12.99
+   * - clock gates
+     - 0.05
+     - 1.07
+   * - delay buffers
+     - 0.20
+     - 0.10
+   * - registers
+     - 16.53
+     - 12.86
+   * - combinational logic
+     - 13.88
+     - 13.54
+   * - SRAMs
+     - 84.09
+     - 84.10
+   * - total
+     - 128.48
+     - 124.65
+
+The registers lose 3.7 mW and the leaf buffers that the gates replace about
+0.7 mW, for 1.0 mW more in the gates. In the workload a gate of synthesis is
+open in 1 to 15% of its clock's cycles, weighted by its registers, and the unit gates
+in 6 to 93% (release record). ``scripts/power_classes.py`` makes the table
+from the sign-off's instance table, and ``scripts/gate_shares.py`` the shares
+from its activity.
+
+Constant registers
+~~~~~~~~~~~~~~~~~~
+
+Synthesis keeps every register of the RTL by name, for the register-by-register
+checks. So 119 scan flip-flops remain whose D input is tied low, because the
+RTL never writes their bits with anything but 0. Each has a tie cell of its
+own beside it, placed by the layout, so no constant net crosses the die (in
+release 1.2 one tie cell drove 76 of them over 0.92 pF). Narrowing these
+registers is an RTL change, which would also change the mutant draw and the
+own proof of the locked testbench, so they stay in this release and are listed
+as a weakness.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register bits
+     - Flops
+     - Why they hold 0
+   * - ``u_scheduler.frame_unload[2:0][12:10,3:0]``, ``unload_length[1:0][12:10,3:0]``
+     - 35
+     - an unload length is a multiple of 16 from 16 to 512
+   * - ``u_scheduler.unload_reads[1:0][12:8,3:0]``
+     - 18
+     - loaded only with 16 shifted left by the size code, at most 128
+   * - ``u_scheduler.waiting_floor[1:0][12:11,2:0]``
+     - 10
+     - a multiple of 8 from 88 to 1,056
+   * - ``u_scheduler.hop[2:0][2:0]``
+     - 9
+     - the hop is shifted left by at least three places
+   * - ``u_scheduler.frame_estimate[2:0][12:11]``, ``unload_estimate[12:11]``,
+       ``candidate_load[12:9]``
+     - 12
+     - the estimates stay below 1,412, 1,068 and 308
+   * - ``u_buffer0/1/2.boundary_cycles``, bits 18:16 and 0, 18 and 2:0, 4:0
+     - 13
+     - an even 16-bit product, shifted left by 0, 2 or 4
+   * - ``u_fft.u_sequencer.candidate_twiddle[16,9:7,0]``
+     - 5
+     - the twiddle exponent is even and below 128, and bit 8 is a constant 0
+   * - ``u_decimator.product_inner[1:0][2:0]``
+     - 6
+     - the half-band coefficient 9,560 is a multiple of 8
+   * - ``u_detector.square_re[3:0][1]``, ``square_im[3:0][1]``
+     - 8
+     - a square is 0 or 1 modulo 4
+   * - ``u_fft.u_butterfly.negate_s1[1:0]``
+     - 2
+     - the FFT ties its negate inputs to 0
+   * - ``u_axi_regs.axi_bresp[0]``
+     - 1
+     - both responses that the register file gives have bit 0 clear
+
+Beside these, ``u_fft.u_butterfly.negate_s2[1:0]`` copy ``negate_s1`` and
+also hold 0. ``scripts/constant_flops.py`` lists the flip-flops and their
+power from a netlist and the sign-off's instance table. On the release layout
+the 119 take 0.20 mW (run r33).
 
 Verification
 ------------
