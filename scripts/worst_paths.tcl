@@ -31,3 +31,12 @@ foreach group {clk cfg_clk} {
   report_checks -path_delay $path_delay -path_group $group -group_path_count $count -format end -digits 3
 }
 report_checks -path_delay $path_delay -path_group {clk cfg_clk} -format full_clock_expanded -fields {fanout cap slew} -digits 3
+
+# GATE ENABLES
+# The ten worst enable ends of the clock gates, which the gating check times at the gate's clock pin.
+set gate_pins {}
+foreach cell [get_cells *] {
+  if {[string match *__sdlclkp_* [get_property $cell ref_name]]} { lappend gate_pins [get_pins [get_full_name $cell]/GATE] }
+}
+puts "paths: [llength $gate_pins] clock gate enables"
+report_checks -path_delay $path_delay -to $gate_pins -group_path_count $count -endpoint_path_count 1 -format end -digits 3
