@@ -834,18 +834,19 @@ down, a cell whose groups are all early gets delay buffers at its input for
 the earliest of them, as far as the latest of them allows, and a leaf group
 gets only what its branches leave. A ``clkbuf_2`` (0.18 ns at ss) goes ahead
 of a buffer and a ``clkbuf_8`` (0.30 ns) ahead of an inverter, whose input a
-smaller cell would drive too slowly. On the release layout (run r31) the ECO
-stage puts 92 delay buffers ahead of 26 branches and 10 leaf groups, and 5
-repeaters on long nets, where release 1.1 had 2,322 delay buffers.
+smaller cell would drive too slowly. On the release layout (run r33) the ECO
+stage puts 25 delay buffers ahead of 19 branches and 4 leaf groups, and no
+net needs a repeater. Release 1.2 had 92 delay buffers and 5 repeaters, and
+release 1.1 2,322 delay buffers.
 
 At ss the trunk brings the edge to the root in about 1.2 ns, counted from the
-port with its ``clkbuf_4`` driver. Below the root the head takes about
-0.33 ns, the first feed buffer 0.36 ns, each of the four inverting stages 0.15
-to 0.21 ns and the leaf 0.27 to 0.39 ns, about 1.8 to 2.1 ns, so a group
-without delay buffers arrives at 3.0 to 3.3 ns. Repeaters and delay buffers
-add to the branches that get them. The release layout reads 3.21 to 3.69 ns
-over every sink of ``clk`` and 3.35 to 3.60 ns over those of ``cfg_clk``
-(run r31), against the 4.0 ns limit.
+port with its ``clkbuf_4`` driver. Below the root the head takes 0.29 to
+0.43 ns, the first feed buffer 0.27 to 0.38 ns, each of the four inverting
+stages 0.08 to 0.26 ns and the leaf 0.20 to 0.45 ns, about 1.6 to 2.1 ns, so a
+group without delay buffers arrives at 2.8 to 3.3 ns. Delay buffers add to the
+branches that get them. The release layout reads 2.84 to 3.17 ns over every
+sink of ``clk`` and 2.95 to 3.15 ns over those of ``cfg_clk`` (run r33),
+against the 4.0 ns limit.
 
 Alternatives
 ~~~~~~~~~~~~

@@ -30,3 +30,5 @@ r28,2026-12-20,b64f1d6,signoff,0.31,0.00,0.14,0,0,573070,,sign-off from a clean 
 r29,2026-12-20,d326bc9,layout,0.43,0.00,0.12,,0,541906,,layout runs of release 1.2 (commits 5d99b63 to d326bc9): clock tree by structure with a 0.30 ns balance budget and power recovery; power 134.0 to 128.5 mW; three attempts at the 127.0 mW goal missed it
 r30,2026-12-21,d03c447,signoff,0.43,0.00,0.12,0,0,541906,,release attempt from a clean clone: SIGNOFF OPEN (28 passed; power goal open at 128.48 mW); own scan shift check failed on the 210 cfg_clk registers (clock trace limited to 16 cells); make handoff passed
 r31,2026-12-21,d14d247,signoff,0.43,0.00,0.12,0,0,541906,,release 1.2 from a clean clone with --record: SIGNOFF OPEN (28 passed; power goal open at 128.48 mW); clock-pin slew 120.5 ps at tt; setup +0.434 ns; 92 delay buffers and 5 repeaters; all six own checks and the clock script pass
+r32,2026-12-21,b1fc6ec,layout,0.49,0.00,0.13,,0,533163,,layout runs of release 1.3 (commits 4be085f to b1fc6ec): registers that share an enable behind 342 clock gates of synthesis as leaf drivers; four layouts at 124.32 to 124.92 mW; leaf gates split at 0.8 of their bound; first feed at 300 um; unit gates split at the root; delay buffers 99 to 25
+r33,2026-12-21,87d8482,signoff,0.49,0.00,0.13,0,0,533163,,release 1.3 from a clean clone with --record: SIGNOFF PASS (29 passed; nothing pending); power 124.65 mW (goal 127.0); clock-pin slew 117.8 ps at tt; setup +0.486 ns; 25 delay buffers and no repeater; all six own checks and the clock script pass

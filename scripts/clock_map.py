@@ -51,6 +51,10 @@ def clock_nets(path, cells):
     return edges
 
 
+def leaf_gate(name):
+    return not name.startswith("clock_") and "u_clock_gate" not in name
+
+
 def stage(name):
     if name.startswith("clock_trunk_"):
         return "trunk"
@@ -88,11 +92,17 @@ def main():
         if name.startswith("clock_leaf_"):
             px, py = point(x, y)
             lines.append(f"circle {px:.1f},{py:.1f} {px + 1.2:.1f},{py:.1f}")
+    # leaf gates of synthesis
+    lines += ["fill #e0a060"]
+    for name, (x, y) in cells.items():
+        if leaf_gate(name):
+            px, py = point(x, y)
+            lines.append(f"circle {px:.1f},{py:.1f} {px + 1.2:.1f},{py:.1f}")
     lines.append("fill none")
     drawn = 0
     for driver, load in sorted(edges, key=lambda edge: str(stage(edge[0]))):
         level = stage(driver)
-        if level is None or load.startswith("clock_leaf_") or load.startswith("clock_pad"):
+        if level is None or load.startswith("clock_leaf_") or load.startswith("clock_pad") or leaf_gate(load):
             continue
         x0, y0 = point(*cells[driver])
         x1, y1 = point(*cells[load])
