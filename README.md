@@ -26,8 +26,9 @@ the clock script over every sink at ss, tt and ff, the scan shift through
 every chain and the proof that mutants 11 and 12 change no port, and the
 hand-off checks pass. Later commits add the figures that r33 recorded
 (`runs/signoff.csv`, which the sign-off's record check compares a plain
-`make signoff` against), the run records and documents; they change nothing
-that the build reads. The RTL is frozen (see the specification, section RTL
+`make signoff` against), the run records and documents, and two report
+scripts that neither `make signoff` nor `make handoff` runs (the clock map
+draws the leaf gates, the worst-path report lists the gate enables). The RTL is frozen (see the specification, section RTL
 freeze), with the outline fixed at 2916.86 by 2091.68 um of die.
 
 | Release | Commit | Run | What changed |
