@@ -906,12 +906,15 @@ sky130hd), so the RTL stays as frozen:
   this with the rest of the next-state function.
 
 On this RTL synthesis makes 344 gates for 3,167 bits (its own count). Two of
-them drive nothing in the netlist and are removed at the floorplan, which
-leaves 342 gates over 3,143 registers. The other 189 enable registers keep
-their multiplexers: 124 bits in sets below 4 (synthesis reports them), and the
-rest in sets that synthesis left without a stated reason (the configuration
-fields, ``run_phase`` and ``twiddle1_a_wdata``, each loaded in reset and on a
-write). The gates nest: a gate for registers inside a unit takes its clock from
+them drive nothing in the netlist, because their 24 registers
+(``u_fft.stage_mask[h][11:0]``) are never read and synthesis removes them
+after gating. The floorplan step removes the two gates, which leaves 342 gates
+over 3,143 registers. The other 189 enable registers keep their multiplexers:
+124 bits in sets below 4 (synthesis reports them), and 65 in sets that
+synthesis left without a stated reason (among them ``phase_field``,
+``run_phase`` and ``twiddle1_a_wdata``, each loaded in reset and on a write).
+Without the constraints' exceptions on the reset inputs synthesis gates the
+same bits, so those exceptions are not the reason. The gates nest: a gate for registers inside a unit takes its clock from
 that unit's gate.
 
 Place in the tree

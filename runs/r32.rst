@@ -18,8 +18,13 @@ Clock gating)::
 
     Note: [SEQ-011] module spe: 344 clock gates for 3167 bits, of which 0 keep a multiplexer; no gate for 124 bits in small sets and 0 with a late or untimed enable
 
-Two of the gates drive nothing in the netlist and are removed at the floorplan, and the test enables
-of the others are joined to ``scan_en`` there. Equivalence was settled on the placed netlist before
+Two of the gates (``clockgate$_59`` and ``clockgate$_61``) drive nothing in the netlist: their 24
+registers, ``u_fft.stage_mask[h][11:0]``, are never read, and synthesis removes them after gating.
+The floorplan step removes the two gates and joins the test enables of the others to ``scan_en``.
+Of the 3,332 enable registers, 3,143 sit behind the 342 gates; 124 bits in sets below 4 keep their
+multiplexers, and so do 65 more that synthesis gives no reason for. A synthesis without the
+constraints' exceptions on the reset inputs gave the same report line, so those exceptions are not
+the reason. Equivalence was settled on the placed netlist before
 the first layout run:
 
 * ``make equiv``: EQUIVALENT in 24 s, with the stages folder of synthesis as hints and
