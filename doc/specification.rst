@@ -940,7 +940,7 @@ counts a gate as a leaf group, and may put delay buffers ahead of its clock pin
 as ahead of a leaf buffer.
 
 The leaf gate is a little slower than the leaf buffer. Over the loads of the
-release layout the gates take 0.25 to 0.45 ns at ss (median 0.39 ns) and the
+release layout (run r33) the gates take 0.25 to 0.45 ns at ss (median 0.39 ns) and the
 leaf buffers 0.20 to 0.41 ns (median 0.33 ns), so a gated group arrives about
 0.06 ns after a free group on the same quarter stage, within the balance
 budget of the ECO stage. At ff both take 0.07 to 0.15 ns, with medians within

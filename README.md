@@ -59,7 +59,7 @@ checkout of its commit.
 | Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r33 |
 | Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r33 |
 | Complex multipliers | 2 to 3 | 3 | bench workload |
-| Planned size | about 38,000 cells | 41,998 by unit, 38,118 flat | synthesis on commit 57808aa, sign-off r33 |
+| Planned size | about 38,000 cells | 38,547 by unit, 38,118 flat | synthesis with clock gates (runs/cell_counts.rst), sign-off r33 |
 | DRC, LVS, antennas | clean | clean (density not checked) | sign-off r33 |
 | Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r33 (gatesim), own checks |
 | Coverage, lines and branches | 90% | 99.7%, 98.0% | sign-off r33 |
