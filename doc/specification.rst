@@ -563,7 +563,10 @@ The count is 10% over the 38,000 of the requirements' estimate, mostly in the
 detector, whose queue and eight squarers are needed for four bins per cycle,
 and in the scheduler's admission logic. The planned size is therefore
 corrected to 42,000 cells. The flat netlist that goes to layout has about
-40,000 cells of 414,000 um2, because flat synthesis shares logic across units.
+40,000 cells of 414,000 um2, because flat synthesis shares logic across units. With the clock gates of
+release 1.3 the multiplexers of the gated enables go, and the same runs give
+38,547 cells by unit and 38,118 cells of 394,970 um2 flat (Cell counts at
+synthesis, regenerated).
 
 Floorplan
 ---------
