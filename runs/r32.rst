@@ -14,20 +14,19 @@ Synthesis and equivalence
 -------------------------
 
 Synthesis gates every shared enable of 4 to 10 bits with an ``sdlclkp`` (specification, section
-Clock gating)::
-
-    Note: [SEQ-011] module spe: 344 clock gates for 3167 bits, of which 0 keep a multiplexer; no gate for 124 bits in small sets and 0 with a late or untimed enable
+Clock gating). Its report counts 344 gates for 3,167 bits, none of which keeps a multiplexer, and no
+gate for 124 bits in sets below 4 (the report line is in ``tools/README.rst``).
 
 Two of the gates (``clockgate$_59`` and ``clockgate$_61``) drive nothing in the netlist: their 24
 registers, ``u_fft.stage_mask[h][11:0]``, are never read, and synthesis removes them after gating.
 The floorplan step removes the two gates and joins the test enables of the others to ``scan_en``.
 Of the 3,332 enable registers, 3,143 sit behind the 342 gates; 124 bits in sets below 4 keep their
 multiplexers, and so do 65 more that synthesis gives no reason for. A synthesis without the
-constraints' exceptions on the reset inputs gave the same report line, so those exceptions are not
-the reason. Equivalence was settled on the placed netlist before
+constraints' exceptions on the reset inputs gave the same counts, so those exceptions are not the
+reason. Equivalence was settled on the placed netlist before
 the first layout run:
 
-* ``make equiv``: EQUIVALENT in 24 s, with the stages folder of synthesis as hints and
+* ``make equiv``: proved equivalent in 24 s, with the stages folder of synthesis as hints and
   ``scan_en`` at 0.
 * ``signoff run --only equiv,rtl`` on the placed netlist: ``equiv`` 6 of 6 in 20 s, ``rtl`` 7 of 7
   in 359 s, with 1,070 of 24,563 compare points on 20,000 random cycles (the decimator's products,
