@@ -626,9 +626,10 @@ Slew
 
 The sign-off holds every register clock pin to 150 ps at tt, and the release
 goal is 130 ps. The register pins are driven by the leaf buffers
-(``clkbuf_8`` and ``clkbuf_4``), whose output transition at tt is 0.63 of that
-at ss, so 150 ps at tt is 0.238 ns at ss and 130 ps is 0.206 ns. The
-constraints therefore hold every clock net to 0.23 ns at ss
+(``clkbuf_8`` and ``clkbuf_4``) and the leaf gates (``sdlclkp``), whose output
+transition at tt is 0.62 to 0.64 of that at ss, so 150 ps at tt is about
+0.238 ns at ss and 130 ps about 0.206 ns. The constraints therefore hold
+every clock net to 0.23 ns at ss
 (``set_max_transition -clock_path``), which the sign-off's electrical check
 reads, and the tree is designed for 0.20 ns at ss on every stage, which leaves
 about 13% for the difference between the flow's wire estimate and the
