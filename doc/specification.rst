@@ -896,7 +896,8 @@ sky130hd), so the RTL stays as frozen:
 * A gate needs at least 4 register bits that share one enable. A gate takes
   the place of a leaf buffer in the tree (below), so it costs about what a leaf
   buffer does. At tt an ``sdfxtp_1`` clock pin takes 40 fJ a cycle, 3.0 uW at
-  75 MHz, and its share of the leaf wire about 0.8 uW more. Four bits saving
+  75 MHz, and the switching of its pin and its share of the leaf wire about
+0.8 uW more. Four bits saving
   3.8 uW each in every closed cycle outweigh the gate's extra internal power
   once the gate is closed in more than about a quarter of the cycles.
 * A gate drives at most 10 bits. The tree's leaf bound for a gate is
