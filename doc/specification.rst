@@ -302,12 +302,13 @@ cause. A frame with slack is refused when two 512-point boundaries fall before
 its estimated finish, allowing one 512-point load of extra delay. Only the
 frame with the earliest deadline is tried in a cycle. A frame with slack can be
 granted until 511 - N later samples of its resolution have been written, one
-sample before its first sample would be overwritten. The estimate assumes that
-a frame held by trace backpressure resumes at full rate, so under backpressure
-a 512-point frame can still find both halves taken and be dropped. This
-happens even with steady moderate backpressure: with R0 at 512 points and R1
-and R2 at 64, ``trace_ready`` low about one cycle in four dropped 4 of 15 R0
-frames in a scratch run, although the trace port had capacity to spare.
+sample before its first sample would be overwritten. The unload terms of the
+estimate are lengthened by the trace backpressure of the last measuring window
+(section Backpressure in the estimate). Release 1.3 assumed that a frame held
+by backpressure resumes at full rate. Under steady moderate backpressure that
+dropped 512-point frames although the trace port had capacity to spare: with
+R0 at 512 points and R1 and R2 at 64, ``trace_ready`` low about one cycle in
+four dropped 4 of 15 R0 frames in a scratch run.
 
 Admission estimate
 ~~~~~~~~~~~~~~~~~~
@@ -355,6 +356,55 @@ A half is free again in the cycle after its last unload read is issued, and
 ``BUSY`` follows the halves. If ``ENABLE`` is set again while a granted load
 still reads the overlap buffers, the engine starts only after that load ends,
 because the buffers restart at word 0.
+
+Backpressure in the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds this rule. The detector counts the ``clk`` cycles in which
+``trace_ready`` is low, over fixed windows of 64 cycles that run from the end
+of the core reset, whether or not a trace word is waiting. At the end of each
+window it sets the hold level
+
+``lambda = min(15, ceil(8 n / (64 - n)))``
+
+from the count n of that window (15 for n = 64), and holds it until the next
+window ends. With a fraction b of the cycles low, a trace word takes
+1 / (1 - b) cycles, so lambda / 8 is the extra time per word, rounded up to an
+eighth. One cycle in four low gives n = 16 and lambda = 3 (0.375 against the
+exact 0.333). The level reaches 15 at n = 41 (1.78 per word against 1.875
+allowed), and from n = 42 on the estimate is short.
+
+The estimate uses lambda in every term that counts unload cycles, and nowhere
+else:
+
+* U becomes ``U' = U + U lambda / 8`` in the budget E, in the finish
+  ``B(o) + U``, in A(h), in the transform-phase value ``C + 16 + L' + U`` and in
+  the floors ``P + U`` and ``U + 16``. U is a power of two of at least 16, so
+  the product is exact. The values stored for a half at its grant keep the
+  level of that cycle.
+* In the unload, ``R = W + floor(W lambda / 8) + G/8 + 16``, with ``W = G *
+  4/K``.
+
+The new level is used from the cycle after the window ends. While ``trace_ready``
+stays high, n is 0 in every window, lambda is 0 and every term equals that of
+release 1.3, so the schedule, the real-time list, the frame time and the latency
+stand as measured. The rule costs 17 flip-flops in the detector on ``clk``
+(a 6-bit window count, the 7-bit count of low cycles and the 4-bit level) and
+the combinational terms in the scheduler.
+
+A 512-point frame is protected as long as the lengthened estimate is no shorter
+than the real unload, that is while the backpressure of the window before a
+check holds for the frames in flight. Frames with slack still drop, with their
+overflow flags, when the trace port cannot take their words in the time that
+the 512-point frames leave free: R0 at 512 points and one bin per point sends
+512 words every 1,536 cycles (at 50% overlap), so under one cycle in four low
+its half stays taken for about 1,520 cycles of every 1,536, and R1 and R2 then
+get a half only while R0 unloads. A 512-point frame can drop again in three
+cases. The backpressure rises after the window that the estimate used, the
+level falls short (n of 42 or more), or the trace port cannot carry the
+512-point words at all (at one bin per point, n above about 42 for R0 alone at
+50% overlap). The limits found for the configuration of the steady
+backpressure runs are in section Real-time configurations.
 
 Frame time
 ~~~~~~~~~~
