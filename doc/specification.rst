@@ -360,51 +360,66 @@ because the buffers restart at word 0.
 Backpressure in the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds this rule. The detector counts the ``clk`` cycles in which
-``trace_ready`` is low, over fixed windows of 64 cycles that run from the end
-of the core reset, whether or not a trace word is waiting. At the end of each
-window it sets the hold level
+Release 1.4 adds this rule. The detector measures the backpressure on the
+words that it offers. A cycle in which ``trace_valid`` is high is an offered
+cycle, and a stall if ``trace_ready`` is low in it. The offered cycles are
+counted in windows of 64 from the end of the core reset. With n stalls in a
+window, 64 - n words left in its 64 offered cycles, so a word took
+64 / (64 - n) cycles. At the end of each window the detector computes
 
-``lambda = min(15, ceil(8 n / (64 - n)))``
+``w = min(15, ceil(8 n / (64 - n)))``
 
-from the count n of that window (15 for n = 64), and holds it until the next
-window ends. With a fraction b of the cycles low, a trace word takes
-1 / (1 - b) cycles, so lambda / 8 is the extra time per word, rounded up to an
-eighth. One cycle in four low gives n = 16 and lambda = 3 (0.375 against the
-exact 0.333). The level reaches 15 at n = 41 (1.78 per word against 1.875
-allowed), and from n = 42 on the estimate is short.
+(15 for n = 64), the extra time per word in eighths. The hold level lambda
+takes w if w is at least lambda, and otherwise falls by one. It rises at once
+and falls one step per window, so a burst of stalls is remembered for a few
+windows and a pattern that beats with the window cannot hide. No window closes
+while no word is offered, so the level holds through idle time, and a sink that
+only raises ``trace_ready`` once a word is offered counts no stall. One stall
+in four offered cycles gives n = 16 and w = 3 (0.375 against the exact
+0.333). w reaches 15 at n = 41 (1.78 per word against 1.875 allowed), and from
+n = 42 on the estimate is short. The scheduler uses the level from the cycle
+after the window ends.
 
-The estimate uses lambda in every term that counts unload cycles, and nowhere
-else:
+The level lengthens only the unload terms of the estimate, always with the
+current level:
 
-* U becomes ``U' = U + U lambda / 8`` in the budget E, in the finish
-  ``B(o) + U``, in A(h), in the transform-phase value ``C + 16 + L' + U`` and in
-  the floors ``P + U`` and ``U + 16``. U is a power of two of at least 16, so
-  the product is exact. The values stored for a half at its grant keep the
-  level of that cycle.
-* In the unload, ``R = W + floor(W lambda / 8) + G/8 + 16``, with ``W = G *
-  4/K``.
+* A half h whose unload value has not yet taken over carries the allowance
+  S(h) = U(h) lambda / 8. U is a power of two of at least 16, so the allowance
+  is exact. B(h) = R(h) + S(h) + 16, and the other half's free time is D =
+  R(o) + S(o), plus L(X) as before.
+* From the third cycle of the unload, ``R = W + floor(W lambda / 8) + G/8 +
+  16`` with ``W = G * 4/K``, and S(h) is 0.
+* The candidate's finish is ``F = max(E(X) + A(o), B(o) + U(X)) + S(X)``.
 
-The new level is used from the cycle after the window ends. While ``trace_ready``
-stays high, n is 0 in every window, lambda is 0 and every term equals that of
-release 1.3, so the schedule, the real-time list, the frame time and the latency
-stand as measured. The rule costs 17 flip-flops in the detector on ``clk``
-(a 6-bit window count, the 7-bit count of low cycles and the 4-bit level) and
-the combinational terms in the scheduler.
+R itself, A(h), E, the floors and the value at the grant keep their form.
+R at the grant holds B(o) with the allowance of that cycle, so a frame that
+waits behind the other half's unload keeps that part at the level of its
+grant. Its own allowance follows the level.
 
-A 512-point frame is protected as long as the lengthened estimate is no shorter
-than the real unload, that is while the backpressure of the window before a
-check holds for the frames in flight. Frames with slack still drop, with their
-overflow flags, when the trace port cannot take their words in the time that
-the 512-point frames leave free: R0 at 512 points and one bin per point sends
-512 words every 1,536 cycles (at 50% overlap), so under one cycle in four low
-its half stays taken for about 1,520 cycles of every 1,536, and R1 and R2 then
-get a half only while R0 unloads. A 512-point frame can drop again in three
-cases. The backpressure rises after the window that the estimate used, the
-level falls short (n of 42 or more), or the trace port cannot carry the
-512-point words at all (at one bin per point, n above about 42 for R0 alone at
-50% overlap). The limits found for the configuration of the steady
-backpressure runs are in section Real-time configurations.
+While ``trace_ready`` stays high no stall is counted, lambda stays 0 and every
+term equals that of release 1.3, so the schedule, the real-time list, the
+frame time and the latency stand as measured. Until the first window closes
+(64 offered cycles after the core reset) the level is 0 as well.
+
+The rule adds 19 flip-flops on ``clk``: 17 in the detector (the 6-bit count
+of offered cycles, the 7-bit count of stalls and the 4-bit level) and 2 in the
+scheduler (one for each half, set while the unload value holds R).
+
+A 512-point frame is protected as long as the allowance is no shorter than
+the real stall time, that is while the backpressure measured before a check
+holds for the frames in flight. Frames with slack drop, with their overflow
+flags, when the trace port cannot take their words in the time that the
+512-point frames leave free. R0 at 512 points, one bin per point and 50%
+overlap sends 512 words every 1,536 cycles. At one stall in four its half is
+taken for about 1,520 cycles of every 1,536, so R1 and R2 get the other half
+only late in R0's unload, and most of their frames drop although the trace
+port is far from full. A 512-point frame can drop again when the backpressure
+rises after the window that the estimate used, when lambda falls short (n of
+42 or more), when the trace port cannot carry the 512-point words at all (at
+one bin per point, n above about 42 for R0 alone at 50% overlap), and when a
+frame admitted before the first window closed holds a half. The limits found
+for the configuration of the steady backpressure runs are in section
+Real-time configurations.
 
 Frame time
 ~~~~~~~~~~

@@ -36,39 +36,44 @@ diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
    output logic [47:0]  trace_data,
 -  input  logic         trace_ready
 +  input  logic         trace_ready,
-+  output logic [3:0]   hold_level        // extra unload time per trace word, in eighths
++  output logic [3:0]   hold_level        // extra time per trace word, in eighths
  );
  
    localparam int QUEUE_DEPTH = 8;
-@@ -80,6 +81,11 @@
+@@ -80,6 +81,13 @@
    logic          load;
    logic          pop;
  
++  logic          offered;
 +  logic [5:0]    window_count;
-+  logic [6:0]    ready_low_count;
-+  logic [6:0]    ready_low_total;
++  logic [6:0]    stall_count;
++  logic [6:0]    stall_total;
 +  logic          window_end;
++  logic [3:0]    window_level;
 +
    // CLOCK GATE
    spe_clock_gate u_clock_gate (
      .clk(clk),
-@@ -238,6 +244,30 @@
+@@ -238,6 +246,33 @@
      end
    end
  
 +  // TRACE BACKPRESSURE
-+  // The cycles with trace_ready low in each window of 64 give the extra time
-+  // that a trace word takes, which the scheduler adds to its unload estimates.
-+  assign window_end = window_count == 6'd63;
-+  assign ready_low_total = ready_low_count + 7'(~trace_ready);
++  // Stalls are counted over windows of 64 cycles with a word offered. The
++  // level follows a higher window at once and a lower one a step per window,
++  // so that a burst is kept for a while.
++  assign offered = trace_valid_reg & ~closing;
++  assign window_end = offered & (window_count == 6'd63);
++  assign stall_total = stall_count + 7'(~trace_ready);
++  assign window_level = level_of(stall_total);
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      window_count <= '0;
-+      ready_low_count <= '0;
-+    end else begin
++      stall_count <= '0;
++    end else if (offered) begin
 +      window_count <= window_count + 6'd1;
-+      ready_low_count <= window_end ? '0 : ready_low_total;
++      stall_count <= window_end ? '0 : stall_total;
 +    end
 +  end
 +
@@ -76,24 +81,24 @@ diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
 +    if (reset) begin
 +      hold_level <= '0;
 +    end else if (window_end) begin
-+      hold_level <= level_of(ready_low_total);
++      hold_level <= window_level >= hold_level ? window_level : hold_level - 4'd1;
 +    end
 +  end
 +
    // Closing is a register and drops the word on hold in the cycle it rises.
    assign trace_valid = trace_valid_reg & ~closing;
    assign idle = (free_groups == 4'(QUEUE_DEPTH)) & ~trace_valid_reg;
-@@ -246,6 +276,19 @@
+@@ -246,6 +281,19 @@
    queue_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || closing !== 1'b0) !(pair_valid && queue_count == 4'(QUEUE_DEPTH)))
      else $error("detector queue overflow: the group credit was not kept");
  
-+  // With n of 64 cycles low a word takes 64 / (64 - n) cycles, so the level is
-+  // 8 n / (64 - n) rounded up, at most 15.
-+  function automatic logic [3:0] level_of(input logic [6:0] low);
++  // With n stalls in 64 offered cycles a word takes 64 / (64 - n) cycles, so the
++  // level is 8 n / (64 - n) rounded up, at most 15.
++  function automatic logic [3:0] level_of(input logic [6:0] stalls);
 +    logic [3:0] level;
 +    level = '0;
 +    for (int k = 1; k < 16; k++) begin
-+      if (int'(low) * (k + 7) > 64 * (k - 1)) begin
++      if (int'(stalls) * (k + 7) > 64 * (k - 1)) begin
 +        level = 4'(k);
 +      end
 +    end
@@ -110,39 +115,41 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    input  logic [1:0]  half_transformed,   // the last butterfly of the half was issued
    input  logic [1:0]  half_unloading,     // the unload of the half has started
    input  logic [7:0]  unload_left,        // groups of that unload still to read
-+  input  logic [3:0]  hold_level,         // trace backpressure, extra unload time per word in eighths
++  input  logic [3:0]  hold_level,         // trace backpressure, extra time per word in eighths
    output logic [1:0]  load_start,         // a frame was granted into the half
    output logic [1:0]  half_busy,
    output logic [3:0]  half_size,          // per-half copies, 2 bits per half
-@@ -75,6 +76,7 @@
+@@ -75,6 +76,10 @@
    logic [COUNT_WIDTH-1:0] unload_reads [2];
    logic [COUNT_WIDTH-1:0] ahead [2];
    logic [COUNT_WIDTH-1:0] unload_estimate;
 +  logic [COUNT_WIDTH-1:0] unload_words;
++  logic [1:0]  unload_valued;          // R holds the unload value, stall time included
++  logic [COUNT_WIDTH-1:0] allowance [2];
++  logic [COUNT_WIDTH-1:0] candidate_allowance;
    logic [COUNT_WIDTH-1:0] transform_estimate;
    logic [COUNT_WIDTH-1:0] load_remaining;
    logic [COUNT_WIDTH-1:0] waiting_floor [2];
-@@ -285,8 +287,8 @@
-         behind[h] <= half_busy[h] ? saturating_sum(remaining[h], 13'd16) : '0;
+@@ -282,7 +287,7 @@
+         ahead[h] <= half_busy[h] ? saturating_sum(remaining[h] > unload_length[h] ? remaining[h] - unload_length[h] : '0,
+                                                   unload_reads[h])
+                                  : '0;
+-        behind[h] <= half_busy[h] ? saturating_sum(remaining[h], 13'd16) : '0;
++        behind[h] <= half_busy[h] ? saturating_sum(saturating_sum(remaining[h], allowance[h]), 13'd16) : '0;
        end
        for (int r = 0; r < 3; r++) begin
--        frame_estimate[r] <= engine_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
--        frame_unload[r] <= unload_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
-+        frame_estimate[r] <= engine_cycles(run_size[2*r +: 2], res_bins[2*r +: 2], hold_level);
-+        frame_unload[r] <= held_unload_cycles(run_size[2*r +: 2], res_bins[2*r +: 2], hold_level);
-         for (int h = 0; h < 2; h++) begin
-           queued_estimate[r][h] <= later(saturating_sum(frame_estimate[r], ahead[1-h]),
-                                          saturating_sum(behind[1-h], frame_unload[r]));
-@@ -314,7 +316,7 @@
+         frame_estimate[r] <= engine_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
+@@ -314,7 +319,8 @@
          unload_seen[h] <= '0;
        end
      end else begin
 -      unload_estimate <= (13'(unload_left) << unload_shift) + 13'(unload_left >> 3) + 13'd16;
-+      unload_estimate <= unload_words + 13'((17'(unload_words) * 17'(hold_level)) >> 3) + 13'(unload_left >> 3) + 13'd16;
++      unload_estimate <= unload_words + 13'((17'(unload_words) * 17'(hold_level)) >> 3) + 13'(unload_left >> 3)
++                         + 13'd16;
        transform_estimate <= saturating_sum(13'(transform_left) + 13'd16, load_remaining);
        load_remaining <= saturating_sum(load_remaining == '0 ? '0 : load_remaining - 13'd1,
                                         (load_start[0] ? load_cycles(half_size[1:0]) : '0)
-@@ -327,6 +329,8 @@
+@@ -327,6 +333,8 @@
      end
    end
  
@@ -151,7 +158,45 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    always_comb begin
      unload_shift = 2'd0;
      for (int h = 0; h < 2; h++) begin
-@@ -408,8 +412,7 @@
+@@ -336,6 +344,22 @@
+     end
+   end
+ 
++  // STALL ALLOWANCE
++  // Until its unload value takes over, a half is due the stall time of its
++  // whole unload at the current level. An unload is a power of two from 16
++  // cycles up, so its eighth is a shift, and for the candidate a product that
++  // synthesis keeps exact.
++  always_comb begin
++    for (int h = 0; h < 2; h++) begin
++      allowance[h] = '0;
++      if (half_busy[h] && !unload_valued[h]) begin
++        allowance[h] = 13'(hold_level) << (3'(half_size[2*h +: 2]) + unload_order(half_bins[2*h +: 2]));
++      end
++    end
++  end
++
++  assign candidate_allowance = 13'((17'(candidate_unload) >> 3) * 17'(hold_level));
++
+   // EARLIEST DEADLINE FIRST
+   always_comb begin
+     pick_found = 1'b0;
+@@ -393,9 +417,11 @@
+       finish_valid <= candidate_valid;
+       finish_resolution <= candidate_resolution;
+       for (int h = 0; h < 2; h++) begin
+-        finish_estimate[h] <= later(saturating_sum(candidate_estimate, ahead[1-h]),
+-                                    saturating_sum(behind[1-h], candidate_unload));
+-        delayed[h] <= saturating_sum(remaining[h], half_unloading[h] ? '0 : candidate_load);
++        finish_estimate[h] <= saturating_sum(later(saturating_sum(candidate_estimate, ahead[1-h]),
++                                                  saturating_sum(behind[1-h], candidate_unload)),
++                                            candidate_allowance);
++        delayed[h] <= saturating_sum(saturating_sum(remaining[h], allowance[h]),
++                                     half_unloading[h] ? '0 : candidate_load);
+       end
+       for (int r = 0; r < 3; r++) begin
+         boundary_limited[r] <= boundary_cycles[19*r +: 19] > 19'(COUNT_MAX) ? COUNT_MAX
+@@ -408,8 +434,7 @@
    // and its load holds the candidate's passes, so a second frame end is
    // sought up to a load later. The other half is free in time if it is free
    // by the earliest of the ends before the finish, that is by each of them. Its frame is delayed by the
@@ -161,41 +206,35 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        compare_valid <= 1'b0;
-@@ -494,9 +497,10 @@
-           grant_bins[h] = res_bins[2*r +: 2];
-           grant_detector[h] = res_detector[2*r +: 2];
-           grant_estimate[h] = queued_estimate[r][h];
--          grant_unload[h] = unload_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
-+          grant_unload[h] = held_unload_cycles(run_size[2*r +: 2], res_bins[2*r +: 2], hold_level);
-           grant_reads[h] = 13'(10'd16 << run_size[2*r +: 2]);
--          grant_floor[h] = passes_cycles(run_size[2*r +: 2]) + unload_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
-+          grant_floor[h] = passes_cycles(run_size[2*r +: 2])
-+                           + held_unload_cycles(run_size[2*r +: 2], res_bins[2*r +: 2], hold_level);
-         end
-       end
-     end
-@@ -563,8 +567,9 @@
- 
-   // Load at the highest input rate, loader drain, passes and unload, plus the
-   // pipeline to the detector.
--  function automatic logic [COUNT_WIDTH-1:0] engine_cycles(input logic [1:0] size, input logic [1:0] bins_code);
--    return load_cycles(size) + 13'd8 + passes_cycles(size) + unload_cycles(size, bins_code) + 13'd40;
-+  function automatic logic [COUNT_WIDTH-1:0] engine_cycles(input logic [1:0] size, input logic [1:0] bins_code,
-+                                                         input logic [3:0] level);
-+    return load_cycles(size) + 13'd8 + passes_cycles(size) + held_unload_cycles(size, bins_code, level) + 13'd40;
-   endfunction
- 
-   // N/2 pairs while a sample write takes port A one cycle in six.
-@@ -593,6 +598,14 @@
+@@ -516,6 +541,7 @@
+       half_resolution <= '0;
+       half_base <= '0;
+       recent_grant <= '0;
++      unload_valued <= '0;
+       for (int h = 0; h < 2; h++) begin
+         remaining[h] <= '0;
+         unload_length[h] <= '0;
+@@ -528,6 +554,12 @@
+       recent_grant <= {recent_grant[2:0], grant != '0};
+       for (int h = 0; h < 2; h++) begin
+         if (grant[h]) begin
++          unload_valued[h] <= 1'b0;
++        end else if (half_unloading[h] && unload_seen[h][1]) begin
++          unload_valued[h] <= 1'b1;
++        end
++
++        if (grant[h]) begin
+           half_size[2*h +: 2] <= grant_size[h];
+           half_bins[2*h +: 2] <= grant_bins[h];
+           half_detector[2*h +: 2] <= grant_detector[h];
+@@ -593,6 +625,12 @@
      return 13'(10'd16 << size) << (bins_code == 2'd0 ? 2 : (bins_code == 2'd1 ? 1 : 0));
    endfunction
  
-+  // The unload lengthened by the trace backpressure, level/8 of it. The unload is
-+  // a power of two from 16 up, so the eighth is a shift.
-+  function automatic logic [COUNT_WIDTH-1:0] held_unload_cycles(input logic [1:0] size, input logic [1:0] bins_code,
-+                                                              input logic [3:0] level);
-+    return unload_cycles(size, bins_code)
-+           + (13'(level) << (3'(size) + (bins_code == 2'd0 ? 3'd3 : (bins_code == 2'd1 ? 3'd2 : 3'd1))));
++  // The unload is 16 << size << (2, 1 or 0 by the bins code), so an eighth of it
++  // is 1 << (size + this).
++  function automatic logic [2:0] unload_order(input logic [1:0] bins_code);
++    return bins_code == 2'd0 ? 3'd3 : (bins_code == 2'd1 ? 3'd2 : 3'd1);
 +  endfunction
 +
    function automatic logic [COUNT_WIDTH-1:0] later(input logic [COUNT_WIDTH-1:0] a,
