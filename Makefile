@@ -269,6 +269,26 @@ handoff-model-check: scripts/compare_timing_model.tcl
 handoff-lef-check: scripts/check_abstract.py
 	python3 scripts/check_abstract.py $(HANDOFF_DIR)/spe.lef $(HANDOFF_DEF) --release $(HANDOFF_RELEASE)
 
+# ADMISSION ECO
+# Release 1.4 is release 1.3 with a functional ECO. Its RTL, testbench, case and model changes are patches
+# in eco/admission, applied to a copy under the build folder; the layout change is a stage on the routed
+# database of release 1.3.
+ECO_NAME := admission
+ECO_COPY := build/eco/$(ECO_NAME)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_SOURCES := $(shell find rtl tb tests model -type f) design.json
+ECO_RTL := $(addprefix $(ECO_COPY)/,$(RTL_SKY130))
+ECO_RTL_IHP := $(addprefix $(ECO_COPY)/,$(RTL_IHP))
+
+.PHONY: eco-copy eco-function
+eco-copy: $(ECO_COPY)/design.json
+
+$(ECO_COPY)/design.json: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_copy.py
+	python3 scripts/eco_copy.py eco/$(ECO_NAME) $(ECO_COPY)
+
+eco-function: eco-copy
+	signoff run signoff/spe_eco.toml --only lock,design,bench --out build/signoff/eco_function
+
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others; the last line counts them.
 CI_STEPS := function place equiv early check synth-ihp
