@@ -283,8 +283,12 @@ ECO_RTL_IHP := $(addprefix $(ECO_COPY)/,$(RTL_IHP))
 .PHONY: eco-copy eco-function
 eco-copy: $(ECO_COPY)/design.json
 
+# The new cases come from the patched case generator and are not committed.
+ECO_CASES := steady_k1 steady_k2 steady_k4 heavy
+
 $(ECO_COPY)/design.json: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_copy.py
 	python3 scripts/eco_copy.py eco/$(ECO_NAME) $(ECO_COPY)
+	cd $(ECO_COPY) && python3 tests/cases/generate.py --only $(ECO_CASES)
 
 eco-function: eco-copy
 	signoff run signoff/spe_eco.toml --only lock,design,bench --out build/signoff/eco_function

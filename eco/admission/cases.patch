@@ -1,0 +1,44 @@
+--- a/tests/cases/generate.py
++++ b/tests/cases/generate.py
+@@ -226,6 +226,32 @@
+ STANDARD_WINDOWS = window_table(STANDARD)
+ 
+ 
++# TRACE BACKPRESSURE
++# R0 at 512 points and R1 and R2 at 64, all at 50% overlap and the reset phases. The steady cases run
++# with trace_ready low one cycle in four, the heavy one three cycles in four, beyond what the trace port
++# carries at one bin per point.
++
++STEADY_SAMPLES = 512 + 15 * 256
++HEAVY_SAMPLES = 512 + 10 * 256
++STEADY_WINDOWS = window_table([(hann, 512), (hamming, 64), (blackman, 64)])
++
++
++def steady_config(bins):
++    return [res_config(512, 4, bins, PEAK), res_config(64, 4, bins, SAMPLE), res_config(64, 4, bins, AVERAGE)]
++
++
++def steady_backpressure():
++    entries = []
++    for seed, bins in ((121, 1), (122, 2), (123, 4)):
++        entries.append(("steady_k%d" % bins, steady_config(bins), RESET_PHASES,
++                        tones_and_noise(seed, STEADY_SAMPLES, QUARTER_SCALE, 120), highest_rate(STEADY_SAMPLES),
++                        STEADY_WINDOWS, 0))
++    entries.append(("heavy", steady_config(1), RESET_PHASES,
++                    tones_and_noise(124, HEAVY_SAMPLES, QUARTER_SCALE, 120), highest_rate(HEAVY_SAMPLES),
++                    STEADY_WINDOWS, 0))
++    return entries
++
++
+ def cases():
+     restart = [res_config(bins=4), res_config(bins=2), res_config(bins=1)]
+     change = [res_config()] * 3
+@@ -289,7 +315,7 @@
+         ("deadline_r2", [res_config(512, 4, 4), DISABLED, res_config(256, 4, 2, AVERAGE)], (0, 176, 0),
+          tones_and_noise(117, 9000, QUARTER_SCALE, 120), highest_rate(9000),
+          window_table([(hann, 512), None, (hamming, 256)]), 3400),
+-    ]
++    ] + steady_backpressure()
+ 
+ 
+ # OUTPUT
