@@ -5,6 +5,12 @@ CHECK_NETLIST ?= $(FLOW_DIR)/3_place.v
 CHECK_DEF ?= $(FLOW_DIR)/3_place.def
 SCAN_REPORT ?= $(FLOW_DIR)/place.log
 IHP_NETLIST ?= $(IHP_DIR)/spe.v
+# The sources that the checks hold the netlists to; an ECO points them at its patched copy.
+CHECK_RTL ?= $(RTL_SKY130)
+CHECK_RTL_IHP ?= $(RTL_IHP)
+CHECK_SYNTH ?= $(SYNTH_DIR)/spe.v
+CHECK_DESIGN ?= design.json
+CHECK_BENCH ?= tb/spe_tb.sv
 CHECK_THREADS ?= 4
 OWN_CHECKS := scan-check x-check ihp-check kit-check utilization-check
 
@@ -36,7 +42,7 @@ NETLIST_SIM := poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1
 
 define require_fresh
 test -f $(1) || { echo "$(2): no $(1)"; exit 1; }; \
-newer=$$(find $(RTL_SKY130) -newer $(1) | head -1); \
+newer=$$(find $(CHECK_RTL) -newer $(1) | head -1); \
 test -z "$$newer" || { echo "$(2): $(1) is older than $$newer"; exit 1; }
 endef
 
@@ -60,10 +66,10 @@ scan-check: scripts/scan_chains.py tb/netlist/spe_scan_tb.sv
 # UNKNOWN CONTROL OUTPUTS
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
 
-x-check: $(SYNTH_DIR)/spe.v tb/netlist/spe_xcheck_tb.sv
+x-check: $(CHECK_SYNTH) tb/netlist/spe_xcheck_tb.sv
 	@$(call require_fresh,$(CHECK_NETLIST),x-check)
 	@failed=0; \
-	for stage in synth:$(SYNTH_DIR)/spe.v layout:$(CHECK_NETLIST); do \
+	for stage in synth:$(CHECK_SYNTH) layout:$(CHECK_NETLIST); do \
 	  netlist=$${stage#*:}; \
 	  run=$(XCHECK_DIR)/$${stage%%:*}; \
 	  rm -rf $$run && mkdir -p $$run; \
@@ -88,8 +94,8 @@ IHP_MODELS := $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IHP_REF)/sg13g2_s
   $(IHP_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(IHP_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(IHP_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-IHP_RUNS := $(subst +test=,,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))'))
-IHP_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+IHP_RUNS = $(subst +test=,,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]))'))
+IHP_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
 IHP_BENCH_DIR := $(CHECKS_DIR)/ihp_bench
 IHP_EQUIV_DIR := $(CHECKS_DIR)/ihp_equiv
 
@@ -99,10 +105,10 @@ ihp-check:
 	$(MAKE) --no-print-directory ihp-equiv || failed=1; \
 	test $$failed -eq 0
 
-ihp-bench: $(IHP_NETLIST) tb/spe_tb.sv
+ihp-bench: $(IHP_NETLIST) $(CHECK_BENCH)
 	@test -n "$(IHP_RUNS)" -a -n "$(IHP_PERIOD_NS)" || { echo "ihp-bench: no runs or clock in design.json"; exit 1; }
 	@rm -rf $(IHP_BENCH_DIR)/run && mkdir -p $(IHP_BENCH_DIR)/run
-	@printf '%s\n' $(IHP_MODELS) $(IHP_NETLIST) tb/spe_tb.sv > $(IHP_BENCH_DIR)/run/files.f
+	@printf '%s\n' $(IHP_MODELS) $(IHP_NETLIST) $(CHECK_BENCH) > $(IHP_BENCH_DIR)/run/files.f
 	@echo $(IHP_RUNS) | tr ' ' '\n' | xargs -P $(CHECK_THREADS) -I RUN sh -c '\
 	  start=$$(date +%s); \
 	  timeout 900 poppy sim -f $(IHP_BENCH_DIR)/run/files.f --top spe_tb -DFUNCTIONAL -nospecify --timescale 1ns/1ps \
@@ -120,11 +126,11 @@ ihp-bench: $(IHP_NETLIST) tb/spe_tb.sv
 
 # The checker refuses inputs in its own folder and paths through links, so it runs in the real folder
 # with the inputs one level below. Exit 0 alone passes; 2 is no answer within the budget.
-ihp-equiv: $(IHP_NETLIST) $(RTL_IHP)
+ihp-equiv: $(IHP_NETLIST) $(CHECK_RTL_IHP)
 	@rm -rf $(IHP_EQUIV_DIR) && mkdir -p $(IHP_EQUIV_DIR)/in
 	@test -d $(dir $(IHP_NETLIST))stages || { echo "ihp-equiv: no synthesis stages beside $(IHP_NETLIST)"; exit 1; }
 	$(SYNTH_TOOL) ref --top spe $(foreach lib,$(IHP_LIBS),--lib $(lib)) --findings $(IHP_EQUIV_DIR)/in/findings.txt \
-	  -o $(IHP_EQUIV_DIR)/in/ref.v $(RTL_IHP) > $(IHP_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(IHP_EQUIV_DIR)/ref.log; exit 1)
+	  -o $(IHP_EQUIV_DIR)/in/ref.v $(CHECK_RTL_IHP) > $(IHP_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(IHP_EQUIV_DIR)/ref.log; exit 1)
 	@cp $(IHP_NETLIST) $(IHP_EQUIV_DIR)/in/net.v
 	@cp -r $(dir $(IHP_NETLIST))stages $(IHP_EQUIV_DIR)/in/stages
 	@{ \
