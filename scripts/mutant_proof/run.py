@@ -337,7 +337,11 @@ def main():
     parser.add_argument('--out', default='build/mutant_proof')
     parser.add_argument('--controls', action='store_true', help='also run the wrong claims, which must be refuted')
     parser.add_argument('--only', choices=('engine', 'scheduler', 'decimator', 'stability', 'buffers', 'structure'))
+    parser.add_argument('--root', help='the tree whose rtl/ is proved, such as the patched copy of an ECO')
     arguments = parser.parse_args()
+    if arguments.root:
+        global ROOT
+        ROOT = os.path.abspath(arguments.root)
     out = os.path.join(ROOT, arguments.out)
     os.makedirs(out, exist_ok=True)
     results = []
