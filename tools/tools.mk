@@ -61,6 +61,40 @@ $(EQUIV_DIR)/passed: $(FLOW_DIR)/3_place.def tools/equiv.yaml $(RTL_SKY130)
 	grep 'Verdict' $(EQUIV_DIR)/eqcheck.out
 	touch $@
 
+# FINAL NETLIST AGAINST THE PLACED ONE
+# The default proof is strict, register by register, because the placed netlist already has the scan
+# flops and lockup latches of the final one. Against a synthesized netlist give EQUIV_FINAL_MODE=replace,
+# because the lockup latches have no partner there and the registers must be free.
+EQUIV_FINAL_DIR ?= $(FLOW_DIR)/equiv_final
+EQUIV_FINAL_GOLDEN ?= $(FLOW_DIR)/3_place_equiv.v
+EQUIV_FINAL_NETLIST ?= $(FLOW_DIR)/7_eco.v
+EQUIV_FINAL_MODE ?= strict
+
+.PHONY: equiv-placed equiv-final
+equiv-placed: $(EQUIV_DIR)/passed
+equiv-final: $(EQUIV_FINAL_DIR)/passed
+equiv: $(EQUIV_FINAL_DIR)/passed
+
+$(FLOW_DIR)/3_place_equiv.v: $(FLOW_DIR)/3_place.def ;
+$(FLOW_DIR)/7_eco.v: $(FLOW_DIR)/7_eco.def ;
+
+# The tree builder copies clock gates (name_copy_N) and moves registers between the copies, which the
+# checker accepts only with the gates read as enables. The scan outputs become plain wires in both copies.
+$(EQUIV_FINAL_DIR)/passed: $(EQUIV_FINAL_GOLDEN) $(EQUIV_FINAL_NETLIST) tools/equiv_final.yaml
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	for pair in golden:$(EQUIV_FINAL_GOLDEN) net:$(EQUIV_FINAL_NETLIST); do \
+	  copy=$(EQUIV_FINAL_DIR)/in/$${pair%%:*}.v; \
+	  perl -0pe 's{^(module\s+spe\s*\()([^)]*)}{$$1 . join(",", grep { !/^\s*scan_out\s*\z/ } split(/,/, $$2))}me; \
+	    s{^(\s*)output(\s*\[\d+:\d+\])?\s+scan_out\s*;}{$${1}wire$$2 scan_out;}m' $${pair#*:} > $$copy || exit 1; \
+	  ! grep -qE '^\s*output\b[^;]*\bscan_out\b' $$copy || { echo "equiv-final: scan_out is still an output of $$copy"; exit 1; }; \
+	done
+	sed -e 's|@LIBERTY_FILES@|$(EQUIV_LIBS)|' -e 's|@MODE@|$(EQUIV_FINAL_MODE)|' tools/equiv_final.yaml > $(EQUIV_FINAL_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_FINAL_DIR))" && timeout 1500 $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1 \
+	  || (tail -20 eqcheck.out; exit 1)
+	grep 'Verdict' $(EQUIV_FINAL_DIR)/eqcheck.out
+	touch $@
+
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.def $(CTS_SCRIPTS) $(SDC_FILES)
 	$(PNR_TOOL) -exit flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -30 $(FLOW_DIR)/cts.log; exit 1)
 	grep -E '^tree:|^worst slack' $(FLOW_DIR)/cts.log
