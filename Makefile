@@ -166,8 +166,10 @@ function:
 MUTANT_PROOF_DIR := build/mutant_proof
 OWN_CHECKS += mutant-proof
 
+MUTANT_PROOF_ROOT ?=
+
 mutant-proof:
-	python3 scripts/mutant_proof/run.py --controls --out $(MUTANT_PROOF_DIR)
+	python3 scripts/mutant_proof/run.py --controls --out $(abspath $(MUTANT_PROOF_DIR)) $(if $(MUTANT_PROOF_ROOT),--root $(MUTANT_PROOF_ROOT))
 
 # SIGN-OFF OF THE LAYOUT
 # The whole run, then the project's own checks on the routed netlist; both run even if the first fails.
@@ -280,7 +282,7 @@ ECO_SOURCES := $(shell find rtl tb tests model -type f) design.json
 ECO_RTL := $(addprefix $(ECO_COPY)/,$(RTL_SKY130))
 ECO_RTL_IHP := $(addprefix $(ECO_COPY)/,$(RTL_IHP))
 
-.PHONY: eco-copy eco-function
+.PHONY: eco-copy eco-function eco-trace-compare
 eco-copy: $(ECO_COPY)/design.json
 
 # The new cases come from the patched case generator and are not committed.
@@ -293,9 +295,16 @@ $(ECO_COPY)/design.json: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_copy.py
 eco-function: eco-copy
 	signoff run signoff/spe_eco.toml --only lock,design,bench --out build/signoff/eco_function
 
+# TRACE STREAMS WITH TRACE_READY HIGH
+# The locked testbench runs on the RTL of release 1.3 and on the patched RTL. In every run that keeps
+# trace_ready high, each trace word must leave in the same cycle; runs with backpressure are listed.
+eco-trace-compare: eco-copy
+	python3 scripts/eco_trace_compare.py --before design.json --after $(ECO_COPY)/design.json --bench tb/spe_tb.sv \
+	  --monitor eco/$(ECO_NAME)/trace_monitor.sv --models $(TB_MODELS) --out build/eco/trace_compare --threads 4
+
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others; the last line counts them.
-CI_STEPS := function place equiv early check synth-ihp
+CI_STEPS := function place equiv-placed early check synth-ihp
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
