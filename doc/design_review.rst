@@ -340,3 +340,90 @@ and estimated the gates' power at 75 MHz.
      - low
      - Reworded.
      - none needed
+
+Admission review
+----------------
+
+The backpressure rule of release 1.4 (specification, section Backpressure in
+the estimate) was reviewed before its RTL was judged, by a reviewer who had
+only the requirements and the specification with the rule. The reviewer worked
+the steady configuration of the new testbench runs, window-aligned and bursty
+patterns, level changes around a grant and the behaviour with
+``trace_ready`` high through the rule by hand. The first version of the rule
+counted every cycle with ``trace_ready`` low in fixed windows of 64 cycles and
+kept the level of each half's grant. The fixes below are in the rule as it
+stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A sink with a FIFO that drains three words in four cycles holds
+       ``trace_ready`` high while idle, so the level was 0 through R0's load
+       and passes and in the first window of its unload. At one bin per
+       point an R1 frame was admitted with D = 544 against T = 677, about 75
+       cycles short of the real unload, and two slack loads in R0's passes
+       then cost the next R0 frame.
+     - high
+     - Only cycles with a word offered are counted, in windows of 64 offered
+       cycles, and the level holds through idle time.
+     - backpressure run, FIFO sink segments
+   * - A2
+     - A sink that raises ``trace_ready`` only with ``trace_valid`` stalls
+       nothing but gave level 15 in every idle window, so no frame with
+       slack was admitted during R0's load and passes.
+     - medium
+     - As A1: no stall is counted without a word offered.
+     - backpressure run, ready-with-valid segment (exact stream)
+   * - A3
+     - Backpressure of 64 cycles in every 256 gave levels 15, 0, 0, 0 when
+       aligned with the windows, so three checks in four used the release 1.3
+       estimate.
+     - medium
+     - The level follows a higher window at once and falls one step per
+       window, so a burst is kept for several windows.
+     - backpressure run, burst segments at phases 0 and 32
+   * - A4
+     - A half granted at level 0 kept that level until its passes: with the
+       backpressure rising just after an R0 grant, an R1 frame was admitted
+       with D = 1,350 against T = 1,436, although R at the new level was
+       1,503.
+     - medium
+     - Each half's allowance S(h) and the candidate's S(X) are taken at the
+       current level, so they follow a change at once. The other half's
+       allowance held in R at the grant keeps its level, and stalls that
+       start while no word is offered cannot be seen; the specification
+       lists both.
+     - backpressure run, step segment (every drop flagged, count recorded)
+   * - A5
+     - The rule claimed no figures for the steady configuration: how many
+       frames with slack drop at each bins-per-point value was not stated,
+       and no run backed the limit.
+     - medium
+     - The steady runs print the drops by resolution, the schedule model
+       gives the configuration with and without backpressure, and section
+       Real-time configurations states the limits.
+     - backpressure run, steady segments; schedule model
+   * - A6
+     - The estimates grow with the level, so constant register bits of the
+       release 1.3 list turn live.
+     - low
+     - ``unload_estimate[11]`` is live in release 1.4; the list gives the
+       remaining bits.
+     - synthesis of the patched RTL, own x-check
+   * - A7
+     - Found by the burst segments after the fixes above, not by the review:
+       with 64 stalls in every 256 cycles starting at cycle 160 or 192 of the
+       pattern, 2 and 8 of 16 R0 frames dropped. A burst at the end of R0's
+       unload held its last reads, so an R1 frame admitted with D = 89
+       against T = 90 met an R0 half that took 128 cycles more.
+     - high
+     - The longest run of stalls B is kept beside the rate and added to every
+       allowance and to the unload value.
+     - backpressure run, burst segments at phases 160 and 192

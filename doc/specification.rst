@@ -369,57 +369,61 @@ window, 64 - n words left in its 64 offered cycles, so a word took
 
 ``w = min(15, ceil(8 n / (64 - n)))``
 
-(15 for n = 64), the extra time per word in eighths. The hold level lambda
-takes w if w is at least lambda, and otherwise falls by one. It rises at once
-and falls one step per window, so a burst of stalls is remembered for a few
-windows and a pattern that beats with the window cannot hide. No window closes
-while no word is offered, so the level holds through idle time, and a sink that
-only raises ``trace_ready`` once a word is offered counts no stall. One stall
-in four offered cycles gives n = 16 and w = 3 (0.375 against the exact
-0.333). w reaches 15 at n = 41 (1.78 per word against 1.875 allowed), and from
-n = 42 on the estimate is short. The scheduler uses the level from the cycle
-after the window ends.
+(15 for n = 64), the extra time per word in eighths, and the longest run of
+consecutive stalls in the window, b (at most 127). The hold level lambda takes
+w if w is at least lambda, and otherwise falls by one. The burst length B takes
+b if b is at least B, and otherwise falls by 4. Both rise at once and fall
+slowly, so a pattern that beats with the window cannot hide. No window closes
+while no word is offered, so both hold through idle time, and a sink that only
+raises ``trace_ready`` once a word is offered counts no stall. One stall in four
+offered cycles gives n = 16, w = 3 (0.375 against the exact 0.333) and B = 1.
+w reaches 15 at n = 41 (1.78 per word against 1.875 allowed), and from n = 42
+on the rate term is short. The scheduler uses lambda and B from the cycle after
+the window ends.
 
-The level lengthens only the unload terms of the estimate, always with the
-current level:
+A rate covers the stalls spread over an unload, but a run of stalls that falls
+at the end of an unload holds the last reads of the half for its whole length,
+however few words are left. B covers that run. The terms of the estimate that
+count unload cycles are lengthened, always with the current lambda and B:
 
 * A half h whose unload value has not yet taken over carries the allowance
-  S(h) = U(h) lambda / 8. U is a power of two of at least 16, so the allowance
-  is exact. B(h) = R(h) + S(h) + 16, and the other half's free time is D =
-  R(o) + S(o), plus L(X) as before.
-* From the third cycle of the unload, ``R = W + floor(W lambda / 8) + G/8 +
+  S(h) = U(h) lambda / 8 + B. U is a power of two of at least 16, so the first
+  term is exact. B(h) = R(h) + S(h) + 16, and the other half's free time is
+  D = R(o) + S(o), plus L(X) as before.
+* From the third cycle of the unload, ``R = W + floor(W lambda / 8) + B + G/8 +
   16`` with ``W = G * 4/K``, and S(h) is 0.
 * The candidate's finish is ``F = max(E(X) + A(o), B(o) + U(X)) + S(X)``.
 
 R itself, A(h), E, the floors and the value at the grant keep their form.
 R at the grant holds B(o) with the allowance of that cycle, so a frame that
-waits behind the other half's unload keeps that part at the level of its
-grant. Its own allowance follows the level.
+waits behind the other half's unload keeps that part at the values of its
+grant. Its own allowance follows the current values.
 
-While ``trace_ready`` stays high no stall is counted, lambda stays 0 and every
-term equals that of release 1.3, so the schedule, the real-time list, the
-frame time and the latency stand as measured. Until the first window closes
-(64 offered cycles after the core reset) the level is 0 as well.
+While ``trace_ready`` stays high no stall is counted, lambda and B stay 0 and
+every term equals that of release 1.3, so the schedule, the real-time list,
+the frame time and the latency stand as measured. Until the first window closes
+(64 offered cycles after the core reset) both are 0 as well.
 
-The rule adds 19 flip-flops on ``clk``: 17 in the detector (the 6-bit count
-of offered cycles, the 7-bit count of stalls and the 4-bit level) and 2 in the
-scheduler (one for each half, set while the unload value holds R).
+The rule adds 40 flip-flops on ``clk``. The detector holds 38: the 6-bit count
+of offered cycles, the 7-bit count of stalls, the 4-bit level, the 7-bit
+current run of stalls, the 7-bit longest run of the window and the 7-bit burst
+length. The scheduler holds one for each half, set while the unload value holds
+R. Synthesis gates the detector's new registers with five new clock gates: four
+for the 27 bits loaded in offered cycles and one for 10 of the 11 bits loaded at
+the end of a window (its limit is 10 bits a gate).
 
 A 512-point frame is protected as long as the allowance is no shorter than
 the real stall time, that is while the backpressure measured before a check
 holds for the frames in flight. Frames with slack drop, with their overflow
 flags, when the trace port cannot take their words in the time that the
-512-point frames leave free. R0 at 512 points, one bin per point and 50%
-overlap sends 512 words every 1,536 cycles. At one stall in four its half is
-taken for about 1,520 cycles of every 1,536, so R1 and R2 get the other half
-only late in R0's unload, and most of their frames drop although the trace
-port is far from full. A 512-point frame can drop again when the backpressure
-rises after the window that the estimate used, when lambda falls short (n of
+512-point frames leave free. A 512-point frame can drop again when the
+backpressure rises after the windows that the estimate used (a sink that starts
+to stall while no word is offered cannot be seen), when lambda falls short (n of
 42 or more), when the trace port cannot carry the 512-point words at all (at
 one bin per point, n above about 42 for R0 alone at 50% overlap), and when a
-frame admitted before the first window closed holds a half. The limits found
-for the configuration of the steady backpressure runs are in section
-Real-time configurations.
+frame admitted before the first window closed holds a half. The results for the
+configuration of the backpressure runs are in section Real-time
+configurations.
 
 Frame time
 ~~~~~~~~~~

@@ -1,13 +1,15 @@
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -226,6 +226,32 @@
+@@ -226,6 +226,34 @@
  STANDARD_WINDOWS = window_table(STANDARD)
  
  
 +# TRACE BACKPRESSURE
 +# R0 at 512 points and R1 and R2 at 64, all at 50% overlap and the reset phases. The steady cases run
-+# with trace_ready low one cycle in four, the heavy one three cycles in four, beyond what the trace port
-+# carries at one bin per point.
++# with trace_ready low one cycle in four and behind a FIFO sink, the heavy one three cycles in four,
++# beyond what the trace port carries at one bin per point. steady_k1 also serves the sink that raises
++# trace_ready only with trace_valid, the step to one stall in four after R0 frame 3 and the bursts of 64
++# stalls in 256 cycles.
 +
 +STEADY_SAMPLES = 512 + 15 * 256
 +HEAVY_SAMPLES = 512 + 10 * 256
@@ -33,7 +35,7 @@
  def cases():
      restart = [res_config(bins=4), res_config(bins=2), res_config(bins=1)]
      change = [res_config()] * 3
-@@ -289,7 +315,7 @@
+@@ -289,7 +317,7 @@
          ("deadline_r2", [res_config(512, 4, 4), DISABLED, res_config(256, 4, 2, AVERAGE)], (0, 176, 0),
           tones_and_noise(117, 9000, QUARTER_SCALE, 120), highest_rate(9000),
           window_table([(hann, 512), None, (hamming, 256)]), 3400),

@@ -1,46 +1,50 @@
 diff -ruN a/rtl/spe.sv b/rtl/spe.sv
 --- a/rtl/spe.sv
 +++ b/rtl/spe.sv
-@@ -82,6 +82,7 @@
+@@ -82,6 +82,8 @@
    logic [9:0]  transform_left;
    logic [1:0]  half_unloading;
    logic [7:0]  unload_left;
 +  logic [3:0]  hold_level;
++  logic [6:0]  hold_burst;
  
    // LOADER
    logic [2:0]  read_a_en;
-@@ -370,6 +371,7 @@
+@@ -370,6 +372,8 @@
      .transform_left(transform_left),
      .half_unloading(half_unloading),
      .unload_left(unload_left),
 +    .hold_level(hold_level),
++    .hold_burst(hold_burst),
      .load_start(load_start),
      .half_busy(half_busy),
      .half_size(half_size),
-@@ -487,7 +489,8 @@
+@@ -487,7 +491,9 @@
      .idle(detector_idle),
      .trace_valid(trace_valid),
      .trace_data(trace_data),
 -    .trace_ready(trace_ready)
 +    .trace_ready(trace_ready),
-+    .hold_level(hold_level)
++    .hold_level(hold_level),
++    .hold_burst(hold_burst)
    );
  
    // OVERLAP RAMS
 diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
 --- a/rtl/spe_detector.sv
 +++ b/rtl/spe_detector.sv
-@@ -18,7 +18,8 @@
+@@ -18,7 +18,9 @@
    output logic         idle,
    output logic         trace_valid,
    output logic [47:0]  trace_data,
 -  input  logic         trace_ready
 +  input  logic         trace_ready,
-+  output logic [3:0]   hold_level        // extra time per trace word, in eighths
++  output logic [3:0]   hold_level,       // extra time per trace word, in eighths
++  output logic [6:0]   hold_burst        // longest run of stalls lately, in cycles
  );
  
    localparam int QUEUE_DEPTH = 8;
-@@ -80,6 +81,13 @@
+@@ -80,6 +82,17 @@
    logic          load;
    logic          pop;
  
@@ -50,45 +54,59 @@ diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
 +  logic [6:0]    stall_total;
 +  logic          window_end;
 +  logic [3:0]    window_level;
++  logic [6:0]    stall_run;
++  logic [6:0]    run_now;
++  logic [6:0]    window_burst;
++  logic [6:0]    longest_run;
 +
    // CLOCK GATE
    spe_clock_gate u_clock_gate (
      .clk(clk),
-@@ -238,6 +246,33 @@
+@@ -238,6 +251,43 @@
      end
    end
  
 +  // TRACE BACKPRESSURE
 +  // Stalls are counted over windows of 64 cycles with a word offered. The
 +  // level follows a higher window at once and a lower one a step per window,
-+  // so that a burst is kept for a while.
++  // so that a burst is kept for a while. A rate cannot cover a long burst that
++  // falls at the end of an unload, so the longest run of stalls is kept beside
++  // it and falls by 4 in each window that has no longer one.
 +  assign offered = trace_valid_reg & ~closing;
 +  assign window_end = offered & (window_count == 6'd63);
 +  assign stall_total = stall_count + 7'(~trace_ready);
 +  assign window_level = level_of(stall_total);
++  assign run_now = trace_ready ? '0 : (stall_run == '1 ? stall_run : stall_run + 7'd1);
++  assign longest_run = run_now > window_burst ? run_now : window_burst;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      window_count <= '0;
 +      stall_count <= '0;
++      stall_run <= '0;
++      window_burst <= '0;
 +    end else if (offered) begin
 +      window_count <= window_count + 6'd1;
 +      stall_count <= window_end ? '0 : stall_total;
++      stall_run <= run_now;
++      window_burst <= window_end ? '0 : longest_run;
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      hold_level <= '0;
++      hold_burst <= '0;
 +    end else if (window_end) begin
 +      hold_level <= window_level >= hold_level ? window_level : hold_level - 4'd1;
++      hold_burst <= longest_run >= hold_burst ? longest_run : (hold_burst > 7'd4 ? hold_burst - 7'd4 : '0);
 +    end
 +  end
 +
    // Closing is a register and drops the word on hold in the cycle it rises.
    assign trace_valid = trace_valid_reg & ~closing;
    assign idle = (free_groups == 4'(QUEUE_DEPTH)) & ~trace_valid_reg;
-@@ -246,6 +281,19 @@
+@@ -246,6 +296,19 @@
    queue_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || closing !== 1'b0) !(pair_valid && queue_count == 4'(QUEUE_DEPTH)))
      else $error("detector queue overflow: the group credit was not kept");
  
@@ -111,15 +129,16 @@ diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
 diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
 --- a/rtl/spe_scheduler.sv
 +++ b/rtl/spe_scheduler.sv
-@@ -27,6 +27,7 @@
+@@ -27,6 +27,8 @@
    input  logic [1:0]  half_transformed,   // the last butterfly of the half was issued
    input  logic [1:0]  half_unloading,     // the unload of the half has started
    input  logic [7:0]  unload_left,        // groups of that unload still to read
 +  input  logic [3:0]  hold_level,         // trace backpressure, extra time per word in eighths
++  input  logic [6:0]  hold_burst,         // and its longest run of stalls
    output logic [1:0]  load_start,         // a frame was granted into the half
    output logic [1:0]  half_busy,
    output logic [3:0]  half_size,          // per-half copies, 2 bits per half
-@@ -75,6 +76,10 @@
+@@ -75,6 +77,10 @@
    logic [COUNT_WIDTH-1:0] unload_reads [2];
    logic [COUNT_WIDTH-1:0] ahead [2];
    logic [COUNT_WIDTH-1:0] unload_estimate;
@@ -130,7 +149,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    logic [COUNT_WIDTH-1:0] transform_estimate;
    logic [COUNT_WIDTH-1:0] load_remaining;
    logic [COUNT_WIDTH-1:0] waiting_floor [2];
-@@ -282,7 +287,7 @@
+@@ -282,7 +288,7 @@
          ahead[h] <= half_busy[h] ? saturating_sum(remaining[h] > unload_length[h] ? remaining[h] - unload_length[h] : '0,
                                                    unload_reads[h])
                                   : '0;
@@ -139,17 +158,17 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
        for (int r = 0; r < 3; r++) begin
          frame_estimate[r] <= engine_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
-@@ -314,7 +319,8 @@
+@@ -314,7 +320,8 @@
          unload_seen[h] <= '0;
        end
      end else begin
 -      unload_estimate <= (13'(unload_left) << unload_shift) + 13'(unload_left >> 3) + 13'd16;
-+      unload_estimate <= unload_words + 13'((17'(unload_words) * 17'(hold_level)) >> 3) + 13'(unload_left >> 3)
-+                         + 13'd16;
++      unload_estimate <= unload_words + 13'((17'(unload_words) * 17'(hold_level)) >> 3) + 13'(hold_burst)
++                         + 13'(unload_left >> 3) + 13'd16;
        transform_estimate <= saturating_sum(13'(transform_left) + 13'd16, load_remaining);
        load_remaining <= saturating_sum(load_remaining == '0 ? '0 : load_remaining - 13'd1,
                                         (load_start[0] ? load_cycles(half_size[1:0]) : '0)
-@@ -327,6 +333,8 @@
+@@ -327,6 +334,8 @@
      end
    end
  
@@ -158,30 +177,31 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    always_comb begin
      unload_shift = 2'd0;
      for (int h = 0; h < 2; h++) begin
-@@ -336,6 +344,22 @@
+@@ -336,6 +345,23 @@
      end
    end
  
 +  // STALL ALLOWANCE
 +  // Until its unload value takes over, a half is due the stall time of its
-+  // whole unload at the current level. An unload is a power of two from 16
-+  // cycles up, so its eighth is a shift, and for the candidate a product that
-+  // synthesis keeps exact.
++  // whole unload at the current level, and the longest run of stalls. An
++  // unload is a power of two from 16 cycles up, so its eighth is a shift, and
++  // for the candidate a product that synthesis keeps exact.
 +  always_comb begin
 +    for (int h = 0; h < 2; h++) begin
 +      allowance[h] = '0;
 +      if (half_busy[h] && !unload_valued[h]) begin
-+        allowance[h] = 13'(hold_level) << (3'(half_size[2*h +: 2]) + unload_order(half_bins[2*h +: 2]));
++        allowance[h] = (13'(hold_level) << (3'(half_size[2*h +: 2]) + unload_order(half_bins[2*h +: 2])))
++                       + 13'(hold_burst);
 +      end
 +    end
 +  end
 +
-+  assign candidate_allowance = 13'((17'(candidate_unload) >> 3) * 17'(hold_level));
++  assign candidate_allowance = 13'((17'(candidate_unload) >> 3) * 17'(hold_level)) + 13'(hold_burst);
 +
    // EARLIEST DEADLINE FIRST
    always_comb begin
      pick_found = 1'b0;
-@@ -393,9 +417,11 @@
+@@ -393,9 +419,11 @@
        finish_valid <= candidate_valid;
        finish_resolution <= candidate_resolution;
        for (int h = 0; h < 2; h++) begin
@@ -196,7 +216,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
        for (int r = 0; r < 3; r++) begin
          boundary_limited[r] <= boundary_cycles[19*r +: 19] > 19'(COUNT_MAX) ? COUNT_MAX
-@@ -408,8 +434,7 @@
+@@ -408,8 +436,7 @@
    // and its load holds the candidate's passes, so a second frame end is
    // sought up to a load later. The other half is free in time if it is free
    // by the earliest of the ends before the finish, that is by each of them. Its frame is delayed by the
@@ -206,7 +226,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        compare_valid <= 1'b0;
-@@ -516,6 +541,7 @@
+@@ -516,6 +543,7 @@
        half_resolution <= '0;
        half_base <= '0;
        recent_grant <= '0;
@@ -214,7 +234,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        for (int h = 0; h < 2; h++) begin
          remaining[h] <= '0;
          unload_length[h] <= '0;
-@@ -528,6 +554,12 @@
+@@ -528,6 +556,12 @@
        recent_grant <= {recent_grant[2:0], grant != '0};
        for (int h = 0; h < 2; h++) begin
          if (grant[h]) begin
@@ -227,7 +247,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
            half_size[2*h +: 2] <= grant_size[h];
            half_bins[2*h +: 2] <= grant_bins[h];
            half_detector[2*h +: 2] <= grant_detector[h];
-@@ -593,6 +625,12 @@
+@@ -593,6 +627,12 @@
      return 13'(10'd16 << size) << (bins_code == 2'd0 ? 2 : (bins_code == 2'd1 ? 1 : 0));
    endfunction
  

@@ -1,14 +1,29 @@
 --- a/tb/spe_tb.sv
 +++ b/tb/spe_tb.sv
-@@ -42,6 +42,7 @@
+@@ -42,6 +42,13 @@
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_STALL = 2;
-+  localparam int READY_PATTERN = 3;         // low for ready_low_cycles of every four cycles
++  localparam int READY_PATTERN = 3;         // low for ready_low_cycles of every ready_period cycles
++  localparam int READY_FIFO = 4;            // a FIFO sink, high while not full
++  localparam int READY_WITH_VALID = 5;      // trace_ready is trace_valid
++
++  localparam int SINK_DEPTH = 16;
++  localparam int STREAM_WORDS = 16384;      // trace words kept for a cycle-exact comparison
++  localparam int STEP_DELAY = 8;            // clk cycles from the due sample to the first stall
  
    // PORTS
    logic        clk;
-@@ -345,7 +346,7 @@
+@@ -52,7 +59,7 @@
+   logic [31:0] in_data;
+   wire         trace_valid;
+   wire  [47:0] trace_data;
+-  logic        trace_ready;
++  wire         trace_ready;
+   logic        axi_awvalid;
+   wire         axi_awready;
+   logic [11:0] axi_awaddr;
+@@ -345,7 +352,7 @@
      int words;
      logic [47:0] word;
      logic [4:0] exponent;
@@ -17,27 +32,122 @@
  
      for (int i = 0; i < 8; i++) begin
        case_config[slot * 8 + i] = 32'hffff_ffff;
-@@ -514,6 +515,8 @@
+@@ -514,6 +521,13 @@
  
    int   ready_mode;
    logic [31:0] ready_state;
 +  int   ready_low_cycles;
++  int   ready_period;
 +  int   ready_count;
++  int   sink_level;
++  int   offered_cycles;
++  int   stalled_cycles;
++  logic ready_register;
    bit   trace_checks_on;
    bit   trace_loss_allowed;
    real  trace_quiet_from;
-@@ -676,6 +679,10 @@
+@@ -548,6 +562,8 @@
+       end
+     end
+     words_received = 0;
++    offered_cycles = 0;
++    stalled_cycles = 0;
+     frame_zero_cycle = -1;
+     match_active = 1'b1;
+   endtask
+@@ -669,6 +685,37 @@
+     end
+   endtask
+ 
++  // STREAM COMPARISON
++  // Every trace word and its clk cycle from the first sample of the case, kept
++  // in one segment and compared in a later one.
++  localparam int STREAM_OFF = 0;
++  localparam int STREAM_KEEP = 1;
++  localparam int STREAM_COMPARE = 2;
++
++  int   stream_mode;
++  int   stream_words;
++  int   stream_errors;
++  int   stream_cycle [0:STREAM_WORDS-1];
++  logic [47:0] stream_word [0:STREAM_WORDS-1];
++
++  task automatic take_stream_word(input logic [47:0] word);
++    int cycle;
++    cycle = clk_cycle - feed_cycle[0];
++    if (stream_words >= STREAM_WORDS) begin
++      fail($sformatf("more than %0d trace words in a compared stream", STREAM_WORDS));
++    end else if (stream_mode == STREAM_KEEP) begin
++      stream_cycle[stream_words] = cycle;
++      stream_word[stream_words] = word;
++    end else if (stream_word[stream_words] !== word || stream_cycle[stream_words] != cycle) begin
++      stream_errors++;
++      if (stream_errors == 1) begin
++        fail($sformatf("trace word %0d is %s in cycle %0d, with trace_ready high it was %s in cycle %0d", stream_words,
++                       describe(word), cycle, describe(stream_word[stream_words]), stream_cycle[stream_words]));
++      end
++    end
++    stream_words++;
++  endtask
++
+   function automatic logic next_trace_ready();
+     case (ready_mode)
+       READY_RANDOM: begin
+@@ -676,6 +723,20 @@
          return ready_state[7:6] != 2'b00;
        end
        READY_STALL: return 1'b0;
 +      READY_PATTERN: begin
-+        ready_count = (ready_count + 1) % 4;
++        ready_count = (ready_count + 1) % ready_period;
 +        return ready_count >= ready_low_cycles;
++      end
++      READY_FIFO: begin
++        ready_count = (ready_count + 1) % 4;
++        if (ready_count != 0 && sink_level > 0) begin
++          sink_level--;
++        end
++        if (trace_valid === 1'b1 && trace_ready === 1'b1) begin
++          sink_level++;
++        end
++        return sink_level < SINK_DEPTH;
 +      end
        default: return 1'b1;
      endcase
    endfunction
-@@ -1931,6 +1938,107 @@
+@@ -699,11 +760,18 @@
+         if (trace_valid && $realtime > trace_quiet_from && $realtime < trace_quiet_until) begin
+           fail($sformatf("trace_valid high %0.3f ns after rst_n fell", $realtime - trace_quiet_from + 3.0 * clk_period_ns));
+         end
++        if (trace_valid) begin
++          offered_cycles++;
++          stalled_cycles += trace_ready ? 0 : 1;
++        end
+         if (trace_valid && trace_ready) begin
+           if ($isunknown(trace_data)) begin
+             fail($sformatf("trace_data is %012h while transferred", trace_data));
+           end else begin
+             take_word(trace_data);
++            if (stream_mode != STREAM_OFF) begin
++              take_stream_word(trace_data);
++            end
+           end
+         end
+       end
+@@ -711,9 +779,12 @@
+     last_trace_valid <= trace_valid;
+     last_trace_ready <= trace_ready;
+     last_trace_data <= trace_data;
+-    trace_ready <= next_trace_ready();
++    ready_register <= next_trace_ready();
+   end
+ 
++  // The sink that waits for a word is combinational, the other modes are registered.
++  assign trace_ready = (ready_mode == READY_WITH_VALID) ? trace_valid : ready_register;
++
+   task automatic wait_traces(input string what);
+     int waited;
+     waited = 0;
+@@ -1931,6 +2002,260 @@
      end
    endtask
  
@@ -85,12 +195,19 @@
 +    check_flags(4'h0, {what, ": STATUS after clearing OVERFLOW"});
 +  endtask
 +
++  task automatic show_dropped(input string what, input int slot);
++    $display("%s: dropped %0d of %0d R0 frames, %0d of %0d R1, %0d of %0d R2, %0d stalls in %0d offered cycles", what,
++             dropped_frames[0], frame_total[slot][0], dropped_frames[1], frame_total[slot][1], dropped_frames[2],
++             frame_total[slot][2], stalled_cycles, offered_cycles);
++  endtask
++
 +  // trace_ready follows a fixed pattern, low for low_cycles of every four,
 +  // from before the engine starts to the end of the case. Every frame that
 +  // arrives is compared, and the missing ones are counted.
 +  task automatic run_ready_pattern(input string name, input int low_cycles, output int slot);
 +    ready_mode = READY_PATTERN;
 +    ready_low_cycles = low_cycles;
++    ready_period = 4;
 +    ready_count = 0;
 +    start_segment(name, slot);
 +    event_at = -1;
@@ -115,8 +232,7 @@
 +    slack_total = 0;
 +    for (int c = 0; c < 3; c++) begin
 +      run_ready_pattern(names[c], 1, slot);
-+      $display("%s: dropped %0d of %0d R0 frames, %0d of %0d R1, %0d of %0d R2", names[c], dropped_frames[0],
-+               frame_total[slot][0], dropped_frames[1], frame_total[slot][1], dropped_frames[2], frame_total[slot][2]);
++      show_dropped(names[c], slot);
 +      r0_dropped[c] = dropped_frames[0];
 +      r0_total += dropped_frames[0];
 +      slack_total += dropped_frames[1] + dropped_frames[2];
@@ -135,32 +251,196 @@
 +  task automatic run_heavy_backpressure(input string name);
 +    int slot;
 +    run_ready_pattern(name, 3, slot);
-+    $display("%s: dropped %0d of %0d R0 frames, %0d of %0d R1, %0d of %0d R2", name, dropped_frames[0],
-+             frame_total[slot][0], dropped_frames[1], frame_total[slot][1], dropped_frames[2], frame_total[slot][2]);
++    show_dropped(name, slot);
 +    if (dropped_frames[0] + dropped_frames[1] + dropped_frames[2] == 0) begin
 +      fail({name, ": no frame dropped with trace_ready low three cycles in four"});
 +    end
 +  endtask
 +
++  // SINKS AGAINST THE HOLD LEVEL
++  // A case under a sink that the caller has set up, from the first sample on.
++  // Frames may drop, and every drop must carry its flag.
++  task automatic run_sink(input string name, input string what, input int mode, output int slot);
++    start_segment(name, slot);
++    event_at = -1;
++    match_start(MATCH_SKIP, slot, slot);
++    ready_mode = mode;
++    start_feed(slot);
++    finish_dropped(what);
++    ready_mode = READY_ALWAYS;
++    count_dropped(slot, what);
++    show_dropped(what, slot);
++  endtask
++
++  // A FIFO of 16 words that drains three words in every four cycles, which
++  // is a little slower than one stall in four but far from regular.
++  task automatic run_fifo_sink();
++    string names [0:2];
++    int slot;
++    int r0_total;
++    names = '{"steady_k1", "steady_k2", "steady_k4"};
++    r0_total = 0;
++    for (int c = 0; c < 3; c++) begin
++      sink_level = 0;
++      ready_count = 0;
++      run_sink(names[c], {"fifo ", names[c]}, READY_FIFO, slot);
++      r0_total += dropped_frames[0];
++      if (dropped_frames[0] != 0) begin
++        fail($sformatf("fifo %s: %0d R0 frames dropped behind a FIFO sink", names[c], dropped_frames[0]));
++      end
++    end
++    $display("FIGURE fifo_r0_dropped %0d", r0_total);
++  endtask
++
++  // The core reset clears the hold level that the segments before left, so
++  // that both streams start from level 0. The sink that raises trace_ready
++  // only with trace_valid never stalls a word, so its stream must match the
++  // one with trace_ready held high word for word and cycle for cycle.
++  task automatic run_sink_with_valid(input string name);
++    int slot;
++    int reference_words;
++    write_register(ADDR_CONTROL, 32'h0);
++    wait_idle({name, ": stop before the core reset"});
++    @(posedge clk);
++    #(clk_period_ns / 4.0);
++    rst_n = 1'b0;
++    repeat (16) @(posedge clk);
++    #(clk_period_ns / 4.0);
++    rst_n = 1'b1;
++    repeat (4) @(posedge clk);
++
++    start_segment(name, slot);
++    event_at = -1;
++    ready_mode = READY_ALWAYS;
++    match_start(MATCH_EXACT, slot, slot);
++    stream_mode = STREAM_KEEP;
++    stream_words = 0;
++    start_feed(slot);
++    finish_traces({name, " with trace_ready high"});
++    check_flags(4'h0, {name, " with trace_ready high: STATUS at the end"});
++    stream_mode = STREAM_OFF;
++    reference_words = stream_words;
++
++    start_segment(name, slot);
++    ready_mode = READY_WITH_VALID;
++    match_start(MATCH_EXACT, slot, slot);
++    stream_mode = STREAM_COMPARE;
++    stream_words = 0;
++    stream_errors = 0;
++    start_feed(slot);
++    finish_traces({name, " with trace_ready from trace_valid"});
++    ready_mode = READY_ALWAYS;
++    stream_mode = STREAM_OFF;
++    check_flags(4'h0, {name, " with trace_ready from trace_valid: STATUS at the end"});
++    $display("%s with trace_ready from trace_valid: %0d of %0d words differ from the stream with trace_ready high,",
++             name, stream_errors, reference_words, " %0d stalls", stalled_cycles);
++    if (stream_words != reference_words) begin
++      fail($sformatf("%s with trace_ready from trace_valid: %0d trace words, %0d with trace_ready high", name,
++                     stream_words, reference_words));
++    end
++  endtask
++
++  // trace_ready is high until a few cycles after R0 frame 3 falls due, then
++  // low one cycle in four. The frames in flight were admitted at level 0, so
++  // an R0 frame may drop here by the rule, but never without its flag.
++  task automatic run_backpressure_step(input string name);
++    string lost;
++    int slot;
++    int step_sample;
++    start_segment(name, slot);
++    event_at = -1;
++    ready_mode = READY_ALWAYS;
++    step_sample = fed_index_of(slot, due_sample(slot, 0, 3));
++    if (points_of(slot, 0) != 512 || step_sample < 0 || frame_total[slot][0] < 8) begin
++      fail($sformatf("vectors: %s has no R0 frame 3 with frames after it", name));
++      return;
++    end
++    match_start(MATCH_SKIP, slot, slot);
++    start_feed(slot);
++    while (feed_active && feed_next <= step_sample) begin
++      @(posedge clk);
++    end
++    repeat (STEP_DELAY) @(posedge clk);
++    ready_period = 4;
++    ready_low_cycles = 1;
++    ready_count = 0;
++    ready_mode = READY_PATTERN;
++    finish_dropped({"step ", name});
++    ready_mode = READY_ALWAYS;
++    count_dropped(slot, {"step ", name});
++    show_dropped({"step ", name}, slot);
++
++    lost = "";
++    for (int f = 0; f < frame_total[slot][0]; f++) begin
++      if (frame_from[0][f] < 0) begin
++        lost = {lost, $sformatf(" %0d", f)};
++      end
++    end
++    $display("step %s: one stall in four from %0d cycles after R0 frame 3 falls due, R0 frames dropped:%s", name,
++             STEP_DELAY, lost == "" ? " none" : lost);
++    $display("FIGURE backpressure_step_r0_dropped %0d", dropped_frames[0]);
++  endtask
++
++  // trace_ready low for 64 cycles of every 256, which is one stall in four on
++  // average but comes in bursts as long as a window. The bursts start at
++  // cycle 0, 32, 160 or 192 of the pattern, counted from the first sample. At
++  // 160 and 192 a burst falls at the end of an R0 unload.
++  task automatic run_burst_backpressure(input string name);
++    int phases [0:3];
++    int slot;
++    int r0_total;
++    phases = '{0, 32, 160, 192};
++    r0_total = 0;
++    for (int p = 0; p < 4; p++) begin
++      ready_period = 256;
++      ready_low_cycles = 64;
++      ready_count = (2 * 256 - phases[p] - 1) % 256;
++      run_sink(name, $sformatf("burst %0d %s", phases[p], name), READY_PATTERN, slot);
++      r0_total += dropped_frames[0];
++      if (dropped_frames[0] != 0) begin
++        fail($sformatf("burst %0d %s: %0d R0 frames dropped with bursts of 64 stalls in 256 cycles", phases[p], name,
++                       dropped_frames[0]));
++      end
++    end
++    $display("FIGURE burst_r0_dropped %0d", r0_total);
++  endtask
++
    // A low pulse on rst_n over a single clk edge, with the engine idle and ENABLE
    // set. Whether or not the core goes through its reset, the engine must start
    // anew with the settings of the case and no decimator history. The pulse
-@@ -2002,6 +2110,8 @@
+@@ -1980,7 +2305,7 @@
+     cfg_rst_n = 1'b0;
+     in_valid = 1'b0;
+     in_data = 32'h0;
+-    trace_ready = 1'b1;
++    ready_register = 1'b1;
+     axi_awvalid = 1'b0;
+     axi_awaddr = 12'h0;
+     axi_wvalid = 1'b0;
+@@ -2002,6 +2327,12 @@
      mark_cycle = -1;
      match_active = 1'b0;
      ready_mode = READY_ALWAYS;
 +    ready_low_cycles = 0;
++    ready_period = 4;
 +    ready_count = 0;
++    sink_level = 0;
++    stream_mode = STREAM_OFF;
++    stream_words = 0;
      trace_checks_on = 1'b0;
      trace_loss_allowed = 1'b0;
      trace_quiet_from = 1.0e12;
-@@ -2080,6 +2190,9 @@
+@@ -2080,6 +2411,13 @@
          run_backpressure();
          run_segment("deadline", 1'b1);
          run_slack_deadline("deadline_r2");
 +        // the bench has the twelve runs that the sign-off allows, so these are segments
 +        run_steady_backpressure();
 +        run_heavy_backpressure("heavy");
++        run_sink_with_valid("steady_k1");
++        run_backpressure_step("steady_k1");
++        run_fifo_sink();
++        run_burst_backpressure("steady_k1");
        end
        "tables":        run_tables();
        "config_change": run_config_change();
