@@ -44,11 +44,13 @@ diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
  );
  
    localparam int QUEUE_DEPTH = 8;
-@@ -80,6 +82,17 @@
+@@ -80,6 +82,19 @@
    logic          load;
    logic          pop;
  
 +  logic          offered;
++  logic          offered_seen;
++  logic          stall_seen;
 +  logic [5:0]    window_count;
 +  logic [6:0]    stall_count;
 +  logic [6:0]    stall_total;
@@ -62,7 +64,7 @@ diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
    // CLOCK GATE
    spe_clock_gate u_clock_gate (
      .clk(clk),
-@@ -238,6 +251,43 @@
+@@ -238,6 +253,54 @@
      end
    end
  
@@ -71,13 +73,24 @@ diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
 +  // level follows a higher window at once and a lower one a step per window,
 +  // so that a burst is kept for a while. A rate cannot cover a long burst that
 +  // falls at the end of an unload, so the longest run of stalls is kept beside
-+  // it and falls by 4 in each window that has no longer one.
++  // it and falls by 4 in each window that has no longer one. trace_ready comes
++  // late in the cycle, so each cycle is counted one cycle later.
 +  assign offered = trace_valid_reg & ~closing;
-+  assign window_end = offered & (window_count == 6'd63);
-+  assign stall_total = stall_count + 7'(~trace_ready);
++  assign window_end = offered_seen & (window_count == 6'd63);
++  assign stall_total = stall_count + 7'(stall_seen);
 +  assign window_level = level_of(stall_total);
-+  assign run_now = trace_ready ? '0 : (stall_run == '1 ? stall_run : stall_run + 7'd1);
++  assign run_now = stall_seen ? (stall_run == '1 ? stall_run : stall_run + 7'd1) : '0;
 +  assign longest_run = run_now > window_burst ? run_now : window_burst;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      offered_seen <= 1'b0;
++      stall_seen <= 1'b0;
++    end else begin
++      offered_seen <= offered;
++      stall_seen <= offered & ~trace_ready;
++    end
++  end
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
@@ -85,7 +98,7 @@ diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
 +      stall_count <= '0;
 +      stall_run <= '0;
 +      window_burst <= '0;
-+    end else if (offered) begin
++    end else if (offered_seen) begin
 +      window_count <= window_count + 6'd1;
 +      stall_count <= window_end ? '0 : stall_total;
 +      stall_run <= run_now;
@@ -106,7 +119,7 @@ diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
    // Closing is a register and drops the word on hold in the cycle it rises.
    assign trace_valid = trace_valid_reg & ~closing;
    assign idle = (free_groups == 4'(QUEUE_DEPTH)) & ~trace_valid_reg;
-@@ -246,6 +296,19 @@
+@@ -246,6 +309,19 @@
    queue_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || closing !== 1'b0) !(pair_valid && queue_count == 4'(QUEUE_DEPTH)))
      else $error("detector queue overflow: the group credit was not kept");
  
@@ -145,7 +158,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
 +  logic [COUNT_WIDTH-1:0] unload_words;
 +  logic [1:0]  unload_valued;          // R holds the unload value, stall time included
 +  logic [COUNT_WIDTH-1:0] allowance [2];
-+  logic [COUNT_WIDTH-1:0] candidate_allowance;
++  logic [COUNT_WIDTH-1:0] pick_allowance;
    logic [COUNT_WIDTH-1:0] transform_estimate;
    logic [COUNT_WIDTH-1:0] load_remaining;
    logic [COUNT_WIDTH-1:0] waiting_floor [2];
@@ -185,7 +198,9 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
 +  // Until its unload value takes over, a half is due the stall time of its
 +  // whole unload at the current level, and the longest run of stalls. An
 +  // unload is a power of two from 16 cycles up, so its eighth is a shift, and
-+  // for the candidate a product that synthesis keeps exact.
++  // for the candidate a product that synthesis keeps exact. The candidate's
++  // allowance is added to both terms of its finish when it is chosen, which
++  // keeps the adder out of the finish stage.
 +  always_comb begin
 +    for (int h = 0; h < 2; h++) begin
 +      allowance[h] = '0;
@@ -196,27 +211,41 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
 +    end
 +  end
 +
-+  assign candidate_allowance = 13'((17'(candidate_unload) >> 3) * 17'(hold_level)) + 13'(hold_burst);
-+
    // EARLIEST DEADLINE FIRST
    always_comb begin
      pick_found = 1'b0;
-@@ -393,9 +419,11 @@
-       finish_valid <= candidate_valid;
-       finish_resolution <= candidate_resolution;
+@@ -356,6 +382,8 @@
+     end
+   end
+ 
++  assign pick_allowance = 13'((17'(pick_unload) >> 3) * 17'(hold_level)) + 13'(hold_burst);
++
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       candidate_valid <= 1'b0;
+@@ -366,9 +394,9 @@
+     end else begin
+       candidate_valid <= pick_found & running;
+       candidate_resolution <= pick_resolution;
+-      candidate_estimate <= pick_estimate;
++      candidate_estimate <= saturating_sum(pick_estimate, pick_allowance);
+       candidate_load <= load_cycles(pick_size);
+-      candidate_unload <= pick_unload;
++      candidate_unload <= saturating_sum(pick_unload, pick_allowance);
+     end
+   end
+ 
+@@ -395,7 +423,8 @@
        for (int h = 0; h < 2; h++) begin
--        finish_estimate[h] <= later(saturating_sum(candidate_estimate, ahead[1-h]),
--                                    saturating_sum(behind[1-h], candidate_unload));
+         finish_estimate[h] <= later(saturating_sum(candidate_estimate, ahead[1-h]),
+                                     saturating_sum(behind[1-h], candidate_unload));
 -        delayed[h] <= saturating_sum(remaining[h], half_unloading[h] ? '0 : candidate_load);
-+        finish_estimate[h] <= saturating_sum(later(saturating_sum(candidate_estimate, ahead[1-h]),
-+                                                  saturating_sum(behind[1-h], candidate_unload)),
-+                                            candidate_allowance);
 +        delayed[h] <= saturating_sum(saturating_sum(remaining[h], allowance[h]),
 +                                     half_unloading[h] ? '0 : candidate_load);
        end
        for (int r = 0; r < 3; r++) begin
          boundary_limited[r] <= boundary_cycles[19*r +: 19] > 19'(COUNT_MAX) ? COUNT_MAX
-@@ -408,8 +436,7 @@
+@@ -408,8 +437,7 @@
    // and its load holds the candidate's passes, so a second frame end is
    // sought up to a load later. The other half is free in time if it is free
    // by the earliest of the ends before the finish, that is by each of them. Its frame is delayed by the
@@ -226,7 +255,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        compare_valid <= 1'b0;
-@@ -516,6 +543,7 @@
+@@ -516,6 +544,7 @@
        half_resolution <= '0;
        half_base <= '0;
        recent_grant <= '0;
@@ -234,7 +263,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        for (int h = 0; h < 2; h++) begin
          remaining[h] <= '0;
          unload_length[h] <= '0;
-@@ -528,6 +556,12 @@
+@@ -528,6 +557,12 @@
        recent_grant <= {recent_grant[2:0], grant != '0};
        for (int h = 0; h < 2; h++) begin
          if (grant[h]) begin
@@ -247,7 +276,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
            half_size[2*h +: 2] <= grant_size[h];
            half_bins[2*h +: 2] <= grant_bins[h];
            half_detector[2*h +: 2] <= grant_detector[h];
-@@ -593,6 +627,12 @@
+@@ -593,6 +628,12 @@
      return 13'(10'd16 << size) << (bins_code == 2'd0 ? 2 : (bins_code == 2'd1 ? 1 : 0));
    endfunction
  
