@@ -1213,6 +1213,10 @@ as a weakness.
      - 1
      - both responses that the register file gives have bit 0 clear
 
+In release 1.4 the unload value reaches 512 + 960 + 127 + 16 + 16 = 1,631
+cycles (one bin per point, level 15, the longest burst), so
+``unload_estimate[11]`` is no longer constant and 118 flip-flops remain.
+
 Beside these, ``u_fft.u_butterfly.negate_s2[1:0]`` copy ``negate_s1`` and
 also hold 0. ``scripts/constant_flops.py`` lists the flip-flops and their
 power from a netlist and the sign-off's instance table. On the release layout
@@ -1268,10 +1272,18 @@ the overflow flags checked) and checks the AXI and trace handshakes.
      - ``cfg_rst_n`` alone with a frame in flight, register reset values, an
        access in the first cycle after it
    * - backpressure
-     - traffic, deadline, deadline_r2
+     - traffic, deadline, deadline_r2; in release 1.4 also steady_k1,
+       steady_k2, steady_k4, heavy
      - random and long trace stalls, dropped frames and their flags, frames
        with slack dropped at their deadline; the overflow flag of an R2 frame
-       read back to back around the end of its slack, exact to one R2 sample
+       read back to back around the end of its slack, exact to one R2 sample.
+       Release 1.4 adds the steady configuration (R0 at 512 points, R1 and R2
+       at 64, 50% overlap) at one, two and four bins per point under one stall
+       in four, a FIFO sink, bursts of 64 stalls in 256 cycles at four phases
+       and backpressure that starts after an R0 grant, none of which may drop
+       an R0 frame but the last; a sink that raises ``trace_ready`` only with
+       ``trace_valid``, whose stream must equal that with ``trace_ready``
+       high; and three stalls in four, where every drop must carry its flag
    * - tables
      - traffic
      - table access while the engine runs
