@@ -1273,7 +1273,7 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        access in the first cycle after it
    * - backpressure
      - traffic, deadline, deadline_r2; in release 1.4 also steady_k1,
-       steady_k2, steady_k4, heavy
+       steady_k2, steady_k4, heavy, level_r2
      - random and long trace stalls, dropped frames and their flags, frames
        with slack dropped at their deadline; the overflow flag of an R2 frame
        read back to back around the end of its slack, exact to one R2 sample.
@@ -1283,7 +1283,8 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        and backpressure that starts after an R0 grant, none of which may drop
        an R0 frame but the last; a sink that raises ``trace_ready`` only with
        ``trace_valid``, whose stream must equal that with ``trace_ready``
-       high; and three stalls in four, where every drop must carry its flag
+       high; three stalls in four, where every drop must carry its flag; and
+       a case that pins the hold level (see below)
    * - tables
      - traffic
      - table access while the engine runs
@@ -1345,6 +1346,38 @@ T(2) below F, so the R1 frame must wait and half 0 must be free for the R2
 frame. Every frame arrives and no overflow flag is set. Once the stall ends,
 the R0 frame's unload ends about 1,370 cycles before the next R0 frame falls
 due.
+
+The case level_r2 checks the hold level that a steady pattern gives. It has
+the settings of load_r2 with the R1 phase at 276 (phases 4, 276 and 96), a gap
+of 64 extra cycles before R0 sample 4170, and ``trace_ready`` low one cycle in
+four from the start of the case. Every window then counts 15 or 16 stalls and
+the longest run is one stall, so w = 3, lambda = 3, B = 1, and the R0 frame
+carries S = 512 * 3/8 + 1 = 193 cycles. A
+level left by the segment before falls to 3 well before the first check,
+because R0 frames 0 to 2 send 1,536 words, over 30 windows. Each R2 frame falls
+due about 40 samples into the passes of an R0 frame, with half 1 free and an R1
+frame end 180 samples ahead (T(1) = 1,056). F is about 1,212 and T(0) = 2,502,
+so T(1) is the only frame end below F + 320, and the frame is admitted only if
+D <= T(1).
+
+At the check of R2 frame 0, R = 827 for R0 frame 3, so D = 827 + 193 + 77 =
+1,097, 41 cycles beyond T(1). T(1) falls in steps of 24 cycles while D falls by
+one each cycle, so D stays 22 to 47 cycles beyond T(1) through the passes and
+the frame waits. It is admitted when the R0 unload starts and L(X) leaves D,
+after the passes. The gap lets R0 frame 7 run 64 cycles further before the
+check of R2 frame 1, so there R = 763, D = 1,033 lies 23 cycles inside T(1),
+and the frame is admitted at once. Its load of 64 pairs then holds the passes
+of R0 frame 7, as in load_r2.
+
+Each step of lambda moves D by 64 cycles. At lambda = 2, R2 frame 0 would be
+admitted at its first check, 23 cycles inside T(1). At lambda = 4, D would stay
+22 to 47 cycles beyond T(1) through the passes of R0 frame 7, and R2 frame 1
+would wait. A higher level only lengthens D and F, so one admission check can
+show a level that is too high or one that is too low, not both, and the case
+needs one check of each kind. The testbench requires R0 frame 3 to send its
+first word within 8 cycles of the latency of R0 frame 2 after their due
+samples, and R0 frame 7 to send it 56 to 85 cycles later than R0 frame 6. The
+engine gives 0 and 64 cycles.
 
 Mutant proof
 ~~~~~~~~~~~~

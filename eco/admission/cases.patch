@@ -1,6 +1,6 @@
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -226,6 +226,34 @@
+@@ -226,6 +226,48 @@
  STANDARD_WINDOWS = window_table(STANDARD)
  
  
@@ -32,15 +32,29 @@
 +    return entries
 +
 +
++# HOLD LEVEL
++# The settings of load_r2, run with trace_ready low one cycle in four (hold level 3). The R1 phase puts
++# its frame end 20 R0 samples later than in load_r2, and the gap before sample 4170 brings the second
++# R2 frame's check 64 cycles closer to that frame end than the first one's.
++
++LEVEL_SAMPLES = 4352
++
++
++def level_hold():
++    return [("level_r2", [res_config(512, 0, 1), res_config(512, 4, 4), res_config(128, 0, 1)], (4, 276, 96),
++             tones_and_noise(125, LEVEL_SAMPLES, QUARTER_SCALE, 120), one_long_gap(LEVEL_SAMPLES, 4170, 64),
++             window_table([(hann, 512), (hamming, 512), (blackman, 128)]), 0)]
++
++
  def cases():
      restart = [res_config(bins=4), res_config(bins=2), res_config(bins=1)]
      change = [res_config()] * 3
-@@ -289,7 +317,7 @@
+@@ -289,7 +331,7 @@
          ("deadline_r2", [res_config(512, 4, 4), DISABLED, res_config(256, 4, 2, AVERAGE)], (0, 176, 0),
           tones_and_noise(117, 9000, QUARTER_SCALE, 120), highest_rate(9000),
           window_table([(hann, 512), None, (hamming, 256)]), 3400),
 -    ]
-+    ] + steady_backpressure()
++    ] + steady_backpressure() + level_hold()
  
  
  # OUTPUT

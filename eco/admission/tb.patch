@@ -147,7 +147,7 @@
    task automatic wait_traces(input string what);
      int waited;
      waited = 0;
-@@ -1931,6 +2002,260 @@
+@@ -1931,6 +2002,320 @@
      end
    endtask
  
@@ -405,10 +405,70 @@
 +    $display("FIGURE burst_r0_dropped %0d", r0_total);
 +  endtask
 +
++  // trace_ready is low one cycle in four, so the hold level is 3 and a 512-point
++  // R0 frame at one bin per point carries an allowance of 192 cycles. Each
++  // 128-point R2 frame falls due in the passes of an R0 frame, with half 1 free
++  // and an R1 frame end ahead. R2 frame 0 finds the R0 frame's free time 21 to
++  // 46 cycles beyond that frame end and must wait until the R0 unload starts,
++  // so its R0 frame sends its first word within 8 cycles of the R0 frame before it.
++  // The gap before R2 frame 1 brings its check 64 cycles closer, so it is
++  // admitted at once and its load holds the R0 frame's passes by 56 to 85
++  // cycles, as in load_r2. A level of 2 admits R2 frame 0 at once, and a level
++  // of 4 or more keeps R2 frame 1 waiting.
++  task automatic run_level_hold(input string name);
++    int slot;
++    ready_period = 4;
++    ready_low_cycles = 1;
++    ready_count = 0;
++    ready_mode = READY_PATTERN;
++    start_segment(name, slot);
++    event_at = -1;
++    match_start(MATCH_EXACT, slot, slot);
++    start_feed(slot);
++    finish_traces(name);
++    ready_mode = READY_ALWAYS;
++    check_flags(4'h0, {name, ": STATUS at the end"});
++
++    if (points_of(slot, 2) != 128 || frame_total[slot][2] != 2) begin
++      fail($sformatf("vectors: %s has %0d R2 frames of %0d points, not two of 128", name, frame_total[slot][2],
++                     points_of(slot, 2)));
++      return;
++    end
++    for (int k = 0; k < 2; k++) begin
++      int due;
++      int frame;
++      int latency;
++      int reference;
++      int held;
++      due = due_sample(slot, 2, k);
++      frame = 0;
++      while (frame + 1 < frame_total[slot][0] && due_sample(slot, 0, frame + 1) <= due) begin
++        frame++;
++      end
++      if (frame < 1 || due_sample(slot, 0, frame) > due) begin
++        fail($sformatf("vectors: R2 frame %0d of %s falls due before the second R0 frame", k, name));
++        return;
++      end
++      latency = frame_start_cycle[0][frame] - feed_cycle[fed_index_of(slot, due_sample(slot, 0, frame))];
++      reference = frame_start_cycle[0][frame - 1] - feed_cycle[fed_index_of(slot, due_sample(slot, 0, frame - 1))];
++      held = latency - reference;
++      $display("%s: R0 frame %0d sends its first word %0d cycles after its due sample, %0d later than R0 frame %0d",
++               name, frame, latency, held, frame - 1);
++      if (k == 0 && (held < -8 || held > 8)) begin
++        fail($sformatf("%s: R0 frame %0d is held %0d cycles, R2 frame 0 must wait for its unload", name, frame,
++                       held));
++      end
++      if (k == 1 && (held < 56 || held > 85)) begin
++        fail($sformatf("%s: R0 frame %0d is held %0d cycles by the load of R2 frame 1, not 56 to 85", name, frame,
++                       held));
++      end
++    end
++  endtask
++
    // A low pulse on rst_n over a single clk edge, with the engine idle and ENABLE
    // set. Whether or not the core goes through its reset, the engine must start
    // anew with the settings of the case and no decimator history. The pulse
-@@ -1980,7 +2305,7 @@
+@@ -1980,7 +2365,7 @@
      cfg_rst_n = 1'b0;
      in_valid = 1'b0;
      in_data = 32'h0;
@@ -417,7 +477,7 @@
      axi_awvalid = 1'b0;
      axi_awaddr = 12'h0;
      axi_wvalid = 1'b0;
-@@ -2002,6 +2327,12 @@
+@@ -2002,6 +2387,12 @@
      mark_cycle = -1;
      match_active = 1'b0;
      ready_mode = READY_ALWAYS;
@@ -430,7 +490,7 @@
      trace_checks_on = 1'b0;
      trace_loss_allowed = 1'b0;
      trace_quiet_from = 1.0e12;
-@@ -2080,6 +2411,13 @@
+@@ -2080,6 +2471,14 @@
          run_backpressure();
          run_segment("deadline", 1'b1);
          run_slack_deadline("deadline_r2");
@@ -441,6 +501,7 @@
 +        run_backpressure_step("steady_k1");
 +        run_fifo_sink();
 +        run_burst_backpressure("steady_k1");
++        run_level_hold("level_r2");
        end
        "tables":        run_tables();
        "config_change": run_config_change();
