@@ -379,8 +379,9 @@ raises ``trace_ready`` once a word is offered counts no stall. One stall in four
 offered cycles gives n = 16, w = 3 (0.375 against the exact 0.333) and B = 1.
 w reaches 15 at n = 41 (1.78 per word against 1.875 allowed), and from n = 42
 on the rate term is short. ``trace_ready`` arrives late in the cycle, so each
-offered cycle is counted from a register one cycle later, and the scheduler
-uses lambda and B from the cycle after the window ends.
+offered cycle is counted from a register one cycle later. The detector lies at
+the trace port, far from the scheduler, so the scheduler registers lambda and B
+and uses them from the second cycle after the window ends.
 
 A rate covers the stalls spread over an unload, but a run of stalls that falls
 at the end of an unload holds the last reads of the half for its whole length,
@@ -406,11 +407,11 @@ every term equals that of release 1.3, so the schedule, the real-time list,
 the frame time and the latency stand as measured. Until the first window closes
 (64 offered cycles after the core reset) both are 0 as well.
 
-The rule adds 42 flip-flops on ``clk``. The detector holds 40: the registered
+The rule adds 53 flip-flops on ``clk``. The detector holds 40: the registered
 offered and stall bits, the 6-bit count of offered cycles, the 7-bit count of
 stalls, the 4-bit level, the 7-bit current run of stalls, the 7-bit longest run
-of the window and the 7-bit burst length. The scheduler holds one for each half, set while the unload value holds
-R. Synthesis gates the detector's new registers with five new clock gates: four
+of the window and the 7-bit burst length. The scheduler holds 13: its copies of
+lambda and B, and one bit for each half, set while the unload value holds R. Synthesis gates the detector's new registers with five new clock gates: four
 for the 27 bits loaded in offered cycles and one for 10 of the 11 bits loaded at
 the end of a window (its limit is 10 bits a gate).
 

@@ -151,7 +151,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    output logic [1:0]  load_start,         // a frame was granted into the half
    output logic [1:0]  half_busy,
    output logic [3:0]  half_size,          // per-half copies, 2 bits per half
-@@ -75,6 +77,10 @@
+@@ -75,6 +77,12 @@
    logic [COUNT_WIDTH-1:0] unload_reads [2];
    logic [COUNT_WIDTH-1:0] ahead [2];
    logic [COUNT_WIDTH-1:0] unload_estimate;
@@ -159,10 +159,12 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
 +  logic [1:0]  unload_valued;          // R holds the unload value, stall time included
 +  logic [COUNT_WIDTH-1:0] allowance [2];
 +  logic [COUNT_WIDTH-1:0] pick_allowance;
++  logic [3:0]  level;                  // hold_level and hold_burst, taken beside the estimates
++  logic [6:0]  burst;
    logic [COUNT_WIDTH-1:0] transform_estimate;
    logic [COUNT_WIDTH-1:0] load_remaining;
    logic [COUNT_WIDTH-1:0] waiting_floor [2];
-@@ -282,7 +288,7 @@
+@@ -282,7 +290,7 @@
          ahead[h] <= half_busy[h] ? saturating_sum(remaining[h] > unload_length[h] ? remaining[h] - unload_length[h] : '0,
                                                    unload_reads[h])
                                   : '0;
@@ -171,17 +173,17 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
        for (int r = 0; r < 3; r++) begin
          frame_estimate[r] <= engine_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
-@@ -314,7 +320,8 @@
+@@ -314,7 +322,8 @@
          unload_seen[h] <= '0;
        end
      end else begin
 -      unload_estimate <= (13'(unload_left) << unload_shift) + 13'(unload_left >> 3) + 13'd16;
-+      unload_estimate <= unload_words + 13'((17'(unload_words) * 17'(hold_level)) >> 3) + 13'(hold_burst)
++      unload_estimate <= unload_words + 13'((17'(unload_words) * 17'(level)) >> 3) + 13'(burst)
 +                         + 13'(unload_left >> 3) + 13'd16;
        transform_estimate <= saturating_sum(13'(transform_left) + 13'd16, load_remaining);
        load_remaining <= saturating_sum(load_remaining == '0 ? '0 : load_remaining - 13'd1,
                                         (load_start[0] ? load_cycles(half_size[1:0]) : '0)
-@@ -327,6 +334,8 @@
+@@ -327,6 +336,8 @@
      end
    end
  
@@ -190,23 +192,34 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    always_comb begin
      unload_shift = 2'd0;
      for (int h = 0; h < 2; h++) begin
-@@ -336,6 +345,23 @@
+@@ -336,6 +347,34 @@
      end
    end
  
 +  // STALL ALLOWANCE
++  // The detector sits at the trace port, far from here, so its figures are
++  // registered before use.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      level <= '0;
++      burst <= '0;
++    end else begin
++      level <= hold_level;
++      burst <= hold_burst;
++    end
++  end
++
 +  // Until its unload value takes over, a half is due the stall time of its
 +  // whole unload at the current level, and the longest run of stalls. An
-+  // unload is a power of two from 16 cycles up, so its eighth is a shift, and
-+  // for the candidate a product that synthesis keeps exact. The candidate's
-+  // allowance is added to both terms of its finish when it is chosen, which
-+  // keeps the adder out of the finish stage.
++  // unload is a power of two from 16 cycles up, so its eighth is a shift. The
++  // candidate's allowance is added to both terms of its finish when it is
++  // chosen, which keeps the adder out of the finish stage.
 +  always_comb begin
 +    for (int h = 0; h < 2; h++) begin
 +      allowance[h] = '0;
 +      if (half_busy[h] && !unload_valued[h]) begin
-+        allowance[h] = (13'(hold_level) << (3'(half_size[2*h +: 2]) + unload_order(half_bins[2*h +: 2])))
-+                       + 13'(hold_burst);
++        allowance[h] = (13'(level) << (3'(half_size[2*h +: 2]) + unload_order(half_bins[2*h +: 2])))
++                       + 13'(burst);
 +      end
 +    end
 +  end
@@ -214,16 +227,16 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    // EARLIEST DEADLINE FIRST
    always_comb begin
      pick_found = 1'b0;
-@@ -356,6 +382,8 @@
+@@ -356,6 +395,8 @@
      end
    end
  
-+  assign pick_allowance = 13'((17'(pick_unload) >> 3) * 17'(hold_level)) + 13'(hold_burst);
++  assign pick_allowance = eighth_of_unload(pick_unload, level) + 13'(burst);
 +
    always_ff @(posedge clk) begin
      if (reset) begin
        candidate_valid <= 1'b0;
-@@ -366,9 +394,9 @@
+@@ -366,9 +407,9 @@
      end else begin
        candidate_valid <= pick_found & running;
        candidate_resolution <= pick_resolution;
@@ -235,7 +248,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
      end
    end
  
-@@ -395,7 +423,8 @@
+@@ -395,7 +436,8 @@
        for (int h = 0; h < 2; h++) begin
          finish_estimate[h] <= later(saturating_sum(candidate_estimate, ahead[1-h]),
                                      saturating_sum(behind[1-h], candidate_unload));
@@ -245,7 +258,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
        for (int r = 0; r < 3; r++) begin
          boundary_limited[r] <= boundary_cycles[19*r +: 19] > 19'(COUNT_MAX) ? COUNT_MAX
-@@ -408,8 +437,7 @@
+@@ -408,8 +450,7 @@
    // and its load holds the candidate's passes, so a second frame end is
    // sought up to a load later. The other half is free in time if it is free
    // by the earliest of the ends before the finish, that is by each of them. Its frame is delayed by the
@@ -255,7 +268,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        compare_valid <= 1'b0;
-@@ -516,6 +544,7 @@
+@@ -516,6 +557,7 @@
        half_resolution <= '0;
        half_base <= '0;
        recent_grant <= '0;
@@ -263,7 +276,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        for (int h = 0; h < 2; h++) begin
          remaining[h] <= '0;
          unload_length[h] <= '0;
-@@ -528,6 +557,12 @@
+@@ -528,6 +570,12 @@
        recent_grant <= {recent_grant[2:0], grant != '0};
        for (int h = 0; h < 2; h++) begin
          if (grant[h]) begin
@@ -276,7 +289,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
            half_size[2*h +: 2] <= grant_size[h];
            half_bins[2*h +: 2] <= grant_bins[h];
            half_detector[2*h +: 2] <= grant_detector[h];
-@@ -593,6 +628,12 @@
+@@ -593,6 +641,26 @@
      return 13'(10'd16 << size) << (bins_code == 2'd0 ? 2 : (bins_code == 2'd1 ? 1 : 0));
    endfunction
  
@@ -284,6 +297,20 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
 +  // is 1 << (size + this).
 +  function automatic logic [2:0] unload_order(input logic [1:0] bins_code);
 +    return bins_code == 2'd0 ? 3'd3 : (bins_code == 2'd1 ? 3'd2 : 3'd1);
++  endfunction
++
++  // level/8 of an unload length, which is a power of two from 16 to 2,048, as a
++  // select of shifted copies rather than a product.
++  function automatic logic [COUNT_WIDTH-1:0] eighth_of_unload(input logic [COUNT_WIDTH-1:0] length,
++                                                            input logic [3:0] eighths);
++    logic [COUNT_WIDTH-1:0] share;
++    share = '0;
++    for (int i = 4; i < 12; i++) begin
++      if (length[i]) begin
++        share = share | (13'(eighths) << (i - 3));
++      end
++    end
++    return share;
 +  endfunction
 +
    function automatic logic [COUNT_WIDTH-1:0] later(input logic [COUNT_WIDTH-1:0] a,
