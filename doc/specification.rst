@@ -372,7 +372,7 @@ window, 64 - n words left in its 64 offered cycles, so a word took
 (15 for n = 64), the extra time per word in eighths, and the longest run of
 consecutive stalls in the window, b (at most 127). The hold level lambda takes
 w if w is at least lambda, and otherwise falls by one. The burst length B takes
-b if b is at least B, and otherwise falls by 4. Both rise at once and fall
+b if b is at least B, and otherwise falls by one. Both rise at once and fall
 slowly, so a pattern that beats with the window cannot hide. No window closes
 while no word is offered, so both hold through idle time, and a sink that only
 raises ``trace_ready`` once a word is offered counts no stall. One stall in four

@@ -73,7 +73,7 @@ diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
 +  // level follows a higher window at once and a lower one a step per window,
 +  // so that a burst is kept for a while. A rate cannot cover a long burst that
 +  // falls at the end of an unload, so the longest run of stalls is kept beside
-+  // it and falls by 4 in each window that has no longer one. trace_ready comes
++  // it and falls by one in each window that has no longer one. trace_ready comes
 +  // late in the cycle, so each cycle is counted one cycle later.
 +  assign offered = trace_valid_reg & ~closing;
 +  assign window_end = offered_seen & (window_count == 6'd63);
@@ -112,7 +112,7 @@ diff -ruN a/rtl/spe_detector.sv b/rtl/spe_detector.sv
 +      hold_burst <= '0;
 +    end else if (window_end) begin
 +      hold_level <= window_level >= hold_level ? window_level : hold_level - 4'd1;
-+      hold_burst <= longest_run >= hold_burst ? longest_run : (hold_burst > 7'd4 ? hold_burst - 7'd4 : '0);
++      hold_burst <= longest_run >= hold_burst ? longest_run : hold_burst - 7'd1;
 +    end
 +  end
 +
