@@ -45,6 +45,7 @@ all: place equiv synth-ihp
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
+include tools/eco.mk
 
 synth: $(SYNTH_DIR)/spe.v
 synth-ihp: $(IHP_DIR)/spe.v

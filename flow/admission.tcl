@@ -1,0 +1,922 @@
+set stage_db $::env(ADMISSION_START)
+source flow/load.tcl
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/clock_cells.tcl
+source $::env(ADMISSION_PATCH)
+
+set stage_setup_margin 0.35     ;# setup slack aimed at by the repair of the new logic, ns
+set gate_pull 16.0              ;# weight of a new gate's clock net in the placement, so that its registers stay close
+set chain_spread 4              ;# a new flop joins a chain at most this many flops over the shortest
+set gate_load_margin 2.0        ;# estimated leaf load of a new gate over its size's bound
+set antenna_rounds 3
+set route_threads 8
+
+# Worst slack of one corner and kind, read from the timer's report.
+proc worst_slack {kind corner} {
+  utl::teeStringBegin
+  report_checks -path_delay $kind -corner $corner -group_path_count 1 -format slack_only
+  set text [utl::teeStringEnd]
+  set slacks [regexp -all -inline -line {^\S+\s+(-?\d+\.\d+)\s*$} $text]
+  if {![llength $slacks]} { error "admission: no $kind slack at $corner in the timer's report" }
+  return [tcl::mathfunc::min {*}[lmap {line slack} $slacks {set slack}]]
+}
+
+proc report_slacks {label} {
+  set line "admission: $label,"
+  foreach {kind corner} {max slow min slow max fast min fast} {
+    append line [format " %s %s %.3f" [expr {$kind eq "max" ? "setup" : "hold"}] [expr {$corner eq "slow" ? "ss" : "ff"}] [worst_slack $kind $corner]]
+  }
+  puts "$line ns"
+}
+
+# START
+# The release's cells with their masters and places, fillers aside, for the counts at the end.
+set start [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $filler_cells} continue
+  dict set start [$inst getName] [list $master {*}[$inst getLocation]]
+}
+
+read_spef $::env(ADMISSION_SPEF)
+report_slacks "release"
+
+# NETS OF THE PATCH
+# A leaf of a copied cone is the net that the register's Q, the macro pin or the port drives. A port
+# with a buffer of its own is taken after that buffer, as the release's logic takes it.
+proc leaf_net {leaf} {
+  global block
+  lassign $leaf kind name pin
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "admission: no port $name in the layout" }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+      foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+      }
+    }
+    return $net
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "admission: $kind $name of the release is not in the layout" }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "admission: $name has no pin $pin" }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set touched [dict create]
+proc touch {net} { dict set ::touched [$net getName] 1 }
+
+# The tree's nets are under dont_touch, which a connection must lift for a moment.
+proc link {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $kept
+    touch $old
+  }
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+  touch $net
+}
+
+set nets [dict create]
+dict for {name leaf} $eco_leaves { dict set nets $name [leaf_net $leaf] }
+proc patch_net {name} {
+  global nets block
+  if {![dict exists $nets $name]} {
+    if {[$block findNet $name] ne "NULL"} { error "admission: net $name is already in the layout" }
+    dict set nets $name [odb::dbNet_create $block $name]
+  }
+  return [dict get $nets $name]
+}
+
+proc new_inst {master name} {
+  global db block
+  if {[$block findInst $name] ne "NULL"} { error "admission: cell $name is already in the layout" }
+  set master_object [$db findMaster $master]
+  if {$master_object eq "NULL"} { error "admission: no cell $master in the kit" }
+  lappend ::new_insts $name
+  return [odb::dbInst_create $block $master_object $name]
+}
+
+# global_route updates the routes of the nets changed between these two calls.
+remove_fillers
+global_route -start_incremental
+
+# CONES
+set new_insts {}
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  set inst [new_inst $master $name]
+  foreach {pin net} $pins { link [$inst findITerm $pin] [patch_net $net] }
+}
+foreach tie $eco_ties {
+  lassign $tie name pin net
+  link [[new_inst sky130_fd_sc_hd__conb_1 $name] findITerm $pin] [patch_net $net]
+}
+
+# NEW FLOPS
+# Scan flops of the kit in place of the plain ones, as at the floorplan; scan data, test enable and
+# clock are joined once the flops have a place.
+set new_flops {}
+foreach register $eco_registers {
+  lassign $register name master d_net q_net clock
+  set inst [new_inst $master $name]
+  link [$inst findITerm D] [patch_net $d_net]
+  link [$inst findITerm Q] [patch_net $q_net]
+  lappend new_flops [list $inst $clock]
+}
+
+# NEW CLOCK GATES
+# Sized once the registers have a place.
+set new_gates {}
+foreach gate $eco_gates {
+  lassign $gate name enable clock twins original
+  set sinks [llength [lsearch -all -exact -index 1 [lmap register $eco_registers {lindex $register 4}] $clock]]
+  set inst [new_inst sky130_fd_sc_hd__sdlclkp_4 $name]
+  link [$inst findITerm GATE] [patch_net $enable]
+  set output [patch_net $clock]
+  $output setSigType CLOCK
+  link [$inst findITerm GCLK] $output
+  lappend new_gates [list $inst $twins $original $sinks]
+}
+
+# CHANGED PINS
+set old_nets {}
+foreach sink $eco_sinks {
+  lassign $sink kind name pin net
+  switch $kind {
+    register - macro - clock {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "admission: $name of the release is not in the layout" }
+      set iterm [$inst findITerm [expr {$kind eq "clock" ? "CLK" : $pin}]]
+    }
+    output {
+      set net [[$block findBTerm $name] getNet]
+      set iterm ""
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} { set iterm [lindex [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] }
+      }
+      if {$iterm eq ""} { error "admission: no buffer drives output $name" }
+    }
+  }
+  if {[$iterm getNet] ne "NULL"} { lappend old_nets [[$iterm getNet] getName] }
+  link $iterm [patch_net $net]
+}
+puts "admission: [llength $eco_cells] cone cells, [llength $eco_ties] ties, [llength $eco_registers] flops and [llength $eco_gates] clock gates added, [llength $eco_sinks] pins moved onto new logic"
+
+# SCAN CHAINS
+# The chain element that drives a net, through buffers: a scan flop, a lockup latch or a scan input.
+proc is_chain_cell {inst} {
+  return [regexp {__(sdfxtp|dlxtn)_} [[$inst getMaster] getName]]
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+
+proc chain_driver {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[is_chain_cell $driver]} { return [list cell [$driver getName]] }
+    set input [single_input $driver]
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc scan_input {inst} {
+  return [$inst findITerm [expr {[$inst findITerm SCD] ne "NULL" ? "SCD" : "D"}]]
+}
+
+# The clock port of a cell, through gates, buffers and inverters.
+set root_of_net [dict create]
+proc clock_root {inst} {
+  global root_of_net
+  set pin [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "GATE_N"}]
+  set start [[$inst findITerm $pin] getNet]
+  if {[dict exists $root_of_net $start]} { return [dict get $root_of_net $start] }
+  set net $start
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        dict set root_of_net $start [$bterm getName]
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [single_input $driver] }
+    if {$input eq ""} break
+    set net [$input getNet]
+  }
+  error "admission: no clock port found for [$inst getName]"
+}
+
+proc chain_links {} {
+  global block
+  set next [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_chain_cell $inst] || [[scan_input $inst] getNet] eq "NULL"} continue
+    dict set next [chain_driver [[scan_input $inst] getNet]] [list cell [$inst getName]]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { dict set next [chain_driver [$bterm getNet]] [list port [$bterm getName]] }
+  }
+  return $next
+}
+
+proc chains {next} {
+  global block
+  set result {}
+  for {set k 0} {[$block findBTerm "scan_in\[$k\]"] ne "NULL"} {incr k} {
+    set element [list port "scan_in\[$k\]"]
+    set chain {}
+    while {[dict exists $next $element]} {
+      set element [dict get $next $element]
+      if {[lindex $element 0] eq "port"} break
+      lappend chain [lindex $element 1]
+      if {[llength $chain] > 100000} { error "admission: chain $k does not end" }
+    }
+    if {$element ne [list port "scan_out\[$k\]"]} { error "admission: chain $k ends at $element" }
+    lappend result $chain
+  }
+  return $result
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# PLACES
+# The new cells are placed by least squares on their nets, each net a clique whose links weigh
+# 1/(pins - 1), with the cells already in place as anchors, and legalized later with every other cell
+# locked. Clock, scan and wide nets do not pull, but a new gate goes to the middle of its registers.
+proc pulls {inst} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net isSpecial] || $pin in {SCD SCE}} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $::gate_clocks [$net getName]]} continue
+    set others {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [[$other getMTerm] getName] ni {SCD SCE}} { lappend others [$other getInst] }
+    }
+    if {![llength $others] || [llength $others] > 24} continue
+    set weight [expr {($pin in {GCLK CLK} ? $::gate_pull : 1.0) / [llength $others]}]
+    foreach other $others { lappend result $other $weight }
+  }
+  return $result
+}
+
+set new_set [dict create]
+foreach name $new_insts { dict set new_set $name 1 }
+set gate_clocks [dict create]
+foreach gate $eco_gates { dict set gate_clocks [lindex $gate 2] 1 }
+set links [dict create]
+set anchor_x 0.0
+set anchor_y 0.0
+set anchors 0
+foreach name $new_insts {
+  set fixed_x 0.0
+  set fixed_y 0.0
+  set fixed_weight 0.0
+  set movable {}
+  foreach {other weight} [pulls [$block findInst $name]] {
+    set other_name [$other getName]
+    if {[dict exists $new_set $other_name]} {
+      lappend movable $other_name $weight
+    } else {
+      lassign [$other getLocation] x y
+      set fixed_x [expr {$fixed_x + $weight * $x}]
+      set fixed_y [expr {$fixed_y + $weight * $y}]
+      set fixed_weight [expr {$fixed_weight + $weight}]
+      set anchor_x [expr {$anchor_x + $x}]
+      set anchor_y [expr {$anchor_y + $y}]
+      incr anchors
+    }
+  }
+  dict set links $name [list $fixed_x $fixed_y $fixed_weight $movable]
+}
+if {!$anchors} { error "admission: the new cells are joined to no placed cell" }
+set guess [dict create]
+foreach name $new_insts { dict set guess $name [list [expr {$anchor_x / $anchors}] [expr {$anchor_y / $anchors}]] }
+for {set round 0} {$round < 400} {incr round} {
+  dict for {name link} $links {
+    lassign $link sum_x sum_y total movable
+    foreach {other weight} $movable {
+      lassign [dict get $guess $other] x y
+      set sum_x [expr {$sum_x + $weight * $x}]
+      set sum_y [expr {$sum_y + $weight * $y}]
+      set total [expr {$total + $weight}]
+    }
+    if {$total > 0} { dict set guess $name [list [expr {$sum_x / $total}] [expr {$sum_y / $total}]] }
+  }
+}
+foreach name $new_insts {
+  lassign [dict get $guess $name] x y
+  set inst [$block findInst $name]
+  lassign [free_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] x y
+  $inst setLocation [micron [expr {$x - [[$inst getMaster] getWidth] / 2.0 / $dbu}]] [micron $y]
+  $inst setPlacementStatus PLACED
+}
+
+# The cones of a large patch fall on a few spots by least squares alone, which the router cannot take,
+# so the placer spreads the new cells from there among the locked ones.
+proc lock_all_but {names} {
+  global block
+  set keep [dict create]
+  foreach name $names { dict set keep $name 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $keep [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+set locked [lock_all_but $new_insts]
+global_placement -incremental -density $place_density -keep_resize_below_overflow 0
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# CLOCKS OF THE NEW CELLS
+# A new flop joins the clock net of the nearest register that shares its clock in the patched
+# netlist, on a leaf driver that has room. The quarter stages that feed the gates of a new gate's
+# domain, above any delay buffers of those gates, are its candidates; it takes one once it has its
+# place and its copies.
+proc leaf_room {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr sinks }
+  }
+  return [expr {$sinks < $::leaf_sinks}]
+}
+
+proc nearest_twin {inst twins test} {
+  global block
+  set best ""
+  set best_distance 0
+  foreach name $twins {
+    set twin [$block findInst $name]
+    if {$twin eq "NULL"} { error "admission: register $name of the release is not in the layout" }
+    if {![{*}$test $twin]} continue
+    set gap [distance $inst $twin]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $twin
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} { error "admission: no clock for [$inst getName]" }
+  return $best
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc gated_twin {twin} {
+  set driver [driver_of [[$twin findITerm CLK] getNet]]
+  return [expr {$driver ne "" && [string match *__sdlclkp_* [[$driver getMaster] getName]] && ![string match *u_clock_gate* [$driver getName]]}]
+}
+
+proc free_twin {twin} { leaf_room [[$twin findITerm CLK] getNet] }
+
+set gate_lines {}
+set gate_quarters [dict create]
+foreach entry $new_gates {
+  lassign $entry inst twins original sinks
+  set quarters [dict create]
+  foreach name $twins {
+    set twin [$block findInst $name]
+    if {$twin eq "NULL"} { error "admission: register $name of the release is not in the layout" }
+    if {![gated_twin $twin]} continue
+    set gate [driver_of [[$twin findITerm CLK] getNet]]
+    set net [[$gate findITerm CLK] getNet]
+    while {[string match clock_pad* [[driver_of $net] getName]]} { set net [[[driver_of $net] findITerm A] getNet] }
+    dict set quarters [$net getName] [list $net $gate]
+  }
+  if {![dict size $quarters]} { error "admission: no quarter stage for [$inst getName]" }
+  dict set gate_quarters [$inst getName] [dict values $quarters]
+  lappend gate_lines [list $inst $original $sinks]
+}
+foreach entry $new_flops {
+  lassign $entry inst clock
+  if {[lindex $clock 0] eq "net"} {
+    link [$inst findITerm CLK] [patch_net [lindex $clock 1]]
+  } else {
+    link [$inst findITerm CLK] [[[nearest_twin $inst [lindex $clock 1] free_twin] findITerm CLK] getNet]
+  }
+}
+
+# REMOVED REGISTERS
+# The chain closes over a removed flop before it goes.
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "admission: removed register $name is not in the layout" }
+  set scan_net [[scan_input $inst] getNet]
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { link $iterm $scan_net }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend old_nets [[$iterm getNet] getName] }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# SWEEP
+# A net that drives nothing goes, with its driver once none of the driver's outputs drives anything,
+# and so on up the old cone. Registers, latches and macros stay.
+set removed_cells {}
+set queue $old_nets
+while {[llength $queue]} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+  set driver ""
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set loaded 1 }
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$loaded} continue
+  if {$driver ne "" && ([is_chain_cell $driver] || [[$driver getMaster] isBlock])} continue
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+  if {$driver eq ""} continue
+  set inputs {}
+  set busy 0
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      set busy 1
+    } else {
+      lappend inputs [$input getName]
+    }
+  }
+  if {$busy} continue
+  lappend removed_cells "[$driver getName] ([regsub {^sky130_fd_sc_hd__} [[$driver getMaster] getName] {}])"
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    dict set touched $input 1
+    lappend queue $input
+  }
+}
+puts "admission: [llength $removed_cells] cells swept"
+foreach line $removed_cells { puts "admission: swept $line" }
+
+# GATES OF THE NEW FLOPS
+# A new gate whose registers lie further apart than it can drive is split as the tree split the gates
+# of synthesis: each copy takes a share of the registers, sits at their centre and gets the gate's
+# enable, clock and test enable. Each gate and copy then takes the smallest size, from sdlclkp_2 up,
+# whose leaf bound covers gate_load_margin times its load, with the wire estimated as the tree
+# estimated it. Sized on the plain estimate, with sdlclkp_1 allowed, the new gates of the first run
+# came out 0.01 to 0.10 ns over the 0.23 ns clock slew limit at ss.
+proc clock_load {net} {
+  set load 0.0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![$iterm isInputSignal]} continue
+    set lib_pin [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    set load [expr {$load + [get_property $lib_pin capacitance]}]
+  }
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  return [list [expr {$load + $length * $::clock_wire_capacitance}] $length]
+}
+
+proc register_shares {iterms count} {
+  if {$count < 2 || [llength $iterms] < 2} { return [list $iterms] }
+  set points [pin_points $iterms]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
+  set low [expr {$count / 2}]
+  set cut [expr {max(1, min([llength $sorted] - 1, round([llength $sorted] * double($low) / $count)))}]
+  return [concat [register_shares [lrange $sorted 0 $cut-1] $low] [register_shares [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
+
+set gate_loads {}
+set split_gates {}
+foreach entry $new_gates {
+  set inst [lindex $entry 0]
+  set net [[$inst findITerm GCLK] getNet]
+  lassign [clock_load $net] load length
+  set count [expr {int(ceil($load / [lindex $leaf_gate_loads end]))}]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set index 0
+  foreach share [register_shares $sinks $count] {
+    if {$index == 0} {
+      set copy $inst
+    } else {
+      set copy [new_inst sky130_fd_sc_hd__sdlclkp_4 "[$inst getName]_copy_$index"]
+      link [$copy findITerm GATE] [[$inst findITerm GATE] getNet]
+      dict set gate_quarters [$copy getName] [dict get $gate_quarters [$inst getName]]
+      set copy_net [odb::dbNet_create $block "[$inst getName]_copy_${index}_out"]
+      $copy_net setSigType CLOCK
+      link [$copy findITerm GCLK] $copy_net
+      foreach iterm $share { link $iterm $copy_net }
+      lappend split_gates $copy
+    }
+    lassign [centre_of [pin_points $share]] x y
+    lassign [free_point $x $y] x y
+    $copy setLocation [micron [expr {$x - [[$copy getMaster] getWidth] / 2.0 / $dbu}]] [micron $y]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
+  lassign [clock_load [[$inst findITerm GCLK] getNet]] load length
+  set master sky130_fd_sc_hd__sdlclkp_4
+  foreach size {2 4} bound [lrange $leaf_gate_loads 1 end] {
+    if {$gate_load_margin * $load <= $bound} {
+      set master sky130_fd_sc_hd__sdlclkp_$size
+      break
+    }
+  }
+  if {$gate_load_margin * $load > [lindex $leaf_gate_loads end]} {
+    puts [format "admission: %s drives %.3f pF, over the sdlclkp_4 leaf bound with its margin" [$inst getName] $load]
+  }
+  $inst swapMaster [$db findMaster $master]
+  lappend gate_loads [format "admission: %s (%s) drives %.3f pF over %.0f um" [$inst getName] [regsub {^sky130_fd_sc_hd__} $master {}] $load $length]
+}
+
+# Each gate and copy takes the nearest candidate quarter stage whose load stays within its cell's
+# bound with the gate's clock pin added, and the test enable of a gate on that stage.
+set stage_bounds [dict create $tree_inverter $tree_load $small_inverter $small_inverter_load \
+  $smallest_inverter $smallest_inverter_load]
+foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
+  set clock_pin [lindex [get_lib_pins */[[$inst getMaster] getName]/CLK] 0]
+  set chosen ""
+  foreach entry [lsort -integer -index 0 [lmap entry [dict get $gate_quarters [$inst getName]] {
+      list [distance $inst [driver_of [lindex $entry 0]]] {*}$entry}]] {
+    lassign $entry gap net twin_gate
+    set stage [driver_of $net]
+    set bound [expr {[dict exists $stage_bounds [[$stage getMaster] getName]] ? [dict get $stage_bounds [[$stage getMaster] getName]] : 0.0}]
+    lassign [clock_load $net] load length
+    set added [expr {[get_property $clock_pin capacitance] + $gap / double($dbu) * $clock_wire_capacitance}]
+    if {$load + $added <= $bound} {
+      set chosen $entry
+      break
+    }
+  }
+  if {$chosen eq ""} { error "admission: no quarter stage with room for [$inst getName]" }
+  lassign $chosen gap net twin_gate
+  link [$inst findITerm CLK] $net
+  link [$inst findITerm SCE] [[$twin_gate findITerm SCE] getNet]
+  lappend gate_loads [format "admission: %s clocked by %s, %.0f um away, beside %s" [$inst getName] [[driver_of $net] getName] \
+    [expr {$gap / double($dbu)}] [$twin_gate getName]]
+}
+
+# SCAN CHAINS OF THE NEW FLOPS
+# New flops join the chain whose flop on the same clock is nearest, after that flop, among chains no
+# more than chain_spread flops over the shortest. Only a link between two flops of the flop's own
+# clock is cut, so no chain gains a crossing and every chain keeps its ends.
+set next [chain_links]
+set chain_of [dict create]
+set lengths {}
+set k 0
+foreach chain [chains $next] {
+  set count 0
+  foreach name $chain {
+    dict set chain_of $name $k
+    if {[string match *__sdfxtp_* [[[$block findInst $name] getMaster] getName]]} { incr count }
+  }
+  lappend lengths $count
+  incr k
+}
+set scan_lines {}
+foreach entry $new_flops {
+  set inst [lindex $entry 0]
+  set root [clock_root $inst]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set best ""
+  set best_distance 0
+  dict for {element successor} $next {
+    if {[lindex $element 0] ne "cell" || [lindex $successor 0] ne "cell"} continue
+    set flop [$block findInst [lindex $element 1]]
+    set after [$block findInst [lindex $successor 1]]
+    if {![string match *__sdfxtp_* [[$flop getMaster] getName]] || ![string match *__sdfxtp_* [[$after getMaster] getName]]} continue
+    if {[lindex $lengths [dict get $chain_of [$flop getName]]] > $shortest + $chain_spread - 1} continue
+    if {[clock_root $flop] ne $root || [clock_root $after] ne $root} continue
+    set gap [distance $inst $flop]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $flop
+      set best_after $after
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} { error "admission: no chain link on $root for [$inst getName]" }
+  set scan_net [[$best_after findITerm SCD] getNet]
+  link [$best_after findITerm SCD] [[$inst findITerm Q] getNet]
+  link [$inst findITerm SCD] $scan_net
+  link [$inst findITerm SCE] [[$best findITerm SCE] getNet]
+  set k [dict get $chain_of [$best getName]]
+  dict set chain_of [$inst getName] $k
+  lset lengths $k [expr {[lindex $lengths $k] + 1}]
+  dict set next [list cell [$best getName]] [list cell [$inst getName]]
+  dict set next [list cell [$inst getName]] [list cell [$best_after getName]]
+  lappend scan_lines [format "admission: %s into chain %d after %s, %.0f um away" [$inst getName] $k [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# LEGALIZATION
+# Every other cell is locked, so that only the new cells move.
+set locked [lock_all_but $new_insts]
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  [[$inst findITerm GCLK] getNet] setDoNotTouch 1
+}
+foreach name $new_insts {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { touch [$iterm getNet] }
+  }
+}
+
+# GLOBAL ROUTE OF THE EDIT
+proc clear_wires {} {
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+clear_wires
+global_route -end_incremental -allow_congestion
+global_connect
+write_db $out_dir/8_1_edited.odb
+
+# TIMING OF THE EDIT
+# Nets that the edit made or changed are timed on their global routes, the others on the release's
+# extracted wires. The timer's own estimate of the changed nets read 1.5 ns better than the routed
+# wires in the first runs.
+estimate_parasitics -global_routing
+read_spef $::env(ADMISSION_SPEF)
+report_slacks "edit, on global routes"
+
+# REPAIR
+# Only the new cells may change or get buffers: every other cell, and every net that the edit left
+# alone, is kept from the repair. The repairs shift neighbours to make room unless these are locked,
+# so every cell but the new ones is locked through the repairs and the legalization after them.
+# Returns the cells that the repair added or resized, with their nets counted as touched.
+proc repair_new_cells {} {
+  global block new_set new_insts touched slew_margin stage_setup_margin hold_margin
+  set masters [dict create]
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  set kept_insts {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_set [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend kept_insts $inst
+  }
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+  set locked [lock_all_but $new_insts]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  if {[worst_slack max slow] < $stage_setup_margin} {
+    repair_timing -setup -setup_margin $stage_setup_margin -skip_cell_moves -skip_placing_again -skip_buffer_removal
+  }
+  if {min([worst_slack min fast], [worst_slack min slow]) < 0} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -skip_buffer_removal
+  }
+  foreach inst $kept_insts { $inst setDoNotTouch 0 }
+  foreach net $kept_nets { $net setDoNotTouch 0 }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    lappend changed $name
+    if {![dict exists $new_set $name]} {
+      dict set new_set $name 1
+      lappend new_insts $name
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { touch [$iterm getNet] }
+    }
+  }
+  return $changed
+}
+
+# Long new nets can break the antenna rule, so diodes and another route follow while any remain.
+proc route_new_nets {} {
+  global block out_dir route_threads threads antenna_rounds diode_cell antenna_margin
+  set_thread_count $route_threads
+  detailed_route -output_drc $out_dir/admission_drc.rpt -verbose 1
+  for {set round 0} {$round < $antenna_rounds} {incr round} {
+    set antennas [check_antennas -report_file $out_dir/admission_antenna.rpt]
+    puts "admission: antenna round $round, $antennas violations"
+    if {$antennas == 0} break
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    set diodes {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} { lappend diodes [$inst getName] }
+    }
+    set locked [lock_all_but $diodes]
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    detailed_route -output_drc $out_dir/admission_drc.rpt -verbose 1
+  }
+  set_thread_count $threads
+}
+
+global_route -start_incremental
+set repaired [repair_new_cells]
+puts "admission: [llength $repaired] cells added or resized by the repair"
+clear_wires
+global_route -end_incremental -allow_congestion
+global_connect
+estimate_parasitics -global_routing
+read_spef $::env(ADMISSION_SPEF)
+report_slacks "repaired, on global routes"
+write_db $out_dir/8_2_repaired.odb
+
+# DETAILED ROUTE
+route_new_nets
+
+# REPAIR ON EXTRACTED WIRES
+# A new net that the router took round a macro or through a crowded spot can still break the slew
+# limit or lose setup, which only the extracted wires show, so the new cells are repaired once more
+# on them and routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/8_3_routed.spef
+read_spef $out_dir/8_3_routed.spef
+report_slacks "routed"
+global_route -start_incremental
+set changed [repair_new_cells]
+puts "admission: [llength $changed] cells added or resized by the repair on extracted wires"
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+global_route -end_incremental -allow_congestion
+global_connect
+route_new_nets
+
+# FILL
+filler_placement $filler_cells
+global_connect
+
+# CHECKS
+check_placement
+check_supplies
+set channel [open $out_dir/admission_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file $out_dir/admission_antenna.rpt]
+puts "admission: $markers router markers, $antennas antenna violations"
+
+# STITCH REPORT
+# Chains traced on the edited netlist, in the form of the stitch step's report.
+set lockups 0
+set all_flops 0
+set lengths {}
+set k 0
+foreach chain [chains [chain_links]] {
+  set per_root [dict create]
+  set latches 0
+  foreach name $chain {
+    set inst [$block findInst $name]
+    if {[string match *__dlxtn_* [[$inst getMaster] getName]]} {
+      incr latches
+    } else {
+      dict incr per_root [clock_root $inst]
+    }
+  }
+  set count 0
+  foreach share [dict values $per_root] { incr count $share }
+  lappend lengths $count
+  incr all_flops $count
+  incr lockups $latches
+  puts [format "scan: chain %d: %d flops (%s), crossings %d, lockup latches %d" $k $count \
+    [join [lmap {name share} $per_root {string cat "$name $share"}] ", "] $latches $latches]
+  incr k
+}
+puts "scan: $all_flops flops in $k chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
+foreach line $scan_lines { puts $line }
+foreach line $gate_lines {
+  lassign $line inst original sinks
+  puts [format "admission: %s for %s, %d registers" [$inst getName] $original $sinks]
+}
+foreach line $gate_loads { puts $line }
+
+# COUNTS
+set added [dict create]
+set kinds [dict create]
+set resized 0
+set moved 0
+set seen [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master in $filler_cells} continue
+  dict set seen $name 1
+  if {![dict exists $start $name]} {
+    dict set added $name 1
+    dict incr kinds [regsub {^sky130_fd_sc_hd__} $master {}]
+    continue
+  }
+  lassign [dict get $start $name] start_master x y
+  if {$start_master ne $master} { incr resized }
+  lassign [$inst getLocation] now_x now_y
+  if {$now_x != $x || $now_y != $y} {
+    incr moved
+    puts "admission: moved $name"
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  if {[$block findNet $name] ne "NULL"} { incr rerouted }
+}
+set removed 0
+foreach name [dict keys $start] {
+  if {![dict exists $seen $name]} { incr removed }
+}
+set xs {}
+set ys {}
+foreach name [dict keys $added] {
+  lassign [[$block findInst $name] getLocation] x y
+  lappend xs [expr {$x / double($dbu)}]
+  lappend ys [expr {$y / double($dbu)}]
+}
+puts "admission: [dict size $added] cells added, $removed removed, $resized resized, $moved moved, $rerouted nets routed again"
+puts "admission: new cells by kind: [join [lmap {kind count} [lsort -stride 2 $kinds] {string cat "$kind $count"}] ", "]"
+if {[llength $xs]} {
+  puts [format "admission: new cells within x %.0f to %.0f um and y %.0f to %.0f um" \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+
+# RESULTS
+write_db $out_dir/8_admission.odb
+write_def $out_dir/8_admission.def
+write_verilog $out_dir/8_admission.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/8_admission.spef
+read_spef $out_dir/8_admission.spef
+report_slacks "extracted"
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/admission_design_rules.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $out_dir/admission_endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $out_dir/admission_hold_endpoints.rpt

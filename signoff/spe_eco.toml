@@ -1,0 +1,162 @@
+include = ["signoff/spe_eco.limits.toml", "signoff/spe_sources.toml"]
+name = "spe_eco"
+design = "build/eco/admission/design.json"
+
+[files]
+synth = "build/eco/flow/synth/spe.v"
+def = "build/eco/flow/8_admission.def"
+gds = "build/eco/flow/8_admission.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/spe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spe_shift.sdc"]
+
+# MACROS
+# The layout is made with LEF copies that give each SRAM input a gate area for the antenna rule.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "the typical-only SRAM view limits address and mask pins to 0.04 ns, which no cell meets at ss; the SDC holds them to its 0.75 ns design limit"
+
+# PORT BUDGETS OF THE PROJECT
+# Scan pins take 40% of the period on each side in both modes. In shift mode the functional ports keep
+# their functional shares of the 40 ns period.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 5.3]
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 5.3]
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 16.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 16.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 16.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "trace_*"
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "axi_*"
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+modes = ["shift"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement; the flops of the ECO join the chains in its stage"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk and cfg_clk trees"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through the two-flop spe_reset_sync of its own domain"
+
+# FROZEN LAYOUT
+# The ECO stage starts from the routed database of release 1.3. Only the new cells are placed.
+[frozen]
+start = "build/flow/7_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+except = [
+  # flip-flops that the ECO adds, and their clock gates
+  "u_detector.offered_seen*", "u_detector.stall_seen*", "u_detector.window_count*", "u_detector.stall_count*",
+  "u_detector.stall_run*", "u_detector.window_burst*", "u_detector.hold_level*", "u_detector.hold_burst*",
+  "u_scheduler.unload_valued*", "admission_gate_*",
+  # logic of the old next-state functions, swept once the changed registers left it
+  "load_slew13840", "_58839_", "rebuffer10703", "_58841_", "load_slew13841", "_58824_",
+  "_58825_", "_58826_", "_58828_", "_58830_", "_58832_", "_58837_",
+  "_58254_", "_58273_", "load_slew13839", "_58275_", "_58255_", "_58256_",
+  "_58257_", "_58258_", "_58260_", "_58264_", "_58267_", "_58269_",
+  "rebuffer12846", "_59591_", "_59620_", "_59623_", "_59625_", "_59596_",
+  "_59599_", "_59602_", "_59605_", "_59608_", "_59611_", "_59613_",
+  "_59616_", "_59618_", "rebuffer14840", "_59651_", "_59655_", "_59659_",
+  "_59631_", "_59633_", "_59635_", "_59638_", "_59641_", "_59643_",
+  "_59645_", "_59646_", "_59648_", "_59530_", "_59542_", "_59543_",
+  "remap16071", "_59531_", "_59534_", "_59535_", "_59536_", "_59537_",
+  "_59538_", "_59539_", "_59540_", "_59541_", "_59574_", "_59587_",
+  "_59588_", "remap16000", "_59578_", "_59579_", "_59580_", "_59581_",
+  "_59582_", "_59583_", "_59584_", "_59585_", "_59586_", "_58175_",
+  "_58242_", "u_scheduler.unload_estimate[11]$_DFF_P__13563", "_58183_", "_58195_", "_58206_", "_58214_",
+  "_58222_", "_58228_", "_58234_", "_58238_", "_58241_", "_58822_",
+  "_58838_", "_58840_", "_58823_", "_58827_", "_58829_", "_58831_",
+  "_58835_", "_58836_", "_58272_", "_58274_", "rebuffer5484", "_58259_",
+  "_58263_", "_58266_", "_58268_", "_58271_", "_57254_", "_59619_",
+  "_59621_", "_59622_", "_59624_", "_59594_", "_59595_", "_59598_",
+  "_59601_", "_59603_", "_59604_", "_59606_", "_59607_", "_59609_",
+  "_59610_", "_59612_", "_59615_", "_59617_", "_59627_", "_59649_",
+  "rebuffer13187", "_59650_", "_59652_", "_59653_", "_59654_", "_59656_",
+  "_59657_", "_59658_", "_59628_", "_59630_", "_59632_", "_59634_",
+  "_59636_", "_59637_", "_59639_", "_59640_", "_59642_", "rebuffer14837",
+  "_59644_", "_57257_", "_59647_", "_59528_", "_59529_", "_59527_",
+  "_59501_", "_59533_", "_59573_", "_59577_", "remap15999", "_58173_",
+  "_58227_", "_58233_", "_58240_", "_58834_", "_58265_", "rebuffer8525",
+  "_58270_", "rebuffer10870", "_59592_", "rebuffer9719", "_59626_", "rebuffer13186",
+  "rebuffer14838", "_59629_", "rebuffer10871", "_57253_", "rebuffer5059", "_59502_",
+  "_59526_", "_59532_", "_59546_", "_59575_", "_59576_", "_59572_",
+  "_58239_", "_58237_", "_58821_", "_58833_", "rebuffer5493", "_58262_",
+  "_59590_", "_57252_", "_59503_", "_59525_", "rebuffer5076", "_59549_",
+  "_59571_", "_58232_", "_58236_", "_58820_", "_58817_", "_58251_",
+  "_59504_", "_59524_", "_59548_", "rebuffer10602", "_59550_", "_59570_",
+  "_58226_", "_58231_", "_58235_", "_34296_", "_58819_", "_58250_",
+  "_59505_", "_59523_", "_59551_", "_59569_", "_58221_", "_58225_",
+  "_58230_", "_58215_", "rebuffer7418", "_58249_", "_59506_", "_59522_",
+  "_59552_", "_59568_", "_58220_", "_58213_", "_58224_", "_58229_",
+  "rebuffer7904", "_58818_", "_58248_", "rebuffer5073", "_59507_", "_59521_",
+  "_59553_", "_59567_", "_58219_", "_58217_", "_58212_", "_58205_",
+  "_58201_", "_58223_", "_58208_", "_58816_", "_58247_", "_59508_",
+  "_59520_", "_59554_", "_59566_", "_58218_", "_58210_", "_58211_",
+  "_58204_", "_58194_", "_58200_", "rebuffer7742", "_58207_", "_58199_",
+  "_58815_", "_58246_", "_59509_", "_59519_", "_59555_", "_59565_",
+  "_58189_", "_58209_", "_58203_", "_58193_", "_58182_", "_58198_",
+  "_58814_", "_58245_", "_59510_", "_59518_", "rebuffer5083", "_59556_",
+  "_59564_", "_58188_", "_58202_", "_58192_", "rebuffer7006", "_58181_",
+  "rebuffer7741", "rebuffer11706", "_58244_", "_59517_", "_59516_", "_59557_",
+  "_59563_", "_58187_", "_58164_", "_58191_", "rebuffer7005", "_58178_",
+  "_58180_", "_58174_", "_59511_", "_59515_", "rebuffer14435", "_59558_",
+  "_59562_", "_58186_", "_58184_", "_58163_", "_58190_", "_58179_",
+  "_58169_", "_58172_", "rebuffer2819", "_59512_", "_59514_", "rebuffer10605",
+  "_59559_", "_59561_", "_58185_", "_58162_", "_39641_", "_58168_",
+  "_58171_", "rebuffer2448", "_59513_", "remap17536", "remap17534", "_58167_",
+  "_58170_", "remap17535", "remap17533", "_58166_", "_58165_",
+]
+reason = "the admission ECO adds flip-flops to the detector and the scheduler, each a new clock sink, with the clock gates that synthesis makes for them and their copies on the quarter stages of the clk domain, and sweeps the old logic of the changed next-state functions, which the new cones replace"
