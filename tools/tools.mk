@@ -122,17 +122,22 @@ HANDOFF_DIR := build/handoff
 HANDOFF_VIEWS := spe.gds spe.v spe.lef spe_max.spef spe_nom.spef spe_min.spef \
   spe_ss_100C_1v60.lib spe_tt_025C_1v80.lib spe_ff_n40C_1v95.lib \
   spe_func.sdc spe_shift.sdc ihp/spe.v ihp/spe_func.sdc
-handoff: $(FLOW_DIR)/7_eco.gds flow/handoff.tcl flow/handoff_view.tcl
+# The hand-off scripts read the final database as FLOW_OUT/7_eco.odb; HANDOFF_FLOW_OUT and HANDOFF_GDS
+# point them at another layout, such as an ECO's.
+HANDOFF_FLOW_OUT ?= $(FLOW_DIR)
+HANDOFF_GDS ?= $(FLOW_DIR)/7_eco.gds
+
+handoff: $(HANDOFF_GDS) flow/handoff.tcl flow/handoff_view.tcl
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory handoff-spef
-	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
+	FLOW_OUT=$(HANDOFF_FLOW_OUT) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
 	  || (tail -30 $(HANDOFF_DIR)/handoff.log; exit 1)
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(PNR_TOOL) -exit flow/handoff_view.tcl \
+	  FLOW_OUT=$(HANDOFF_FLOW_OUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(PNR_TOOL) -exit flow/handoff_view.tcl \
 	    > $(HANDOFF_DIR)/view_$$corner.log 2>&1 || { tail -30 $(HANDOFF_DIR)/view_$$corner.log; exit 1; }; \
 	done
-	cp $(FLOW_DIR)/7_eco.gds $(HANDOFF_DIR)/spe.gds
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/spe.gds
 	$(MAKE) --no-print-directory handoff-sdc
 	for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "handoff: no $$view"; exit 1; }; done
 	$(MAKE) --no-print-directory handoff-check
