@@ -395,7 +395,9 @@ count unload cycles are lengthened, always with the current lambda and B:
 * From the third cycle of the unload, ``R = W + floor(W lambda / 8) + B + G/8 +
   16`` with ``W = G * 4/K``, and S(h) is 0.
 * The candidate's finish is ``F = max(E(X) + A(o), B(o) + U(X)) + S(X)``, with
-  S(X) = U(X) lambda / 8 + B taken when the candidate is chosen.
+  S(X) = U(X) lambda / 8 + B. Each resolution's E and U are kept with and
+  without the allowance, and the candidate takes the first, so S(X) is two
+  cycles old when the candidate is chosen.
 
 R itself, A(h), E, the floors and the value at the grant keep their form.
 R at the grant holds B(o) with the allowance of that cycle, so a frame that
@@ -407,11 +409,12 @@ every term equals that of release 1.3, so the schedule, the real-time list,
 the frame time and the latency stand as measured. Until the first window closes
 (64 offered cycles after the core reset) both are 0 as well.
 
-The rule adds 53 flip-flops on ``clk``. The detector holds 40: the registered
+The rule adds 131 flip-flops on ``clk``. The detector holds 40: the registered
 offered and stall bits, the 6-bit count of offered cycles, the 7-bit count of
 stalls, the 4-bit level, the 7-bit current run of stalls, the 7-bit longest run
-of the window and the 7-bit burst length. The scheduler holds 13: its copies of
-lambda and B, and one bit for each half, set while the unload value holds R. Synthesis gates the detector's new registers with five new clock gates: four
+of the window and the 7-bit burst length. The scheduler holds 91: its copies of
+lambda and B, one bit for each half, set while the unload value holds R, and
+the 13-bit E and U with the allowance for each resolution. Synthesis gates the detector's new registers with five new clock gates: four
 for the 27 bits loaded in offered cycles and one for 10 of the 11 bits loaded at
 the end of a window (its limit is 10 bits a gate).
 

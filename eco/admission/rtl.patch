@@ -151,20 +151,21 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    output logic [1:0]  load_start,         // a frame was granted into the half
    output logic [1:0]  half_busy,
    output logic [3:0]  half_size,          // per-half copies, 2 bits per half
-@@ -75,6 +77,12 @@
+@@ -75,6 +77,13 @@
    logic [COUNT_WIDTH-1:0] unload_reads [2];
    logic [COUNT_WIDTH-1:0] ahead [2];
    logic [COUNT_WIDTH-1:0] unload_estimate;
 +  logic [COUNT_WIDTH-1:0] unload_words;
 +  logic [1:0]  unload_valued;          // R holds the unload value, stall time included
 +  logic [COUNT_WIDTH-1:0] allowance [2];
-+  logic [COUNT_WIDTH-1:0] pick_allowance;
++  logic [COUNT_WIDTH-1:0] held_estimate [3];   // frame_estimate and frame_unload with the stall allowance
++  logic [COUNT_WIDTH-1:0] held_unload [3];
 +  logic [3:0]  level;                  // hold_level and hold_burst, taken beside the estimates
 +  logic [6:0]  burst;
    logic [COUNT_WIDTH-1:0] transform_estimate;
    logic [COUNT_WIDTH-1:0] load_remaining;
    logic [COUNT_WIDTH-1:0] waiting_floor [2];
-@@ -282,7 +290,7 @@
+@@ -282,7 +291,7 @@
          ahead[h] <= half_busy[h] ? saturating_sum(remaining[h] > unload_length[h] ? remaining[h] - unload_length[h] : '0,
                                                    unload_reads[h])
                                   : '0;
@@ -173,7 +174,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
        for (int r = 0; r < 3; r++) begin
          frame_estimate[r] <= engine_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
-@@ -314,7 +322,8 @@
+@@ -314,7 +323,8 @@
          unload_seen[h] <= '0;
        end
      end else begin
@@ -183,7 +184,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        transform_estimate <= saturating_sum(13'(transform_left) + 13'd16, load_remaining);
        load_remaining <= saturating_sum(load_remaining == '0 ? '0 : load_remaining - 13'd1,
                                         (load_start[0] ? load_cycles(half_size[1:0]) : '0)
-@@ -327,6 +336,8 @@
+@@ -327,6 +337,8 @@
      end
    end
  
@@ -192,7 +193,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    always_comb begin
      unload_shift = 2'd0;
      for (int h = 0; h < 2; h++) begin
-@@ -336,6 +347,34 @@
+@@ -336,6 +348,48 @@
      end
    end
  
@@ -211,9 +212,9 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
 +
 +  // Until its unload value takes over, a half is due the stall time of its
 +  // whole unload at the current level, and the longest run of stalls. An
-+  // unload is a power of two from 16 cycles up, so its eighth is a shift. The
-+  // candidate's allowance is added to both terms of its finish when it is
-+  // chosen, which keeps the adder out of the finish stage.
++  // unload is a power of two from 16 cycles up, so its eighth is a shift. Each
++  // resolution's budget and unload also carry the allowance, for the candidate
++  // chosen from them, so that the candidate and finish stages keep their depth.
 +  always_comb begin
 +    for (int h = 0; h < 2; h++) begin
 +      allowance[h] = '0;
@@ -224,31 +225,36 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
 +    end
 +  end
 +
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      for (int r = 0; r < 3; r++) begin
++        held_estimate[r] <= '0;
++        held_unload[r] <= '0;
++      end
++    end else begin
++      for (int r = 0; r < 3; r++) begin
++        held_estimate[r] <= saturating_sum(frame_estimate[r], eighth_of_unload(frame_unload[r], level) + 13'(burst));
++        held_unload[r] <= saturating_sum(frame_unload[r], eighth_of_unload(frame_unload[r], level) + 13'(burst));
++      end
++    end
++  end
++
    // EARLIEST DEADLINE FIRST
    always_comb begin
      pick_found = 1'b0;
-@@ -356,6 +395,8 @@
+@@ -349,9 +403,9 @@
+         pick_found = 1'b1;
+         pick_resolution = 2'(r);
+         pick_deadline = deadline[r];
+-        pick_estimate = frame_estimate[r];
++        pick_estimate = held_estimate[r];
+         pick_size = run_size[2*r +: 2];
+-        pick_unload = frame_unload[r];
++        pick_unload = held_unload[r];
+       end
      end
    end
- 
-+  assign pick_allowance = eighth_of_unload(pick_unload, level) + 13'(burst);
-+
-   always_ff @(posedge clk) begin
-     if (reset) begin
-       candidate_valid <= 1'b0;
-@@ -366,9 +407,9 @@
-     end else begin
-       candidate_valid <= pick_found & running;
-       candidate_resolution <= pick_resolution;
--      candidate_estimate <= pick_estimate;
-+      candidate_estimate <= saturating_sum(pick_estimate, pick_allowance);
-       candidate_load <= load_cycles(pick_size);
--      candidate_unload <= pick_unload;
-+      candidate_unload <= saturating_sum(pick_unload, pick_allowance);
-     end
-   end
- 
-@@ -395,7 +436,8 @@
+@@ -395,7 +449,8 @@
        for (int h = 0; h < 2; h++) begin
          finish_estimate[h] <= later(saturating_sum(candidate_estimate, ahead[1-h]),
                                      saturating_sum(behind[1-h], candidate_unload));
@@ -258,7 +264,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
        for (int r = 0; r < 3; r++) begin
          boundary_limited[r] <= boundary_cycles[19*r +: 19] > 19'(COUNT_MAX) ? COUNT_MAX
-@@ -408,8 +450,7 @@
+@@ -408,8 +463,7 @@
    // and its load holds the candidate's passes, so a second frame end is
    // sought up to a load later. The other half is free in time if it is free
    // by the earliest of the ends before the finish, that is by each of them. Its frame is delayed by the
@@ -268,7 +274,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        compare_valid <= 1'b0;
-@@ -516,6 +557,7 @@
+@@ -516,6 +570,7 @@
        half_resolution <= '0;
        half_base <= '0;
        recent_grant <= '0;
@@ -276,7 +282,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        for (int h = 0; h < 2; h++) begin
          remaining[h] <= '0;
          unload_length[h] <= '0;
-@@ -528,6 +570,12 @@
+@@ -528,6 +583,12 @@
        recent_grant <= {recent_grant[2:0], grant != '0};
        for (int h = 0; h < 2; h++) begin
          if (grant[h]) begin
@@ -289,7 +295,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
            half_size[2*h +: 2] <= grant_size[h];
            half_bins[2*h +: 2] <= grant_bins[h];
            half_detector[2*h +: 2] <= grant_detector[h];
-@@ -593,6 +641,26 @@
+@@ -593,6 +654,26 @@
      return 13'(10'd16 << size) << (bins_code == 2'd0 ? 2 : (bins_code == 2'd1 ? 1 : 0));
    endfunction
  
