@@ -42,6 +42,14 @@ SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lef)
 .PHONY: design function signoff signoff-quick handoff ci clean paths clock-map mutant-proof
 all: place equiv synth-ihp
 
+# HAND-OFF OF RELEASE 1.4
+# The views come from the admission ECO's layout. The hand-off scripts of release 1.3 read the final
+# database as FLOW_OUT/7_eco.odb, so the ECO's database is linked under that name in a folder of its own.
+HANDOFF_FLOW_OUT := build/eco/handoff_db
+HANDOFF_GDS := build/eco/flow/8_admission.gds
+HANDOFF_DEF := build/eco/flow/8_admission.def
+HANDOFF_IHP_NETLIST := build/eco/ihp/spe.v
+
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
@@ -173,30 +181,47 @@ mutant-proof:
 	python3 scripts/mutant_proof/run.py --controls --out $(abspath $(MUTANT_PROOF_DIR)) $(if $(MUTANT_PROOF_ROOT),--root $(MUTANT_PROOF_ROOT))
 
 # SIGN-OFF OF THE LAYOUT
-# The whole run, then the project's own checks on the routed netlist; both run even if the first fails.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a release.
+# Release 1.4 is the admission ECO on the layout of release 1.3. Both layouts are built, and both
+# sign-off runs go side by side, seven threads each; then the project's own checks and the clock script
+# run on the ECO's layout. Every step runs even if one before it fails.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and --release applies the
+# release bars.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 7
 signoff: route
-	@status=0; \
-	signoff run signoff/spe.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FLOW_DIR)/7_eco.v CHECK_DEF=$(FLOW_DIR)/7_eco.def || status=1; \
-	$(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory eco-copy
+	$(MAKE) --no-print-directory admission admission-gds
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/spe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full \
+	  > build/signoff/full.log 2>&1 & start=$$!; \
+	signoff run signoff/spe_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco \
+	  > build/signoff/eco.log 2>&1 & eco=$$!; \
+	wait $$start || status=1; \
+	wait $$eco || status=1; \
+	grep -vE '^ +(pass|note)' build/signoff/full.log; \
+	grep -vE '^ +(pass|note)' build/signoff/eco.log; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory clock-check CLOCK_DEF=$(ADMISSION_DEF) || status=1; \
 	test $$status -eq 0
 
 # Slack, limits and clocks only, for comparing layouts.
 signoff-quick: route
 	signoff run signoff/spe.toml -j 8 --only slack,electrical,clocks --out build/signoff/quick
 
+# The ECO's layout alone.
+eco-signoff-quick:
+	$(MAKE) --no-print-directory eco-copy
+	$(MAKE) --no-print-directory admission admission-gds
+	signoff run signoff/spe_eco.toml -j 8 --only slack,electrical,clocks,frozen --out build/signoff/eco_quick
+
 # HAND-OFF
 # The router writes the netlist and the abstract, then the timing view of each sign-off corner in a
 # session of its own; the parasitics come from the routed DEF as sign-off extracts them, and the SDCs
 # from the project's constraints on the hand-off netlist. Every view is then read back and checked as
 # the chip will read it.
-HANDOFF_RELEASE := 1.3
+HANDOFF_RELEASE := 1.4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_THREADS ?= 4
-HANDOFF_DEF ?= $(FLOW_DIR)/7_eco.def
-HANDOFF_IHP_NETLIST ?= $(IHP_DIR)/spe.v
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/checks
 HANDOFF_SDCS = sky130hd:$(HANDOFF_DIR)/spe.v:$(HANDOFF_DIR)/spe_func.sdc \
   sky130hd:$(HANDOFF_DIR)/spe.v:$(HANDOFF_DIR)/spe_shift.sdc \
@@ -205,6 +230,12 @@ HANDOFF_CHECKS := handoff-sdc-check handoff-model-check handoff-lef-check
 export HANDOFF_RELEASE HANDOFF_THREADS
 
 .PHONY: handoff-spef handoff-sdc handoff-check $(HANDOFF_CHECKS)
+
+handoff: $(HANDOFF_FLOW_OUT)/7_eco.odb
+
+$(HANDOFF_FLOW_OUT)/7_eco.odb: $(HANDOFF_DEF)
+	mkdir -p $(HANDOFF_FLOW_OUT)
+	ln -sfn $(abspath $(HANDOFF_DEF:.def=.odb)) $@
 
 handoff-spef: scripts/extract_handoff_spef.tcl
 	mkdir -p $(HANDOFF_DIR)
@@ -302,6 +333,8 @@ eco-function: eco-copy
 eco-trace-compare: eco-copy
 	python3 scripts/eco_trace_compare.py --before design.json --after $(ECO_COPY)/design.json --bench tb/spe_tb.sv \
 	  --monitor eco/$(ECO_NAME)/trace_monitor.sv --models $(TB_MODELS) --out build/eco/trace_compare --threads 4
+
+include tools/eco_checks.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others; the last line counts them.
