@@ -338,7 +338,7 @@ include tools/eco_checks.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the others; the last line counts them.
-CI_STEPS := function place equiv-placed early check synth-ihp
+CI_STEPS := function place equiv-placed early check synth-ihp eco-function
 ci:
 	@passed=0; failed=0; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
