@@ -414,8 +414,8 @@ stands.
      - The estimates grow with the level, so constant register bits of the
        release 1.3 list turn live.
      - low
-     - ``unload_estimate[11]`` is live in release 1.4; the list gives the
-       remaining bits.
+     - The allowances sit in registers of their own, so the release 1.3
+       list stands; it adds the five allowance bits that hold 0.
      - synthesis of the patched RTL, own x-check
    * - A7
      - Found by the burst segments after the fixes above, not by the review:

@@ -155,13 +155,13 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    logic [COUNT_WIDTH-1:0] unload_reads [2];
    logic [COUNT_WIDTH-1:0] ahead [2];
    logic [COUNT_WIDTH-1:0] unload_estimate;
-+  logic [COUNT_WIDTH-1:0] unload_words;
-+  logic [1:0]  unload_valued;          // R holds the unload value, stall time included
-+  logic [COUNT_WIDTH-1:0] allowance [2];
-+  logic [COUNT_WIDTH-1:0] held_estimate [3];   // frame_estimate and frame_unload with the stall allowance
++  logic [3:0]  level;                  // hold_level and ceil(hold_burst / 8), taken beside the estimates
++  logic [4:0]  burst_eighths;
++  logic [9:0]  half_allowance [2];     // stall allowances in whole eighths of a cycle count
++  logic [9:0]  resolution_allowance [3];
++  logic [COUNT_WIDTH-1:0] held_estimate [3];   // frame_estimate and frame_unload with the allowance
 +  logic [COUNT_WIDTH-1:0] held_unload [3];
-+  logic [3:0]  level;                  // hold_level and hold_burst, taken beside the estimates
-+  logic [6:0]  burst;
++  logic [COUNT_WIDTH-1:0] delayed_held [2];
    logic [COUNT_WIDTH-1:0] transform_estimate;
    logic [COUNT_WIDTH-1:0] load_remaining;
    logic [COUNT_WIDTH-1:0] waiting_floor [2];
@@ -170,71 +170,40 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
                                                    unload_reads[h])
                                   : '0;
 -        behind[h] <= half_busy[h] ? saturating_sum(remaining[h], 13'd16) : '0;
-+        behind[h] <= half_busy[h] ? saturating_sum(saturating_sum(remaining[h], allowance[h]), 13'd16) : '0;
++        behind[h] <= half_busy[h] ? saturating_sum(remaining[h], {half_allowance[h], 3'b000} + 13'd16) : '0;
        end
        for (int r = 0; r < 3; r++) begin
          frame_estimate[r] <= engine_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
-@@ -314,7 +323,8 @@
-         unload_seen[h] <= '0;
-       end
-     end else begin
--      unload_estimate <= (13'(unload_left) << unload_shift) + 13'(unload_left >> 3) + 13'd16;
-+      unload_estimate <= unload_words + 13'((17'(unload_words) * 17'(level)) >> 3) + 13'(burst)
-+                         + 13'(unload_left >> 3) + 13'd16;
-       transform_estimate <= saturating_sum(13'(transform_left) + 13'd16, load_remaining);
-       load_remaining <= saturating_sum(load_remaining == '0 ? '0 : load_remaining - 13'd1,
-                                        (load_start[0] ? load_cycles(half_size[1:0]) : '0)
-@@ -327,6 +337,8 @@
-     end
-   end
- 
-+  assign unload_words = 13'(unload_left) << unload_shift;
-+
-   always_comb begin
-     unload_shift = 2'd0;
-     for (int h = 0; h < 2; h++) begin
-@@ -336,6 +348,48 @@
+@@ -336,6 +345,36 @@
      end
    end
  
 +  // STALL ALLOWANCE
 +  // The detector sits at the trace port, far from here, so its figures are
-+  // registered before use.
++  // registered first. Each allowance is kept in whole eighths, rounded up, so
++  // that every sum below is a short add in a stage of its own.
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      level <= '0;
-+      burst <= '0;
-+    end else begin
-+      level <= hold_level;
-+      burst <= hold_burst;
-+    end
-+  end
-+
-+  // Until its unload value takes over, a half is due the stall time of its
-+  // whole unload at the current level, and the longest run of stalls. An
-+  // unload is a power of two from 16 cycles up, so its eighth is a shift. Each
-+  // resolution's budget and unload also carry the allowance, for the candidate
-+  // chosen from them, so that the candidate and finish stages keep their depth.
-+  always_comb begin
-+    for (int h = 0; h < 2; h++) begin
-+      allowance[h] = '0;
-+      if (half_busy[h] && !unload_valued[h]) begin
-+        allowance[h] = (13'(level) << (3'(half_size[2*h +: 2]) + unload_order(half_bins[2*h +: 2])))
-+                       + 13'(burst);
++      burst_eighths <= '0;
++      for (int h = 0; h < 2; h++) begin
++        half_allowance[h] <= '0;
 +      end
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
 +      for (int r = 0; r < 3; r++) begin
++        resolution_allowance[r] <= '0;
 +        held_estimate[r] <= '0;
 +        held_unload[r] <= '0;
 +      end
 +    end else begin
++      level <= hold_level;
++      burst_eighths <= 5'((8'(hold_burst) + 8'd7) >> 3);
++      for (int h = 0; h < 2; h++) begin
++        half_allowance[h] <= half_busy[h] ? allowance_eighths(unload_length[h], level, burst_eighths) : '0;
++      end
 +      for (int r = 0; r < 3; r++) begin
-+        held_estimate[r] <= saturating_sum(frame_estimate[r], eighth_of_unload(frame_unload[r], level) + 13'(burst));
-+        held_unload[r] <= saturating_sum(frame_unload[r], eighth_of_unload(frame_unload[r], level) + 13'(burst));
++        resolution_allowance[r] <= allowance_eighths(frame_unload[r], level, burst_eighths);
++        held_estimate[r] <= saturating_sum(frame_estimate[r], {resolution_allowance[r], 3'b000});
++        held_unload[r] <= saturating_sum(frame_unload[r], {resolution_allowance[r], 3'b000});
 +      end
 +    end
 +  end
@@ -242,7 +211,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    // EARLIEST DEADLINE FIRST
    always_comb begin
      pick_found = 1'b0;
-@@ -349,9 +403,9 @@
+@@ -349,9 +388,9 @@
          pick_found = 1'b1;
          pick_resolution = 2'(r);
          pick_deadline = deadline[r];
@@ -254,69 +223,53 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
      end
    end
-@@ -395,7 +449,8 @@
-       for (int h = 0; h < 2; h++) begin
-         finish_estimate[h] <= later(saturating_sum(candidate_estimate, ahead[1-h]),
-                                     saturating_sum(behind[1-h], candidate_unload));
--        delayed[h] <= saturating_sum(remaining[h], half_unloading[h] ? '0 : candidate_load);
-+        delayed[h] <= saturating_sum(saturating_sum(remaining[h], allowance[h]),
-+                                     half_unloading[h] ? '0 : candidate_load);
-       end
-       for (int r = 0; r < 3; r++) begin
-         boundary_limited[r] <= boundary_cycles[19*r +: 19] > 19'(COUNT_MAX) ? COUNT_MAX
-@@ -408,8 +463,7 @@
+@@ -408,8 +447,8 @@
    // and its load holds the candidate's passes, so a second frame end is
    // sought up to a load later. The other half is free in time if it is free
    // by the earliest of the ends before the finish, that is by each of them. Its frame is delayed by the
 -  // load of the candidate unless it has reached its unload. A frame held by
 -  // trace backpressure counts as if the detector went on at full rate.
-+  // load of the candidate unless it has reached its unload.
++  // load of the candidate unless it has reached its unload. The other half's
++  // stall allowance is added here, where the compare stage has room.
    always_ff @(posedge clk) begin
      if (reset) begin
        compare_valid <= 1'b0;
-@@ -516,6 +570,7 @@
-       half_resolution <= '0;
-       half_base <= '0;
-       recent_grant <= '0;
-+      unload_valued <= '0;
-       for (int h = 0; h < 2; h++) begin
-         remaining[h] <= '0;
-         unload_length[h] <= '0;
-@@ -528,6 +583,12 @@
-       recent_grant <= {recent_grant[2:0], grant != '0};
-       for (int h = 0; h < 2; h++) begin
-         if (grant[h]) begin
-+          unload_valued[h] <= 1'b0;
-+        end else if (half_unloading[h] && unload_seen[h][1]) begin
-+          unload_valued[h] <= 1'b1;
-+        end
+@@ -427,12 +466,18 @@
+           boundary_before[h][r] <= full_size[r] & (boundary_limited[r] < finish_estimate[h]);
+           boundary_before_late[h][r] <= full_size[r]
+                                         & (boundary_limited[r] < saturating_sum(finish_estimate[h], FULL_LOAD_STALL));
+-          other_in_time[h][r] <= delayed[1-h] <= boundary_limited[r];
++          other_in_time[h][r] <= delayed_held[1-h] <= boundary_limited[r];
+         end
+       end
+     end
+   end
+ 
++  always_comb begin
++    for (int h = 0; h < 2; h++) begin
++      delayed_held[h] = saturating_sum(delayed[h], {half_allowance[h], 3'b000});
++    end
++  end
 +
-+        if (grant[h]) begin
-           half_size[2*h +: 2] <= grant_size[h];
-           half_bins[2*h +: 2] <= grant_bins[h];
-           half_detector[2*h +: 2] <= grant_detector[h];
-@@ -593,6 +654,26 @@
+   assign target_half = ~free[0];
+   assign target_before = boundary_before[target_half];
+   assign target_before_late = boundary_before_late[target_half];
+@@ -593,6 +638,20 @@
      return 13'(10'd16 << size) << (bins_code == 2'd0 ? 2 : (bins_code == 2'd1 ? 1 : 0));
    endfunction
  
-+  // The unload is 16 << size << (2, 1 or 0 by the bins code), so an eighth of it
-+  // is 1 << (size + this).
-+  function automatic logic [2:0] unload_order(input logic [1:0] bins_code);
-+    return bins_code == 2'd0 ? 3'd3 : (bins_code == 2'd1 ? 3'd2 : 3'd1);
-+  endfunction
-+
-+  // level/8 of an unload length, which is a power of two from 16 to 2,048, as a
-+  // select of shifted copies rather than a product.
-+  function automatic logic [COUNT_WIDTH-1:0] eighth_of_unload(input logic [COUNT_WIDTH-1:0] length,
-+                                                            input logic [3:0] eighths);
-+    logic [COUNT_WIDTH-1:0] share;
-+    share = '0;
-+    for (int i = 4; i < 12; i++) begin
++  // U lambda / 8 + B in whole eighths: U lambda / 64, with U taken as at least
++  // 64, plus B / 8 rounded up. An unload is a power of two from 16 to 2,048.
++  function automatic logic [9:0] allowance_eighths(input logic [COUNT_WIDTH-1:0] length, input logic [3:0] steps,
++                                                   input logic [4:0] burst_part);
++    logic [9:0] share;
++    share = 10'(steps);
++    for (int i = 7; i < 12; i++) begin
 +      if (length[i]) begin
-+        share = share | (13'(eighths) << (i - 3));
++        share = 10'(steps) << (i - 6);
 +      end
 +    end
-+    return share;
++    return share + 10'(burst_part);
 +  endfunction
 +
    function automatic logic [COUNT_WIDTH-1:0] later(input logic [COUNT_WIDTH-1:0] a,
