@@ -13,6 +13,9 @@ ADMISSION_RTL = $(shell test -f $(ADMISSION_COPY)/design.json && \
   python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ADMISSION_COPY)/design.json)
 ADMISSION_LIBS := $(SKY130_LIB) $(SKY130_SRAM_LIBS)
 ADMISSION_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/clock_cells.tcl flow/admission.tcl
+# The router's own commands of the stage (estimates on the extraction rules, effort, its loop of repair
+# on extracted wires) are hooks that flow/admission.tcl calls by name.
+ADMISSION_HOOKS := tools/admission_hooks.tcl
 ADMISSION_DEF := $(ADMISSION_DIR)/8_admission.def
 
 .PHONY: eco-synth eco-diff admission admission-gds admission-equiv
@@ -71,11 +74,11 @@ $(ADMISSION_DIFF_DIR)/patch.tcl: $(ADMISSION_SYNTH_DIR)/spe.v scripts/eco_patch.
 	  --differences $(ADMISSION_DIFF_DIR)/differences.txt --out $@ --changed $(ADMISSION_DIFF_DIR)/changed.txt
 
 # LAYOUT STAGE
-$(ADMISSION_DEF): $(ADMISSION_DIFF_DIR)/patch.tcl $(ADMISSION_SCRIPTS) $(SDC_FILES)
+$(ADMISSION_DEF): $(ADMISSION_DIFF_DIR)/patch.tcl $(ADMISSION_SCRIPTS) $(ADMISSION_HOOKS) $(SDC_FILES)
 	@test -f $(ADMISSION_START_DB) -a -f $(ADMISSION_START_SPEF) || { echo "admission: no $(ADMISSION_START_DB) or $(ADMISSION_START_SPEF)"; exit 1; }
 	mkdir -p $(ADMISSION_DIR)
 	FLOW_OUT=$(ADMISSION_DIR) ADMISSION_START=$(ADMISSION_START_DB) ADMISSION_SPEF=$(ADMISSION_START_SPEF) \
-	  ADMISSION_PATCH=$(ADMISSION_DIFF_DIR)/patch.tcl $(PNR_TOOL) -exit flow/admission.tcl > $(ADMISSION_DIR)/admission.log 2>&1 \
+	  ADMISSION_PATCH=$(ADMISSION_DIFF_DIR)/patch.tcl ADMISSION_HOOKS=$(ADMISSION_HOOKS) $(PNR_TOOL) -exit flow/admission.tcl > $(ADMISSION_DIR)/admission.log 2>&1 \
 	  || (tail -30 $(ADMISSION_DIR)/admission.log; exit 1)
 	grep -E '^admission: [0-9]|^admission: (release|edit|repaired|extracted|new cells)|^scan: [0-9]' $(ADMISSION_DIR)/admission.log
 
