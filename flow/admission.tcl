@@ -1,8 +1,21 @@
 set stage_db $::env(ADMISSION_START)
 source flow/load.tcl
+set threads 4
+set_thread_count $threads
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# HOOKS
+# A file named by ADMISSION_HOOKS may define procs hook_NAME, which run at the steps named so: the
+# router's own commands stay in that file.
+if {[info exists ::env(ADMISSION_HOOKS)] && $::env(ADMISSION_HOOKS) ne ""} { source $::env(ADMISSION_HOOKS) }
+proc run_hook {name args} {
+  if {![llength [info procs hook_$name]]} { return 0 }
+  hook_$name {*}$args
+  return 1
+}
+run_hook loaded
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -11,11 +24,17 @@ source flow/clock_cells.tcl
 source $::env(ADMISSION_PATCH)
 
 set stage_setup_margin 0.35     ;# setup slack aimed at by the repair of the new logic, ns
+set estimate_setup_margin 0.35  ;# the same on global routes, ns
 set gate_pull 16.0              ;# weight of a new gate's clock net in the placement, so that its registers stay close
 set chain_spread 4              ;# a new flop joins a chain at most this many flops over the shortest
 set gate_load_margin 2.0        ;# estimated leaf load of a new gate over its size's bound
 set antenna_rounds 3
 set route_threads 8
+set routed_rounds 6             ;# rounds of repair on extracted wires, each routed and extracted again
+set flop_columns 2              ;# registers of a new gate are set in this many columns at their centre
+set new_leaf_sinks 16           ;# flops on a new leaf buffer, within its 0.055 pF bound with the wire
+set new_leaf_reach 100.0        ;# half perimeter of a new leaf's flops, um
+set leaf_slew_bound 0.185       ;# worst sink slew at ss, scaled by the added load, up to which a leaf takes a new flop, ns
 
 # Worst slack of one corner and kind, read from the timer's report.
 proc worst_slack {kind corner} {
@@ -358,8 +377,57 @@ foreach name $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# The cones of a large patch fall on a few spots by least squares alone, which the router cannot take,
-# so the placer spreads the new cells from there among the locked ones.
+# Old cells and nets are kept, and every old cell locked, while the new cells are placed and repaired.
+proc keep_old {} {
+  global block new_set touched new_insts
+  set kept_insts {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_set [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend kept_insts $inst
+  }
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+  return [list $kept_insts $kept_nets [lock_all_but $new_insts]]
+}
+
+proc release_old {kept} {
+  lassign $kept kept_insts kept_nets locked
+  foreach inst $kept_insts { $inst setDoNotTouch 0 }
+  foreach net $kept_nets { $net setDoNotTouch 0 }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+proc masters {} {
+  set result [dict create]
+  foreach inst [$::block getInsts] { dict set result [$inst getName] [[$inst getMaster] getName] }
+  return $result
+}
+
+# Cells that are new or have another master since the snapshot join the new cells, and their nets
+# count as touched.
+proc take_changes {before} {
+  global block new_set new_insts
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    lappend changed $name
+    if {![dict exists $new_set $name]} {
+      dict set new_set $name 1
+      lappend new_insts $name
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { touch [$iterm getNet] }
+    }
+  }
+  return $changed
+}
+
 proc lock_all_but {names} {
   global block
   set keep [dict create]
@@ -374,39 +442,125 @@ proc lock_all_but {names} {
   return $locked
 }
 
+# The cones of a large patch fall on a few spots by least squares alone, which the router cannot take,
+# so the placer spreads the new cells from there among the locked ones. Placing for timing at a
+# higher density left the late paths 3 ns short on global routes, against 0.1 ns so.
 set locked [lock_all_but $new_insts]
 global_placement -incremental -density $place_density -keep_resize_below_overflow 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# REGISTERS OF EACH NEW GATE
+# The placer spread the registers of one gate over up to 330 um, which made a long leaf and a slow
+# clock pin. They are set in rows of flop_columns at their centre, ordered by y and then x so that
+# each keeps its side of the group, and the legalization finds them places near by.
+set gate_registers [dict create]
+foreach entry $new_flops {
+  lassign $entry inst clock
+  if {[lindex $clock 0] eq "net"} { dict lappend gate_registers [lindex $clock 1] $inst }
+}
+dict for {clock insts} $gate_registers {
+  set points [lmap inst $insts {
+    lassign [$inst getLocation] x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst
+  }]
+  set centre_x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]] / [llength $points]}]
+  set centre_y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]] / [llength $points]}]
+  set rows [expr {int(ceil([llength $points] / double($flop_columns)))}]
+  set width [expr {[tcl::mathfunc::max {*}[lmap point $points {[[lindex $point 2] getMaster] getWidth}]] / double($dbu)}]
+  set sorted [lsort -real -index 1 $points]
+  for {set row 0} {$row < $rows} {incr row} {
+    set column 0
+    foreach point [lsort -real -index 0 [lrange $sorted [expr {$row * $flop_columns}] [expr {($row + 1) * $flop_columns - 1}]]] {
+      set x [expr {$centre_x + ($column - ($flop_columns - 1) / 2.0) * $width - $width / 2.0}]
+      set y [expr {$centre_y + ($row - ($rows - 1) / 2.0) * $row_height}]
+      lassign [free_point $x $y] x y
+      [lindex $point 2] setLocation [micron $x] [micron $y]
+      incr column
+    }
+  }
+}
 
 # CLOCKS OF THE NEW CELLS
 # A new flop joins the clock net of the nearest register that shares its clock in the patched
 # netlist, on a leaf driver that has room. The quarter stages that feed the gates of a new gate's
 # domain, above any delay buffers of those gates, are its candidates; it takes one once it has its
 # place and its copies.
-proc leaf_room {net} {
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr sinks }
+
+# A leaf has room for a new flop while its load, with the flop's clock pin and the wire to its
+# nearest pin added, stays within the bound of its driver, and while its worst sink slew at ss, scaled
+# by that load, stays within leaf_slew_bound. Counting sinks alone put a flop on a full gate copy,
+# whose clock slew then broke the 0.23 ns limit. With the load bound alone, two new flops took a
+# scheduler leaf from 0.170 to 0.220 ns at ss (144 ps at tt, over the goal of 130 ps). At a bound
+# of 0.185 ns the worst leaf comes to 129 ps at tt. A bound of 0.175 ns put the new flops on other
+# leaves and left setup 0.3 ns worse.
+proc leaf_bound {driver} {
+  set master [[$driver getMaster] getName]
+  if {[regexp {__sdlclkp_(\d+)$} $master -> size]} {
+    return [lindex $::leaf_gate_loads [lsearch -exact {1 2 4} $size]]
   }
-  return [expr {$sinks < $::leaf_sinks}]
+  switch -glob -- $master {
+    *__clkbuf_8 { return $::leaf_load }
+    *__clkbuf_4 { return $::small_leaf_load }
+    *__clkbuf_16 { return $::feed_load }
+  }
+  return 0.0
+}
+
+proc leaf_room {inst net} {
+  set sinks 0
+  set load 0.0
+  set xs {}
+  set ys {}
+  set driver ""
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend xs $x
+    lappend ys $y
+    lassign [$inst getLocation] inst_x inst_y
+    set gap [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+    if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {![$iterm isInputSignal]} continue
+    incr sinks
+    set lib_pin [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    set load [expr {$load + [get_property $lib_pin capacitance]}]
+  }
+  if {$driver eq "" || $sinks >= $::leaf_sinks} { return 0 }
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  if {[$net getWire] ne "NULL"} { set length [expr {max($length, [[$net getWire] getLength] / double($::dbu))}] }
+  set before [expr {$load + $length * $::clock_wire_capacitance}]
+  set clock_pin [lindex [get_lib_pins */[[$inst getMaster] getName]/CLK] 0]
+  set after [expr {$before + [get_property $clock_pin capacitance] + $nearest / double($::dbu) * $::clock_wire_capacitance}]
+  if {$after > [leaf_bound $driver]} { return 0 }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin]} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  }
+  return [expr {$worst * $after / $before <= $::leaf_slew_bound}]
 }
 
 proc nearest_twin {inst twins test} {
   global block
-  set best ""
-  set best_distance 0
+  set ranked {}
   foreach name $twins {
     set twin [$block findInst $name]
     if {$twin eq "NULL"} { error "admission: register $name of the release is not in the layout" }
-    if {![{*}$test $twin]} continue
-    set gap [distance $inst $twin]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $twin
-      set best_distance $gap
-    }
+    lappend ranked [list [distance $inst $twin] $twin]
   }
-  if {$best eq ""} { error "admission: no clock for [$inst getName]" }
-  return $best
+  set tried [dict create]
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set twin [lindex $entry 1]
+    set net [[$twin findITerm CLK] getNet]
+    if {[dict exists $tried $net]} continue
+    dict set tried $net 1
+    if {[{*}$test $inst $twin]} { return $twin }
+  }
+  return ""
 }
 
 proc driver_of {net} {
@@ -421,7 +575,7 @@ proc gated_twin {twin} {
   return [expr {$driver ne "" && [string match *__sdlclkp_* [[$driver getMaster] getName]] && ![string match *u_clock_gate* [$driver getName]]}]
 }
 
-proc free_twin {twin} { leaf_room [[$twin findITerm CLK] getNet] }
+proc free_twin {inst twin} { leaf_room $inst [[$twin findITerm CLK] getNet] }
 
 set gate_lines {}
 set gate_quarters [dict create]
@@ -441,12 +595,75 @@ foreach entry $new_gates {
   dict set gate_quarters [$inst getName] [dict values $quarters]
   lappend gate_lines [list $inst $original $sinks]
 }
+proc clock_load {net} {
+  set load 0.0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![$iterm isInputSignal]} continue
+    set lib_pin [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    set load [expr {$load + [get_property $lib_pin capacitance]}]
+  }
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  return [list [expr {$load + $length * $::clock_wire_capacitance}] $length]
+}
+
+set homeless [dict create]
 foreach entry $new_flops {
   lassign $entry inst clock
   if {[lindex $clock 0] eq "net"} {
     link [$inst findITerm CLK] [patch_net [lindex $clock 1]]
+    continue
+  }
+  set twin [nearest_twin $inst [lindex $clock 1] free_twin]
+  if {$twin eq ""} {
+    dict lappend homeless [lindex $clock 1] $inst
   } else {
-    link [$inst findITerm CLK] [[[nearest_twin $inst [lindex $clock 1] free_twin] findITerm CLK] getNet]
+    link [$inst findITerm CLK] [[$twin findITerm CLK] getNet]
+  }
+}
+
+# NEW LEAVES
+# Flops that find no leaf with room get leaf buffers of their own, in groups within the leaf bound,
+# each beside the nearest leaf of their twins and fed as that leaf is: from the stage above a leaf
+# buffer, or from the gate itself where the twins are gated. The scheduler's held estimates and
+# unloads brought 93 such flops, which the full leaves round them could not take.
+set new_leaves {}
+set leaf_lines {}
+dict for {twins insts} $homeless {
+  set points [lmap inst $insts {
+    lassign [$inst getLocation] x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst
+  }]
+  foreach group [clusters $points $new_leaf_sinks $new_leaf_reach] {
+    lassign [centre_of $group] x y
+    set first [lindex $group 0 2]
+    set twin [nearest_twin $first $twins {apply {{inst twin} { return 1 }}}]
+    set twin_net [[$twin findITerm CLK] getNet]
+    set driver [driver_of $twin_net]
+    if {[string match *__sdlclkp_* [[$driver getMaster] getName]]} {
+      set feed $twin_net
+    } else {
+      set feed [[single_input $driver] getNet]
+    }
+    set name "admission_leaf_[llength $new_leaves]"
+    set leaf [new_inst $leaf_buffer $name]
+    dict set new_set $name 1
+    link [$leaf findITerm A] $feed
+    set output [odb::dbNet_create $block "${name}_out"]
+    $output setSigType CLOCK
+    link [$leaf findITerm X] $output
+    foreach point $group { link [[lindex $point 2] findITerm CLK] $output }
+    lassign [free_point $x $y] x y
+    $leaf setLocation [micron [expr {$x - [[$leaf getMaster] getWidth] / 2.0 / $dbu}]] [micron $y]
+    $leaf setPlacementStatus PLACED
+    lappend new_leaves $leaf
+    lassign [clock_load $output] load length
+    lappend leaf_lines [format "admission: %s leaf for %d flops on %s, %.3f pF over %.0f um, beside %s" $name [llength $group] \
+      [$feed getName] $load $length [[driver_of $twin_net] getName]]
   }
 }
 
@@ -462,6 +679,7 @@ foreach name $eco_removed {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend old_nets [[$iterm getNet] getName] }
   }
+  puts "admission: removed register $name"
   odb::dbInst_destroy $inst
 }
 
@@ -514,22 +732,6 @@ foreach line $removed_cells { puts "admission: swept $line" }
 # whose leaf bound covers gate_load_margin times its load, with the wire estimated as the tree
 # estimated it. Sized on the plain estimate, with sdlclkp_1 allowed, the new gates of the first run
 # came out 0.01 to 0.10 ns over the 0.23 ns clock slew limit at ss.
-proc clock_load {net} {
-  set load 0.0
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {![$iterm isInputSignal]} continue
-    set lib_pin [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
-    set load [expr {$load + [get_property $lib_pin capacitance]}]
-  }
-  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
-  return [list [expr {$load + $length * $::clock_wire_capacitance}] $length]
-}
-
 proc register_shares {iterms count} {
   if {$count < 2 || [llength $iterms] < 2} { return [list $iterms] }
   set points [pin_points $iterms]
@@ -675,6 +877,17 @@ foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
   $inst setDoNotTouch 1
   [[$inst findITerm GCLK] getNet] setDoNotTouch 1
 }
+foreach inst $new_leaves {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  [[$inst findITerm X] getNet] setDoNotTouch 1
+}
+
+# The repairs move new cells along late paths, and took the registers of one new gate 86 um apart
+# (158 ps at tt on their clock pins), so the registers of the new gates stay where they were legalized.
+dict for {clock insts} $gate_registers {
+  foreach inst $insts { $inst setPlacementStatus FIRM }
+}
 foreach name $new_insts {
   foreach iterm [[$block findInst $name] getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { touch [$iterm getNet] }
@@ -705,52 +918,81 @@ report_slacks "edit, on global routes"
 # Only the new cells may change or get buffers: every other cell, and every net that the edit left
 # alone, is kept from the repair. The repairs shift neighbours to make room unless these are locked,
 # so every cell but the new ones is locked through the repairs and the legalization after them.
-# Returns the cells that the repair added or resized, with their nets counted as touched.
-proc repair_new_cells {} {
-  global block new_set new_insts touched slew_margin stage_setup_margin hold_margin
-  set masters [dict create]
-  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  set kept_insts {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $new_set [$inst getName]] || [$inst isDoNotTouch]} continue
-    $inst setDoNotTouch 1
-    lappend kept_insts $inst
+# An old cell that drives new loads is freed for the design repair, so that its net can get new
+# buffers. Should the repair give such a cell another size, the old size is put back: the cell keeps
+# its master and its place, and only the buffers stay.
+proc repair_limits {{old_misses 0}} {
+  global block new_set touched slew_margin
+  set freed {}
+  dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[dict exists $new_set [$driver getName]] || [[$driver getMaster] isBlock]} continue
+      if {[string match *clock* [$driver getName]] || ![$driver isDoNotTouch]} continue
+      dict set freed [$driver getName] [list $driver [[$driver getMaster] getName]]
+    }
   }
-  set kept_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
-    $net setDoNotTouch 1
-    lappend kept_nets $net
+  # In the last pass, a slew miss on an old net that the edit left alone (it comes from new wires
+  # beside it) frees that net and its driver too. Freed in the earlier passes, these nets cost the
+  # routed repair its first round, and 0.3 ns of setup.
+  set text ""
+  if {$old_misses} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
   }
-  set locked [lock_all_but $new_insts]
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\d+\.\d+\s+\d+\.\d+\s+-\d+\.\d+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    $net setDoNotTouch 0
+    touch $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[dict exists $new_set [$driver getName]] || [[$driver getMaster] isBlock]} continue
+      dict set freed [$driver getName] [list $driver [[$driver getMaster] getName]]
+    }
+  }
+  dict for {name entry} $freed { [lindex $entry 0] setDoNotTouch 0 }
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin $slew_margin
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  if {[worst_slack max slow] < $stage_setup_margin} {
-    repair_timing -setup -setup_margin $stage_setup_margin -skip_cell_moves -skip_placing_again -skip_buffer_removal
+  set restored 0
+  dict for {name entry} $freed {
+    lassign $entry inst master
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [$::db findMaster $master]
+      incr restored
+    }
+    $inst setDoNotTouch 1
+  }
+  puts "admission: [dict size $freed] old drivers of new loads open to buffering, $restored sizes put back"
+}
+
+# Returns the cells that the repair added or resized.
+proc repair_new_cells {margin} {
+  global block hold_margin
+  set before [masters]
+  set kept [keep_old]
+  repair_limits
+  run_hook repair_begin
+  if {[worst_slack max slow] < $margin} {
+    repair_timing -setup -setup_margin $margin -skip_placing_again -skip_buffer_removal
   }
   if {min([worst_slack min fast], [worst_slack min slow]) < 0} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -skip_buffer_removal
   }
-  foreach inst $kept_insts { $inst setDoNotTouch 0 }
-  foreach net $kept_nets { $net setDoNotTouch 0 }
+  run_hook repair_end
+  release_old $kept
+  set kept [list {} {} [lock_all_but $::new_insts]]
   detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    lappend changed $name
-    if {![dict exists $new_set $name]} {
-      dict set new_set $name 1
-      lappend new_insts $name
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { touch [$iterm getNet] }
-    }
-  }
-  return $changed
+  release_old $kept
+  return [take_changes $before]
 }
 
 # Long new nets can break the antenna rule, so diodes and another route follow while any remain.
@@ -778,7 +1020,7 @@ proc route_new_nets {} {
 }
 
 global_route -start_incremental
-set repaired [repair_new_cells]
+set repaired [repair_new_cells $estimate_setup_margin]
 puts "admission: [llength $repaired] cells added or resized by the repair"
 clear_wires
 global_route -end_incremental -allow_congestion
@@ -792,15 +1034,14 @@ write_db $out_dir/8_2_repaired.odb
 route_new_nets
 
 # REPAIR ON EXTRACTED WIRES
-# A new net that the router took round a macro or through a crowded spot can still break the slew
-# limit or lose setup, which only the extracted wires show, so the new cells are repaired once more
-# on them and routed again.
+# The global routes read up to 2 ns better than the routed wires on the long paths of the cones, so
+# the repair that counts runs on extracted wires.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/8_3_routed.spef
 read_spef $out_dir/8_3_routed.spef
 report_slacks "routed"
 global_route -start_incremental
-set changed [repair_new_cells]
+set changed [repair_new_cells $stage_setup_margin]
 puts "admission: [llength $changed] cells added or resized by the repair on extracted wires"
 foreach name $changed {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -811,6 +1052,45 @@ foreach name $changed {
 global_route -end_incremental -allow_congestion
 global_connect
 route_new_nets
+
+# The router's own loop of repair, route and extraction, where a hook gives it, takes back a round
+# that loses. The old cells and nets stay kept through it.
+set before [masters]
+set kept [keep_old]
+if {[run_hook routed_repair]} {
+  release_old $kept
+  set changed [take_changes $before]
+  puts "admission: [llength $changed] cells added or resized by the routed repair"
+  route_new_nets
+} else {
+  release_old $kept
+}
+
+# LIMITS ON EXTRACTED WIRES
+# The routed repair keeps the old drivers whole, so slew left on their nets is mended here with new
+# buffers only, as before the route.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/8_4_limits.spef
+read_spef $out_dir/8_4_limits.spef
+global_route -start_incremental
+set before [masters]
+set kept [keep_old]
+repair_limits 1
+release_old $kept
+set kept [list {} {} [lock_all_but $new_insts]]
+detailed_placement
+release_old $kept
+set changed [take_changes $before]
+puts "admission: [llength $changed] cells added or resized for limits on extracted wires"
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+global_route -end_incremental -allow_congestion
+global_connect
+if {[llength $changed]} { route_new_nets }
 
 # FILL
 filler_placement $filler_cells
@@ -858,6 +1138,7 @@ foreach line $gate_lines {
   puts [format "admission: %s for %s, %d registers" [$inst getName] $original $sinks]
 }
 foreach line $gate_loads { puts $line }
+foreach line $leaf_lines { puts $line }
 
 # COUNTS
 set added [dict create]

@@ -474,6 +474,61 @@ def plan(args):
         print(f"eco_patch: {line}")
 
 
+# FROZEN EXCEPTIONS
+# The sign-off's [frozen] table lets the stage add flops and gates to the clock tree and remove the
+# swept cells from the placement. The list follows every change of the patch, so it is written from
+# the stage's log, and the check must then find exactly these changes.
+def frozen(args):
+    with open(args.log) as log_file:
+        log = log_file.read()
+    summary = re.search(r"^admission: \d+ cone cells, \d+ ties, (\d+) flops and (\d+) clock gates added", log, re.M)
+    swept_count = re.search(r"^admission: (\d+) cells swept$", log, re.M)
+    if not summary or not swept_count or not re.search(r"^admission: \d+ cells added, ", log, re.M):
+        fail(f"{args.log} is not the log of a finished stage")
+    flops = re.findall(r"^admission: (\S+) into chain \d+ after ", log, re.M)
+    gates = re.findall(r"^admission: (\S+) \(sdlclkp_\d+\) drives ", log, re.M)
+    leaves = re.findall(r"^admission: (\S+) leaf for \d+ flops on ", log, re.M)
+    removed = re.findall(r"^admission: removed register (\S+)$", log, re.M)
+    swept = re.findall(r"^admission: swept (\S+) \(", log, re.M)
+    if len(flops) != int(summary.group(1)):
+        fail(f"{len(flops)} flops on chains in the log, {summary.group(1)} added")
+    if len(gates) < int(summary.group(2)):
+        fail(f"{len(gates)} sized gates in the log, {summary.group(2)} added")
+    if len(swept) != int(swept_count.group(1)):
+        fail(f"{len(swept)} swept cells listed in the log, {swept_count.group(1)} counted")
+
+    def names(items):
+        return [name.replace("\\", "") for name in items]
+
+    def block(comment, items, per_line):
+        lines = [f"  # {comment}"]
+        words = [f'"{name}"' for name in items]
+        for start in range(0, len(words), per_line):
+            lines.append("  " + ", ".join(words[start:start + per_line]) + ",")
+        return lines
+
+    lines = ["except = ["]
+    lines += block("flip-flops that the ECO adds, their clock gates and gate copies, and their new leaf buffers",
+                   names(flops) + sorted(set(gates)) + leaves, 3)
+    if removed:
+        lines += block("registers that the ECO removes", names(removed), 3)
+    lines += block("logic of the old next-state functions, swept once the changed registers left it", names(swept), 6)
+    lines.append("]")
+
+    with open(args.config) as config_file:
+        text = config_file.read()
+    table = text.find("\n[frozen]\n")
+    found = re.compile(r"^except = \[\n.*?^\]\n", re.M | re.S).search(text, table)
+    if table < 0 or not found:
+        fail(f"no except list under [frozen] in {args.config}")
+    text = text[:found.start()] + "\n".join(lines) + "\n" + text[found.end():]
+    with open(args.config, "w") as config_file:
+        config_file.write(text)
+    print(f"eco_patch: {args.config}: {len(flops)} flops, {len(set(gates))} gates, {len(leaves)} leaf buffers, "
+          f"{len(removed)} removed registers "
+          f"and {len(swept)} swept cells excepted")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -492,8 +547,13 @@ def main():
     patch.add_argument("--differences", required=True, help="compare points that differ, one a line")
     patch.add_argument("--out", required=True, help="Tcl file of the patch")
     patch.add_argument("--changed", required=True, help="list of what changed")
+    exceptions = commands.add_parser("frozen", help="the except list of [frozen] from the stage's log")
+    exceptions.add_argument("--log", required=True, help="log of the layout stage")
+    exceptions.add_argument("--config", required=True, help="sign-off configuration to rewrite")
     args = parser.parse_args()
-    if args.command == "cut":
+    if args.command == "frozen":
+        frozen(args)
+    elif args.command == "cut":
         cells = read_cells(args.liberty)
         release = Design(args.release, cells)
         patched = Design(args.patched, cells)

@@ -1,6 +1,10 @@
 include = ["signoff/spe_eco.limits.toml", "signoff/spe_sources.toml"]
 name = "spe_eco"
 design = "build/eco/admission/design.json"
+# Twice the tools' time-outs. The equivalence check of the layout decides in 140 to 220 s on the
+# last two patches, with or without it, but on an earlier patch it left 356 registers of the
+# unchanged multipliers undecided after 870 s.
+patience = 2
 
 [files]
 synth = "build/eco/flow/synth/spe.v"
@@ -97,11 +101,60 @@ reason = "asynchronous resets, each released through the two-flop spe_reset_sync
 start = "build/flow/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
+# The list below is written from the stage's log by "python3 scripts/eco_patch.py frozen --log
+# build/eco/flow/admission.log --config signoff/spe_eco.toml", and must be written again after every
+# run of the stage, because it names the cells of that run.
 except = [
-  # flip-flops that the ECO adds, and their clock gates
-  "u_detector.offered_seen*", "u_detector.stall_seen*", "u_detector.window_count*", "u_detector.stall_count*",
-  "u_detector.stall_run*", "u_detector.window_burst*", "u_detector.hold_level*", "u_detector.hold_burst*",
-  "u_scheduler.unload_valued*", "admission_gate_*",
+  # flip-flops that the ECO adds, their clock gates and gate copies, and their new leaf buffers
+  "u_detector.hold_burst[0]$_DFFE_PP_", "u_detector.hold_burst[1]$_DFFE_PP_", "u_detector.hold_burst[2]$_DFFE_PP_",
+  "u_detector.hold_burst[3]$_DFFE_PP_", "u_detector.hold_burst[4]$_DFFE_PP_", "u_detector.hold_burst[5]$_DFFE_PP_",
+  "u_detector.hold_burst[6]$_DFFE_PP_", "u_detector.hold_level[0]$_DFFE_PP_", "u_detector.hold_level[1]$_DFFE_PP_",
+  "u_detector.hold_level[2]$_DFFE_PP_", "u_detector.hold_level[3]$_DFFE_PP_", "u_detector.offered_seen$_DFF_P_",
+  "u_detector.stall_count[0]$_DFFE_PP_", "u_detector.stall_count[1]$_DFFE_PP_", "u_detector.stall_count[2]$_DFFE_PP_",
+  "u_detector.stall_count[3]$_DFFE_PP_", "u_detector.stall_count[4]$_DFFE_PP_", "u_detector.stall_count[5]$_DFFE_PP_",
+  "u_detector.stall_count[6]$_DFFE_PP_", "u_detector.stall_run[0]$_DFFE_PP_", "u_detector.stall_run[1]$_DFFE_PP_",
+  "u_detector.stall_run[2]$_DFFE_PP_", "u_detector.stall_run[3]$_DFFE_PP_", "u_detector.stall_run[4]$_DFFE_PP_",
+  "u_detector.stall_run[5]$_DFFE_PP_", "u_detector.stall_run[6]$_DFFE_PP_", "u_detector.stall_seen$_SDFF_PP0_",
+  "u_detector.window_burst[0]$_DFFE_PP_", "u_detector.window_burst[1]$_DFFE_PP_", "u_detector.window_burst[2]$_DFFE_PP_",
+  "u_detector.window_burst[3]$_DFFE_PP_", "u_detector.window_burst[4]$_DFFE_PP_", "u_detector.window_burst[5]$_DFFE_PP_",
+  "u_detector.window_burst[6]$_DFFE_PP_", "u_detector.window_count[0]$_DFFE_PP_", "u_detector.window_count[1]$_DFFE_PP_",
+  "u_detector.window_count[2]$_DFFE_PP_", "u_detector.window_count[3]$_DFFE_PP_", "u_detector.window_count[4]$_DFFE_PP_",
+  "u_detector.window_count[5]$_DFFE_PP_", "u_scheduler.burst[0]$_DFF_P_", "u_scheduler.burst[1]$_DFF_P_",
+  "u_scheduler.burst[2]$_DFF_P_", "u_scheduler.burst[3]$_DFF_P_", "u_scheduler.burst[4]$_DFF_P_",
+  "u_scheduler.burst[5]$_DFF_P_", "u_scheduler.burst[6]$_DFF_P_", "u_scheduler.held_estimate[0][0]$_DFF_P_",
+  "u_scheduler.held_estimate[0][10]$_DFF_P_", "u_scheduler.held_estimate[0][11]$_DFF_P_", "u_scheduler.held_estimate[0][12]$_DFF_P_",
+  "u_scheduler.held_estimate[0][1]$_DFF_P_", "u_scheduler.held_estimate[0][2]$_DFF_P_", "u_scheduler.held_estimate[0][3]$_DFF_P_",
+  "u_scheduler.held_estimate[0][4]$_DFF_P_", "u_scheduler.held_estimate[0][5]$_DFF_P_", "u_scheduler.held_estimate[0][6]$_DFF_P_",
+  "u_scheduler.held_estimate[0][7]$_DFF_P_", "u_scheduler.held_estimate[0][8]$_DFF_P_", "u_scheduler.held_estimate[0][9]$_DFF_P_",
+  "u_scheduler.held_estimate[1][0]$_DFF_P_", "u_scheduler.held_estimate[1][10]$_DFF_P_", "u_scheduler.held_estimate[1][11]$_DFF_P_",
+  "u_scheduler.held_estimate[1][12]$_DFF_P_", "u_scheduler.held_estimate[1][1]$_DFF_P_", "u_scheduler.held_estimate[1][2]$_DFF_P_",
+  "u_scheduler.held_estimate[1][3]$_DFF_P_", "u_scheduler.held_estimate[1][4]$_DFF_P_", "u_scheduler.held_estimate[1][5]$_DFF_P_",
+  "u_scheduler.held_estimate[1][6]$_DFF_P_", "u_scheduler.held_estimate[1][7]$_DFF_P_", "u_scheduler.held_estimate[1][8]$_DFF_P_",
+  "u_scheduler.held_estimate[1][9]$_DFF_P_", "u_scheduler.held_estimate[2][0]$_DFF_P_", "u_scheduler.held_estimate[2][10]$_DFF_P_",
+  "u_scheduler.held_estimate[2][11]$_DFF_P_", "u_scheduler.held_estimate[2][12]$_DFF_P_", "u_scheduler.held_estimate[2][1]$_DFF_P_",
+  "u_scheduler.held_estimate[2][2]$_DFF_P_", "u_scheduler.held_estimate[2][3]$_DFF_P_", "u_scheduler.held_estimate[2][4]$_DFF_P_",
+  "u_scheduler.held_estimate[2][5]$_DFF_P_", "u_scheduler.held_estimate[2][6]$_DFF_P_", "u_scheduler.held_estimate[2][7]$_DFF_P_",
+  "u_scheduler.held_estimate[2][8]$_DFF_P_", "u_scheduler.held_estimate[2][9]$_DFF_P_", "u_scheduler.held_unload[0][0]$_DFF_P_",
+  "u_scheduler.held_unload[0][10]$_DFF_P_", "u_scheduler.held_unload[0][11]$_DFF_P_", "u_scheduler.held_unload[0][12]$_DFF_P_",
+  "u_scheduler.held_unload[0][1]$_DFF_P_", "u_scheduler.held_unload[0][2]$_DFF_P_", "u_scheduler.held_unload[0][3]$_DFF_P_",
+  "u_scheduler.held_unload[0][4]$_DFF_P_", "u_scheduler.held_unload[0][5]$_DFF_P_", "u_scheduler.held_unload[0][6]$_DFF_P_",
+  "u_scheduler.held_unload[0][7]$_DFF_P_", "u_scheduler.held_unload[0][8]$_DFF_P_", "u_scheduler.held_unload[0][9]$_DFF_P_",
+  "u_scheduler.held_unload[1][0]$_DFF_P_", "u_scheduler.held_unload[1][10]$_DFF_P_", "u_scheduler.held_unload[1][11]$_DFF_P_",
+  "u_scheduler.held_unload[1][12]$_DFF_P_", "u_scheduler.held_unload[1][1]$_DFF_P_", "u_scheduler.held_unload[1][2]$_DFF_P_",
+  "u_scheduler.held_unload[1][3]$_DFF_P_", "u_scheduler.held_unload[1][4]$_DFF_P_", "u_scheduler.held_unload[1][5]$_DFF_P_",
+  "u_scheduler.held_unload[1][6]$_DFF_P_", "u_scheduler.held_unload[1][7]$_DFF_P_", "u_scheduler.held_unload[1][8]$_DFF_P_",
+  "u_scheduler.held_unload[1][9]$_DFF_P_", "u_scheduler.held_unload[2][0]$_DFF_P_", "u_scheduler.held_unload[2][10]$_DFF_P_",
+  "u_scheduler.held_unload[2][11]$_DFF_P_", "u_scheduler.held_unload[2][12]$_DFF_P_", "u_scheduler.held_unload[2][1]$_DFF_P_",
+  "u_scheduler.held_unload[2][2]$_DFF_P_", "u_scheduler.held_unload[2][3]$_DFF_P_", "u_scheduler.held_unload[2][4]$_DFF_P_",
+  "u_scheduler.held_unload[2][5]$_DFF_P_", "u_scheduler.held_unload[2][6]$_DFF_P_", "u_scheduler.held_unload[2][7]$_DFF_P_",
+  "u_scheduler.held_unload[2][8]$_DFF_P_", "u_scheduler.held_unload[2][9]$_DFF_P_", "u_scheduler.level[0]$_DFF_P_",
+  "u_scheduler.level[1]$_DFF_P_", "u_scheduler.level[2]$_DFF_P_", "u_scheduler.level[3]$_DFF_P_",
+  "u_scheduler.unload_valued[0]$_DFFE_PP_", "u_scheduler.unload_valued[1]$_DFFE_PP_", "admission_gate_0",
+  "admission_gate_0_copy_1", "admission_gate_1", "admission_gate_1_copy_1",
+  "admission_gate_2", "admission_gate_3", "admission_gate_4",
+  "admission_gate_5", "admission_gate_5_copy_1", "admission_leaf_0",
+  "admission_leaf_1", "admission_leaf_2", "admission_leaf_3",
+  "admission_leaf_4",
   # logic of the old next-state functions, swept once the changed registers left it
   "load_slew13840", "_58839_", "rebuffer10703", "_58841_", "load_slew13841", "_58824_",
   "_58825_", "_58826_", "_58828_", "_58830_", "_58832_", "_58837_",
