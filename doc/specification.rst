@@ -389,15 +389,16 @@ however few words are left. B covers that run. The terms of the estimate that
 count unload cycles are lengthened, always with the current lambda and B, by
 the allowance
 
-``S = 8 (lambda max(U, 64) / 64 + ceil(B / 8))``
+``S = 16 (lambda max(U, 128) / 128 + ceil(B / 16))``
 
-which is U lambda / 8 + B rounded up to whole eighths (U is a power of two of
-at least 16, so the first term is exact from 64 cycles up):
+which is U lambda / 8 + B rounded up to whole sixteenths (U is a power of two
+of at least 16, so the first term is exact from 128 cycles up):
 
 * A busy half h carries S(h), from its grant to the end of its unload, so
   B(h) = R(h) + S(h) + 16 and the other half's free time is D = R(o) + S(o),
   plus L(X) as before. In the unload S(h) still counts the whole unload, which
-  errs long as the unload goes on.
+  errs long as the unload goes on. While S(o) is not 0, D is taken from a
+  register a cycle later, which also errs long.
 * The candidate's finish is ``F = max(E(X) + A(o), B(o) + U(X)) + S(X)``. Each
   resolution's E and U are kept with and without S, and the candidate takes
   the first.
@@ -406,22 +407,24 @@ R itself, A(h), E, the floors, the unload value and the value at the grant keep
 their form. R at the grant holds B(o) with the allowance of that cycle, so a
 frame that waits behind the other half's unload keeps that part at the values
 of its grant. Its own allowance follows the current values. The allowances are
-formed from registers two cycles after lambda and B change, and each sum lies
-in a stage of its own, so that the admission check keeps the depth of release
-1.3.
+formed from registers two cycles after lambda and B change, and each sum is
+one add of at most nine bits in a stage of its own, because synthesis builds a
+sum with slack to spare as a ripple of full adders, about 0.9 ns a bit at ss.
+The admission check so keeps the depth of release 1.3.
 
 While ``trace_ready`` stays high no stall is counted, lambda and B stay 0 and
 every term equals that of release 1.3, so the schedule, the real-time list,
 the frame time and the latency stand as measured. Until the first window closes
 (64 offered cycles after the core reset) both are 0 as well.
 
-The rule adds 177 flip-flops on ``clk``. The detector holds 40: the registered
+The rule adds 199 flip-flops on ``clk``. The detector holds 40: the registered
 offered and stall bits, the 6-bit count of offered cycles, the 7-bit count of
 stalls, the 4-bit level, the 7-bit current run of stalls, the 7-bit longest run
-of the window and the 7-bit burst length. The scheduler holds 137: its copies
-of lambda and ceil(B/8), the allowance of each half and of each resolution in
-eighths (10 bits each), and each resolution's E and U with the allowance (13
-bits each). Synthesis gates the detector's new registers with six new clock
+of the window and the 7-bit burst length. The scheduler holds 159: its copies
+of lambda and ceil(B/16), the allowance of each half and of each resolution in
+sixteenths (9 bits each), each resolution's E and U with the allowance and each
+half's D with it (13 bits each), and a bit for each half that says whether its
+allowance is on. Synthesis gates the detector's new registers with six new clock
 gates: four for the 27 bits loaded in offered cycles and two for the 11 bits
 loaded at the end of a window (its limit is 10 bits a gate).
 
@@ -1224,9 +1227,9 @@ as a weakness.
      - 1
      - both responses that the register file gives have bit 0 clear
 
-Release 1.4 adds five: bit 9 of each allowance in eighths
+Release 1.4 adds five: bit 8 of each allowance in sixteenths
 (``u_scheduler.half_allowance[1:0]``, ``resolution_allowance[2:0]``), which
-stays below 15 x 32 + 16 = 496, so 124 flip-flops hold 0.
+stays below 15 x 16 + 8 = 248, so 124 flip-flops hold 0.
 
 Beside these, ``u_fft.u_butterfly.negate_s2[1:0]`` copy ``negate_s1`` and
 also hold 0. ``scripts/constant_flops.py`` lists the flip-flops and their
@@ -1363,7 +1366,7 @@ the settings of load_r2 with the R1 phase at 276 (phases 4, 276 and 96), a gap
 of 64 extra cycles before R0 sample 4170, and ``trace_ready`` low one cycle in
 four from the start of the case. Every window then counts 15 or 16 stalls and
 the longest run is one stall, so w = 3, lambda = 3, B = 1, and the R0 frame
-carries S = 8 (3 x 8 + 1) = 200 cycles. A
+carries S = 16 (3 x 4 + 1) = 208 cycles. A
 level left by the segment before falls to 3 well before the first check,
 because R0 frames 0 to 2 send 1,536 words, over 30 windows. Each R2 frame falls
 due about 40 samples into the passes of an R0 frame, with half 1 free and an R1
@@ -1371,18 +1374,18 @@ frame end 180 samples ahead (T(1) = 1,056). F is about 1,212 and T(0) = 2,502,
 so T(1) is the only frame end below F + 320, and the frame is admitted only if
 D <= T(1).
 
-At the check of R2 frame 0, R = 827 for R0 frame 3, so D = 827 + 200 + 77 =
-1,104, 48 cycles beyond T(1). T(1) falls in steps of 24 cycles while D falls by
-one each cycle, so D stays 29 to 54 cycles beyond T(1) through the passes and
+At the check of R2 frame 0, R = 827 for R0 frame 3, so D = 827 + 208 + 77 =
+1,112, 56 cycles beyond T(1). T(1) falls in steps of 24 cycles while D falls by
+one each cycle, so D stays 37 to 62 cycles beyond T(1) through the passes and
 the frame waits. It is admitted when the R0 unload starts and L(X) leaves D,
 after the passes. The gap lets R0 frame 7 run 64 cycles further before the
-check of R2 frame 1, so there R = 763, D = 1,040 lies 16 cycles inside T(1),
+check of R2 frame 1, so there R = 763, D = 1,048 lies 8 cycles inside T(1),
 and the frame is admitted at once. Its load of 64 pairs then holds the passes
 of R0 frame 7, as in load_r2.
 
 Each step of lambda moves D by 64 cycles. At lambda = 2, R2 frame 0 would be
-admitted at its first check, 16 cycles inside T(1). At lambda = 4, D would stay
-29 to 54 cycles beyond T(1) through the passes of R0 frame 7, and R2 frame 1
+admitted at its first check, 8 cycles inside T(1). At lambda = 4, D would stay
+37 to 62 cycles beyond T(1) through the passes of R0 frame 7, and R2 frame 1
 would wait. A higher level only lengthens D and F, so one admission check can
 show a level that is too high or one that is too low, not both, and the case
 needs one check of each kind. The testbench requires R0 frame 3 to send its

@@ -151,41 +151,43 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    output logic [1:0]  load_start,         // a frame was granted into the half
    output logic [1:0]  half_busy,
    output logic [3:0]  half_size,          // per-half copies, 2 bits per half
-@@ -75,6 +77,13 @@
+@@ -75,6 +77,15 @@
    logic [COUNT_WIDTH-1:0] unload_reads [2];
    logic [COUNT_WIDTH-1:0] ahead [2];
    logic [COUNT_WIDTH-1:0] unload_estimate;
-+  logic [3:0]  level;                  // hold_level and ceil(hold_burst / 8), taken beside the estimates
-+  logic [4:0]  burst_eighths;
-+  logic [9:0]  half_allowance [2];     // stall allowances in whole eighths of a cycle count
-+  logic [9:0]  resolution_allowance [3];
++  logic [3:0]  level;                  // hold_level and ceil(hold_burst / 16), taken beside the estimates
++  logic [3:0]  burst_sixteenths;
++  logic [8:0]  half_allowance [2];     // stall allowances in whole sixteenths of a cycle count
++  logic [8:0]  resolution_allowance [3];
++  logic [1:0]  allowance_on;
++  logic [COUNT_WIDTH-1:0] delayed_allowed [2];
 +  logic [COUNT_WIDTH-1:0] held_estimate [3];   // frame_estimate and frame_unload with the allowance
 +  logic [COUNT_WIDTH-1:0] held_unload [3];
 +  logic [COUNT_WIDTH-1:0] delayed_held [2];
    logic [COUNT_WIDTH-1:0] transform_estimate;
    logic [COUNT_WIDTH-1:0] load_remaining;
    logic [COUNT_WIDTH-1:0] waiting_floor [2];
-@@ -282,7 +291,7 @@
+@@ -282,7 +293,7 @@
          ahead[h] <= half_busy[h] ? saturating_sum(remaining[h] > unload_length[h] ? remaining[h] - unload_length[h] : '0,
                                                    unload_reads[h])
                                   : '0;
 -        behind[h] <= half_busy[h] ? saturating_sum(remaining[h], 13'd16) : '0;
-+        behind[h] <= half_busy[h] ? saturating_sum(remaining[h], {half_allowance[h], 3'b000} + 13'd16) : '0;
++        behind[h] <= half_busy[h] ? saturating_sum(remaining[h], {half_allowance[h], 4'b0000} + 13'd16) : '0;
        end
        for (int r = 0; r < 3; r++) begin
          frame_estimate[r] <= engine_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
-@@ -336,6 +345,36 @@
+@@ -336,6 +347,36 @@
      end
    end
  
 +  // STALL ALLOWANCE
 +  // The detector sits at the trace port, far from here, so its figures are
-+  // registered first. Each allowance is kept in whole eighths, rounded up, so
-+  // that every sum below is a short add in a stage of its own.
++  // registered first. Each allowance is kept in whole sixteenths, rounded up,
++  // so that every sum below is a short add in a stage of its own.
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      level <= '0;
-+      burst_eighths <= '0;
++      burst_sixteenths <= '0;
 +      for (int h = 0; h < 2; h++) begin
 +        half_allowance[h] <= '0;
 +      end
@@ -196,14 +198,14 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
 +      end
 +    end else begin
 +      level <= hold_level;
-+      burst_eighths <= 5'((8'(hold_burst) + 8'd7) >> 3);
++      burst_sixteenths <= 4'((8'(hold_burst) + 8'd15) >> 4);
 +      for (int h = 0; h < 2; h++) begin
-+        half_allowance[h] <= half_busy[h] ? allowance_eighths(unload_length[h], level, burst_eighths) : '0;
++        half_allowance[h] <= half_busy[h] ? allowance_sixteenths(unload_length[h], level, burst_sixteenths) : '0;
 +      end
 +      for (int r = 0; r < 3; r++) begin
-+        resolution_allowance[r] <= allowance_eighths(frame_unload[r], level, burst_eighths);
-+        held_estimate[r] <= saturating_sum(frame_estimate[r], {resolution_allowance[r], 3'b000});
-+        held_unload[r] <= saturating_sum(frame_unload[r], {resolution_allowance[r], 3'b000});
++        resolution_allowance[r] <= allowance_sixteenths(frame_unload[r], level, burst_sixteenths);
++        held_estimate[r] <= saturating_sum(frame_estimate[r], {resolution_allowance[r], 4'b0000});
++        held_unload[r] <= saturating_sum(frame_unload[r], {resolution_allowance[r], 4'b0000});
 +      end
 +    end
 +  end
@@ -211,7 +213,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    // EARLIEST DEADLINE FIRST
    always_comb begin
      pick_found = 1'b0;
-@@ -349,9 +388,9 @@
+@@ -349,9 +390,9 @@
          pick_found = 1'b1;
          pick_resolution = 2'(r);
          pick_deadline = deadline[r];
@@ -223,7 +225,25 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
      end
    end
-@@ -408,8 +447,8 @@
+@@ -385,6 +426,8 @@
+       for (int h = 0; h < 2; h++) begin
+         finish_estimate[h] <= '0;
+         delayed[h] <= '0;
++        delayed_allowed[h] <= '0;
++        allowance_on[h] <= 1'b0;
+       end
+       for (int r = 0; r < 3; r++) begin
+         boundary_limited[r] <= '0;
+@@ -396,6 +439,8 @@
+         finish_estimate[h] <= later(saturating_sum(candidate_estimate, ahead[1-h]),
+                                     saturating_sum(behind[1-h], candidate_unload));
+         delayed[h] <= saturating_sum(remaining[h], half_unloading[h] ? '0 : candidate_load);
++        delayed_allowed[h] <= saturating_sum(delayed[h], {half_allowance[h], 4'b0000});
++        allowance_on[h] <= half_allowance[h] != '0;
+       end
+       for (int r = 0; r < 3; r++) begin
+         boundary_limited[r] <= boundary_cycles[19*r +: 19] > 19'(COUNT_MAX) ? COUNT_MAX
+@@ -408,8 +453,8 @@
    // and its load holds the candidate's passes, so a second frame end is
    // sought up to a load later. The other half is free in time if it is free
    // by the earliest of the ends before the finish, that is by each of them. Its frame is delayed by the
@@ -234,7 +254,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        compare_valid <= 1'b0;
-@@ -427,12 +466,18 @@
+@@ -427,12 +472,20 @@
            boundary_before[h][r] <= full_size[r] & (boundary_limited[r] < finish_estimate[h]);
            boundary_before_late[h][r] <= full_size[r]
                                          & (boundary_limited[r] < saturating_sum(finish_estimate[h], FULL_LOAD_STALL));
@@ -245,31 +265,34 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
      end
    end
  
++  // With an allowance the other half's free time is taken a cycle old, which
++  // only errs long, from a register of its own.
 +  always_comb begin
 +    for (int h = 0; h < 2; h++) begin
-+      delayed_held[h] = saturating_sum(delayed[h], {half_allowance[h], 3'b000});
++      delayed_held[h] = allowance_on[h] ? delayed_allowed[h] : delayed[h];
 +    end
 +  end
 +
    assign target_half = ~free[0];
    assign target_before = boundary_before[target_half];
    assign target_before_late = boundary_before_late[target_half];
-@@ -593,6 +638,20 @@
+@@ -593,6 +646,21 @@
      return 13'(10'd16 << size) << (bins_code == 2'd0 ? 2 : (bins_code == 2'd1 ? 1 : 0));
    endfunction
  
-+  // U lambda / 8 + B in whole eighths: U lambda / 64, with U taken as at least
-+  // 64, plus B / 8 rounded up. An unload is a power of two from 16 to 2,048.
-+  function automatic logic [9:0] allowance_eighths(input logic [COUNT_WIDTH-1:0] length, input logic [3:0] steps,
-+                                                   input logic [4:0] burst_part);
-+    logic [9:0] share;
-+    share = 10'(steps);
-+    for (int i = 7; i < 12; i++) begin
++  // U lambda / 8 + B in whole sixteenths: U lambda / 128, with U taken as at
++  // least 128, plus B / 16 rounded up. An unload is a power of two from 16 to
++  // 2,048.
++  function automatic logic [8:0] allowance_sixteenths(input logic [COUNT_WIDTH-1:0] length, input logic [3:0] steps,
++                                                      input logic [3:0] burst_part);
++    logic [8:0] share;
++    share = 9'(steps);
++    for (int i = 8; i < 12; i++) begin
 +      if (length[i]) begin
-+        share = 10'(steps) << (i - 6);
++        share = 9'(steps) << (i - 7);
 +      end
 +    end
-+    return share + 10'(burst_part);
++    return share + 9'(burst_part);
 +  endfunction
 +
    function automatic logic [COUNT_WIDTH-1:0] later(input logic [COUNT_WIDTH-1:0] a,
