@@ -318,7 +318,7 @@ ECO_RTL_IHP := $(addprefix $(ECO_COPY)/,$(RTL_IHP))
 eco-copy: $(ECO_COPY)/design.json
 
 # The new cases come from the patched case generator and are not committed.
-ECO_CASES := steady_k1 steady_k2 steady_k4 heavy level_r2
+ECO_CASES := steady_k1 steady_k2 steady_k4 heavy level_r2 ceiling_r2 window_r2
 
 $(ECO_COPY)/design.json: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_copy.py
 	python3 scripts/eco_copy.py eco/$(ECO_NAME) $(ECO_COPY)

@@ -1287,7 +1287,7 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        access in the first cycle after it
    * - backpressure
      - traffic, deadline, deadline_r2; in release 1.4 also steady_k1,
-       steady_k2, steady_k4, heavy, level_r2
+       steady_k2, steady_k4, heavy, level_r2, ceiling_r2, window_r2
      - random and long trace stalls, dropped frames and their flags, frames
        with slack dropped at their deadline; the overflow flag of an R2 frame
        read back to back around the end of its slack, exact to one R2 sample.
@@ -1298,7 +1298,8 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        an R0 frame but the last; a sink that raises ``trace_ready`` only with
        ``trace_valid``, whose stream must equal that with ``trace_ready``
        high; three stalls in four, where every drop must carry its flag; and
-       a case that pins the hold level (see below)
+       cases that pin the hold level at 3 and at 15, and the first window
+       after a core reset (see below)
    * - tables
      - traffic
      - table access while the engine runs
@@ -1392,6 +1393,60 @@ needs one check of each kind. The testbench requires R0 frame 3 to send its
 first word within 8 cycles of the latency of R0 frame 2 after their due
 samples, and R0 frame 7 to send it 56 to 85 cycles later than R0 frame 6. The
 engine gives 0 and 65 cycles.
+
+The case ceiling_r2 checks the top of the level scale. It has the settings of
+load_r2 with the R1 phase at 392 (phases 4, 392 and 96), a gap of 200 extra
+cycles before R0 sample 4170, and ``trace_ready`` low two cycles in three from
+the start of the case. Every window counts 42 or 43 stalls and the longest run
+is two stalls, so w = 15, lambda = 15 and B = 2. The R0 frame carries S = 16
+(15 x 512/128 + 1) = 976 cycles and the R2 frame S(X) = 16 (15 x 128/128 + 1) =
+256. The first window raises the level at once, whatever the segment before
+left. As in level_r2, each R2 frame falls due about 40 samples into the passes
+of an R0 frame with half 1 free, and the R1 frame end is now 73 R1 samples
+ahead (T(1) = 1,752).
+
+At the check of R2 frame 0, R = 827 for R0 frame 3, so D = 827 + 976 + 77 =
+1,880, 128 cycles beyond T(1), and D stays 109 to 134 cycles beyond T(1)
+through the passes. F = 2,196 puts T(0) = 2,502 14 cycles below F + 320, so two
+frame ends count and the frame would be refused on that alone. It waits until
+the R0 unload has started. The gap lets R0 frame 7 run 200 cycles further
+before the check of R2 frame 1, so there D = 1,680 lies 72 cycles inside T(1),
+F = 1,996 leaves T(0) 186 cycles above F + 320, and the frame is admitted at
+once. Its load of 64 pairs holds the passes of R0 frame 7.
+
+At lambda = 11 the two allowances shrink to 720 and 192 cycles. D = 1,624 then
+lies 128 cycles inside T(1) at the first check of R2 frame 0, and F = 1,876
+leaves T(0) well above F + 320, so the frame is admitted at once and its load
+holds the passes of R0 frame 3. The R2 frame then keeps half 1 until its unload
+has followed that of R0 frame 3, and R1 frame 0, due at R0 sample 2439, finds
+no free half and is dropped. The testbench requires R0 frame 3 to send its
+first word within 8 cycles of the latency of R0 frame 2 after their due
+samples, and R0 frame 7 to send it 56 to 85 cycles later than R0 frame 2. R0
+frame 6 cannot serve as the reference, because the passes of R1 frame 1 hold
+it. The engine gives 0 and 66 cycles.
+
+The case window_r2 checks where the windows lie after a core reset, which the
+testbench applies just before the case. It has the settings of load_r2 with the
+phases 1028, 336 and 96, so R0 frame 0 falls due at sample 1539 and R2 frame 0
+at sample 2143, in the passes of R0 frame 1. ``trace_ready`` is high for the
+first 23 offered cycles, low for the next 41 and high from then on. The first
+window therefore closes on the 41st stall with n = 41 and a run of 41, and
+lambda = 15 and B = 41. The other 489 words of R0 frame 0 close seven more
+windows without a stall, and no other word is offered before the check, so
+lambda = 8 and B = 34 there. R0 frame 1 carries S = 16 (8 x 512/128 + 3) =
+560 cycles, and the R1 frame end is 59 R1 samples ahead (T(1) = 1,416). At the
+first check R = 827, D = 827 + 560 + 77 = 1,464 lies 48 cycles beyond T(1), and
+D stays 29 to 54 cycles beyond it through the passes. F = 1,700 and T(0) =
+2,502, so the frame waits until the R0 unload has started.
+
+Windows counted from one offered cycle earlier would close the first one on the
+40th stall, with n = 40 and w = 14. The last stall would fall into the second
+window and continue the run there, so B would reach 41 one window later. At the
+check lambda = 7 and B = 35, S = 16 (7 x 512/128 + 3) = 496, and D = 1,400
+lies 16 cycles inside T(1), so the frame is admitted at once and its load holds the
+passes of R0 frame 1. The testbench requires exactly 41 stalls in the case and
+R0 frame 1 to send its first word within 8 cycles of the latency of R0 frame 0
+after their due samples. The engine gives 0 cycles.
 
 Mutant proof
 ~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -226,6 +226,48 @@
+@@ -226,6 +226,66 @@
  STANDARD_WINDOWS = window_table(STANDARD)
  
  
@@ -46,15 +46,33 @@
 +             window_table([(hann, 512), (hamming, 512), (blackman, 128)]), 0)]
 +
 +
++# LEVEL CEILING AND FIRST WINDOW
++# ceiling_r2 has the settings of level_r2 with the R1 phase at 392 and a gap of 200 extra cycles, run with
++# trace_ready low two cycles in three (hold level 15). window_r2 starts R0 at phase 1028 after a core
++# reset, so that R0 frame 0 carries the first window and R2 frame 0 falls due in the passes of R0 frame 1.
++
++CEILING_SAMPLES = 4352
++WINDOW_SAMPLES = 3000
++LEVEL_CONFIG = [res_config(512, 0, 1), res_config(512, 4, 4), res_config(128, 0, 1)]
++LEVEL_WINDOWS = window_table([(hann, 512), (hamming, 512), (blackman, 128)])
++
++
++def level_ceiling():
++    return [("ceiling_r2", LEVEL_CONFIG, (4, 392, 96), tones_and_noise(126, CEILING_SAMPLES, QUARTER_SCALE, 120),
++             one_long_gap(CEILING_SAMPLES, 4170, 200), LEVEL_WINDOWS, 0),
++            ("window_r2", LEVEL_CONFIG, (1028, 336, 96), tones_and_noise(127, WINDOW_SAMPLES, QUARTER_SCALE, 120),
++             highest_rate(WINDOW_SAMPLES), LEVEL_WINDOWS, 0)]
++
++
  def cases():
      restart = [res_config(bins=4), res_config(bins=2), res_config(bins=1)]
      change = [res_config()] * 3
-@@ -289,7 +331,7 @@
+@@ -289,7 +349,7 @@
          ("deadline_r2", [res_config(512, 4, 4), DISABLED, res_config(256, 4, 2, AVERAGE)], (0, 176, 0),
           tones_and_noise(117, 9000, QUARTER_SCALE, 120), highest_rate(9000),
           window_table([(hann, 512), None, (hamming, 256)]), 3400),
 -    ]
-+    ] + steady_backpressure() + level_hold()
++    ] + steady_backpressure() + level_hold() + level_ceiling()
  
  
  # OUTPUT

@@ -1,12 +1,13 @@
 --- a/tb/spe_tb.sv
 +++ b/tb/spe_tb.sv
-@@ -42,6 +42,13 @@
+@@ -42,6 +42,14 @@
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_STALL = 2;
 +  localparam int READY_PATTERN = 3;         // low for ready_low_cycles of every ready_period cycles
 +  localparam int READY_FIFO = 4;            // a FIFO sink, high while not full
 +  localparam int READY_WITH_VALID = 5;      // trace_ready is trace_valid
++  localparam int READY_OFFERED = 6;         // low from offered cycle stall_start up to stall_stop
 +
 +  localparam int SINK_DEPTH = 16;
 +  localparam int STREAM_WORDS = 16384;      // trace words kept for a cycle-exact comparison
@@ -14,7 +15,7 @@
  
    // PORTS
    logic        clk;
-@@ -52,7 +59,7 @@
+@@ -52,7 +60,7 @@
    logic [31:0] in_data;
    wire         trace_valid;
    wire  [47:0] trace_data;
@@ -23,7 +24,7 @@
    logic        axi_awvalid;
    wire         axi_awready;
    logic [11:0] axi_awaddr;
-@@ -345,7 +352,7 @@
+@@ -345,7 +353,7 @@
      int words;
      logic [47:0] word;
      logic [4:0] exponent;
@@ -32,13 +33,15 @@
  
      for (int i = 0; i < 8; i++) begin
        case_config[slot * 8 + i] = 32'hffff_ffff;
-@@ -514,6 +521,13 @@
+@@ -514,6 +522,15 @@
  
    int   ready_mode;
    logic [31:0] ready_state;
 +  int   ready_low_cycles;
 +  int   ready_period;
 +  int   ready_count;
++  int   stall_start;
++  int   stall_stop;
 +  int   sink_level;
 +  int   offered_cycles;
 +  int   stalled_cycles;
@@ -46,7 +49,7 @@
    bit   trace_checks_on;
    bit   trace_loss_allowed;
    real  trace_quiet_from;
-@@ -548,6 +562,8 @@
+@@ -548,6 +565,8 @@
        end
      end
      words_received = 0;
@@ -55,7 +58,7 @@
      frame_zero_cycle = -1;
      match_active = 1'b1;
    endtask
-@@ -669,6 +685,37 @@
+@@ -669,6 +688,37 @@
      end
    endtask
  
@@ -93,7 +96,7 @@
    function automatic logic next_trace_ready();
      case (ready_mode)
        READY_RANDOM: begin
-@@ -676,6 +723,20 @@
+@@ -676,6 +726,21 @@
          return ready_state[7:6] != 2'b00;
        end
        READY_STALL: return 1'b0;
@@ -101,6 +104,7 @@
 +        ready_count = (ready_count + 1) % ready_period;
 +        return ready_count >= ready_low_cycles;
 +      end
++      READY_OFFERED: return offered_cycles < stall_start || offered_cycles >= stall_stop;
 +      READY_FIFO: begin
 +        ready_count = (ready_count + 1) % 4;
 +        if (ready_count != 0 && sink_level > 0) begin
@@ -114,7 +118,7 @@
        default: return 1'b1;
      endcase
    endfunction
-@@ -699,11 +760,18 @@
+@@ -699,11 +764,18 @@
          if (trace_valid && $realtime > trace_quiet_from && $realtime < trace_quiet_until) begin
            fail($sformatf("trace_valid high %0.3f ns after rst_n fell", $realtime - trace_quiet_from + 3.0 * clk_period_ns));
          end
@@ -133,7 +137,7 @@
            end
          end
        end
-@@ -711,9 +779,12 @@
+@@ -711,9 +783,12 @@
      last_trace_valid <= trace_valid;
      last_trace_ready <= trace_ready;
      last_trace_data <= trace_data;
@@ -147,7 +151,7 @@
    task automatic wait_traces(input string what);
      int waited;
      waited = 0;
-@@ -1931,6 +2002,320 @@
+@@ -1931,6 +2006,436 @@
      end
    endtask
  
@@ -465,10 +469,126 @@
 +    end
 +  endtask
 +
++  // Last R0 frame due by the due sample of R2 frame k, or -1 if there is none after R0 frame 0.
++  function automatic int r0_frame_before(input int slot, input int k);
++    int due;
++    int frame;
++    due = due_sample(slot, 2, k);
++    frame = 0;
++    while (frame + 1 < frame_total[slot][0] && due_sample(slot, 0, frame + 1) <= due) begin
++      frame++;
++    end
++    return (frame < 1 || due_sample(slot, 0, frame) > due) ? -1 : frame;
++  endfunction
++
++  function automatic int first_word_latency(input int slot, input int frame);
++    return frame_start_cycle[0][frame] - feed_cycle[fed_index_of(slot, due_sample(slot, 0, frame))];
++  endfunction
++
++  // trace_ready is low two cycles in three, so every window counts 42 or 43
++  // stalls, the hold level is 15 and a 512-point R0 frame at one bin per
++  // point carries an allowance of 968 cycles. R2 frame 0 finds the R0 frame's
++  // free time 101 to 126 cycles beyond the R1 frame end and waits for the R0
++  // unload. At level 11 it would be admitted at once, hold the passes and take
++  // the half that R1 frame 0 needs. The gap of 200 cycles brings R2 frame 1
++  // 80 cycles inside, so it is admitted at once. R1 frame 1 holds the passes
++  // of R0 frame 6, so both checks take R0 frame 2 as the reference.
++  task automatic run_level_ceiling(input string name);
++    int slot;
++    int frame;
++    int reference;
++    int held;
++    ready_period = 3;
++    ready_low_cycles = 2;
++    ready_count = 0;
++    ready_mode = READY_PATTERN;
++    start_segment(name, slot);
++    event_at = -1;
++    match_start(MATCH_EXACT, slot, slot);
++    start_feed(slot);
++    finish_traces(name);
++    ready_mode = READY_ALWAYS;
++    check_flags(4'h0, {name, ": STATUS at the end"});
++
++    if (points_of(slot, 2) != 128 || frame_total[slot][2] != 2 || r0_frame_before(slot, 0) < 1) begin
++      fail($sformatf("vectors: %s has %0d R2 frames of %0d points, not two of 128 in R0 passes", name,
++                     frame_total[slot][2], points_of(slot, 2)));
++      return;
++    end
++    reference = first_word_latency(slot, r0_frame_before(slot, 0) - 1);
++    for (int k = 0; k < 2; k++) begin
++      frame = r0_frame_before(slot, k);
++      if (frame < 1) begin
++        fail($sformatf("vectors: R2 frame %0d of %s falls due before the second R0 frame", k, name));
++        return;
++      end
++      held = first_word_latency(slot, frame) - reference;
++      $display("%s: R0 frame %0d sends its first word %0d cycles later than R0 frame %0d after its due sample", name,
++               frame, held, r0_frame_before(slot, 0) - 1);
++      if (k == 0 && (held < -8 || held > 8)) begin
++        fail($sformatf("%s: R0 frame %0d is held %0d cycles, R2 frame 0 must wait for its unload at level 15",
++                       name, frame, held));
++      end
++      if (k == 1 && (held < 56 || held > 85)) begin
++        fail($sformatf("%s: R0 frame %0d is held %0d cycles by the load of R2 frame 1, not 56 to 85", name, frame,
++                       held));
++      end
++    end
++  endtask
++
++  // The first window after a core reset holds 41 stalls, the last of them in
++  // its 64th offered cycle, so the level rises to 15 and falls by one in each
++  // of the seven windows left in the unload of R0 frame 0. At level 8 R2 frame
++  // 0 finds the free time of R0 frame 1 21 to 46 cycles beyond the R1 frame end
++  // and waits. A window that closes one offered cycle early counts 40 stalls,
++  // gives level 7 and admits the frame at once, so its load holds the passes.
++  task automatic run_reset_window(input string name);
++    int slot;
++    int frame;
++    int held;
++    write_register(ADDR_CONTROL, 32'h0);
++    wait_idle({name, ": stop before the core reset"});
++    @(posedge clk);
++    #(clk_period_ns / 4.0);
++    rst_n = 1'b0;
++    repeat (16) @(posedge clk);
++    #(clk_period_ns / 4.0);
++    rst_n = 1'b1;
++    repeat (4) @(posedge clk);
++
++    stall_start = 23;
++    stall_stop = 64;
++    ready_mode = READY_OFFERED;
++    start_segment(name, slot);
++    event_at = -1;
++    match_start(MATCH_EXACT, slot, slot);
++    start_feed(slot);
++    finish_traces(name);
++    ready_mode = READY_ALWAYS;
++    check_flags(4'h0, {name, ": STATUS at the end"});
++    if (stalled_cycles != stall_stop - stall_start) begin
++      fail($sformatf("%s: %0d stalls, not %0d in offered cycles %0d to %0d", name, stalled_cycles,
++                     stall_stop - stall_start, stall_start, stall_stop - 1));
++    end
++
++    frame = r0_frame_before(slot, 0);
++    if (points_of(slot, 2) != 128 || frame_total[slot][2] != 1 || frame != 1) begin
++      fail($sformatf("vectors: %s has %0d R2 frames of %0d points, not one of 128 in the passes of R0 frame 1", name,
++                     frame_total[slot][2], points_of(slot, 2)));
++      return;
++    end
++    held = first_word_latency(slot, 1) - first_word_latency(slot, 0);
++    $display("%s: R0 frame 1 sends its first word %0d cycles later than R0 frame 0 after its due sample", name, held);
++    if (held < -8 || held > 8) begin
++      fail($sformatf("%s: R0 frame 1 is held %0d cycles, R2 frame 0 must wait for its unload at level 8", name,
++                     held));
++    end
++  endtask
++
    // A low pulse on rst_n over a single clk edge, with the engine idle and ENABLE
    // set. Whether or not the core goes through its reset, the engine must start
    // anew with the settings of the case and no decimator history. The pulse
-@@ -1980,7 +2365,7 @@
+@@ -1980,7 +2485,7 @@
      cfg_rst_n = 1'b0;
      in_valid = 1'b0;
      in_data = 32'h0;
@@ -477,7 +597,7 @@
      axi_awvalid = 1'b0;
      axi_awaddr = 12'h0;
      axi_wvalid = 1'b0;
-@@ -2002,6 +2387,12 @@
+@@ -2002,6 +2507,12 @@
      mark_cycle = -1;
      match_active = 1'b0;
      ready_mode = READY_ALWAYS;
@@ -490,7 +610,7 @@
      trace_checks_on = 1'b0;
      trace_loss_allowed = 1'b0;
      trace_quiet_from = 1.0e12;
-@@ -2080,6 +2471,14 @@
+@@ -2080,6 +2591,16 @@
          run_backpressure();
          run_segment("deadline", 1'b1);
          run_slack_deadline("deadline_r2");
@@ -502,6 +622,8 @@
 +        run_fifo_sink();
 +        run_burst_backpressure("steady_k1");
 +        run_level_hold("level_r2");
++        run_level_ceiling("ceiling_r2");
++        run_reset_window("window_r2");
        end
        "tables":        run_tables();
        "config_change": run_config_change();
