@@ -428,6 +428,15 @@ allowance is on. Synthesis gates the detector's new registers with six new clock
 gates: four for the 27 bits loaded in offered cycles and two for the 11 bits
 loaded at the end of a window (its limit is 10 bits a gate).
 
+The ECO on the routed layout of release 1.3 is planned at no more than 1,900
+cells added and 300 removed, with no cell of that layout moved or resized. It
+adds the flip-flops and gates above with their leaf and feed buffers, the
+copied fan-in cones of the changed registers (about 1,500 cells) and the
+buffers of the repair, and sweeps the old logic of those registers (about 280
+cells). The frozen clock tree gets new leaves only, one to a quarter stage
+where the stages near the new registers allow it, because a new register on a
+leaf of the release would delay the registers already there.
+
 A 512-point frame is protected as long as the allowance is no shorter than
 the real stall time, that is while the backpressure measured before a check
 holds for the frames in flight. Frames with slack drop, with their overflow
@@ -1297,7 +1306,8 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        and backpressure that starts after an R0 grant, none of which may drop
        an R0 frame but the last; a sink that raises ``trace_ready`` only with
        ``trace_valid``, whose stream must equal that with ``trace_ready``
-       high; three stalls in four, where every drop must carry its flag; and
+       high; three stalls in four, where every drop must carry its flag;
+       bursts of 32 stalls in 256 cycles, spaced over several windows; and
        cases that pin the hold level at 3 and at 15, and the first window
        after a core reset (see below)
    * - tables
@@ -1393,6 +1403,23 @@ needs one check of each kind. The testbench requires R0 frame 3 to send its
 first word within 8 cycles of the latency of R0 frame 2 after their due
 samples, and R0 frame 7 to send it 56 to 85 cycles later than R0 frame 6. The
 engine gives 0 and 65 cycles.
+
+The segment of spaced bursts checks that the burst length holds a run over
+the windows that follow it. It runs steady_k1 with ``trace_ready`` low for 32
+cycles in every 256, the bursts starting at cycle 32 of the pattern, counted
+from the first sample. The 224 cycles between two bursts offer up to 224
+words, so a window with a burst of 32 stalls (n = 32, w = 8, b = 32) is
+followed by three or four windows with no stall. B then falls from 32 to 29 or
+28 before the next burst, so ceil(B/16) stays 2 and an R0 frame carries 32
+cycles of burst term on top of lambda U / 8. At this phase a burst falls at
+the end of an R0 unload, where it holds the last reads of the half for its
+whole length. The testbench requires that no R0 frame is dropped and that the
+overflow flags name exactly the resolutions with missing frames. The engine
+drops no frame.
+
+A burst length taken from the last window alone is 0 in the windows without a
+stall, so an R0 frame granted there lacks the 32 cycles, and that design drops
+one R0 frame in this segment.
 
 The case ceiling_r2 checks the top of the level scale. It has the settings of
 load_r2 with the R1 phase at 392 (phases 4, 392 and 96), a gap of 200 extra

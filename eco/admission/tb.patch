@@ -151,7 +151,7 @@
    task automatic wait_traces(input string what);
      int waited;
      waited = 0;
-@@ -1931,6 +2006,436 @@
+@@ -1931,6 +2006,457 @@
      end
    endtask
  
@@ -469,6 +469,27 @@
 +    end
 +  endtask
 +
++  // trace_ready is low for 32 cycles of every 256, so a burst of up to 32
++  // stalls closes one window and the next three or four windows see none. The
++  // burst length must hold the run over those windows and fall by one in each.
++  // Starting the bursts at cycle 32 of the pattern puts one at the end of an R0
++  // unload, where a burst length taken from the last window alone drops an R0
++  // frame.
++  task automatic run_spaced_bursts(input string name);
++    int slot;
++    ready_period = 256;
++    ready_low_cycles = 32;
++    ready_count = (2 * 256 - 32 - 1) % 256;
++    run_sink(name, {"spaced bursts ", name}, READY_PATTERN, slot);
++    if (stalled_cycles == 0) begin
++      fail($sformatf("spaced bursts %s: no stall in %0d offered cycles", name, offered_cycles));
++    end
++    if (dropped_frames[0] != 0) begin
++      fail($sformatf("spaced bursts %s: %0d R0 frames dropped with bursts of 32 stalls in 256 cycles", name,
++                     dropped_frames[0]));
++    end
++  endtask
++
 +  // Last R0 frame due by the due sample of R2 frame k, or -1 if there is none after R0 frame 0.
 +  function automatic int r0_frame_before(input int slot, input int k);
 +    int due;
@@ -588,7 +609,7 @@
    // A low pulse on rst_n over a single clk edge, with the engine idle and ENABLE
    // set. Whether or not the core goes through its reset, the engine must start
    // anew with the settings of the case and no decimator history. The pulse
-@@ -1980,7 +2485,7 @@
+@@ -1980,7 +2506,7 @@
      cfg_rst_n = 1'b0;
      in_valid = 1'b0;
      in_data = 32'h0;
@@ -597,7 +618,7 @@
      axi_awvalid = 1'b0;
      axi_awaddr = 12'h0;
      axi_wvalid = 1'b0;
-@@ -2002,6 +2507,12 @@
+@@ -2002,6 +2528,12 @@
      mark_cycle = -1;
      match_active = 1'b0;
      ready_mode = READY_ALWAYS;
@@ -610,7 +631,7 @@
      trace_checks_on = 1'b0;
      trace_loss_allowed = 1'b0;
      trace_quiet_from = 1.0e12;
-@@ -2080,6 +2591,16 @@
+@@ -2080,6 +2612,17 @@
          run_backpressure();
          run_segment("deadline", 1'b1);
          run_slack_deadline("deadline_r2");
@@ -622,6 +643,7 @@
 +        run_fifo_sink();
 +        run_burst_backpressure("steady_k1");
 +        run_level_hold("level_r2");
++        run_spaced_bursts("steady_k1");
 +        run_level_ceiling("ceiling_r2");
 +        run_reset_window("window_r2");
        end
