@@ -34,7 +34,6 @@ set routed_rounds 6             ;# rounds of repair on extracted wires, each rou
 set flop_columns 2              ;# registers of a new gate are set in this many columns at their centre
 set new_leaf_sinks 16           ;# flops on a new leaf buffer, within its 0.055 pF bound with the wire
 set new_leaf_reach 100.0        ;# half perimeter of a new leaf's flops, um
-set leaf_slew_bound 0.185       ;# worst sink slew at ss, scaled by the added load, up to which a leaf takes a new flop, ns
 
 # Worst slack of one corner and kind, read from the timer's report.
 proc worst_slack {kind corner} {
@@ -481,68 +480,11 @@ dict for {clock insts} $gate_registers {
 }
 
 # CLOCKS OF THE NEW CELLS
-# A new flop joins the clock net of the nearest register that shares its clock in the patched
-# netlist, on a leaf driver that has room. The quarter stages that feed the gates of a new gate's
-# domain, above any delay buffers of those gates, are its candidates; it takes one once it has its
-# place and its copies.
-
-# A leaf has room for a new flop while its load, with the flop's clock pin and the wire to its
-# nearest pin added, stays within the bound of its driver, and while its worst sink slew at ss, scaled
-# by that load, stays within leaf_slew_bound. Counting sinks alone put a flop on a full gate copy,
-# whose clock slew then broke the 0.23 ns limit. With the load bound alone, two new flops took a
-# scheduler leaf from 0.170 to 0.220 ns at ss (144 ps at tt, over the goal of 130 ps). At a bound
-# of 0.185 ns the worst leaf comes to 129 ps at tt. A bound of 0.175 ns put the new flops on other
-# leaves and left setup 0.3 ns worse.
-proc leaf_bound {driver} {
-  set master [[$driver getMaster] getName]
-  if {[regexp {__sdlclkp_(\d+)$} $master -> size]} {
-    return [lindex $::leaf_gate_loads [lsearch -exact {1 2 4} $size]]
-  }
-  switch -glob -- $master {
-    *__clkbuf_8 { return $::leaf_load }
-    *__clkbuf_4 { return $::small_leaf_load }
-    *__clkbuf_16 { return $::feed_load }
-  }
-  return 0.0
-}
-
-proc leaf_room {inst net} {
-  set sinks 0
-  set load 0.0
-  set xs {}
-  set ys {}
-  set driver ""
-  set nearest ""
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend xs $x
-    lappend ys $y
-    lassign [$inst getLocation] inst_x inst_y
-    set gap [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
-    if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    if {![$iterm isInputSignal]} continue
-    incr sinks
-    set lib_pin [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
-    set load [expr {$load + [get_property $lib_pin capacitance]}]
-  }
-  if {$driver eq "" || $sinks >= $::leaf_sinks} { return 0 }
-  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
-  if {[$net getWire] ne "NULL"} { set length [expr {max($length, [[$net getWire] getLength] / double($::dbu))}] }
-  set before [expr {$load + $length * $::clock_wire_capacitance}]
-  set clock_pin [lindex [get_lib_pins */[[$inst getMaster] getName]/CLK] 0]
-  set after [expr {$before + [get_property $clock_pin capacitance] + $nearest / double($::dbu) * $::clock_wire_capacitance}]
-  if {$after > [leaf_bound $driver]} { return 0 }
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {[llength $pin]} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
-  }
-  return [expr {$worst * $after / $before <= $::leaf_slew_bound}]
-}
+# A new flop on a leaf of the release would load it and delay every register there: two flops on
+# one scheduler leaf put its registers 0.1 ns later and cost the unchanged finish stage 0.27 ns of
+# its 0.52. So a new flop that no new gate drives gets a new leaf, beside the leaf of the nearest
+# register that shares its clock in the patched netlist. A new gate takes a quarter stage of its
+# domain once it has its place and its copies.
 
 proc nearest_twin {inst twins test} {
   global block
@@ -574,8 +516,6 @@ proc gated_twin {twin} {
   set driver [driver_of [[$twin findITerm CLK] getNet]]
   return [expr {$driver ne "" && [string match *__sdlclkp_* [[$driver getMaster] getName]] && ![string match *u_clock_gate* [$driver getName]]}]
 }
-
-proc free_twin {inst twin} { leaf_room $inst [[$twin findITerm CLK] getNet] }
 
 set gate_lines {}
 set gate_quarters [dict create]
@@ -618,12 +558,47 @@ foreach entry $new_flops {
     link [$inst findITerm CLK] [patch_net [lindex $clock 1]]
     continue
   }
-  set twin [nearest_twin $inst [lindex $clock 1] free_twin]
-  if {$twin eq ""} {
-    dict lappend homeless [lindex $clock 1] $inst
-  } else {
-    link [$inst findITerm CLK] [[$twin findITerm CLK] getNet]
+  dict lappend homeless [lindex $clock 1] $inst
+}
+
+# A new leaf on a quarter stage delays every leaf below it: seven new leaves on one stage put the
+# release's scheduler registers there 0.13 ns later and cost the unchanged admission stages most of
+# their slack. Each new leaf therefore takes the nearest quarter stage of its domain that has no new
+# leaf yet, within new_leaf_feed_reach; when all those have one, the nearest that carries the fewest. The
+# release's quarter stages are near their bounds on estimated wires already, so the bound is not
+# applied again; the sign-off's slew checks judge the result. A leaf fed from 500 um away had a
+# slow input edge and put 153 ps at tt on its registers.
+set new_leaf_feed_reach 400.0 ;# um from a quarter stage to a new leaf
+set gate_stage_penalty 100.0   ;# um of wire that one more new load on a stage is worth, for a new gate
+set quarter_taken [dict create]
+proc free_quarter {near x y {penalty ""}} {
+  global block dbu
+  if {![regexp {^(.*_quarter)_} [$near getName] -> prefix]} { return $near }
+  set inverters [list $::tree_inverter $::small_inverter $::smallest_inverter]
+  set ranked {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match "${prefix}_*" $name]} continue
+    set stage [driver_of $net]
+    if {$stage eq "" || [lsearch -exact $inverters [[$stage getMaster] getName]] < 0} continue
+    lassign [$stage getLocation] stage_x stage_y
+    lappend ranked [list [expr {abs($stage_x / double($dbu) - $x) + abs($stage_y / double($dbu) - $y)}] $net]
   }
+  if {![llength $ranked]} { error "admission: no quarter stage for a new leaf near $x $y" }
+  set best ""
+  foreach entry [lsort -real -index 0 $ranked] {
+    lassign $entry gap candidate
+    set count [expr {[dict exists $::quarter_taken [$candidate getName]] ? [dict get $::quarter_taken [$candidate getName]] : 0}]
+    if {$penalty eq ""} {
+      set rank [expr {($gap > $::new_leaf_feed_reach ? 1000 : 0) + $count}]
+    } else {
+      set rank [expr {$gap + $penalty * $count}]
+    }
+    if {$best eq "" || $rank < [lindex $best 0]} { set best [list $rank $candidate] }
+  }
+  set net [lindex $best 1]
+  dict incr ::quarter_taken [$net getName]
+  return $net
 }
 
 # NEW LEAVES
@@ -631,6 +606,9 @@ foreach entry $new_flops {
 # each beside the nearest leaf of their twins and fed as that leaf is: from the stage above a leaf
 # buffer, or from the gate itself where the twins are gated. The scheduler's held estimates and
 # unloads brought 93 such flops, which the full leaves round them could not take.
+# A new leaf hangs on a stage that already drives its own leaves, so its input edge is slower than
+# theirs: the larger buffer restores the edge at its registers (153 ps at tt with a clkbuf_8).
+set new_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set new_leaves {}
 set leaf_lines {}
 dict for {twins insts} $homeless {
@@ -647,10 +625,10 @@ dict for {twins insts} $homeless {
     if {[string match *__sdlclkp_* [[$driver getMaster] getName]]} {
       set feed $twin_net
     } else {
-      set feed [[single_input $driver] getNet]
+      set feed [free_quarter [[single_input $driver] getNet] $x $y]
     }
     set name "admission_leaf_[llength $new_leaves]"
-    set leaf [new_inst $leaf_buffer $name]
+    set leaf [new_inst $new_leaf_buffer $name]
     dict set new_set $name 1
     link [$leaf findITerm A] $feed
     set output [odb::dbNet_create $block "${name}_out"]
@@ -810,10 +788,17 @@ foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
   }
   if {$chosen eq ""} { error "admission: no quarter stage with room for [$inst getName]" }
   lassign $chosen gap net twin_gate
+  # Each gate takes the quarter stage nearest to it, counting gate_stage_penalty um more for every
+  # new load that a stage already has: fed from its twins' stage up to 400 um away, a gate passed a
+  # slow edge to its registers (135 ps at tt, over the goal of 130), and a buffer before the gate put
+  # its registers 0.3 ns behind the others (skew 0.71 ns at ss).
+  lassign [$inst getLocation] gate_x gate_y
+  set net [free_quarter $net [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] $gate_stage_penalty]
   link [$inst findITerm CLK] $net
   link [$inst findITerm SCE] [[$twin_gate findITerm SCE] getNet]
+  lassign [[driver_of $net] getLocation] stage_x stage_y
   lappend gate_loads [format "admission: %s clocked by %s, %.0f um away, beside %s" [$inst getName] [[driver_of $net] getName] \
-    [expr {$gap / double($dbu)}] [$twin_gate getName]]
+    [expr {(abs($stage_x - $gate_x) + abs($stage_y - $gate_y)) / double($dbu)}] [$twin_gate getName]]
 }
 
 # SCAN CHAINS OF THE NEW FLOPS
@@ -915,6 +900,8 @@ read_spef $::env(ADMISSION_SPEF)
 report_slacks "edit, on global routes"
 
 # REPAIR
+set design_slew_limit 0.75    ;# the constraints' transition limit on every net, ns
+
 # Only the new cells may change or get buffers: every other cell, and every net that the edit left
 # alone, is kept from the repair. The repairs shift neighbours to make room unless these are locked,
 # so every cell but the new ones is locked through the repairs and the legalization after them.
@@ -939,10 +926,14 @@ proc repair_limits {{old_misses 0}} {
   # beside it) frees that net and its driver too. Freed in the earlier passes, these nets cost the
   # routed repair its first round, and 0.3 ns of setup.
   set text ""
+  # The sign-off extracts more capacitance than these rules, so the misses are sought at the
+  # repair's own margin below the design limit.
   if {$old_misses} {
+    set_max_transition [expr {$::design_slew_limit * (100 - $slew_margin) / 100.0}] [current_design]
     utl::teeStringBegin
     report_check_types -max_slew -violators
     set text [utl::teeStringEnd]
+    set_max_transition $::design_slew_limit [current_design]
   }
   foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\d+\.\d+\s+\d+\.\d+\s+-\d+\.\d+ \(VIOLATED\)} $text] {
     set pin [get_pins -quiet $pin_name]

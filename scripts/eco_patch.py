@@ -488,6 +488,7 @@ def frozen(args):
     flops = re.findall(r"^admission: (\S+) into chain \d+ after ", log, re.M)
     gates = re.findall(r"^admission: (\S+) \(sdlclkp_\d+\) drives ", log, re.M)
     leaves = re.findall(r"^admission: (\S+) leaf for \d+ flops on ", log, re.M)
+    feeds = re.findall(r"^admission: (\S+) feeds \S+ from ", log, re.M)
     removed = re.findall(r"^admission: removed register (\S+)$", log, re.M)
     swept = re.findall(r"^admission: swept (\S+) \(", log, re.M)
     if len(flops) != int(summary.group(1)):
@@ -508,8 +509,8 @@ def frozen(args):
         return lines
 
     lines = ["except = ["]
-    lines += block("flip-flops that the ECO adds, their clock gates and gate copies, and their new leaf buffers",
-                   names(flops) + sorted(set(gates)) + leaves, 3)
+    lines += block("flip-flops that the ECO adds, their clock gates and gate copies, the buffers that feed the gates, "
+                   "and their new leaf buffers", names(flops) + sorted(set(gates)) + feeds + leaves, 3)
     if removed:
         lines += block("registers that the ECO removes", names(removed), 3)
     lines += block("logic of the old next-state functions, swept once the changed registers left it", names(swept), 6)
