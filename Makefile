@@ -128,11 +128,14 @@ signoff/spe_sources.toml: $(FLOW_DIR)/3_place.def scripts/power_sources.tcl
 
 # LAYOUT PICTURE
 # OpenROAD draws standard cells only from about 2 um a pixel, so the picture is drawn there and scaled down.
+# The picture is of release 1.4, the admission ECO's layout, with the cells that it added marked.
 image: doc/layout.png
-doc/layout.png: $(FLOW_DIR)/7_eco.def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/layout_full.png IMAGE_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
+doc/layout.png: build/eco/flow/8_admission.def $(FLOW_DIR)/7_eco.def flow/image.tcl scripts/eco_map.py
+	IMAGE_DEF=$< IMAGE_FILE=build/eco/flow/layout_full.png IMAGE_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/image.tcl
-	convert $(FLOW_DIR)/layout_full.png -resize 900x -colors 64 $@
+	python3 scripts/eco_map.py $(FLOW_DIR)/7_eco.def $< $$(identify -format '%w %h' build/eco/flow/layout_full.png) 2 \
+	  build/eco/flow/layout_marks.mvg
+	convert build/eco/flow/layout_full.png -draw "$$(cat build/eco/flow/layout_marks.mvg)" -resize 900x -colors 64 $@
 
 # CONGESTION MAP
 # The overflowing global routing tiles of the routed run, drawn over the die and macro outlines.
@@ -181,13 +184,13 @@ mutant-proof:
 	python3 scripts/mutant_proof/run.py --controls --out $(abspath $(MUTANT_PROOF_DIR)) $(if $(MUTANT_PROOF_ROOT),--root $(MUTANT_PROOF_ROOT))
 
 # SIGN-OFF OF THE LAYOUT
-# Release 1.4 is the admission ECO on the layout of release 1.3. Both layouts are built, and both
-# sign-off runs go side by side, seven threads each; then the project's own checks and the clock script
-# run on the ECO's layout. Every step runs even if one before it fails.
+# Release 1.4 is the admission ECO on the layout of release 1.3. Both layouts are built; the two
+# sign-off runs (six threads each) and the project's own checks on the ECO's layout (three) go side by
+# side, then the clock script runs on the ECO's layout. Every step runs even if one before it fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS ?= 7
+SIGNOFF_THREADS ?= 6
 signoff: route
 	$(MAKE) --no-print-directory eco-copy
 	$(MAKE) --no-print-directory admission admission-gds
@@ -196,11 +199,13 @@ signoff: route
 	  > build/signoff/full.log 2>&1 & start=$$!; \
 	signoff run signoff/spe_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco \
 	  > build/signoff/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco-own-checks CHECK_THREADS=3 > build/signoff/own_checks.log 2>&1 & own=$$!; \
 	wait $$start || status=1; \
 	wait $$eco || status=1; \
+	wait $$own || status=1; \
 	grep -vE '^ +(pass|note)' build/signoff/full.log; \
 	grep -vE '^ +(pass|note)' build/signoff/eco.log; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	grep -E '^own-checks|passed, .* failed' build/signoff/own_checks.log; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DEF=$(ADMISSION_DEF) || status=1; \
 	test $$status -eq 0
 
@@ -314,7 +319,7 @@ ECO_SOURCES := $(shell find rtl tb tests model -type f) design.json
 ECO_RTL := $(addprefix $(ECO_COPY)/,$(RTL_SKY130))
 ECO_RTL_IHP := $(addprefix $(ECO_COPY)/,$(RTL_IHP))
 
-.PHONY: eco-copy eco-function eco-trace-compare
+.PHONY: eco-copy eco-function eco-trace-compare eco-schedule
 eco-copy: $(ECO_COPY)/design.json
 
 # The new cases come from the patched case generator and are not committed.
@@ -333,6 +338,12 @@ eco-function: eco-copy
 eco-trace-compare: eco-copy
 	python3 scripts/eco_trace_compare.py --before design.json --after $(ECO_COPY)/design.json --bench tb/spe_tb.sv \
 	  --monitor eco/$(ECO_NAME)/trace_monitor.sv --models $(TB_MODELS) --out build/eco/trace_compare --threads 4
+
+# SCHEDULE MODEL WITH BACKPRESSURE
+# The patched schedule model writes its results with trace_ready patterns (doc/schedule_backpressure.rst).
+# It exits 1 while some run does not repeat within its limit, and the document names those runs.
+eco-schedule: eco-copy
+	python3 $(ECO_COPY)/model/schedule_model.py --processes 4 --backpressure doc/schedule_backpressure.rst
 
 include tools/eco_checks.mk
 

@@ -433,9 +433,12 @@ cells added and 300 removed, with no cell of that layout moved or resized. It
 adds the flip-flops and gates above with their leaf and feed buffers, the
 copied fan-in cones of the changed registers (about 1,500 cells) and the
 buffers of the repair, and sweeps the old logic of those registers (about 280
-cells). The frozen clock tree gets new leaves only, one to a quarter stage
-where the stages near the new registers allow it, because a new register on a
-leaf of the release would delay the registers already there.
+cells). The clock tree of release 1.3 stays as it is and only gains sinks: a
+new register on a leaf of the release would delay the registers already there,
+so the new registers that no new gate drives get new leaves (``clkbuf_16``,
+for a sharp edge on a stage that already drives its own leaves), one to a
+quarter stage within 400 um where the stages allow it, and each new gate hangs
+on the quarter stage nearest to it.
 
 A 512-point frame is protected as long as the allowance is no shorter than
 the real stall time, that is while the backpressure measured before a check
