@@ -187,15 +187,15 @@ mutant-proof:
 # Release 1.4 is the admission ECO on the layout of release 1.3. Both layouts are built; the two
 # sign-off runs (six threads each) and the project's own checks on the ECO's layout (three) go side by
 # side, then the clock script runs on the ECO's layout. Every step runs even if one before it fails.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and --release applies the
-# release bars.
+# SIGNOFF_FLAGS=--record writes the ECO's figures to runs/signoff.csv (the start's were recorded by its
+# own release, and two runs must not write the file at once), and --release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 6
 signoff: route
 	$(MAKE) --no-print-directory eco-copy
 	$(MAKE) --no-print-directory admission admission-gds
 	@status=0; mkdir -p build/signoff; \
-	signoff run signoff/spe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full \
+	signoff run signoff/spe.toml -j $(SIGNOFF_THREADS) $(filter-out --record,$(SIGNOFF_FLAGS)) --out build/signoff/full \
 	  > build/signoff/full.log 2>&1 & start=$$!; \
 	signoff run signoff/spe_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco \
 	  > build/signoff/eco.log 2>&1 & eco=$$!; \
