@@ -12,7 +12,7 @@ ADMISSION_START_SPEF ?= $(FLOW_DIR)/7_eco.spef
 ADMISSION_RTL = $(shell test -f $(ADMISSION_COPY)/design.json && \
   python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ADMISSION_COPY)/design.json)
 ADMISSION_LIBS := $(SKY130_LIB) $(SKY130_SRAM_LIBS)
-ADMISSION_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/clock_cells.tcl flow/admission.tcl
+ADMISSION_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/clock_cells.tcl flow/admission.tcl flow/admission_checks.tcl
 # The router's own commands of the stage (estimates on the extraction rules, effort, its loop of repair
 # on extracted wires) are hooks that flow/admission.tcl calls by name.
 ADMISSION_HOOKS := tools/admission_hooks.tcl
