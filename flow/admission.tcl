@@ -1,5 +1,6 @@
 set stage_db $::env(ADMISSION_START)
 source flow/load.tcl
+source flow/admission_checks.tcl
 set threads 4
 set_thread_count $threads
 set ::clock_tree_built 1
@@ -1090,6 +1091,7 @@ global_connect
 # CHECKS
 check_placement
 check_supplies
+check_drivers $block
 set channel [open $out_dir/admission_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel

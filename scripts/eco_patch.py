@@ -252,13 +252,22 @@ class Patch:
             elif source[1] in self.patched.gates:
                 fail(f"the gated clock of {source[1]} reaches data logic")
             elif self.patched.cell_of(source[1]) == TIE_CELL:
-                pass
+                fail(f"net {net} is a constant: its loads take a tie cell each (sink_net), not a shared net")
             else:
                 self.copy(source[1])
         return self.nets[net]
 
-    # Cells of the cone are copied once; a tie cell is copied for every input that it feeds, as in the
-    # release, so that each constant input has a tie beside it.
+    # The net for one input pin: a constant gets a tie cell of its own, as in the release, so that each
+    # constant input has a tie beside it; any other net is the copy of the patched net.
+    def sink_net(self, net):
+        source = self.patched.driver.get(net)
+        if source and source[0] == "cell" and self.patched.cell_of(source[1]) == TIE_CELL:
+            tie_net = f"admission_tie_net_{len(self.ties)}"
+            self.ties.append((f"admission_tie_{len(self.ties)}", source[2], tie_net))
+            return tie_net
+        return self.patch_net(net)
+
+    # Cells of the cone are copied once; a tie cell is copied for every input that it feeds.
     def copy(self, name):
         if name in self.copied:
             return
@@ -266,14 +275,7 @@ class Patch:
         self.copied[name] = None
         connections = []
         for pin, bits in pins.items():
-            net = self.patched.net(bits[0])
-            source = self.patched.driver.get(net)
-            if source and source[0] == "cell" and self.patched.cell_of(source[1]) == TIE_CELL:
-                tie_net = f"admission_tie_net_{len(self.ties)}"
-                self.ties.append((f"admission_tie_{len(self.ties)}", source[2], tie_net))
-                connections += [pin, tie_net]
-            else:
-                connections += [pin, self.patch_net(net)]
+            connections += [pin, self.sink_net(self.patched.net(bits[0]))]
         self.count += 1
         self.copied[name] = (f"admission_cell_{self.count}", cell, connections)
 
@@ -380,23 +382,23 @@ def plan(args):
 
     gate_lines = []
     for index, (gate, (members, upper, root)) in enumerate(sorted(new_gates.items())):
-        gate_lines.append((gate, f"admission_gate_{index}", patch.patch_net(patched.pin_net(gate, "GATE")),
+        gate_lines.append((gate, f"admission_gate_{index}", patch.sink_net(patched.pin_net(gate, "GATE")),
                            gate_net[gate], twins((upper, root), True)))
     for line in register_lines:
-        line[2] = patch.patch_net(patched.pin_net(line[0], "D"))
+        line[2] = patch.sink_net(patched.pin_net(line[0], "D"))
 
     sinks = []
     for register in data_changed:
-        sinks.append(("register", register, "D", patch.patch_net(patched.pin_net(register, "D"))))
+        sinks.append(("register", register, "D", patch.sink_net(patched.pin_net(register, "D"))))
     for key in macro_changed:
         macro, pin = key.split("/", 1)
         cell, pins = patched.netlist.instances[macro]
         base = pin.split("[")[0]
         bits = pins[base]
         index = 0 if "[" not in pin else len(bits) - 1 - int(pin.split("[")[1].rstrip("]"))
-        sinks.append(("macro", macro, pin, patch.patch_net(patched.net(bits[index]))))
+        sinks.append(("macro", macro, pin, patch.sink_net(patched.net(bits[index]))))
     for bit in output_changed:
-        sinks.append(("output", bit, "", patch.patch_net(patched.net(bit))))
+        sinks.append(("output", bit, "", patch.sink_net(patched.net(bit))))
     for register in enable_changed:
         gates, _ = patched.clock_path(register)
         sinks.append(("clock", register, "CLK", gate_net[gates[0]]))
