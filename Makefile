@@ -38,7 +38,7 @@ SRAM_LIBS := $(foreach view,$(SRAM_VIEWS),$(LIB_DIR)/$(view).lib)
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lef)
 
-.PHONY: all synth synth-ihp counts floorplan place cts eco route equiv early check clock-check image congestion sources
+.PHONY: all synth synth-ihp counts floorplan place cts eco route equiv early check clock-check clock-loads image congestion sources
 .PHONY: design function signoff signoff-quick handoff ci clean paths clock-map mutant-proof
 all: place equiv synth-ihp
 
@@ -101,6 +101,25 @@ clock-check: $(CLOCK_DEF)
 	    openroad -exit -no_init scripts/clock_check.tcl > $(FLOW_DIR)/clocks/$$corner.log 2>&1 || failed=1; \
 	  grep -E '^clocks:|^Error' $(FLOW_DIR)/clocks/$$corner.log; \
 	done; test $$failed -eq 0
+
+# CLOCK LOADS
+# On the sign-off's parasitics at ss, for the start of the ECO and for its layout: the routed load and
+# slew of the three stages that the tree builder's last check listed over their bound, and every clock
+# net against the clock path limit, which the sign-off's timer does not hold clock pins to. A report:
+# nets over the limit are listed, not failed; a missing file or a failed run fails.
+CLOCK_LOADS_STAGES := clock_trunk_clk_1 clock_tree_clk_free_quarter_3_copy_6_copy_1 clock_tree_clk_free_feed_0_copy_4_copy_1
+CLOCK_LOADS_RUNS := start:$(FLOW_DIR)/7_eco.def:build/signoff/full eco:$(ADMISSION_DEF):build/signoff/eco
+
+clock-loads:
+	@for job in $(CLOCK_LOADS_RUNS); do \
+	  name=$${job%%:*}; rest=$${job#*:}; def=$${rest%%:*}; run=$${rest#*:}; \
+	  spef=$$run/parasitics/ss_100C_1v60.spef; log=build/signoff/clock_loads_$$name.log; \
+	  test -f $$spef -a -f $$def || { echo "clock-loads: no $$spef or $$def"; exit 1; }; \
+	  LOADS_ALL_NETS=1 LOADS_DEF=$$def LOADS_SPEF=$$spef LOADS_CTS_LOG=$(FLOW_DIR)/cts.log \
+	    LOADS_STAGES="$(CLOCK_LOADS_STAGES)" openroad -exit -no_init scripts/clock_stage_loads.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	  echo "clock-loads: $$name ($$def)"; sed -n '/^stage /,$$p' $$log | grep -v '^\[WARNING'; \
+	done
 
 # GDS
 # KLayout finds the LEF files through the technology file, so a copy names them by their full paths.
@@ -207,6 +226,7 @@ signoff: route
 	grep -vE '^ +(pass|note)' build/signoff/eco.log; \
 	grep -E '^own-checks|passed, .* failed' build/signoff/own_checks.log; \
 	$(MAKE) --no-print-directory clock-check CLOCK_DEF=$(ADMISSION_DEF) || status=1; \
+	$(MAKE) --no-print-directory clock-loads || status=1; \
 	test $$status -eq 0
 
 # Slack, limits and clocks only, for comparing layouts.

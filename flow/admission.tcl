@@ -35,6 +35,7 @@ set routed_rounds 6             ;# rounds of repair on extracted wires, each rou
 set flop_columns 2              ;# registers of a new gate are set in this many columns at their centre
 set new_leaf_sinks 16           ;# flops on a new leaf buffer, within its 0.055 pF bound with the wire
 set new_leaf_reach 100.0        ;# half perimeter of a new leaf's flops, um
+set new_leaf_load 0.110         ;# clkbuf_16 load bound at ss (as a first feed stage), pF
 
 # Worst slack of one corner and kind, read from the timer's report.
 proc worst_slack {kind corner} {
@@ -562,149 +563,91 @@ foreach entry $new_flops {
   dict lappend homeless [lindex $clock 1] $inst
 }
 
-# A new leaf on a quarter stage delays every leaf below it: seven new leaves on one stage put the
+# A new load on a quarter stage delays every leaf below it: seven new leaves on one stage put the
 # release's scheduler registers there 0.13 ns later and cost the unchanged admission stages most of
-# their slack. Each new leaf therefore takes the nearest quarter stage of its domain that has no new
-# leaf yet, within new_leaf_feed_reach; when all those have one, the nearest that carries the fewest. The
-# release's quarter stages are near their bounds on estimated wires already, so the bound is not
-# applied again; the sign-off's slew checks judge the result. A leaf fed from 500 um away had a
-# slow input edge and put 153 ps at tt on its registers.
-set new_leaf_feed_reach 400.0 ;# um from a quarter stage to a new leaf
-set gate_stage_penalty 100.0   ;# um of wire that one more new load on a stage is worth, for a new gate
+# their slack. The release's quarter stages are also near their bounds: new leaves fed over up to
+# 400 um from the stage nearest to them put ten quarter stages over their bounds on routed wires and
+# 0.48 ns of slew on one (a clkinv_4 stage driving 0.145 pF for its 0.045), and leaves set at their
+# flops 50 to 150 um from the nearest pin of their stage still added 0.09 pF of routed wire to one
+# stage. The timer of the sign-off holds clock pins to the design limit only, so nothing else stops
+# that. A new load therefore adds its pin and the wire from the nearest pin of the stage's net; a new
+# leaf buffer is set beside that pin and drives the wire to its flops itself, and a new gate, which
+# stays by its registers, adds the wire. Each takes the quarter stage of its domain with the shortest
+# such wire, counting new_load_penalty pF more for every new load that the stage has taken already,
+# among the stages whose load stays within the bound of the stage's cell with every new load added,
+# and for a leaf among those where the leaf's own load stays within new_leaf_load, each new load counted
+# at new_load_routed times its estimate. A stage's load is
+# its routed load in the release's parasitics, pins included: the tree builder's estimate (pins and
+# half perimeter) read 10 to 40% under the sign-off's routed loads of these stages, and a stage chosen
+# by it went from 0.137 to 0.247 ns of slew. The stage stops when no stage has room.
+set new_load_penalty 0.010 ;# pF that one more new load on a stage is worth
+# On the sign-off's parasitics, the stages' loads rose by 1.1 to 2.5 times the estimate of their new
+# loads (pin and wire from the nearest pin) once the router had routed them again: a stage with two
+# new leaves and two new gates went from 0.122 to 0.231 pF for an estimate of 0.043 pF. The estimate
+# is taken at this factor against a stage's room.
+set new_load_routed 2.5
 set quarter_taken [dict create]
-proc free_quarter {near x y {penalty ""}} {
-  global block dbu
-  if {![regexp {^(.*_quarter)_} [$near getName] -> prefix]} { return $near }
-  set inverters [list $::tree_inverter $::small_inverter $::smallest_inverter]
-  set ranked {}
+set quarter_added [dict create]
+set quarter_base [dict create]
+# The nearest pin of a net to a point: its distance in um and its place.
+proc nearest_pin {net x y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    set gap [expr {abs($px - $x) + abs($py - $y)}]
+    if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $px $py] }
+  }
+  return $nearest
+}
+# Returns the stage's net and the place of its nearest pin. With a leaf load, the new load is a leaf
+# buffer beside that pin, which drives the wire; without, the stage drives it.
+proc roomy_quarter {near x y pin_cap {leaf_load ""}} {
+  global block
+  if {![regexp {^(.*_quarter)_} [$near getName] -> prefix]} { error "admission: [$near getName] is no quarter stage" }
+  set best ""
   foreach net [$block getNets] {
     set name [$net getName]
     if {![string match "${prefix}_*" $name]} continue
     set stage [driver_of $net]
-    if {$stage eq "" || [lsearch -exact $inverters [[$stage getMaster] getName]] < 0} continue
-    lassign [$stage getLocation] stage_x stage_y
-    lappend ranked [list [expr {abs($stage_x / double($dbu) - $x) + abs($stage_y / double($dbu) - $y)}] $net]
-  }
-  if {![llength $ranked]} { error "admission: no quarter stage for a new leaf near $x $y" }
-  set best ""
-  foreach entry [lsort -real -index 0 $ranked] {
-    lassign $entry gap candidate
-    set count [expr {[dict exists $::quarter_taken [$candidate getName]] ? [dict get $::quarter_taken [$candidate getName]] : 0}]
-    if {$penalty eq ""} {
-      set rank [expr {($gap > $::new_leaf_feed_reach ? 1000 : 0) + $count}]
-    } else {
-      set rank [expr {$gap + $penalty * $count}]
+    if {$stage eq "" || ![dict exists $::stage_bounds [[$stage getMaster] getName]]} continue
+    set bound [dict get $::stage_bounds [[$stage getMaster] getName]]
+    if {![dict exists $::quarter_base $name]} {
+      dict set ::quarter_base $name [expr {[[get_nets $name] capacitance $::scene max] * 1e12}]
     }
-    if {$best eq "" || $rank < [lindex $best 0]} { set best [list $rank $candidate] }
+    set before [expr {[dict get $::quarter_base $name] + ([dict exists $::quarter_added $name] ? [dict get $::quarter_added $name] : 0.0)}]
+    lassign [nearest_pin $net $x $y] gap px py
+    set wire [expr {$gap * $::clock_wire_capacitance}]
+    if {$leaf_load eq ""} {
+      set added [expr {$pin_cap + $wire}]
+    } else {
+      set added $pin_cap
+      if {$leaf_load + $wire > $::new_leaf_load} continue
+    }
+    set added [expr {$::new_load_routed * $added}]
+    if {$before + $added > $bound} continue
+    set count [expr {[dict exists $::quarter_taken $name] ? [dict get $::quarter_taken $name] : 0}]
+    set rank [expr {$wire + $::new_load_penalty * $count}]
+    if {$best eq "" || $rank < [lindex $best 0]} { set best [list $rank $net $added $before $bound $px $py $wire] }
   }
-  set net [lindex $best 1]
+  if {$best eq ""} { error [format "admission: no quarter stage of %s has room for a new load at %.0f %.0f" $prefix $x $y] }
+  lassign $best rank net added before bound px py wire
   dict incr ::quarter_taken [$net getName]
-  return $net
+  dict set ::quarter_added [$net getName] [expr {$before + $added - [dict get $::quarter_base [$net getName]]}]
+  lappend ::quarter_lines [format "admission: %s takes %.4f pF, %.4f to %.4f pF of its %.3f, %.4f pF of wire %s" \
+    [[driver_of $net] getName] $added $before [expr {$before + $added}] $bound $wire \
+    [expr {$leaf_load eq "" ? "on the stage" : "on the new leaf"}]]
+  return [list $net $px $py]
 }
-
-# NEW LEAVES
-# Flops that find no leaf with room get leaf buffers of their own, in groups within the leaf bound,
-# each beside the nearest leaf of their twins and fed as that leaf is: from the stage above a leaf
-# buffer, or from the gate itself where the twins are gated. The scheduler's held estimates and
-# unloads brought 93 such flops, which the full leaves round them could not take.
-# A new leaf hangs on a stage that already drives its own leaves, so its input edge is slower than
-# theirs: the larger buffer restores the edge at its registers (153 ps at tt with a clkbuf_8).
-set new_leaf_buffer sky130_fd_sc_hd__clkbuf_16
-set new_leaves {}
-set leaf_lines {}
-dict for {twins insts} $homeless {
-  set points [lmap inst $insts {
-    lassign [$inst getLocation] x y
-    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst
-  }]
-  foreach group [clusters $points $new_leaf_sinks $new_leaf_reach] {
-    lassign [centre_of $group] x y
-    set first [lindex $group 0 2]
-    set twin [nearest_twin $first $twins {apply {{inst twin} { return 1 }}}]
-    set twin_net [[$twin findITerm CLK] getNet]
-    set driver [driver_of $twin_net]
-    if {[string match *__sdlclkp_* [[$driver getMaster] getName]]} {
-      set feed $twin_net
-    } else {
-      set feed [free_quarter [[single_input $driver] getNet] $x $y]
-    }
-    set name "admission_leaf_[llength $new_leaves]"
-    set leaf [new_inst $new_leaf_buffer $name]
-    dict set new_set $name 1
-    link [$leaf findITerm A] $feed
-    set output [odb::dbNet_create $block "${name}_out"]
-    $output setSigType CLOCK
-    link [$leaf findITerm X] $output
-    foreach point $group { link [[lindex $point 2] findITerm CLK] $output }
-    lassign [free_point $x $y] x y
-    $leaf setLocation [micron [expr {$x - [[$leaf getMaster] getWidth] / 2.0 / $dbu}]] [micron $y]
-    $leaf setPlacementStatus PLACED
-    lappend new_leaves $leaf
-    lassign [clock_load $output] load length
-    lappend leaf_lines [format "admission: %s leaf for %d flops on %s, %.3f pF over %.0f um, beside %s" $name [llength $group] \
-      [$feed getName] $load $length [[driver_of $twin_net] getName]]
-  }
-}
-
-# REMOVED REGISTERS
-# The chain closes over a removed flop before it goes.
-foreach name $eco_removed {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "admission: removed register $name is not in the layout" }
-  set scan_net [[scan_input $inst] getNet]
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { link $iterm $scan_net }
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend old_nets [[$iterm getNet] getName] }
-  }
-  puts "admission: removed register $name"
-  odb::dbInst_destroy $inst
-}
-
-# SWEEP
-# A net that drives nothing goes, with its driver once none of the driver's outputs drives anything,
-# and so on up the old cone. Registers, latches and macros stay.
-set removed_cells {}
-set queue $old_nets
-while {[llength $queue]} {
-  set net [$block findNet [lindex $queue 0]]
-  set queue [lrange $queue 1 end]
-  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
-  set driver ""
-  set loaded 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { set loaded 1 }
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$loaded} continue
-  if {$driver ne "" && ([is_chain_cell $driver] || [[$driver getMaster] isBlock])} continue
-  dict unset touched [$net getName]
-  odb::dbNet_destroy $net
-  if {$driver eq ""} continue
-  set inputs {}
-  set busy 0
-  foreach iterm [$driver getITerms] {
-    set input [$iterm getNet]
-    if {$input eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-    if {[$iterm isOutputSignal]} {
-      set busy 1
-    } else {
-      lappend inputs [$input getName]
-    }
-  }
-  if {$busy} continue
-  lappend removed_cells "[$driver getName] ([regsub {^sky130_fd_sc_hd__} [[$driver getMaster] getName] {}])"
-  odb::dbInst_destroy $driver
-  foreach input $inputs {
-    dict set touched $input 1
-    lappend queue $input
-  }
-}
-puts "admission: [llength $removed_cells] cells swept"
-foreach line $removed_cells { puts "admission: swept $line" }
+set quarter_lines {}
+set scene [sta::cmd_scene]
+set stage_bounds [dict create $tree_inverter $tree_load $small_inverter $small_inverter_load \
+  $smallest_inverter $smallest_inverter_load]
 
 # GATES OF THE NEW FLOPS
+# The gates take their quarter stages before the new leaves, since a gate stays by its registers and
+# adds its wire to the stage, while a leaf can be set by any stage with room.
 # A new gate whose registers lie further apart than it can drive is split as the tree split the gates
 # of synthesis: each copy takes a share of the registers, sits at their centre and gets the gate's
 # enable, clock and test enable. Each gate and copy then takes the smallest size, from sdlclkp_2 up,
@@ -768,39 +711,132 @@ foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
   lappend gate_loads [format "admission: %s (%s) drives %.3f pF over %.0f um" [$inst getName] [regsub {^sky130_fd_sc_hd__} $master {}] $load $length]
 }
 
-# Each gate and copy takes the nearest candidate quarter stage whose load stays within its cell's
-# bound with the gate's clock pin added, and the test enable of a gate on that stage.
-set stage_bounds [dict create $tree_inverter $tree_load $small_inverter $small_inverter_load \
-  $smallest_inverter $smallest_inverter_load]
+# Each gate and copy takes a quarter stage as a new leaf does (roomy_quarter), and the test enable of
+# the nearest gate of the release that its twins hang on. A buffer before a gate put its registers
+# 0.3 ns behind the others (skew 0.71 ns at ss), so the gate takes the stage itself.
 foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
   set clock_pin [lindex [get_lib_pins */[[$inst getMaster] getName]/CLK] 0]
-  set chosen ""
-  foreach entry [lsort -integer -index 0 [lmap entry [dict get $gate_quarters [$inst getName]] {
-      list [distance $inst [driver_of [lindex $entry 0]]] {*}$entry}]] {
-    lassign $entry gap net twin_gate
-    set stage [driver_of $net]
-    set bound [expr {[dict exists $stage_bounds [[$stage getMaster] getName]] ? [dict get $stage_bounds [[$stage getMaster] getName]] : 0.0}]
-    lassign [clock_load $net] load length
-    set added [expr {[get_property $clock_pin capacitance] + $gap / double($dbu) * $clock_wire_capacitance}]
-    if {$load + $added <= $bound} {
-      set chosen $entry
-      break
-    }
-  }
-  if {$chosen eq ""} { error "admission: no quarter stage with room for [$inst getName]" }
-  lassign $chosen gap net twin_gate
-  # Each gate takes the quarter stage nearest to it, counting gate_stage_penalty um more for every
-  # new load that a stage already has: fed from its twins' stage up to 400 um away, a gate passed a
-  # slow edge to its registers (135 ps at tt, over the goal of 130), and a buffer before the gate put
-  # its registers 0.3 ns behind the others (skew 0.71 ns at ss).
+  set twin_entry [lindex [lsort -integer -index 0 [lmap entry [dict get $gate_quarters [$inst getName]] {
+      list [distance $inst [driver_of [lindex $entry 0]]] {*}$entry}]] 0]
+  lassign $twin_entry gap twin_net twin_gate
   lassign [$inst getLocation] gate_x gate_y
-  set net [free_quarter $net [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] $gate_stage_penalty]
+  set gate_x [expr {$gate_x / double($dbu)}]
+  set gate_y [expr {$gate_y / double($dbu)}]
+  set net [lindex [roomy_quarter $twin_net $gate_x $gate_y [get_property $clock_pin capacitance]] 0]
   link [$inst findITerm CLK] $net
   link [$inst findITerm SCE] [[$twin_gate findITerm SCE] getNet]
-  lassign [[driver_of $net] getLocation] stage_x stage_y
-  lappend gate_loads [format "admission: %s clocked by %s, %.0f um away, beside %s" [$inst getName] [[driver_of $net] getName] \
-    [expr {(abs($stage_x - $gate_x) + abs($stage_y - $gate_y)) / double($dbu)}] [$twin_gate getName]]
+  lappend gate_loads [format "admission: %s clocked by %s, test enable beside %s" [$inst getName] \
+    [[driver_of $net] getName] [$twin_gate getName]]
 }
+
+# NEW LEAVES
+# Flops that find no leaf with room get leaf buffers of their own, in groups within the leaf bound,
+# each beside the nearest leaf of their twins and fed as that leaf is: from the stage above a leaf
+# buffer, or from the gate itself where the twins are gated. The scheduler's held estimates and
+# unloads brought 93 such flops, which the full leaves round them could not take.
+# A new leaf hangs on a stage that already drives its own leaves, so its input edge is slower than
+# theirs: the larger buffer restores the edge at its registers (153 ps at tt with a clkbuf_8).
+set new_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set new_leaves {}
+set leaf_lines {}
+dict for {twins insts} $homeless {
+  set points [lmap inst $insts {
+    lassign [$inst getLocation] x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst
+  }]
+  foreach group [clusters $points $new_leaf_sinks $new_leaf_reach] {
+    lassign [centre_of $group] x y
+    set first [lindex $group 0 2]
+    set twin [nearest_twin $first $twins {apply {{inst twin} { return 1 }}}]
+    set twin_net [[$twin findITerm CLK] getNet]
+    set driver [driver_of $twin_net]
+    set leaf_x $x
+    set leaf_y $y
+    if {[string match *__sdlclkp_* [[$driver getMaster] getName]]} {
+      set feed $twin_net
+    } else {
+      set group_load [expr {[llength $group] * [get_property [lindex [get_lib_pins */sky130_fd_sc_hd__sdfxtp_1/CLK] 0] capacitance] \
+        + [span $group] * $clock_wire_capacitance}]
+      lassign [roomy_quarter [[single_input $driver] getNet] $x $y \
+        [get_property [lindex [get_lib_pins */$new_leaf_buffer/A] 0] capacitance] $group_load] feed leaf_x leaf_y
+    }
+    set name "admission_leaf_[llength $new_leaves]"
+    set leaf [new_inst $new_leaf_buffer $name]
+    dict set new_set $name 1
+    link [$leaf findITerm A] $feed
+    set output [odb::dbNet_create $block "${name}_out"]
+    $output setSigType CLOCK
+    link [$leaf findITerm X] $output
+    foreach point $group { link [[lindex $point 2] findITerm CLK] $output }
+    lassign [free_point $leaf_x $leaf_y] x y
+    $leaf setLocation [micron [expr {$x - [[$leaf getMaster] getWidth] / 2.0 / $dbu}]] [micron $y]
+    $leaf setPlacementStatus PLACED
+    lappend new_leaves $leaf
+    lassign [clock_load $output] load length
+    lappend leaf_lines [format "admission: %s leaf for %d flops on %s, %.3f pF over %.0f um, beside %s" $name [llength $group] \
+      [$feed getName] $load $length [[driver_of $twin_net] getName]]
+  }
+}
+
+foreach line $quarter_lines { lappend gate_loads $line }
+
+# REMOVED REGISTERS
+# The chain closes over a removed flop before it goes.
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "admission: removed register $name is not in the layout" }
+  set scan_net [[scan_input $inst] getNet]
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { link $iterm $scan_net }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend old_nets [[$iterm getNet] getName] }
+  }
+  puts "admission: removed register $name"
+  odb::dbInst_destroy $inst
+}
+
+# SWEEP
+# A net that drives nothing goes, with its driver once none of the driver's outputs drives anything,
+# and so on up the old cone. Registers, latches and macros stay.
+set removed_cells {}
+set queue $old_nets
+while {[llength $queue]} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+  set driver ""
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set loaded 1 }
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$loaded} continue
+  if {$driver ne "" && ([is_chain_cell $driver] || [[$driver getMaster] isBlock])} continue
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+  if {$driver eq ""} continue
+  set inputs {}
+  set busy 0
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      set busy 1
+    } else {
+      lappend inputs [$input getName]
+    }
+  }
+  if {$busy} continue
+  lappend removed_cells "[$driver getName] ([regsub {^sky130_fd_sc_hd__} [[$driver getMaster] getName] {}])"
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    dict set touched $input 1
+    lappend queue $input
+  }
+}
+puts "admission: [llength $removed_cells] cells swept"
+foreach line $removed_cells { puts "admission: swept $line" }
 
 # SCAN CHAINS OF THE NEW FLOPS
 # New flops join the chain whose flop on the same clock is nearest, after that flop, among chains no

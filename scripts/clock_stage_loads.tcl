@@ -149,3 +149,41 @@ foreach name $stage_names {
     puts [format "  the timer's slew check holds %s to %.3f ns" $net_name $checked]
   }
 }
+
+# EVERY CLOCK NET
+# With LOADS_ALL_NETS=1, every net of the clock trees (signal type CLOCK) is read at each of its pins
+# against the clock path limit of its clocks, since the timer's own check holds them only to the design
+# limit. The nets over it are listed, worst first. The layout's names keep their brackets escaped, as
+# the timer's patterns want them.
+if {[info exists ::env(LOADS_ALL_NETS)] && $::env(LOADS_ALL_NETS) eq "1"} {
+  set count 0
+  set over {}
+  set worst_net ""
+  set worst_slew 0
+  foreach dbnet [$block getNets] {
+    if {[$dbnet getSigType] ne "CLOCK"} continue
+    incr count
+    set net_slew 0
+    set net_clocks {}
+    foreach iterm [$dbnet getITerms] {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1} { error "loads: no single timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set net_slew [expr {max($net_slew, $slew)}]
+      foreach clock [get_property $pin clocks] { lappend net_clocks [get_name $clock] }
+    }
+    set limits {}
+    foreach clock [lsort -unique $net_clocks] {
+      if {[dict exists $clock_limits $clock]} { lappend limits [dict get $clock_limits $clock] }
+    }
+    if {![llength $limits]} continue
+    set limit [tcl::mathfunc::min {*}$limits]
+    if {$net_slew > $worst_slew} { set worst_slew $net_slew; set worst_net [$dbnet getName] }
+    if {$net_slew > $limit} { lappend over [list [$dbnet getName] $net_slew $limit] }
+  }
+  puts [format "clock nets: %d read, %d over their clock path limit, worst %.3f ns on %s" \
+    $count [llength $over] $worst_slew $worst_net]
+  foreach item [lsort -real -decreasing -index 1 $over] {
+    puts [format "  %-60s %.3f ns, limit %.3f ns" {*}$item]
+  }
+}
