@@ -208,6 +208,8 @@ mutant-proof:
 # side, then the clock script runs on the ECO's layout. Every step runs even if one before it fails.
 # SIGNOFF_FLAGS=--record writes the ECO's figures to runs/signoff.csv (the start's were recorded by its
 # own release, and two runs must not write the file at once), and --release applies the release bars.
+# The command refuses the two together (a release compares its figures with the record), so a release
+# is a run with --record and then, with the record committed, a run with --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 6
 signoff: route

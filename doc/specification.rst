@@ -430,15 +430,21 @@ loaded at the end of a window (its limit is 10 bits a gate).
 
 The ECO on the routed layout of release 1.3 is planned at no more than 1,900
 cells added and 300 removed, with no cell of that layout moved or resized. It
-adds the flip-flops and gates above with their leaf and feed buffers, the
-copied fan-in cones of the changed registers (about 1,500 cells) and the
-buffers of the repair, and sweeps the old logic of those registers (about 280
-cells). The clock tree of release 1.3 stays as it is and only gains sinks: a
-new register on a leaf of the release would delay the registers already there,
-so the new registers that no new gate drives get new leaves (``clkbuf_16``,
-for a sharp edge on a stage that already drives its own leaves), one to a
-quarter stage within 400 um where the stages allow it, and each new gate hangs
-on the quarter stage nearest to it.
+adds the flip-flops and gates above with their leaf buffers, the copied
+fan-in cones of the changed registers (1,100 cells, and a tie cell for each of
+the five constant inputs), and the buffers of the repair, and sweeps the old
+logic of those registers (279 cells). The clock tree of release 1.3 stays as it
+is and only gains sinks: a new register on a leaf of the release would delay
+the registers already there, so the new registers that no new gate drives get
+new leaves (``clkbuf_16``, for a sharp edge on a stage that already drives its
+own leaves). Each new leaf and each new gate hangs on the quarter stage of its
+domain on which it adds the least load (its pin and the wire from the nearest
+pin of the stage's net), counting 0.010 pF more for each new load that the
+stage has taken already, among the stages whose load, estimated as the tree
+builder estimated it and with every new load added, stays within the bound of
+the stage's cell. A stage loaded past its bound slows every leaf below it: the
+clock path limit of 0.23 ns is not held by the sign-off's slew check on clock
+pins (section Slew), so the layout stage itself keeps to the bounds.
 
 A 512-point frame is protected as long as the allowance is no shorter than
 the real stall time, that is while the backpressure measured before a check
@@ -543,6 +549,51 @@ model's own assumptions). Its results on commit 525d304:
 * Away from the reset phases the throughput configuration drops frames at
   40,014 of 110,592 phase grid points. At one bin per point it is safe for R1
   phases from 144 to 244 with R2 phases from 512 to 1008.
+
+The walk behind these counts compares the schedule's states from the first
+R0 frame on, before every resolution has had a frame due, and can so close a
+run before a later frame drops. The copy of the model patched for release 1.4
+counts again with the states compared only once every resolution has had a
+frame due (its option ``--started-counts``); its figures are in the record of
+the release 1.4 run, and they are higher. The real-time list above is that of
+the frozen model and is kept as it was measured.
+
+With trace backpressure, the patched schedule model runs the configuration of
+the testbench's backpressure runs (R0 at 512 points, R1 and R2 at 64, 50%
+overlap, the reset phases, the same bins per point in every resolution) with
+``trace_ready`` low in steady shares and in bursts (Schedule model results with
+trace backpressure, on commit bd24118):
+
+.. list-table:: Highest steady share of ``trace_ready`` low at which R0 stays real-time
+   :header-rows: 1
+
+   * - Bins per point
+     - Rule of release 1.4
+     - Rule of release 1.3
+     - What drops R0 above the limit of release 1.4
+   * - 1
+     - 2 in 3
+     - 1 in 13
+     - the trace port cannot carry the 512 R0 words of a period
+   * - 2
+     - 5 in 6
+     - 7 in 13
+     - the model's lookahead, and from 11 in 13 the port
+   * - 4
+     - 10 in 13
+     - 10 in 13
+     - the model's lookahead
+
+One cycle in four low, the steady runs of the testbench, lies well inside
+every limit. Bursts of up to 64 low cycles in every 256 drop no R0 frame at
+any of eight phases and any bins per point; 96 and 128 in 256 drop R0's first
+frame at one bin per point at three and two of the phases, before a window has
+closed. The rule protects R0 only: at one bin per point and one cycle in four
+low, R1 loses 346 of 481 frames and R2 104 of 118 in 240 R0 periods, where
+the rule of release 1.3 drops 130 R0 frames (in 390 periods, until its
+schedule repeats) and none of R1 or R2. Two of the 720 runs (9 in 13 and
+11 in 13 at one bin per point) did not repeat within 4,800 R0 frames; their
+figures are those of that length.
 
 Phase rule
 ~~~~~~~~~~
@@ -727,10 +778,14 @@ goal is 130 ps. The register pins are driven by the leaf buffers
 transition at tt is 0.62 to 0.64 of that at ss, so 150 ps at tt is about
 0.238 ns at ss and 130 ps about 0.206 ns. The constraints therefore hold
 every clock net to 0.23 ns at ss
-(``set_max_transition -clock_path``), which the sign-off's electrical check
-reads, and the tree is designed for 0.20 ns at ss on every stage, which leaves
-about 13% for the difference between the flow's wire estimate and the
-sign-off's extraction at maximum RC.
+(``set_max_transition -clock_path``), and the tree is designed for 0.20 ns at
+ss on every stage, which leaves about 13% for the difference between the flow's
+wire estimate and the sign-off's extraction at maximum RC. The router's timer
+holds clock pins to that limit, but the sign-off's electrical check does not:
+its timer holds them to the design limit of 0.75 ns. The clock path limit is
+therefore read on the sign-off's parasitics by the project's own report
+(``scripts/clock_stage_loads.tcl`` with ``LOADS_ALL_NETS=1``), whose figures
+are in the release records.
 
 Each stage is sized by its load. The table gives the Liberty figures of the
 tree's cells at ss with an input transition of 0.20 ns: the largest load that
