@@ -165,15 +165,19 @@ doc/congestion.png: $(FLOW_DIR)/congestion.rpt $(FLOW_DIR)/7_eco.def scripts/con
 
 # WORST PATHS
 # The ten worst setup ends at ss and hold ends at ff of each clock, on sign-off's parasitics of the
-# whole run, for the run records.
+# whole run, for the run records. For the ECO: PATHS_DEF=build/eco/flow/8_admission.def,
+# PATHS_SPEF_DIR=build/signoff/eco/parasitics, PATHS_OUT=build/eco/flow, and
+# PATHS_CHANGED=build/eco/flow/diff/changed.txt for the worst ends among the changed registers.
 PATHS_SPEF_DIR ?= build/signoff/full/parasitics
+PATHS_DEF ?= $(FLOW_DIR)/7_eco.def
+PATHS_OUT ?= $(FLOW_DIR)
 paths:
 	@for check in setup:ss_100C_1v60 hold:ff_n40C_1v95; do \
-	  PATHS_KIND=$${check%%:*} PATHS_CORNER=$${check#*:} PATHS_DEF=$(FLOW_DIR)/7_eco.def \
+	  PATHS_KIND=$${check%%:*} PATHS_CORNER=$${check#*:} PATHS_DEF=$(PATHS_DEF) $(if $(PATHS_CHANGED),PATHS_CHANGED=$(PATHS_CHANGED)) \
 	    PATHS_SPEF=$(PATHS_SPEF_DIR)/$${check#*:}.spef \
-	    openroad -exit -no_init scripts/worst_paths.tcl > $(FLOW_DIR)/paths_$${check%%:*}.rpt 2>&1 \
-	    || { tail -5 $(FLOW_DIR)/paths_$${check%%:*}.rpt; exit 1; }; \
-	  echo "paths: $(FLOW_DIR)/paths_$${check%%:*}.rpt"; \
+	    openroad -exit -no_init scripts/worst_paths.tcl > $(PATHS_OUT)/paths_$${check%%:*}.rpt 2>&1 \
+	    || { tail -5 $(PATHS_OUT)/paths_$${check%%:*}.rpt; exit 1; }; \
+	  echo "paths: $(PATHS_OUT)/paths_$${check%%:*}.rpt"; \
 	done
 
 # CLOCK TREE MAP

@@ -40,3 +40,20 @@ foreach cell [get_cells *] {
 }
 puts "paths: [llength $gate_pins] clock gate enables"
 report_checks -path_delay $path_delay -to $gate_pins -group_path_count $count -endpoint_path_count 1 -format end -digits 3
+
+# CHANGED REGISTERS
+# With PATHS_CHANGED naming the list of an ECO's changed and new registers (kind and name a line), the
+# ten worst ends among their data pins, so that the record can show the changed logic apart.
+if {[info exists ::env(PATHS_CHANGED)]} {
+  set changed_pins {}
+  set channel [open $::env(PATHS_CHANGED)]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(data|new)\t(\S+)$} $line -> what name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/D]
+    if {[llength $pin] != 1} { error "paths: no data pin for changed register $name" }
+    lappend changed_pins $pin
+  }
+  close $channel
+  puts "paths: [llength $changed_pins] changed and new registers"
+  report_checks -path_delay $path_delay -to $changed_pins -group_path_count $count -endpoint_path_count 1 -format end -digits 3
+}
