@@ -40,7 +40,7 @@ Versions of the rule
    * - 8ff7893
      - the allowance in whole sixteenths, ``16 (lambda max(U, 128)/128 + ceil(B/16))``, and D + S(o)
        registered in the finish stage
-     - layout attempts 5 to 9 below
+     - layout attempts 5 to 8 below, and 9 to 12 of r35
 
 On the release 1.3 RTL the steady segment at one bin per point drops 5 of 16 R0 frames with
 ``trace_ready`` low one cycle in four; every version from 37cc74b on drops none there.
@@ -105,10 +105,11 @@ locked, repairs only new cells and the old nets that took new loads, and routes 
      - gate buffers spread over the quarter stages, but fed over up to 400 um: clock-pin slew at tt
        142.2 ps on ``u_detector.stall_count[4]``
    * - 8
-     - 8ff7893 and the final stage
-     - see r35
-     - see r35
-     - the gate buffers placed by their quarter stages, to drive the long wire to the gate
+     - 8ff7893, stage of bd24118
+     - 1,781, 279
+     - +0.348 ns (sign-off slack check)
+     - judged on slack, electrical, clocks and frozen only; its whole sign-off in r35 failed the
+       structure check (five flop inputs without a driver), and r35 gives attempts 9 to 12
 
 The path of attempt 3 into ``held_unload[2][5]`` shows the cause::
 

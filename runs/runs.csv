@@ -32,3 +32,5 @@ r30,2026-12-21,d03c447,signoff,0.43,0.00,0.12,0,0,541906,,release attempt from a
 r31,2026-12-21,d14d247,signoff,0.43,0.00,0.12,0,0,541906,,release 1.2 from a clean clone with --record: SIGNOFF OPEN (28 passed; power goal open at 128.48 mW); clock-pin slew 120.5 ps at tt; setup +0.434 ns; 92 delay buffers and 5 repeaters; all six own checks and the clock script pass
 r32,2026-12-21,b1fc6ec,layout,0.49,0.00,0.13,,0,533163,,layout runs of release 1.3 (commits 4be085f to b1fc6ec): registers that share an enable behind 342 clock gates of synthesis as leaf drivers; four layouts at 124.32 to 124.92 mW; leaf gates split at 0.8 of their bound; first feed at 300 um; unit gates split at the root; delay buffers 99 to 25
 r33,2026-12-21,87d8482,signoff,0.49,0.00,0.13,0,0,533163,,release 1.3 from a clean clone with --record: SIGNOFF PASS (29 passed; nothing pending); power 124.65 mW (goal 127.0); clock-pin slew 117.8 ps at tt; setup +0.486 ns; 25 delay buffers and no repeater; all six own checks and the clock script pass
+r34,2026-12-21,bd24118,layout,0.35,0.00,0.09,,0,,,admission ECO on the layout of release 1.3 (commits 1ffd765 to bd24118): six versions of the backpressure rule and eight layout attempts; the last (1781 cells added; 279 removed) was judged on slack; electrical; clocks and frozen only
+r35,2026-12-21,21024a3,signoff,0.41,0.00,0.13,0,0,547988,,release 1.4 from a clean clone with --release after a --record run of its own: SIGNOFF PASS for spe and spe_eco; 1732 cells added; 279 removed; none moved or resized; R0 dropped 0 at one in four; power 125.97 mW; clock-pin slew 124.8 ps; attempts 9 to 12 of the ECO (tie cells; quarter stages by room)

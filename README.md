@@ -12,24 +12,34 @@ The block is closed on sky130hd at 75 MHz at the ss corner (1.60 V, 100 C),
 one flat hardened block with ten SRAM macros. The IHP SG13G2 build is the
 reference: the same RTL, only synthesized at its slow corner.
 
-![routed layout of release 1.3](doc/layout.png)
+Release 1.4 is a functional ECO on the routed layout of release 1.3: the
+admission estimate now allows for trace backpressure (specification, section
+Backpressure in the estimate). The RTL, testbench, cases and models of release
+1.3 stay as they are; the change is a set of patches in `eco/admission/` that
+make applies to a copy, and a layout stage on the release 1.3 database. The
+picture shows the ECO's layout with the cells that it added marked in red.
+
+![routed layout of release 1.4, added cells in red](doc/layout.png)
 
 The clock tree of the release (trunk, heads, feed and centre stages) is drawn
 in `doc/clock_tree.png`.
 
 ## Status
 
-This is release 1.3. Run r33 (`make signoff SIGNOFF_FLAGS=--record` and
-`make handoff` on a clean checkout of commit 87d8482) gives **SIGNOFF PASS**
-with 29 checks passed and nothing pending. Every own check passes, among them
-the clock script over every sink at ss, tt and ff, the scan shift through
-every chain and the proof that mutants 11 and 12 change no port, and the
-hand-off checks pass. Later commits add the figures that r33 recorded
-(`runs/signoff.csv`, which the sign-off's record check compares a plain
-`make signoff` against), the run records and documents, and two report
-scripts that neither `make signoff` nor `make handoff` runs (the clock map
-draws the leaf gates, the worst-path report lists the gate enables). The RTL is frozen (see the specification, section RTL
-freeze), with the outline fixed at 2916.86 by 2091.68 um of die.
+This is release 1.4. Run r35 (`make signoff SIGNOFF_FLAGS=--release` and
+`make handoff` on a clean checkout of commit 21024a3) gives **SIGNOFF PASS**
+for both configurations, `spe` (the start of the ECO, the layout of release
+1.3 rebuilt) and `spe_eco` (the ECO), with the release bars applied and
+nothing pending. The ECO's figures were recorded on the same layout by a run
+of their own (`signoff run signoff/spe_eco.toml --record`), because the
+command refuses `--record` together with `--release`. Every own check passes
+on the ECO's layout, among them the scan shift through every chain, the
+comparison of every trace word and its cycle with release 1.3 while
+`trace_ready` is high, and the proofs from the patched RTL to the ECO's
+final netlist; the clock script passes over every sink, and the hand-off
+checks pass. Later commits add the run record, the documents and this page.
+The RTL of release 1.3 is frozen (see the specification, section RTL
+freeze); release 1.4 changes it only through the patches in `eco/admission/`.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
@@ -37,35 +47,54 @@ freeze), with the outline fixed at 2916.86 by 2091.68 um of die.
 | 1.1 | 7f18d6b, and 9fa9c35 | r22, and r28 | testbench segments for two mutants and the own proof of the two survivors; layout of 1.0 unchanged |
 | 1.2 | d14d247 | r31 | clock tree balanced by structure, a clock slew limit, power recovery; RTL, floorplan, pins, grid and scan unchanged |
 | 1.3 | 87d8482 | r33 | registers that share an enable behind clock gates of synthesis, each a leaf driver of the tree; unit gates split by load; a tie cell beside every constant input; power goal met; RTL, outline, macros, pins, grid and scan chains unchanged |
+| 1.4 | 21024a3 | r35 | admission estimate with trace backpressure, as a functional ECO on the routed layout of 1.3: 199 flip-flops, 6 clock gates, 1,732 cells added and 279 removed, none moved or resized; clock tree, pins, outline and placement of 1.3 kept |
 
 Each release is rebuilt by `make signoff` and `make handoff` on a clean
-checkout of its commit.
+checkout of its commit. For release 1.3 that is commit 87d8482 (or 443f4ba);
+from 1.4 on, `make signoff` builds the layout of 1.3 first and applies the
+ECO to it.
+
+Targets of the specification, on the layout of release 1.4 (run r35):
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.486 ns slack (func; goal +0.30), +14.90 ns (shift) | sign-off r33 |
-| Hold at ss and ff, 50 ps uncertainty | 0 | +0.130 ns at ff | sign-off r33 |
-| Clock gate enables | setup and hold | +3.08 ns at ss, +0.40 ns at ff (worst of 821 gates) | worst paths, r33 |
-| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew within 0.14 ns | sign-off r33 |
-| Clock insertion delay, every sink | 4.0 ns at ss | 3.17 ns clk, 3.15 ns cfg_clk (1.84 tt, 1.29 ff) | clock script, r33 |
-| Clock skew, every sink | 0.7 ns at ss | 0.33 ns clk, 0.20 ns cfg_clk (0.20 and 0.12 tt, 0.15 and 0.08 ff) | clock script, r33 |
-| Clock-pin slew at tt | 150 ps (goal 130) | 117.8 ps | sign-off r33 |
-| Clock net slew at ss | 0.23 ns (constraints) | met on every clock net | sign-off r33 (electrical) |
-| Delay buffers and repeaters in the clock tree | each with its reason | 25 delay buffers on 19 branches and 4 leaf groups, no repeater | ECO stage, r33 |
-| Registers behind a clock gate of synthesis | every shared enable of 4 to 10 bits | 3,143 of 3,332 enable registers, 342 gates as 810 leaf gates | synthesis, layout r33 |
-| Largest constant net | one leaf group's area | one load: each of the 159 constant inputs has its own tie cell | layout r33 |
-| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.33% VDD, 0.33% VSS | sign-off r33 |
-| Utilization at RTL freeze | 45% | 45% at synthesis, 47.0% of the core routed (bound 48%) | floorplan, own check r33 |
-| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r33 |
-| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r33 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.414 ns slack (func; goal +0.30), +14.49 ns (shift) | sign-off r35 |
+| Hold at ss and ff, 50 ps uncertainty | 0 | +0.133 ns at ff | sign-off r35 |
+| Clock gate enables | setup and hold | +2.68 ns at ss, +0.41 ns at ff (worst of 827 gates) | worst paths, r35 |
+| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew within 0.14 ns | sign-off r35 |
+| Clock insertion delay, every sink | 4.0 ns at ss | 3.18 ns clk, 3.16 ns cfg_clk (1.84 tt, 1.29 ff) | clock script, r35 |
+| Clock skew, every sink | 0.7 ns at ss | 0.34 ns clk, 0.21 ns cfg_clk (0.20 and 0.12 tt, 0.15 and 0.08 ff) | clock script, r35 |
+| Clock-pin slew at tt | 150 ps (goal 130) | 124.8 ps | sign-off r35 |
+| Clock net slew at ss | 0.23 ns (constraints) | **not met**: 8 of 1,441 clock nets over, worst 0.250 ns (release 1.3: 7 of 1,414, worst 0.249 ns) | clock stage report, r35 |
+| Registers behind a clock gate of synthesis | every shared enable of 4 to 10 bits | 3,143 of 3,332 enable registers of 1.3, and the 38 new ones behind 6 new gates | synthesis, layout r35 |
+| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.34% | sign-off r35 |
+| Utilization at RTL freeze | 45% | 45% at synthesis, 47.2% of the core routed (bound 48%) | own check r35 |
+| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r35 |
+| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r35 |
 | Complex multipliers | 2 to 3 | 3 | bench workload |
-| Planned size | about 38,000 cells | 38,547 by unit, 38,118 flat | synthesis with clock gates (runs/cell_counts.rst), sign-off r33 |
-| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r33 |
-| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r33 (gatesim), own checks |
-| Coverage, lines and branches | 90% | 99.7%, 98.0% | sign-off r33 |
-| Mutants, general and control draws | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off r33 |
-| Scan chains | 8, balanced | 8 of 991 or 992 flops, 3 lockup latches | scan shift check, r33 |
-| Power, workload at tt | 127.0 mW (goal) | 124.65 mW (SRAMs 84.1 mW of it, an estimate) | sign-off r33 |
+| Planned size | about 38,000 cells | 38,448 flat (patched RTL) | sign-off r35 |
+| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r35 |
+| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r35 (gatesim), own checks |
+| Coverage, lines and branches | 90% | 99.7%, 98.1% | sign-off r35 |
+| Mutants, general and control draws | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off r35 |
+| Scan chains | 8, balanced | 8 of 1,014 to 1,018 flops, 3 lockup latches | scan shift check, r35 |
+| Power, workload at tt | 127.0 mW (goal) | 125.97 mW (SRAMs 84.1 mW of it, an estimate) | sign-off r35 |
+
+Targets of the ECO (release 1.4 against release 1.3):
+
+| Target | Release 1.3 | Release 1.4 (r35) |
+|---|---|---|
+| R0 frames dropped, R0 at 512 points and R1 and R2 at 64, `trace_ready` low one cycle in four | 5 of 16 at one bin per point (r34) | 0 of 16 at one, two and four bins per point (goal at most 0) |
+| The same behind a FIFO sink, and with bursts of 64 stalls in 256 cycles | | 0 and 0 (goals at most 0) |
+| Frame time, latency without contention | 1,015 and 1,384 cycles | 1,015 and 1,384 (goals exactly these) |
+| Cells added, removed, moved and resized | | 1,732 (plan at most 1,900), 279 (at most 300), 0, 0 |
+| Setup at ss, func | +0.486 ns | +0.414 ns (goal at least +0.30) |
+| Hold at ff | +0.130 ns | +0.133 ns (goal at least 0) |
+| Clock-pin slew at tt | 117.8 ps | 124.8 ps (goal at most 130) |
+| Workload power at tt | 124.65 mW | 125.97 mW (goal at most 127.0) |
+| Insertion and skew at ss, every sink | 3.17 and 0.33 ns | 3.18 and 0.34 ns (clock script; goals at most 4.0 and 0.7, sign-off 3.18 and 0.36) |
+| Scan chains | 8 of 991 or 992 flops | 8 of 1,014 to 1,018, every new flop on a chain |
+| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout |
 
 SRAM timing and power rest on typical-only models, derated by 10%, so every
 figure that touches an SRAM is an estimate.
@@ -89,54 +118,101 @@ Closed:
   leaf groups outside a 0.30 ns budget, on the early branch.
 - Power recovery on the logic, and the workload power goal (specification,
   section Power).
-- A tie cell beside every constant input.
-- Hand-off views of release 1.3 (`make handoff`, see the integration notes):
+- A tie cell beside every constant input, the ECO's five included.
+- Admission with trace backpressure (specification, section Backpressure in
+  the estimate): the detector measures the stalls on the words that it
+  offers, and the estimate lengthens its unload terms by an allowance from the
+  level and the longest run of stalls. With `trace_ready` high every term is
+  that of release 1.3, and the trace streams of the nine runs without
+  backpressure equal those of release 1.3 word for word and cycle for cycle.
+  The rule was reviewed by a reviewer who had no part in it, and its seven
+  findings are in the review table (design review, section Admission review).
+- The ECO on the routed layout of release 1.3 (`flow/admission.tcl`): the
+  fan-in cones of the changed registers copied in, the old logic swept, the
+  new cells placed with every other cell locked, incremental routing; new
+  flops on the scan chains with the chains balanced within four flops; the
+  new gates as leaf drivers; the new clock loads on quarter stages with room,
+  so that no stage that the ECO loads exceeds the clock path limit.
+- A chain of proofs to the final netlists, with `scan_en` at 0 (`make
+  equiv`): for release 1.3 the RTL against the placed netlist and the final
+  netlist against the placed one; for release 1.4 the patched RTL against its
+  synthesis and the ECO's final netlist against that synthesis, both cut at
+  every register and macro. The 1,062 compare points of the sign-off's `rtl`
+  check that rest on random runs (the decimator's products) are so proved by
+  the project's own chain (`tools/logs/equiv_chain.txt`).
+- Hand-off views of release 1.4 (`make handoff`, see the integration notes):
   self-contained SDCs, SPEF at three RC corners, timing views at ss, tt and
-  ff, abstract, netlist, GDS, IHP netlist and SDC, each checked as the chip
-  will read it.
-- Own checks: scan shift through every chain (with every clock gate's test
-  enable on `scan_en`), no unknown control output after reset, the IHP
-  netlist through the testbench and the equivalence check, only the kit
-  wrappers differ, utilization, clock insertion and skew over every sink, and
-  the proof that mutants 11 and 12 change no port.
+  ff, abstract, netlist, GDS, IHP netlist of the patched RTL and SDC, each
+  checked as the chip will read it.
+- Own checks on the ECO's layout: scan shift through every chain (with every
+  clock gate's test enable on `scan_en`), no unknown control output after
+  reset, the IHP netlist of the patched RTL through the patched testbench and
+  the equivalence check, only the kit wrappers differ, utilization, the proof
+  that mutants 11 and 12 change no port (on the patched RTL), the trace
+  comparison with release 1.3, and the proofs of the ECO's netlists; clock
+  insertion and skew over every sink.
 - Metal fill: the block is delivered unfilled and the chip fills it
   (integration notes, section Metal fill).
 
 Open:
 
-- The sign-off's `rtl` check proves 23,501 of its 24,563 compare points and
-  rests the other 1,062, the decimator's products (`u_decimator.product_inner`
-  and kin), on 64 random runs of 20,000 cycles, not on a proof (996 in release
-  1.2). Two proofs of the project cover them: the equivalence check of the
-  placed netlist against the RTL (`make equiv`, whose checker accepts a
-  certificate for the whole block with `scan_en` held at 0), and the
-  sign-off's `equiv` check of the final netlist against the synthesized one.
-  Together they do not prove the final netlist equal to the RTL: one links
-  the RTL to the placed netlist, the other the synthesized netlist to the
-  final one, and no proof links the synthesized netlist to the placed one,
-  which adds scan, the test enables of the gates and the placement's repairs.
-  For the final netlist those 1,062 points rest on the random runs alone.
+- Mutant 21 of the sign-off's draw survives in the new logic (bit 1 of the
+  candidate's burst sixteenths held at 1, which adds 32 cycles to the
+  candidate's finish whenever that bit is 0). It changes a decision only
+  where a 512-point frame end falls within 32 cycles after the finish (or
+  after the finish plus one 512-point load) at the right level of
+  backpressure. A search of about 2,900 runs of the level cases (phases,
+  gaps, sizes and `trace_ready` patterns), with a monitor that compared each
+  check with the mutant's, found such checks only with bursts of 49 to 80
+  stalls, and there the mutant granted the same frame one cycle later, with
+  every latency that the testbench measures unchanged (run r35). No test of
+  the patch kills it, so the rule that a surviving mutant gets a better test
+  is not met for it.
 - Two mutants survive the sign-off's mutant check (runs/r23.rst), and the
   check passes its bars with them, so no pending row can hold them. Neither
   can change a port in a zero-delay simulation, so only a proof can settle
   them. tool: the sign-off command's proof stops undecided at its time limit
-  on 11 and cuts the clock gate out on 12, so it decides neither; run r33
+  on 11 and cuts the clock gate out on 12, so it decides neither; run r35
   tried both again with the same result. The own proof `make mutant-proof`
-  stands in for it on both (specification, section Mutant proof), and both
-  are proved there; they stay listed here because only the command's proof
-  counts at its mutant check.
-  - 11 (the idle pass sequencer's counter): proved in two parts, engine and
-    scheduler (runs/r25.rst).
-  - 12 (the decimator's clock gate on the inverted clock, so its registers
-    load half a cycle early from values that do not change within the
-    cycle): proved in a model with both clock edges, with the held sample
-    words, the overlap buffers and the structure of the top as further
-    parts (runs/r27.rst). The proof assumes a start from zeros and
-    `scan_en` held at 0, as the function mode does.
-- 119 flip-flops hold 0 in function (scheduler lengths and estimates, the
-  overlap buffers' boundary counts and others, 0.20 mW; specification,
-  section Power). Narrowing them is an RTL change, left out so that the
-  mutant draw and the own proof stay those of the locked testbench.
+  stands in for it on both (specification, section Mutant proof), on the
+  patched RTL, and both are proved there.
+- Clock net slew at ss: the constraints hold clock nets to 0.23 ns, but the
+  sign-off's electrical check holds clock pins only to the design limit of
+  0.75 ns, so it does not judge them. The project's own report reads 8 of
+  1,441 clock nets over 0.23 ns on the ECO's layout, worst 0.250 ns
+  (`clock_tree_clk_gate_0_quarter_2_out`); 7 of them are over in the layout
+  of release 1.3 (worst 0.249 ns), and the eighth (0.231 ns) is a release
+  net beside rerouted wires. No stage that the ECO loads is over. Mending
+  them needs a new clock tree, which the ECO keeps.
+- The tree builder's last check of release 1.3 lists three stages over their
+  bound on estimated wires. Routed at ss on the ECO's layout, the trunk stage
+  drives 0.132 of 0.170 pF (slew 0.150 ns), the free feed stage 0.054 of
+  0.060 pF (0.162 ns), and the free quarter stage
+  `clock_tree_clk_free_quarter_3_copy_6_copy_1` 0.0898 pF for its 0.090 pF
+  bound (0.172 ns; 0.0902 pF, 0.0002 pF over, on the layout of release 1.3). Several other
+  quarter stages of release 1.3 read above their bounds once routed, within
+  the slew limit.
+- The admission protects 512-point frames only. Under backpressure the frames
+  with slack drop with their overflow flags (9 of 31 R1 frames at one in four
+  and one bin per point), and a 512-point frame can still drop when the
+  backpressure rises after the windows that the estimate used (1 of 16 in the
+  step run), when it exceeds what the level can express (42 stalls in 64 and
+  more), when the trace port cannot carry the words at all, or before the
+  first window closes (specification, section Backpressure in the estimate).
+- That the patched RTL equals release 1.3 while `trace_ready` is high is shown
+  by comparing every trace word and its cycle in the nine runs without
+  backpressure, not by a proof: the equivalence tool left it undecided
+  twice (`tools/logs/eco_ready_high.txt`).
+- The schedule model admits frames with its own lookahead bound, not with the
+  engine's estimate, and its backpressure allowance is not rounded to
+  sixteenths as the engine's is, so its real-time lists can differ from the
+  engine in edge configurations. Its walk compares states before every
+  resolution has had a frame due, so the real-time counts of Schedule model
+  results are low; the patched model counts again (specification, section
+  Real-time configurations).
+- 119 flip-flops of release 1.3 hold 0 in function, and the ECO adds five
+  (bit 8 of the allowance registers); narrowing them is an RTL change, left
+  out so that the mutant draw and the own proof stay those of the testbench.
 - The registers of one enable are placed by their data, so the tree splits
   the 342 gates of synthesis into 810 leaf gates, 330 of which drive fewer
   than 4 registers (mean 3.9). Placing each gate's registers together would
@@ -149,11 +225,6 @@ Open:
 - The testbench segment that kills mutant 24 (unload_r2) is exact to the
   cycle: it rests on one admission check that decides with 2 cycles of margin
   (specification, section Verification).
-- The admission estimate ignores trace backpressure, so steady moderate
-  backpressure can drop 512-point frames (specification, section Admission).
-- The schedule model admits frames with its own lookahead bound, not with the
-  engine's estimate (specification, section Admission estimate), so its
-  real-time list can differ from the engine in edge configurations.
 - Only `COMPLEX_MULTIPLIERS` = 3 is built.
 - The timing with the chip's metal fill in is not checked; the block is timed
   without fill.
@@ -167,7 +238,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function
 sign-off (lock, design, testbench, mutants, coverage), synthesis and the layout flow
 through placement, the equivalence check of the placed netlist against the
 RTL, the early sign-off of the placed layout, the floorplan and scan target
-check, and the IHP synthesis.
+check, the IHP synthesis, and the function sign-off of the ECO's patched copy
+(`signoff run signoff/spe_eco.toml --only lock,design,bench`).
 
 | Command | What it does |
 |---|---|
@@ -175,9 +247,14 @@ check, and the IHP synthesis.
 | `make bench-verilator`, `make bench` | the twelve testbench runs in Verilator and in the four-state simulator |
 | `make place` | synthesis, floorplan, scan, placement |
 | `make route` | clock tree, routing, ECO with the clock balance, power recovery, GDS |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command, the project's own checks and the clock script |
-| `make handoff` | the hand-off views of release 1.3 and their checks (after `make signoff`) |
-| `make clock-check` | clock insertion and skew over every sink at ss, tt and ff |
+| `make eco-copy` | the patched copy of RTL, testbench, cases and models in `build/eco/admission` |
+| `make admission` | the admission ECO on the routed layout of release 1.3 (synthesis of the patched copy, changed registers, layout stage) |
+| `make signoff` | everything from a clean checkout: the layout of release 1.3, the ECO, the sign-off of both, the own checks on the ECO's layout, the clock script and the clock stage report |
+| `make handoff` | the hand-off views of release 1.4 and their checks (after `make signoff`) |
+| `make equiv` | the chain of proofs from the RTL to the final netlists of releases 1.3 and 1.4 |
+| `make eco-trace-compare` | every trace word and its cycle of release 1.3 and the patched RTL, in the runs without backpressure |
+| `make eco-schedule` | the patched schedule model with backpressure (`doc/schedule_backpressure.rst`) |
+| `make clock-check`, `make clock-loads` | clock insertion and skew over every sink at ss, tt and ff; routed loads of three stages and every clock net against the clock path limit |
 | `make mutant-proof` | the own proof that mutants 11 and 12 change no port, with seven wrong claims that it must refute |
 | `make paths`, `make image`, `make clock-map` | worst paths for the run records, the layout picture, the clock tree map |
 | `make synth-ihp` | the IHP reference netlist |
@@ -200,10 +277,14 @@ and ihp-sg13g2, found through `PDK_ROOT`.
   covers each
 - Schedule model results (`doc/schedule_results.rst`, generated): the
   real-time list
+- Schedule model results with trace backpressure
+  (`doc/schedule_backpressure.rst`, generated by the patched model): the
+  limits of release 1.4 and 1.3 under backpressure
 - Integration notes (`doc/integration.rst`): for the chip integrator
 - Runs (`runs/`): the table of layout runs and a record of each run that
-  decided something; r19, r22, r31 and r33 are the runs of releases 1.0,
-  1.1, 1.2 and 1.3
+  decided something; r19, r22, r31, r33 and r35 are the runs of releases
+  1.0, 1.1, 1.2, 1.3 and 1.4, and r34 records the rule and layout attempts
+  of the admission ECO
 
 ## Repository
 
@@ -214,7 +295,8 @@ and ihp-sg13g2, found through `PDK_ROOT`.
 | `model/` | bit-exact reference model and schedule model (Python) |
 | `tests/cases/` | testbench vectors and their generator |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree and routing scripts |
+| `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree and routing scripts, and the admission ECO's stage (`flow/admission.tcl`) |
+| `eco/admission/` | the patches of release 1.4 to the RTL, testbench, cases and models, and the trace monitor of the comparison with release 1.3 |
 | `signoff/` | sign-off configuration, locked limits and the IR feed points |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
