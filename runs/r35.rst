@@ -129,11 +129,25 @@ the 199 new flops, 6 new gates and 21 new leaf buffers (clock tree), each with i
 The patch (``build/eco/flow/diff/changed.txt``): 7,933 registers in both netlists, 199 new and none
 removed, 58 registers whose data cone changed, 1,100 cone cells copied, 5 tie cells (one for each
 constant input, bit 8 of the five allowance registers), 6 new clock gates. The stage's own count of the
-cells it added, by kind::
+cells it added, by kind (one more than the sign-off counts)::
 
     admission: 1733 cells added, 279 removed, 0 resized, 0 moved, 2300 nets routed again
-    sdfxtp_1 197, sdfxtp_2 2, sdlclkp_4 6, clkbuf_16 29, conb_1 5, fa_1 95, buf_1 117 ... (94 kinds)
-    admission: new cells within x 169 to 2405 um and y 1009 to 1482 um
+    admission: new cells by kind:
+      a2111oi_2 1, a211o_1 1, a211oi_1 10, a21boi_0 1, a21boi_4 1, a21o_1 5, a21o_4 1, a21oi_1 60,
+      a21oi_2 5, a21oi_4 1, a221o_1 1, a221oi_1 8, a221oi_4 1, a22o_1 5, a22o_2 22, a22oi_1 44,
+      a22oi_2 4, a22oi_4 4, a2bb2o_1 4, a2bb2oi_1 2, a2bb2oi_2 1, a31o_2 1, a31oi_1 4, a31oi_2 1,
+      a32oi_1 1, and2_1 29, and2_4 5, and2b_1 2, and2b_4 1, and3_1 13, and3_4 3, and3b_1 3, buf_1 136,
+      buf_12 5, buf_2 109, buf_4 49, buf_6 15, buf_8 4, bufbuf_8 1, clkbuf_1 19, clkbuf_16 25,
+      clkbuf_2 9, clkbuf_4 6, clkbuf_8 3, clkinv_1 1, clkinv_2 1, clkinv_4 3, clkinv_8 1, conb_1 5,
+      diode_2 1, fa_1 61, fa_2 34, inv_1 131, inv_2 62, inv_4 15, inv_8 2, maj3_1 1, nand2_1 115,
+      nand2_2 5, nand2_4 4, nand2_8 1, nand2b_1 11, nand3_1 16, nand3_2 1, nand3b_1 2, nand4_1 2,
+      nor2_1 74, nor2_2 6, nor2b_1 17, nor2b_2 2, nor3_1 7, nor3_2 1, nor3b_1 1, nor3b_2 1, nor4_1 4,
+      nor4_4 1, nor4b_2 1, o2111ai_1 1, o2111ai_2 1, o211ai_1 11, o21a_1 106, o21ai_0 29, o21ai_1 17,
+      o21ai_2 5, o21ai_4 1, o21ba_2 1, o21bai_1 8, o221ai_1 47, o221ai_2 2, o22a_1 8, o22ai_1 31,
+      o22ai_2 4, o22ai_4 1, o2bb2a_1 3, o2bb2ai_1 3, o31a_1 6, o32a_1 1, o32ai_1 1, or2_1 3, or2_2 2,
+      or2_4 1, or2b_2 1, or3_1 1, or4_1 1, sdfxtp_1 184, sdfxtp_2 15, sdlclkp_4 6, xnor2_1 5, xnor2_2
+      1, xor2_1 10
+    admission: new cells within x 169 to 2405 um and y 1009 to 1651 um
 
 All but the clock cells lie round the scheduler, in the band between the overlap buffer 2 and bank 1
 macros and the middle of the die (the red marks of ``doc/layout.png``). The new flops joined the
