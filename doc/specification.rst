@@ -1538,10 +1538,10 @@ case: general mutant 21 holds bit 1 of the candidate's ceil(B/16) at 1, so
 the candidate's finish F is 32 cycles late whenever that bit is 0 (B up to 16,
 or 49 to 80). It changes a decision only where T(r) of a 512-point resolution
 lies in [F, F + 32), or a second one in [F + 320, F + 352), while the other
-half is not free in time. Of about 2,900 variants of the level cases searched
-for it (run r35), only those with bursts of 49 to 80 stalls reach such a
-check, and there the mutant grants the same frame one cycle later, with every
-latency that the testbench measures unchanged, so it stays a listed miss.
+half is not free in time. Of about 3,400 variants of the level cases searched
+for it (run r35), 86 reach such a check, and in each the mutant grants the same
+frame in the same cycle or one cycle later, with every latency that the
+testbench measures unchanged, so it stays a listed miss.
 
 Mutant proof
 ~~~~~~~~~~~~

@@ -447,13 +447,15 @@ the candidate's allowance, which adds 32 cycles to the finish of every candidate
 (a longest run of stalls up to 16, or of 49 to 80). It changes a decision only where a 512-point frame
 end falls within 32 cycles after the finish, or within 32 cycles after the finish plus one 512-point
 load, while the other half cannot be free in time. A scratch copy of the patched RTL with a monitor
-that compared each admission check with the mutant's ran the twelve runs and about 2,900 variants of
-the level cases: R1 and R2 phases, the gap before R2 frame 1, R2 sizes of 64 to 256 points, and
-``trace_ready`` high or low in about 20 patterns. The twelve runs reach no such check (the locked unload_r2
-check, which decides with 2 cycles of margin, has the other half free in time). 80 variants reach one,
-all with the ceiling_r2 settings and bursts of 64 stalls in 96 cycles, and in each the mutant granted
-the same R2 frame one cycle later, with the R0 latencies that the testbench measures unchanged. No test
-was found, so the mutant stays a listed miss.
+that compared each admission check with the mutant's ran the twelve runs and about 3,400 variants of
+the level cases: R1 and R2 phases, the gap before R2 frame 1, R2 sizes of 64 to 256 points and one,
+two or four bins per point, and ``trace_ready`` high or low in about 20 patterns. The twelve runs reach
+no such check (the locked unload_r2 check, which decides with 2 cycles of margin, has the other half
+free in time). 86 variants reach one: 80 with the ceiling_r2 settings and bursts of 64 stalls in 96
+cycles, where the mutant granted the same R2 frame one cycle later, and 6 with R2 at 256 points and
+four bins per point under one stall in ten, where the mutant granted it in the same cycle, the monitor's
+model of the pipeline being coarser than the engine's. In the 80 the R0 latencies that the testbench
+measures were unchanged. No test was found, so the mutant stays a listed miss.
 
 Not run or not checked
 ----------------------

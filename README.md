@@ -161,11 +161,11 @@ Open:
   candidate's finish whenever that bit is 0). It changes a decision only
   where a 512-point frame end falls within 32 cycles after the finish (or
   after the finish plus one 512-point load) at the right level of
-  backpressure. A search of about 2,900 runs of the level cases (phases,
+  backpressure. A search of about 3,400 runs of the level cases (phases,
   gaps, sizes and `trace_ready` patterns), with a monitor that compared each
-  check with the mutant's, found such checks only with bursts of 49 to 80
-  stalls, and there the mutant granted the same frame one cycle later, with
-  every latency that the testbench measures unchanged (run r35). No test of
+  check with the mutant's, flagged such a check in 86 runs; in each, the
+  mutant granted the same frame in the same cycle or one cycle later, and no
+  latency that the testbench measures changed (run r35). No test of
   the patch kills it, so the rule that a surviving mutant gets a better test
   is not met for it.
 - Two mutants survive the sign-off's mutant check (runs/r23.rst), and the
