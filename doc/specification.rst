@@ -398,7 +398,12 @@ of at least 16, so the first term is exact from 128 cycles up):
   B(h) = R(h) + S(h) + 16 and the other half's free time is D = R(o) + S(o),
   plus L(X) as before. In the unload S(h) still counts the whole unload, which
   errs long as the unload goes on. While S(o) is not 0, D is taken from a
-  register a cycle later, which also errs long.
+  register a cycle later, which errs long while the candidate stays. At the
+  first check of a new candidate that register still holds D with the load
+  of the candidate before (or of none), so that one check can read D short by
+  up to the new candidate's load L(X). Run r35 found it (a 256-point R2 frame
+  under one stall in ten, admitted at its first check with D 29 cycles beyond
+  the R1 frame end); it is open.
 * The candidate's finish is ``F = max(E(X) + A(o), B(o) + U(X)) + S(X)``. Each
   resolution's E and U are kept with and without S, and the candidate takes
   the first.

@@ -453,9 +453,18 @@ two or four bins per point, and ``trace_ready`` high or low in about 20 patterns
 no such check (the locked unload_r2 check, which decides with 2 cycles of margin, has the other half
 free in time). 86 variants reach one: 80 with the ceiling_r2 settings and bursts of 64 stalls in 96
 cycles, where the mutant granted the same R2 frame one cycle later, and 6 with R2 at 256 points and
-four bins per point under one stall in ten, where the mutant granted it in the same cycle, the monitor's
-model of the pipeline being coarser than the engine's. In the 80 the R0 latencies that the testbench
-measures were unchanged. No test was found, so the mutant stays a listed miss.
+four bins per point under one stall in ten, where the mutant granted it in the same cycle. In the 80
+the R0 latencies that the testbench measures were unchanged. No test was found, so the mutant stays a
+listed miss.
+
+The 6 showed a fault of the new logic. Under backpressure the compare stage takes the other half's
+free time from ``delayed_allowed``, a register one cycle behind ``delayed``, and at the first check of a
+new candidate it still holds D without that candidate's load. In case k272 (R0 512 points at one bin
+per point, R1 512 at four, R2 256 at four, one stall in ten) the R2 frame was admitted at its first
+check with ``other_in_time`` set, although D (1,061 cycles) lay 29 cycles beyond the R1 frame end
+(1,032); every later check of the same candidate read it not in time. No testbench run drops an R0
+frame from it, but the specification claimed that the later register only errs long, which is wrong
+at a candidate change. It is listed as open; the fix is an RTL change and waits for a new patch.
 
 Not run or not checked
 ----------------------

@@ -168,6 +168,16 @@ Open:
   latency that the testbench measures changed (run r35). No test of
   the patch kills it, so the rule that a surviving mutant gets a better test
   is not met for it.
+- Under backpressure the other half's free time D is taken from a register
+  a cycle later, and at the first check of a new candidate that register
+  still holds D without the candidate's load, so that check can admit a
+  frame that should wait (specification, section Backpressure in the
+  estimate). Found in the search for mutant 21 (run r35): a 256-point R2
+  frame under one stall in ten was admitted at its first check with D 29
+  cycles beyond the R1 frame end. No run of the testbench drops an R0 frame
+  from it, but the rule's bound does not hold at that check. The fix is an
+  RTL change (take D with the allowance in the same stage as the finish), so
+  it waits for a new patch and layout.
 - Two mutants survive the sign-off's mutant check (runs/r23.rst), and the
   check passes its bars with them, so no pending row can hold them. Neither
   can change a port in a zero-delay simulation, so only a proof can settle
