@@ -250,7 +250,7 @@ eco-signoff-quick:
 # session of its own; the parasitics come from the routed DEF as sign-off extracts them, and the SDCs
 # from the project's constraints on the hand-off netlist. Every view is then read back and checked as
 # the chip will read it.
-HANDOFF_RELEASE := 1.4
+HANDOFF_RELEASE := 1.4.1
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_THREADS ?= 4
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/checks
@@ -349,7 +349,7 @@ ECO_RTL_IHP := $(addprefix $(ECO_COPY)/,$(RTL_IHP))
 eco-copy: $(ECO_COPY)/design.json
 
 # The new cases come from the patched case generator and are not committed.
-ECO_CASES := steady_k1 steady_k2 steady_k4 heavy level_r2 ceiling_r2 window_r2
+ECO_CASES := steady_k1 steady_k2 steady_k4 heavy level_r2 ceiling_r2 window_r2 first_r2 finish_r2
 
 $(ECO_COPY)/design.json: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_copy.py
 	python3 scripts/eco_copy.py eco/$(ECO_NAME) $(ECO_COPY)

@@ -427,3 +427,22 @@ stands.
      - The longest run of stalls B is kept beside the rate and added to every
        allowance and to the unload value.
      - backpressure run, burst segments at phases 160 and 192
+   * - A8
+     - Found by the search for a test of mutant 21 (run r35), not by the
+       review: under backpressure the compare stage took D from a register a
+       cycle behind the one that holds R(o) plus L(X), so at the first check
+       of a new candidate D lacked that candidate's load. In first_r2 (one
+       stall in four) R2 frame 0 was admitted with D about 30 cycles inside
+       the R1 frame end instead of 85 beyond it, and its load held R0 frame 7
+       by 131 cycles. Reasoning over the fix found a second gap of the same
+       kind: S(h) of a half that was just granted reaches D and B(h) a cycle
+       after R(h), so a check in the fifth cycle after a grant read the half
+       without its allowance.
+     - high
+     - L(X) + S(o) is summed beside the candidate, so that D is one add on
+       R(o) as in release 1.3 and every check reads the candidate's own
+       load; while lambda or B is not 0 a grant voids five cycles of checks,
+       not four.
+     - backpressure run, first_r2 segment (fails on the RTL of r35 with R0
+       frame 7 held 131 cycles); the fifth voided cycle has no run that
+       reaches it (listed in the specification)

@@ -397,13 +397,15 @@ of at least 16, so the first term is exact from 128 cycles up):
 * A busy half h carries S(h), from its grant to the end of its unload, so
   B(h) = R(h) + S(h) + 16 and the other half's free time is D = R(o) + S(o),
   plus L(X) as before. In the unload S(h) still counts the whole unload, which
-  errs long as the unload goes on. While S(o) is not 0, D is taken from a
-  register a cycle later, which errs long while the candidate stays. At the
-  first check of a new candidate that register still holds D with the load
-  of the candidate before (or of none), so that one check can read D short by
-  up to the new candidate's load L(X). Run r35 found it (a 256-point R2 frame
-  under one stall in ten, admitted at its first check with D 29 cycles beyond
-  the R1 frame end); it is open.
+  errs long as the unload goes on. L(X) + S(o) is summed beside the candidate,
+  from the S(o) of the cycle before, so that D is still one add on R(o) of the
+  cycle that release 1.3 uses, and every check of a candidate, its first one
+  too, reads D with that candidate's own load. S(o) once o is in its unload is
+  added as it stands.
+* S(h) of a half comes from registers that follow its grant, so it reaches D
+  and B(h) a cycle after R(h) does. While lambda or B is not 0, a grant of
+  either half therefore voids the checks of the five cycles after it, not
+  four, so that no check reads a newly granted half without its allowance.
 * The candidate's finish is ``F = max(E(X) + A(o), B(o) + U(X)) + S(X)``. Each
   resolution's E and U are kept with and without S, and the candidate takes
   the first.
@@ -422,23 +424,26 @@ every term equals that of release 1.3, so the schedule, the real-time list,
 the frame time and the latency stand as measured. Until the first window closes
 (64 offered cycles after the core reset) both are 0 as well.
 
-The rule adds 199 flip-flops on ``clk``. The detector holds 40: the registered
+The rule adds 197 flip-flops on ``clk``. The detector holds 40: the registered
 offered and stall bits, the 6-bit count of offered cycles, the 7-bit count of
 stalls, the 4-bit level, the 7-bit current run of stalls, the 7-bit longest run
-of the window and the 7-bit burst length. The scheduler holds 159: its copies
+of the window and the 7-bit burst length. The scheduler holds 157: its copies
 of lambda and ceil(B/16), the allowance of each half and of each resolution in
-sixteenths (9 bits each), each resolution's E and U with the allowance and each
-half's D with it (13 bits each), and a bit for each half that says whether its
-allowance is on. Synthesis gates the detector's new registers with six new clock
+sixteenths (9 bits each), each resolution's E and U with the allowance, and the
+candidate's load with each half's allowance (13 bits each). Synthesis gates the detector's new registers with six new clock
 gates: four for the 27 bits loaded in offered cycles and two for the 11 bits
 loaded at the end of a window (its limit is 10 bits a gate).
 
 The ECO on the routed layout of release 1.3 is planned at no more than 1,900
-cells added and 300 removed, with no cell of that layout moved or resized. It
+cells added and 320 removed, with no cell of that layout moved or resized. It
 adds the flip-flops and gates above with their leaf buffers, the copied
-fan-in cones of the changed registers (1,100 cells, and a tie cell for each of
+fan-in cones of the changed registers (1,091 cells, and a tie cell for each of
 the five constant inputs), and the buffers of the repair, and sweeps the old
-logic of those registers (279 cells). The clock tree of release 1.3 stays as it
+logic of those registers (288 cells). The 13 registers of the candidate's
+load, which the free time no longer reads once the load is summed with the
+allowance (release 1.4.1), go with their logic. Release 1.4 removed 279 cells
+against a plan of 300; the plan was raised to 320 for release 1.4.1 once its
+first layout removed 301, the 13 registers and 9 more swept cells. The clock tree of release 1.3 stays as it
 is and only gains sinks: a new register on a leaf of the release would delay
 the registers already there, so the new registers that no new gate drives get
 new leaves (``clkbuf_16``, for a sharp edge on a stage that already drives its
@@ -1359,7 +1364,8 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        access in the first cycle after it
    * - backpressure
      - traffic, deadline, deadline_r2; in release 1.4 also steady_k1,
-       steady_k2, steady_k4, heavy, level_r2, ceiling_r2, window_r2
+       steady_k2, steady_k4, heavy, level_r2, ceiling_r2, first_r2,
+       finish_r2, window_r2
      - random and long trace stalls, dropped frames and their flags, frames
        with slack dropped at their deadline; the overflow flag of an R2 frame
        read back to back around the end of its slack, exact to one R2 sample.
@@ -1370,9 +1376,10 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        an R0 frame but the last; a sink that raises ``trace_ready`` only with
        ``trace_valid``, whose stream must equal that with ``trace_ready``
        high; three stalls in four, where every drop must carry its flag;
-       bursts of 32 stalls in 256 cycles, spaced over several windows; and
-       cases that pin the hold level at 3 and at 15, and the first window
-       after a core reset (see below)
+       bursts of 32 stalls in 256 cycles, spaced over several windows;
+       cases that pin the hold level at 3 and at 15; the first check of a
+       new candidate and a finish that the candidate's own allowance
+       decides; and the first window after a core reset (see below)
    * - tables
      - traffic
      - table access while the engine runs
@@ -1514,6 +1521,37 @@ first word within 8 cycles of the latency of R0 frame 2 after their due
 samples, and R0 frame 7 to send it 56 to 85 cycles later than R0 frame 2. R0
 frame 6 cannot serve as the reference, because the passes of R1 frame 1 hold
 it. The engine gives 0 and 66 cycles.
+
+The cases first_r2 and finish_r2 check the candidate's terms at its first
+check. R0 runs at 512 points, one bin per point and no overlap, R1 at 512
+points, four bins per point and 50% overlap, and R2 at 256 points, four bins
+per point and no overlap, so L(X) = 154 cycles for the R2 frame and U(X) = 64.
+The single R2 frame falls due at R2 sample 4191, about 92 samples into the
+passes of R0 frame 7, with half 1 free. No other frame with slack waits before
+it, so it is the first candidate of the case.
+
+In first_r2 (phases 4, 286 and 96) ``trace_ready`` is low one cycle in four, so
+lambda = 3, B = 1 and the R0 frame carries S = 208 cycles, as in level_r2. At
+the first check R = 827, D = 827 + 208 + 154 = 1,189 lies 85 cycles beyond
+T(1) = 1,104, F = 1,180 lies beyond T(1), and T(0) = 2,502 is above F + 320,
+so the frame must wait; it is admitted once the R0 unload has started and
+L(X) has left D. A D that still held the load of no candidate (39 cycles) would
+lie about 30 cycles inside T(1) at that check and admit the frame at once, and
+its load would hold the passes of R0 frame 7. The testbench requires R0 frame 7
+to send its first word within 8 cycles of the latency of R0 frame 6 after
+their due samples. The engine gives 0 cycles; the RTL of run r35 gives 131.
+
+In finish_r2 (phases 4, 274 and 96) ``trace_ready`` is low one cycle in ten.
+Every window counts 6 or 7 stalls and the longest run is one stall, so w = 1,
+lambda = 1 and B = 1: the R0 frame carries S = 16 (1 x 512/128 + 1) = 80
+cycles and the R2 frame S(X) = 16 (1 x 128/128 + 1) = 32. At the first check
+F = 1,030 lies 2 cycles before T(1) = 1,032 and T(0) = 2,502, so no frame end
+falls before F and the frame is admitted at once, although D = 1,061 lies 29
+cycles beyond T(1). Its load then holds the passes of R0 frame 7. With S(X)
+32 cycles longer, F would pass T(1), D would decide, and the frame would wait
+for the R0 unload. The testbench requires R0 frame 7 to send its first word
+116 to 146 cycles later than R0 frame 6 after their due samples. The engine
+gives 130 cycles.
 
 The case window_r2 checks where the windows lie after a core reset, which the
 testbench applies just before the case. It has the settings of load_r2 with the

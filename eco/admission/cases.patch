@@ -1,6 +1,6 @@
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -226,6 +226,66 @@
+@@ -226,6 +226,82 @@
  STANDARD_WINDOWS = window_table(STANDARD)
  
  
@@ -64,15 +64,31 @@
 +             highest_rate(WINDOW_SAMPLES), LEVEL_WINDOWS, 0)]
 +
 +
++# FIRST CHECK AND FINISH
++# R0 at 512 points and one bin per point, R1 at 512 and four, R2 at 256 and four, with R2 frame 0 due in
++# the passes of R0 frame 7. In first_r2, run with trace_ready low one cycle in four, the first check of
++# R2 frame 0 finds the R0 frame's free time 85 cycles beyond the R1 frame end. In finish_r2, run with
++# trace_ready low one cycle in ten, R2 frame 0's finish lies 2 cycles before the R1 frame end.
++
++CHECK_CONFIG = [res_config(512, 0, 1), res_config(512, 4, 4), res_config(256, 0, 4)]
++CHECK_WINDOWS = window_table([(hann, 512), (hamming, 512), (blackman, 256)])
++
++
++def first_check():
++    return [(name, CHECK_CONFIG, (4, phase, 96), tones_and_noise(seed, LEVEL_SAMPLES, QUARTER_SCALE, 120),
++             highest_rate(LEVEL_SAMPLES), CHECK_WINDOWS, 0)
++            for name, phase, seed in (("first_r2", 286, 128), ("finish_r2", 274, 129))]
++
++
  def cases():
      restart = [res_config(bins=4), res_config(bins=2), res_config(bins=1)]
      change = [res_config()] * 3
-@@ -289,7 +349,7 @@
+@@ -289,7 +365,7 @@
          ("deadline_r2", [res_config(512, 4, 4), DISABLED, res_config(256, 4, 2, AVERAGE)], (0, 176, 0),
           tones_and_noise(117, 9000, QUARTER_SCALE, 120), highest_rate(9000),
           window_table([(hann, 512), None, (hamming, 256)]), 3400),
 -    ]
-+    ] + steady_backpressure() + level_hold() + level_ceiling()
++    ] + steady_backpressure() + level_hold() + level_ceiling() + first_check()
  
  
  # OUTPUT

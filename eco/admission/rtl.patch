@@ -151,7 +151,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    output logic [1:0]  load_start,         // a frame was granted into the half
    output logic [1:0]  half_busy,
    output logic [3:0]  half_size,          // per-half copies, 2 bits per half
-@@ -75,6 +77,15 @@
+@@ -75,6 +77,14 @@
    logic [COUNT_WIDTH-1:0] unload_reads [2];
    logic [COUNT_WIDTH-1:0] ahead [2];
    logic [COUNT_WIDTH-1:0] unload_estimate;
@@ -159,15 +159,14 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
 +  logic [3:0]  burst_sixteenths;
 +  logic [8:0]  half_allowance [2];     // stall allowances in whole sixteenths of a cycle count
 +  logic [8:0]  resolution_allowance [3];
-+  logic [1:0]  allowance_on;
-+  logic [COUNT_WIDTH-1:0] delayed_allowed [2];
++  logic [COUNT_WIDTH-1:0] allowed_load [2];   // the candidate's load with each half's allowance
++  logic        hold_seen;              // lambda or B is not 0
 +  logic [COUNT_WIDTH-1:0] held_estimate [3];   // frame_estimate and frame_unload with the allowance
 +  logic [COUNT_WIDTH-1:0] held_unload [3];
-+  logic [COUNT_WIDTH-1:0] delayed_held [2];
    logic [COUNT_WIDTH-1:0] transform_estimate;
    logic [COUNT_WIDTH-1:0] load_remaining;
    logic [COUNT_WIDTH-1:0] waiting_floor [2];
-@@ -282,7 +293,7 @@
+@@ -282,7 +292,7 @@
          ahead[h] <= half_busy[h] ? saturating_sum(remaining[h] > unload_length[h] ? remaining[h] - unload_length[h] : '0,
                                                    unload_reads[h])
                                   : '0;
@@ -176,7 +175,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
        for (int r = 0; r < 3; r++) begin
          frame_estimate[r] <= engine_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
-@@ -336,6 +347,36 @@
+@@ -336,6 +346,36 @@
      end
    end
  
@@ -213,7 +212,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    // EARLIEST DEADLINE FIRST
    always_comb begin
      pick_found = 1'b0;
-@@ -349,9 +390,9 @@
+@@ -349,9 +389,9 @@
          pick_found = 1'b1;
          pick_resolution = 2'(r);
          pick_deadline = deadline[r];
@@ -225,57 +224,67 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
      end
    end
-@@ -385,6 +426,8 @@
+@@ -363,12 +403,18 @@
+       candidate_estimate <= '0;
+       candidate_load <= '0;
+       candidate_unload <= '0;
++      for (int h = 0; h < 2; h++) begin
++        allowed_load[h] <= '0;
++      end
+     end else begin
+       candidate_valid <= pick_found & running;
+       candidate_resolution <= pick_resolution;
+       candidate_estimate <= pick_estimate;
+       candidate_load <= load_cycles(pick_size);
+       candidate_unload <= pick_unload;
++      for (int h = 0; h < 2; h++) begin
++        allowed_load[h] <= load_cycles(pick_size) + {half_allowance[h], 4'b0000};
++      end
+     end
+   end
+ 
+@@ -395,7 +441,7 @@
        for (int h = 0; h < 2; h++) begin
-         finish_estimate[h] <= '0;
-         delayed[h] <= '0;
-+        delayed_allowed[h] <= '0;
-+        allowance_on[h] <= 1'b0;
-       end
-       for (int r = 0; r < 3; r++) begin
-         boundary_limited[r] <= '0;
-@@ -396,6 +439,8 @@
          finish_estimate[h] <= later(saturating_sum(candidate_estimate, ahead[1-h]),
                                      saturating_sum(behind[1-h], candidate_unload));
-         delayed[h] <= saturating_sum(remaining[h], half_unloading[h] ? '0 : candidate_load);
-+        delayed_allowed[h] <= saturating_sum(delayed[h], {half_allowance[h], 4'b0000});
-+        allowance_on[h] <= half_allowance[h] != '0;
+-        delayed[h] <= saturating_sum(remaining[h], half_unloading[h] ? '0 : candidate_load);
++        delayed[h] <= saturating_sum(remaining[h], half_unloading[h] ? {half_allowance[h], 4'b0000} : allowed_load[h]);
        end
        for (int r = 0; r < 3; r++) begin
          boundary_limited[r] <= boundary_cycles[19*r +: 19] > 19'(COUNT_MAX) ? COUNT_MAX
-@@ -408,8 +453,8 @@
+@@ -408,8 +454,9 @@
    // and its load holds the candidate's passes, so a second frame end is
    // sought up to a load later. The other half is free in time if it is free
    // by the earliest of the ends before the finish, that is by each of them. Its frame is delayed by the
 -  // load of the candidate unless it has reached its unload. A frame held by
 -  // trace backpressure counts as if the detector went on at full rate.
-+  // load of the candidate unless it has reached its unload. The other half's
-+  // stall allowance is added here, where the compare stage has room.
++  // load of the candidate unless it has reached its unload, and by its stall
++  // allowance. The load and the allowance are summed beside the candidate, so
++  // that the free time stays one add.
    always_ff @(posedge clk) begin
      if (reset) begin
        compare_valid <= 1'b0;
-@@ -427,12 +472,20 @@
-           boundary_before[h][r] <= full_size[r] & (boundary_limited[r] < finish_estimate[h]);
-           boundary_before_late[h][r] <= full_size[r]
-                                         & (boundary_limited[r] < saturating_sum(finish_estimate[h], FULL_LOAD_STALL));
--          other_in_time[h][r] <= delayed[1-h] <= boundary_limited[r];
-+          other_in_time[h][r] <= delayed_held[1-h] <= boundary_limited[r];
-         end
-       end
-     end
-   end
+@@ -440,13 +487,19 @@
+   assign admission_ok = (target_before == '0)
+                         | (((target_before_late & (target_before_late - 3'd1)) == '0) & other_free_in_time);
  
-+  // With an allowance the other half's free time is taken a cycle old, which
-+  // only errs long, from a register of its own.
-+  always_comb begin
-+    for (int h = 0; h < 2; h++) begin
-+      delayed_held[h] = allowance_on[h] ? delayed_allowed[h] : delayed[h];
-+    end
-+  end
++  // While lambda or B is not 0 a grant voids the checks of five cycles, not
++  // four: the allowance of the half that it takes reaches the other half's free
++  // time and end of unload a cycle after its remaining time does. The fifth
++  // cycle is voided here, before the grant logic.
++  assign hold_seen = (level != '0) | (burst_sixteenths != '0);
 +
-   assign target_half = ~free[0];
-   assign target_before = boundary_before[target_half];
-   assign target_before_late = boundary_before_late[target_half];
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       check_valid <= 1'b0;
+       check_resolution <= '0;
+       check_half <= 1'b0;
+     end else begin
+-      check_valid <= compare_valid & (free != '0) & admission_ok & running;
++      check_valid <= compare_valid & (free != '0) & admission_ok & running & ~(hold_seen & recent_grant[3]);
+       check_resolution <= compare_resolution;
+       check_half <= target_half;
+     end
 @@ -593,6 +646,21 @@
      return 13'(10'd16 << size) << (bins_code == 2'd0 ? 2 : (bins_code == 2'd1 ? 1 : 0));
    endfunction

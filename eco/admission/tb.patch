@@ -151,7 +151,7 @@
    task automatic wait_traces(input string what);
      int waited;
      waited = 0;
-@@ -1931,6 +2006,457 @@
+@@ -1931,6 +2006,503 @@
      end
    endtask
  
@@ -563,6 +563,52 @@
 +  // 0 finds the free time of R0 frame 1 21 to 46 cycles beyond the R1 frame end
 +  // and waits. A window that closes one offered cycle early counts 40 stalls,
 +  // gives level 7 and admits the frame at once, so its load holds the passes.
++  // R0 at 512 points and one bin per point, R1 at 512 and four, R2 at 256 and
++  // four; R2 frame 0 falls due in the passes of R0 frame 7 with half 1 free.
++  // In first_r2 trace_ready is low one cycle in four (hold level 3): R2
++  // frame 0 becomes the candidate with its finish beyond the R1 frame end, and
++  // at its first check the R0 frame's free time with the candidate's load is
++  // 85 cycles beyond that end, so it must wait until the R0 unload starts. A
++  // free time without the candidate's load, 69 cycles inside, would admit it
++  // and hold R0 frame 7 by its load. In finish_r2 trace_ready is low one
++  // cycle in ten (hold level 1, burst length 1): the finish with R2's own
++  // allowance of 32 cycles lies 2 cycles before the R1 frame end, so R2 frame
++  // 0 is admitted at once and its load holds the passes of R0 frame 7; an
++  // allowance 32 cycles longer would make it wait.
++  task automatic run_first_check(input string name, input int period, input int low, input bit admitted);
++    int slot;
++    int frame;
++    int held;
++    ready_period = period;
++    ready_low_cycles = low;
++    ready_count = 0;
++    ready_mode = READY_PATTERN;
++    start_segment(name, slot);
++    event_at = -1;
++    match_start(MATCH_EXACT, slot, slot);
++    start_feed(slot);
++    finish_traces(name);
++    ready_mode = READY_ALWAYS;
++    check_flags(4'h0, {name, ": STATUS at the end"});
++
++    frame = r0_frame_before(slot, 0);
++    if (points_of(slot, 2) != 256 || frame_total[slot][2] != 1 || frame != 7) begin
++      fail($sformatf("vectors: %s has %0d R2 frames of %0d points, not one of 256 in the passes of R0 frame 7", name,
++                     frame_total[slot][2], points_of(slot, 2)));
++      return;
++    end
++    held = first_word_latency(slot, frame) - first_word_latency(slot, frame - 1);
++    $display("%s: R0 frame %0d sends its first word %0d cycles later than R0 frame %0d after its due sample", name,
++             frame, held, frame - 1);
++    if (!admitted && (held < -8 || held > 8)) begin
++      fail($sformatf("%s: R0 frame %0d is held %0d cycles, R2 frame 0 must wait for its unload", name, frame, held));
++    end
++    if (admitted && (held < 116 || held > 146)) begin
++      fail($sformatf("%s: R0 frame %0d is held %0d cycles, not 116 to 146 by the load of R2 frame 0", name, frame,
++                     held));
++    end
++  endtask
++
 +  task automatic run_reset_window(input string name);
 +    int slot;
 +    int frame;
@@ -609,7 +655,7 @@
    // A low pulse on rst_n over a single clk edge, with the engine idle and ENABLE
    // set. Whether or not the core goes through its reset, the engine must start
    // anew with the settings of the case and no decimator history. The pulse
-@@ -1980,7 +2506,7 @@
+@@ -1980,7 +2552,7 @@
      cfg_rst_n = 1'b0;
      in_valid = 1'b0;
      in_data = 32'h0;
@@ -618,7 +664,7 @@
      axi_awvalid = 1'b0;
      axi_awaddr = 12'h0;
      axi_wvalid = 1'b0;
-@@ -2002,6 +2528,12 @@
+@@ -2002,6 +2574,12 @@
      mark_cycle = -1;
      match_active = 1'b0;
      ready_mode = READY_ALWAYS;
@@ -631,7 +677,7 @@
      trace_checks_on = 1'b0;
      trace_loss_allowed = 1'b0;
      trace_quiet_from = 1.0e12;
-@@ -2080,6 +2612,17 @@
+@@ -2080,6 +2658,19 @@
          run_backpressure();
          run_segment("deadline", 1'b1);
          run_slack_deadline("deadline_r2");
@@ -645,6 +691,8 @@
 +        run_level_hold("level_r2");
 +        run_spaced_bursts("steady_k1");
 +        run_level_ceiling("ceiling_r2");
++        run_first_check("first_r2", 4, 1, 1'b0);
++        run_first_check("finish_r2", 10, 1, 1'b1);
 +        run_reset_window("window_r2");
        end
        "tables":        run_tables();
