@@ -602,14 +602,20 @@ proc nearest_pin {net x y} {
   return $nearest
 }
 # Returns the stage's net and the place of its nearest pin. With a leaf load, the new load is a leaf
-# buffer beside that pin, which drives the wire; without, the stage drives it.
-proc roomy_quarter {near x y pin_cap {leaf_load ""}} {
+# buffer beside that pin, which drives the wire; without, the stage drives it. With options set, it
+# takes none, returns how many stages have room and the wire to the nearest of them, and lists each
+# (stage, room, load it would add, wire) in quarter_options. With only set, it considers that stage.
+proc roomy_quarter {near x y pin_cap {leaf_load ""} {options 0} {only ""}} {
   global block
   if {![regexp {^(.*_quarter)_} [$near getName] -> prefix]} { error "admission: [$near getName] is no quarter stage" }
   set best ""
+  set refused {}
+  set options_found 0
+  set ::quarter_options {}
   foreach net [$block getNets] {
     set name [$net getName]
     if {![string match "${prefix}_*" $name]} continue
+    if {$only ne "" && $name ne $only} continue
     set stage [driver_of $net]
     if {$stage eq "" || ![dict exists $::stage_bounds [[$stage getMaster] getName]]} continue
     set bound [dict get $::stage_bounds [[$stage getMaster] getName]]
@@ -626,12 +632,22 @@ proc roomy_quarter {near x y pin_cap {leaf_load ""}} {
       if {$leaf_load + $wire > $::new_leaf_load} continue
     }
     set added [expr {$::new_load_routed * $added}]
+    lappend refused [list $gap $name $before $added $bound]
     if {$before + $added > $bound} continue
+    incr options_found
+    lappend ::quarter_options [list $name [expr {$bound - $before}] $added $wire]
     set count [expr {[dict exists $::quarter_taken $name] ? [dict get $::quarter_taken $name] : 0}]
     set rank [expr {$wire + $::new_load_penalty * $count}]
     if {$best eq "" || $rank < [lindex $best 0]} { set best [list $rank $net $added $before $bound $px $py $wire] }
   }
-  if {$best eq ""} { error [format "admission: no quarter stage of %s has room for a new load at %.0f %.0f" $prefix $x $y] }
+  if {$options} { return [list $options_found [expr {$best eq "" ? 1e9 : [lindex $best 7]}]] }
+  if {$best eq ""} {
+    foreach entry [lrange [lsort -real -index 0 $refused] 0 4] {
+      lassign $entry gap name before added bound
+      puts [format "admission: %s at %.0f um has %.4f pF of its %.3f, a new load there takes %.4f" $name $gap $before $bound $added]
+    }
+    error [format "admission: no quarter stage of %s has room for a new load at %.0f %.0f" $prefix $x $y]
+  }
   lassign $best rank net added before bound px py wire
   dict incr ::quarter_taken [$net getName]
   dict set ::quarter_added [$net getName] [expr {$before + $added - [dict get $::quarter_base [$net getName]]}]
@@ -713,16 +729,51 @@ foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
 
 # Each gate and copy takes a quarter stage as a new leaf does (roomy_quarter), and the test enable of
 # the nearest gate of the release that its twins hang on. A buffer before a gate put its registers
-# 0.3 ns behind the others (skew 0.71 ns at ss), so the gate takes the stage itself.
+# 0.3 ns behind the others (skew 0.71 ns at ss), so the gate takes the stage itself. One gate after
+# another, the patch of release 1.4.1 left its last gate no stage, in the order of their names and with
+# the furthest first, and with the fewest stages first one gate took a stage 85 um away and its
+# registers' clock pins came to 132 ps at tt.
+set pending_gates {}
 foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
   set clock_pin [lindex [get_lib_pins */[[$inst getMaster] getName]/CLK] 0]
   set twin_entry [lindex [lsort -integer -index 0 [lmap entry [dict get $gate_quarters [$inst getName]] {
       list [distance $inst [driver_of [lindex $entry 0]]] {*}$entry}]] 0]
   lassign $twin_entry gap twin_net twin_gate
   lassign [$inst getLocation] gate_x gate_y
-  set gate_x [expr {$gate_x / double($dbu)}]
-  set gate_y [expr {$gate_y / double($dbu)}]
-  set net [lindex [roomy_quarter $twin_net $gate_x $gate_y [get_property $clock_pin capacitance]] 0]
+  lappend pending_gates [list $inst $twin_net $twin_gate [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] \
+    [get_property $clock_pin capacitance]]
+}
+# The gates share the room of the few stages near them, so they are placed together: of all the ways
+# to give each gate a stage among its six nearest with room, the one whose longest wire is shortest,
+# and then with the least wire in all.
+proc gate_plans {index options room chosen worst total} {
+  global best_gate_plan
+  if {$best_gate_plan ne "" && ($worst > [lindex $best_gate_plan 0]
+      || ($worst == [lindex $best_gate_plan 0] && $total >= [lindex $best_gate_plan 1]))} { return }
+  if {$index == [llength $options]} {
+    set best_gate_plan [list $worst $total $chosen]
+    return
+  }
+  foreach option [lindex $options $index] {
+    lassign $option name stage_room added wire
+    set left [expr {[dict exists $room $name] ? [dict get $room $name] : $stage_room}]
+    if {$added > $left} continue
+    gate_plans [expr {$index + 1}] $options [dict replace $room $name [expr {$left - $added}]] \
+      [concat $chosen [list $name]] [expr {max($worst, $wire)}] [expr {$total + $wire}]
+  }
+}
+set gate_options {}
+foreach entry $pending_gates {
+  lassign $entry inst twin_net twin_gate gate_x gate_y pin_cap
+  roomy_quarter $twin_net $gate_x $gate_y $pin_cap "" 1
+  lappend gate_options [lrange [lsort -real -index 3 $::quarter_options] 0 5]
+}
+set best_gate_plan ""
+gate_plans 0 $gate_options {} {} 0.0 0.0
+if {$best_gate_plan eq ""} { error "admission: the quarter stages near the new gates have no room for all of them" }
+foreach entry $pending_gates stage [lindex $best_gate_plan 2] {
+  lassign $entry inst twin_net twin_gate gate_x gate_y pin_cap
+  set net [lindex [roomy_quarter $twin_net $gate_x $gate_y $pin_cap "" 0 $stage] 0]
   link [$inst findITerm CLK] $net
   link [$inst findITerm SCE] [[$twin_gate findITerm SCE] getNet]
   lappend gate_loads [format "admission: %s clocked by %s, test enable beside %s" [$inst getName] \
@@ -793,7 +844,18 @@ foreach name $eco_removed {
     if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend old_nets [[$iterm getNet] getName] }
   }
   puts "admission: removed register $name"
+  # Its clock leaf is a net of the tree, which the tree builder marked dont_touch: the mark is lifted
+  # for the removal only.
+  set held {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
   odb::dbInst_destroy $inst
+  foreach net $held { $net setDoNotTouch 1 }
 }
 
 # SWEEP
@@ -894,6 +956,25 @@ foreach entry $new_flops {
 set locked [lock_all_but $new_insts]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Legalization moves the registers of a new gate from where the gate was centred on them: in the first
+# layout of release 1.4.1 two gates stood 40 to 60 um from their registers, and one of them drove 0.042 pF
+# routed (134 ps at tt on its clock pins). Each gate is centred again on its legalized registers and
+# legalized alone.
+set gate_insts [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates]
+foreach inst $gate_insts {
+  set sinks [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [centre_of [pin_points $sinks]] x y
+  lassign [free_point $x $y] x y
+  $inst setLocation [micron [expr {$x - [[$inst getMaster] getWidth] / 2.0 / $dbu}]] [micron $y]
+}
+set locked [lock_all_but [lmap inst $gate_insts {$inst getName}]]
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $gate_insts {
+  lassign [$inst getLocation] x y
+  puts [format "admission: %s legalized at %.1f %.1f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1

@@ -119,69 +119,73 @@ except = [
   "u_detector.window_burst[3]$_DFFE_PP_", "u_detector.window_burst[4]$_DFFE_PP_", "u_detector.window_burst[5]$_DFFE_PP_",
   "u_detector.window_burst[6]$_DFFE_PP_", "u_detector.window_count[0]$_DFFE_PP_", "u_detector.window_count[1]$_DFFE_PP_",
   "u_detector.window_count[2]$_DFFE_PP_", "u_detector.window_count[3]$_DFFE_PP_", "u_detector.window_count[4]$_DFFE_PP_",
-  "u_detector.window_count[5]$_DFFE_PP_", "u_scheduler.allowance_on[0]$_DFF_P_", "u_scheduler.allowance_on[1]$_DFF_P_",
+  "u_detector.window_count[5]$_DFFE_PP_", "u_scheduler.allowed_load[0][0]$_DFF_P_", "u_scheduler.allowed_load[0][10]$_DFF_P_",
+  "u_scheduler.allowed_load[0][11]$_DFF_P_", "u_scheduler.allowed_load[0][12]$_DFF_P_", "u_scheduler.allowed_load[0][1]$_DFF_P_",
+  "u_scheduler.allowed_load[0][2]$_DFF_P_", "u_scheduler.allowed_load[0][3]$_DFF_P_", "u_scheduler.allowed_load[0][4]$_DFF_P_",
+  "u_scheduler.allowed_load[0][5]$_DFF_P_", "u_scheduler.allowed_load[0][6]$_DFF_P_", "u_scheduler.allowed_load[0][7]$_DFF_P_",
+  "u_scheduler.allowed_load[0][8]$_DFF_P_", "u_scheduler.allowed_load[0][9]$_DFF_P_", "u_scheduler.allowed_load[1][0]$_DFF_P_",
+  "u_scheduler.allowed_load[1][10]$_DFF_P_", "u_scheduler.allowed_load[1][11]$_DFF_P_", "u_scheduler.allowed_load[1][12]$_DFF_P_",
+  "u_scheduler.allowed_load[1][1]$_DFF_P_", "u_scheduler.allowed_load[1][2]$_DFF_P_", "u_scheduler.allowed_load[1][3]$_DFF_P_",
+  "u_scheduler.allowed_load[1][4]$_DFF_P_", "u_scheduler.allowed_load[1][5]$_DFF_P_", "u_scheduler.allowed_load[1][6]$_DFF_P_",
+  "u_scheduler.allowed_load[1][7]$_DFF_P_", "u_scheduler.allowed_load[1][8]$_DFF_P_", "u_scheduler.allowed_load[1][9]$_DFF_P_",
   "u_scheduler.burst_sixteenths[0]$_DFF_P_", "u_scheduler.burst_sixteenths[1]$_DFF_P_", "u_scheduler.burst_sixteenths[2]$_DFF_P_",
-  "u_scheduler.burst_sixteenths[3]$_DFF_P_", "u_scheduler.delayed_allowed[0][0]$_DFF_P_", "u_scheduler.delayed_allowed[0][10]$_DFF_P_",
-  "u_scheduler.delayed_allowed[0][11]$_DFF_P_", "u_scheduler.delayed_allowed[0][12]$_DFF_P_", "u_scheduler.delayed_allowed[0][1]$_DFF_P_",
-  "u_scheduler.delayed_allowed[0][2]$_DFF_P_", "u_scheduler.delayed_allowed[0][3]$_DFF_P_", "u_scheduler.delayed_allowed[0][4]$_DFF_P_",
-  "u_scheduler.delayed_allowed[0][5]$_DFF_P_", "u_scheduler.delayed_allowed[0][6]$_DFF_P_", "u_scheduler.delayed_allowed[0][7]$_DFF_P_",
-  "u_scheduler.delayed_allowed[0][8]$_DFF_P_", "u_scheduler.delayed_allowed[0][9]$_DFF_P_", "u_scheduler.delayed_allowed[1][0]$_DFF_P_",
-  "u_scheduler.delayed_allowed[1][10]$_DFF_P_", "u_scheduler.delayed_allowed[1][11]$_DFF_P_", "u_scheduler.delayed_allowed[1][12]$_DFF_P_",
-  "u_scheduler.delayed_allowed[1][1]$_DFF_P_", "u_scheduler.delayed_allowed[1][2]$_DFF_P_", "u_scheduler.delayed_allowed[1][3]$_DFF_P_",
-  "u_scheduler.delayed_allowed[1][4]$_DFF_P_", "u_scheduler.delayed_allowed[1][5]$_DFF_P_", "u_scheduler.delayed_allowed[1][6]$_DFF_P_",
-  "u_scheduler.delayed_allowed[1][7]$_DFF_P_", "u_scheduler.delayed_allowed[1][8]$_DFF_P_", "u_scheduler.delayed_allowed[1][9]$_DFF_P_",
-  "u_scheduler.half_allowance[0][0]$_DFF_P_", "u_scheduler.half_allowance[0][1]$_DFF_P_", "u_scheduler.half_allowance[0][2]$_DFF_P_",
-  "u_scheduler.half_allowance[0][3]$_DFF_P_", "u_scheduler.half_allowance[0][4]$_DFF_P_", "u_scheduler.half_allowance[0][5]$_DFF_P_",
-  "u_scheduler.half_allowance[0][6]$_DFF_P_", "u_scheduler.half_allowance[0][7]$_DFF_P_", "u_scheduler.half_allowance[0][8]$_DFF_P_",
-  "u_scheduler.half_allowance[1][0]$_DFF_P_", "u_scheduler.half_allowance[1][1]$_DFF_P_", "u_scheduler.half_allowance[1][2]$_DFF_P_",
-  "u_scheduler.half_allowance[1][3]$_DFF_P_", "u_scheduler.half_allowance[1][4]$_DFF_P_", "u_scheduler.half_allowance[1][5]$_DFF_P_",
-  "u_scheduler.half_allowance[1][6]$_DFF_P_", "u_scheduler.half_allowance[1][7]$_DFF_P_", "u_scheduler.half_allowance[1][8]$_DFF_P_",
-  "u_scheduler.held_estimate[0][0]$_DFF_P_", "u_scheduler.held_estimate[0][10]$_DFF_P_", "u_scheduler.held_estimate[0][11]$_DFF_P_",
-  "u_scheduler.held_estimate[0][12]$_DFF_P_", "u_scheduler.held_estimate[0][1]$_DFF_P_", "u_scheduler.held_estimate[0][2]$_DFF_P_",
-  "u_scheduler.held_estimate[0][3]$_DFF_P_", "u_scheduler.held_estimate[0][4]$_DFF_P_", "u_scheduler.held_estimate[0][5]$_DFF_P_",
-  "u_scheduler.held_estimate[0][6]$_DFF_P_", "u_scheduler.held_estimate[0][7]$_DFF_P_", "u_scheduler.held_estimate[0][8]$_DFF_P_",
-  "u_scheduler.held_estimate[0][9]$_DFF_P_", "u_scheduler.held_estimate[1][0]$_DFF_P_", "u_scheduler.held_estimate[1][10]$_DFF_P_",
-  "u_scheduler.held_estimate[1][11]$_DFF_P_", "u_scheduler.held_estimate[1][12]$_DFF_P_", "u_scheduler.held_estimate[1][1]$_DFF_P_",
-  "u_scheduler.held_estimate[1][2]$_DFF_P_", "u_scheduler.held_estimate[1][3]$_DFF_P_", "u_scheduler.held_estimate[1][4]$_DFF_P_",
-  "u_scheduler.held_estimate[1][5]$_DFF_P_", "u_scheduler.held_estimate[1][6]$_DFF_P_", "u_scheduler.held_estimate[1][7]$_DFF_P_",
-  "u_scheduler.held_estimate[1][8]$_DFF_P_", "u_scheduler.held_estimate[1][9]$_DFF_P_", "u_scheduler.held_estimate[2][0]$_DFF_P_",
-  "u_scheduler.held_estimate[2][10]$_DFF_P_", "u_scheduler.held_estimate[2][11]$_DFF_P_", "u_scheduler.held_estimate[2][12]$_DFF_P_",
-  "u_scheduler.held_estimate[2][1]$_DFF_P_", "u_scheduler.held_estimate[2][2]$_DFF_P_", "u_scheduler.held_estimate[2][3]$_DFF_P_",
-  "u_scheduler.held_estimate[2][4]$_DFF_P_", "u_scheduler.held_estimate[2][5]$_DFF_P_", "u_scheduler.held_estimate[2][6]$_DFF_P_",
-  "u_scheduler.held_estimate[2][7]$_DFF_P_", "u_scheduler.held_estimate[2][8]$_DFF_P_", "u_scheduler.held_estimate[2][9]$_DFF_P_",
-  "u_scheduler.held_unload[0][0]$_DFF_P_", "u_scheduler.held_unload[0][10]$_DFF_P_", "u_scheduler.held_unload[0][11]$_DFF_P_",
-  "u_scheduler.held_unload[0][12]$_DFF_P_", "u_scheduler.held_unload[0][1]$_DFF_P_", "u_scheduler.held_unload[0][2]$_DFF_P_",
-  "u_scheduler.held_unload[0][3]$_DFF_P_", "u_scheduler.held_unload[0][4]$_DFF_P_", "u_scheduler.held_unload[0][5]$_DFF_P_",
-  "u_scheduler.held_unload[0][6]$_DFF_P_", "u_scheduler.held_unload[0][7]$_DFF_P_", "u_scheduler.held_unload[0][8]$_DFF_P_",
-  "u_scheduler.held_unload[0][9]$_DFF_P_", "u_scheduler.held_unload[1][0]$_DFF_P_", "u_scheduler.held_unload[1][10]$_DFF_P_",
-  "u_scheduler.held_unload[1][11]$_DFF_P_", "u_scheduler.held_unload[1][12]$_DFF_P_", "u_scheduler.held_unload[1][1]$_DFF_P_",
-  "u_scheduler.held_unload[1][2]$_DFF_P_", "u_scheduler.held_unload[1][3]$_DFF_P_", "u_scheduler.held_unload[1][4]$_DFF_P_",
-  "u_scheduler.held_unload[1][5]$_DFF_P_", "u_scheduler.held_unload[1][6]$_DFF_P_", "u_scheduler.held_unload[1][7]$_DFF_P_",
-  "u_scheduler.held_unload[1][8]$_DFF_P_", "u_scheduler.held_unload[1][9]$_DFF_P_", "u_scheduler.held_unload[2][0]$_DFF_P_",
-  "u_scheduler.held_unload[2][10]$_DFF_P_", "u_scheduler.held_unload[2][11]$_DFF_P_", "u_scheduler.held_unload[2][12]$_DFF_P_",
-  "u_scheduler.held_unload[2][1]$_DFF_P_", "u_scheduler.held_unload[2][2]$_DFF_P_", "u_scheduler.held_unload[2][3]$_DFF_P_",
-  "u_scheduler.held_unload[2][4]$_DFF_P_", "u_scheduler.held_unload[2][5]$_DFF_P_", "u_scheduler.held_unload[2][6]$_DFF_P_",
-  "u_scheduler.held_unload[2][7]$_DFF_P_", "u_scheduler.held_unload[2][8]$_DFF_P_", "u_scheduler.held_unload[2][9]$_DFF_P_",
-  "u_scheduler.level[0]$_DFF_P_", "u_scheduler.level[1]$_DFF_P_", "u_scheduler.level[2]$_DFF_P_",
-  "u_scheduler.level[3]$_DFF_P_", "u_scheduler.resolution_allowance[0][0]$_DFF_P_", "u_scheduler.resolution_allowance[0][1]$_DFF_P_",
-  "u_scheduler.resolution_allowance[0][2]$_DFF_P_", "u_scheduler.resolution_allowance[0][3]$_DFF_P_", "u_scheduler.resolution_allowance[0][4]$_DFF_P_",
-  "u_scheduler.resolution_allowance[0][5]$_DFF_P_", "u_scheduler.resolution_allowance[0][6]$_DFF_P_", "u_scheduler.resolution_allowance[0][7]$_DFF_P_",
-  "u_scheduler.resolution_allowance[0][8]$_DFF_P_", "u_scheduler.resolution_allowance[1][0]$_DFF_P_", "u_scheduler.resolution_allowance[1][1]$_DFF_P_",
-  "u_scheduler.resolution_allowance[1][2]$_DFF_P_", "u_scheduler.resolution_allowance[1][3]$_DFF_P_", "u_scheduler.resolution_allowance[1][4]$_DFF_P_",
-  "u_scheduler.resolution_allowance[1][5]$_DFF_P_", "u_scheduler.resolution_allowance[1][6]$_DFF_P_", "u_scheduler.resolution_allowance[1][7]$_DFF_P_",
-  "u_scheduler.resolution_allowance[1][8]$_DFF_P_", "u_scheduler.resolution_allowance[2][0]$_DFF_P_", "u_scheduler.resolution_allowance[2][1]$_DFF_P_",
-  "u_scheduler.resolution_allowance[2][2]$_DFF_P_", "u_scheduler.resolution_allowance[2][3]$_DFF_P_", "u_scheduler.resolution_allowance[2][4]$_DFF_P_",
-  "u_scheduler.resolution_allowance[2][5]$_DFF_P_", "u_scheduler.resolution_allowance[2][6]$_DFF_P_", "u_scheduler.resolution_allowance[2][7]$_DFF_P_",
-  "u_scheduler.resolution_allowance[2][8]$_DFF_P_", "admission_gate_0", "admission_gate_1",
-  "admission_gate_2", "admission_gate_3", "admission_gate_4",
-  "admission_gate_5", "admission_leaf_0", "admission_leaf_1",
-  "admission_leaf_2", "admission_leaf_3", "admission_leaf_4",
-  "admission_leaf_5", "admission_leaf_6", "admission_leaf_7",
-  "admission_leaf_8", "admission_leaf_9", "admission_leaf_10",
-  "admission_leaf_11", "admission_leaf_12", "admission_leaf_13",
-  "admission_leaf_14", "admission_leaf_15", "admission_leaf_16",
-  "admission_leaf_17", "admission_leaf_18", "admission_leaf_19",
-  "admission_leaf_20",
+  "u_scheduler.burst_sixteenths[3]$_DFF_P_", "u_scheduler.half_allowance[0][0]$_DFF_P_", "u_scheduler.half_allowance[0][1]$_DFF_P_",
+  "u_scheduler.half_allowance[0][2]$_DFF_P_", "u_scheduler.half_allowance[0][3]$_DFF_P_", "u_scheduler.half_allowance[0][4]$_DFF_P_",
+  "u_scheduler.half_allowance[0][5]$_DFF_P_", "u_scheduler.half_allowance[0][6]$_DFF_P_", "u_scheduler.half_allowance[0][7]$_DFF_P_",
+  "u_scheduler.half_allowance[0][8]$_DFF_P_", "u_scheduler.half_allowance[1][0]$_DFF_P_", "u_scheduler.half_allowance[1][1]$_DFF_P_",
+  "u_scheduler.half_allowance[1][2]$_DFF_P_", "u_scheduler.half_allowance[1][3]$_DFF_P_", "u_scheduler.half_allowance[1][4]$_DFF_P_",
+  "u_scheduler.half_allowance[1][5]$_DFF_P_", "u_scheduler.half_allowance[1][6]$_DFF_P_", "u_scheduler.half_allowance[1][7]$_DFF_P_",
+  "u_scheduler.half_allowance[1][8]$_DFF_P_", "u_scheduler.held_estimate[0][0]$_DFF_P_", "u_scheduler.held_estimate[0][10]$_DFF_P_",
+  "u_scheduler.held_estimate[0][11]$_DFF_P_", "u_scheduler.held_estimate[0][12]$_DFF_P_", "u_scheduler.held_estimate[0][1]$_DFF_P_",
+  "u_scheduler.held_estimate[0][2]$_DFF_P_", "u_scheduler.held_estimate[0][3]$_DFF_P_", "u_scheduler.held_estimate[0][4]$_DFF_P_",
+  "u_scheduler.held_estimate[0][5]$_DFF_P_", "u_scheduler.held_estimate[0][6]$_DFF_P_", "u_scheduler.held_estimate[0][7]$_DFF_P_",
+  "u_scheduler.held_estimate[0][8]$_DFF_P_", "u_scheduler.held_estimate[0][9]$_DFF_P_", "u_scheduler.held_estimate[1][0]$_DFF_P_",
+  "u_scheduler.held_estimate[1][10]$_DFF_P_", "u_scheduler.held_estimate[1][11]$_DFF_P_", "u_scheduler.held_estimate[1][12]$_DFF_P_",
+  "u_scheduler.held_estimate[1][1]$_DFF_P_", "u_scheduler.held_estimate[1][2]$_DFF_P_", "u_scheduler.held_estimate[1][3]$_DFF_P_",
+  "u_scheduler.held_estimate[1][4]$_DFF_P_", "u_scheduler.held_estimate[1][5]$_DFF_P_", "u_scheduler.held_estimate[1][6]$_DFF_P_",
+  "u_scheduler.held_estimate[1][7]$_DFF_P_", "u_scheduler.held_estimate[1][8]$_DFF_P_", "u_scheduler.held_estimate[1][9]$_DFF_P_",
+  "u_scheduler.held_estimate[2][0]$_DFF_P_", "u_scheduler.held_estimate[2][10]$_DFF_P_", "u_scheduler.held_estimate[2][11]$_DFF_P_",
+  "u_scheduler.held_estimate[2][12]$_DFF_P_", "u_scheduler.held_estimate[2][1]$_DFF_P_", "u_scheduler.held_estimate[2][2]$_DFF_P_",
+  "u_scheduler.held_estimate[2][3]$_DFF_P_", "u_scheduler.held_estimate[2][4]$_DFF_P_", "u_scheduler.held_estimate[2][5]$_DFF_P_",
+  "u_scheduler.held_estimate[2][6]$_DFF_P_", "u_scheduler.held_estimate[2][7]$_DFF_P_", "u_scheduler.held_estimate[2][8]$_DFF_P_",
+  "u_scheduler.held_estimate[2][9]$_DFF_P_", "u_scheduler.held_unload[0][0]$_DFF_P_", "u_scheduler.held_unload[0][10]$_DFF_P_",
+  "u_scheduler.held_unload[0][11]$_DFF_P_", "u_scheduler.held_unload[0][12]$_DFF_P_", "u_scheduler.held_unload[0][1]$_DFF_P_",
+  "u_scheduler.held_unload[0][2]$_DFF_P_", "u_scheduler.held_unload[0][3]$_DFF_P_", "u_scheduler.held_unload[0][4]$_DFF_P_",
+  "u_scheduler.held_unload[0][5]$_DFF_P_", "u_scheduler.held_unload[0][6]$_DFF_P_", "u_scheduler.held_unload[0][7]$_DFF_P_",
+  "u_scheduler.held_unload[0][8]$_DFF_P_", "u_scheduler.held_unload[0][9]$_DFF_P_", "u_scheduler.held_unload[1][0]$_DFF_P_",
+  "u_scheduler.held_unload[1][10]$_DFF_P_", "u_scheduler.held_unload[1][11]$_DFF_P_", "u_scheduler.held_unload[1][12]$_DFF_P_",
+  "u_scheduler.held_unload[1][1]$_DFF_P_", "u_scheduler.held_unload[1][2]$_DFF_P_", "u_scheduler.held_unload[1][3]$_DFF_P_",
+  "u_scheduler.held_unload[1][4]$_DFF_P_", "u_scheduler.held_unload[1][5]$_DFF_P_", "u_scheduler.held_unload[1][6]$_DFF_P_",
+  "u_scheduler.held_unload[1][7]$_DFF_P_", "u_scheduler.held_unload[1][8]$_DFF_P_", "u_scheduler.held_unload[1][9]$_DFF_P_",
+  "u_scheduler.held_unload[2][0]$_DFF_P_", "u_scheduler.held_unload[2][10]$_DFF_P_", "u_scheduler.held_unload[2][11]$_DFF_P_",
+  "u_scheduler.held_unload[2][12]$_DFF_P_", "u_scheduler.held_unload[2][1]$_DFF_P_", "u_scheduler.held_unload[2][2]$_DFF_P_",
+  "u_scheduler.held_unload[2][3]$_DFF_P_", "u_scheduler.held_unload[2][4]$_DFF_P_", "u_scheduler.held_unload[2][5]$_DFF_P_",
+  "u_scheduler.held_unload[2][6]$_DFF_P_", "u_scheduler.held_unload[2][7]$_DFF_P_", "u_scheduler.held_unload[2][8]$_DFF_P_",
+  "u_scheduler.held_unload[2][9]$_DFF_P_", "u_scheduler.level[0]$_DFF_P_", "u_scheduler.level[1]$_DFF_P_",
+  "u_scheduler.level[2]$_DFF_P_", "u_scheduler.level[3]$_DFF_P_", "u_scheduler.resolution_allowance[0][0]$_DFF_P_",
+  "u_scheduler.resolution_allowance[0][1]$_DFF_P_", "u_scheduler.resolution_allowance[0][2]$_DFF_P_", "u_scheduler.resolution_allowance[0][3]$_DFF_P_",
+  "u_scheduler.resolution_allowance[0][4]$_DFF_P_", "u_scheduler.resolution_allowance[0][5]$_DFF_P_", "u_scheduler.resolution_allowance[0][6]$_DFF_P_",
+  "u_scheduler.resolution_allowance[0][7]$_DFF_P_", "u_scheduler.resolution_allowance[0][8]$_DFF_P_", "u_scheduler.resolution_allowance[1][0]$_DFF_P_",
+  "u_scheduler.resolution_allowance[1][1]$_DFF_P_", "u_scheduler.resolution_allowance[1][2]$_DFF_P_", "u_scheduler.resolution_allowance[1][3]$_DFF_P_",
+  "u_scheduler.resolution_allowance[1][4]$_DFF_P_", "u_scheduler.resolution_allowance[1][5]$_DFF_P_", "u_scheduler.resolution_allowance[1][6]$_DFF_P_",
+  "u_scheduler.resolution_allowance[1][7]$_DFF_P_", "u_scheduler.resolution_allowance[1][8]$_DFF_P_", "u_scheduler.resolution_allowance[2][0]$_DFF_P_",
+  "u_scheduler.resolution_allowance[2][1]$_DFF_P_", "u_scheduler.resolution_allowance[2][2]$_DFF_P_", "u_scheduler.resolution_allowance[2][3]$_DFF_P_",
+  "u_scheduler.resolution_allowance[2][4]$_DFF_P_", "u_scheduler.resolution_allowance[2][5]$_DFF_P_", "u_scheduler.resolution_allowance[2][6]$_DFF_P_",
+  "u_scheduler.resolution_allowance[2][7]$_DFF_P_", "u_scheduler.resolution_allowance[2][8]$_DFF_P_", "admission_gate_0",
+  "admission_gate_0_copy_1", "admission_gate_1", "admission_gate_2",
+  "admission_gate_3", "admission_gate_4", "admission_gate_5",
+  "admission_leaf_0", "admission_leaf_1", "admission_leaf_2",
+  "admission_leaf_3", "admission_leaf_4", "admission_leaf_5",
+  "admission_leaf_6", "admission_leaf_7", "admission_leaf_8",
+  "admission_leaf_9", "admission_leaf_10", "admission_leaf_11",
+  "admission_leaf_12", "admission_leaf_13", "admission_leaf_14",
+  "admission_leaf_15", "admission_leaf_16", "admission_leaf_17",
+  # registers that the ECO removes
+  "u_scheduler.candidate_load[0]$_DFF_P_", "u_scheduler.candidate_load[10]$_DFF_P_", "u_scheduler.candidate_load[11]$_DFF_P_",
+  "u_scheduler.candidate_load[12]$_DFF_P_", "u_scheduler.candidate_load[1]$_DFF_P_", "u_scheduler.candidate_load[2]$_DFF_P_",
+  "u_scheduler.candidate_load[3]$_DFF_P_", "u_scheduler.candidate_load[4]$_DFF_P_", "u_scheduler.candidate_load[5]$_DFF_P_",
+  "u_scheduler.candidate_load[6]$_DFF_P_", "u_scheduler.candidate_load[7]$_DFF_P_", "u_scheduler.candidate_load[8]$_DFF_P_",
+  "u_scheduler.candidate_load[9]$_DFF_P_",
   # logic of the old next-state functions, swept once the changed registers left it
   "load_slew13840", "_58839_", "rebuffer10703", "_58841_", "load_slew13841", "_58824_",
   "_58825_", "_58826_", "_58828_", "_58830_", "_58832_", "_58837_",
@@ -191,8 +195,13 @@ except = [
   "_59599_", "_59602_", "_59605_", "_59608_", "_59611_", "_59613_",
   "_59616_", "_59618_", "rebuffer14840", "_59651_", "_59655_", "_59659_",
   "_59631_", "_59633_", "_59635_", "_59638_", "_59641_", "_59643_",
-  "_59645_", "_59646_", "_59648_", "_57616_", "_57633_", "_57650_",
-  "_57562_", "_57579_", "_57596_", "_58822_", "_58838_", "_58840_",
+  "_59645_", "_59646_", "_59648_", "remap15957", "_59530_", "_59542_",
+  "_59543_", "remap16071", "_59531_", "_59534_", "_59535_", "_59536_",
+  "_59537_", "_59538_", "_59539_", "_59540_", "_59541_", "_59574_",
+  "_59587_", "_59588_", "remap16000", "_59578_", "_59579_", "_59580_",
+  "_59581_", "_59582_", "_59583_", "_59584_", "_59585_", "_59586_",
+  "u_scheduler.candidate_load[10]$_DFF_P__13523", "u_scheduler.candidate_load[11]$_DFF_P__13524", "u_scheduler.candidate_load[12]$_DFF_P__13525", "_58055_", "_58056_", "_58054_",
+  "_58053_", "_58057_", "u_scheduler.candidate_load[9]$_DFF_P__13526", "_58822_", "_58838_", "_58840_",
   "_58823_", "_58827_", "_58829_", "_58831_", "_58835_", "_58836_",
   "_58272_", "_58274_", "rebuffer5484", "_58259_", "_58263_", "_58266_",
   "_58268_", "_58271_", "_57254_", "_59619_", "_59621_", "_59622_",
@@ -202,34 +211,30 @@ except = [
   "_59652_", "_59653_", "_59654_", "_59656_", "_59657_", "_59658_",
   "_59628_", "_59630_", "_59632_", "_59634_", "_59636_", "_59637_",
   "_59639_", "_59640_", "_59642_", "rebuffer14837", "_59644_", "_57257_",
-  "_59647_", "_57615_", "_57632_", "remap15955", "_57561_", "_57578_",
-  "_57595_", "_58834_", "_58265_", "rebuffer8525", "_58270_", "rebuffer10870",
-  "_59592_", "rebuffer9719", "_59626_", "rebuffer13186", "rebuffer14838", "_59629_",
-  "rebuffer10871", "_57253_", "_57597_", "_57614_", "_57631_", "_57648_",
-  "rebuffer8517", "rebuffer8518", "remap15962", "_58821_", "_58833_", "rebuffer5493",
-  "_58262_", "_59590_", "_57252_", "_57613_", "_57630_", "_57647_",
-  "_57560_", "_57577_", "rebuffer2660", "_57593_", "_58820_", "_58817_",
-  "_58251_", "_57610_", "_57611_", "_57612_", "_57627_", "_57628_",
-  "_57629_", "_57644_", "_57645_", "_57646_", "_57559_", "_57576_",
-  "_57543_", "_57590_", "_57591_", "_57592_", "_34296_", "_58819_",
-  "_58250_", "rebuffer2681", "_57609_", "rebuffer2672", "_57626_", "_57643_",
-  "_57556_", "_57557_", "_57558_", "_57573_", "_57574_", "_57575_",
-  "_57589_", "rebuffer7418", "_58249_", "_57598_", "_57607_", "_57608_",
-  "_57617_", "_57624_", "_57625_", "_57634_", "rebuffer7737", "_57642_",
-  "_57555_", "_57572_", "_57580_", "rebuffer7736", "_57588_", "_58818_",
-  "_58248_", "rebuffer5073", "rebuffer2679", "rebuffer7412", "rebuffer7413", "_57641_",
-  "_57544_", "_57553_", "_57554_", "_57563_", "rebuffer7735", "_57571_",
-  "_57587_", "_58816_", "_58247_", "_57606_", "_57623_", "rebuffer7414",
-  "rebuffer7409", "_57570_", "rebuffer7411", "_58815_", "_58246_", "rebuffer6998",
-  "rebuffer6999", "_57640_", "_57552_", "rebuffer7410", "_57586_", "_58814_",
-  "_58245_", "_57605_", "_57622_", "_57599_", "remap15183", "rebuffer6995",
-  "_57569_", "_57545_", "rebuffer6997", "rebuffer11706", "_58244_", "rebuffer2676",
-  "_57604_", "_57621_", "_57638_", "_57551_", "remap15246", "_57585_",
-  "_57600_", "_57601_", "_57602_", "_57603_", "_57618_", "_57619_",
-  "_57620_", "_57635_", "_57636_", "_57637_", "_57546_", "_57550_",
-  "_57567_", "_57584_", "rebuffer2664", "_57547_", "_57548_", "_57549_",
-  "_57564_", "_57565_", "_57566_", "_57581_", "_57582_", "_57583_",
-  "rebuffer2662", "rebuffer14432", "rebuffer14431",
+  "_59647_", "_59977_", "_59980_", "_59981_", "_59528_", "_59529_",
+  "_59527_", "_59501_", "_59533_", "_59573_", "_59577_", "remap15999",
+  "_58050_", "_58051_", "_58049_", "_58052_", "_58834_", "_58265_",
+  "rebuffer8525", "_58270_", "rebuffer10870", "_59592_", "rebuffer9719", "_59626_",
+  "rebuffer13186", "rebuffer14838", "_59629_", "rebuffer10871", "_57253_", "_59963_",
+  "_59964_", "_59965_", "_59966_", "_59976_", "_59978_", "_59979_",
+  "rebuffer5059", "_59502_", "_59526_", "_59532_", "_59546_", "_59575_",
+  "_59576_", "_59572_", "rebuffer9862", "_58047_", "_58821_", "_58833_",
+  "rebuffer5493", "_58262_", "_59590_", "_57252_", "_59969_", "_59975_",
+  "_59967_", "_59503_", "_59525_", "rebuffer5076", "_59549_", "_59571_",
+  "_58048_", "_58042_", "_58046_", "_58820_", "_58817_", "_58251_",
+  "_59968_", "_59970_", "_59971_", "_59974_", "_59504_", "_59524_",
+  "_59548_", "rebuffer10602", "_59550_", "_59570_", "_58043_", "_58045_",
+  "_34296_", "_58819_", "_58250_", "_59972_", "_59973_", "_59505_",
+  "_59523_", "_59551_", "_59569_", "_58041_", "_58044_", "rebuffer7418",
+  "_58249_", "rebuffer2806", "_59506_", "_59522_", "_59552_", "_59568_",
+  "_58818_", "_58248_", "rebuffer5073", "_59507_", "_59521_", "_59553_",
+  "_59567_", "_58816_", "_58247_", "_59508_", "_59520_", "_59554_",
+  "_59566_", "_58815_", "_58246_", "_59509_", "_59519_", "_59555_",
+  "_59565_", "_58814_", "_58245_", "_59510_", "_59518_", "rebuffer5083",
+  "_59556_", "_59564_", "rebuffer11706", "_58244_", "_59517_", "_59516_",
+  "_59557_", "_59563_", "_59511_", "_59515_", "rebuffer14435", "_59558_",
+  "_59562_", "rebuffer2819", "_59512_", "_59514_", "rebuffer10605", "_59559_",
+  "_59561_", "_59513_", "remap17536", "remap17534", "remap17535", "remap17533",
 ]
 reason = "the admission ECO adds flip-flops to the detector and the scheduler, each a new clock sink, with the clock gates that synthesis makes for them and their copies on the quarter stages of the clk domain, and sweeps the old logic of the changed next-state functions, which the new cones replace"
 
@@ -266,9 +271,11 @@ max = 1384
 figure = "cells_added"
 max = 1900
 
+# Raised from 300 for release 1.4.1, whose fix leaves the 13 registers of the candidate's load unread,
+# so that they go with their logic (specification, section Backpressure in the estimate).
 [[goal]]
 figure = "cells_removed"
-max = 300
+max = 320
 
 [[goal]]
 figure = "cells_moved"
