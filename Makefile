@@ -147,7 +147,7 @@ signoff/spe_sources.toml: $(FLOW_DIR)/3_place.def scripts/power_sources.tcl
 
 # LAYOUT PICTURE
 # OpenROAD draws standard cells only from about 2 um a pixel, so the picture is drawn there and scaled down.
-# The picture is of release 1.4, the admission ECO's layout, with the cells that it added marked.
+# The picture is of release 1.4.1, the admission ECO's layout, with the cells that it added marked.
 image: doc/layout.png
 doc/layout.png: build/eco/flow/8_admission.def $(FLOW_DIR)/7_eco.def flow/image.tcl scripts/eco_map.py
 	IMAGE_DEF=$< IMAGE_FILE=build/eco/flow/layout_full.png IMAGE_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \

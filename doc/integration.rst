@@ -53,7 +53,7 @@ Clocks
 The tree inside the block reaches every sink within 4.0 ns with 0.7 ns of
 skew at ss. The neighbours' interface flops must be clocked at the block's
 mean clock arrival, to which the port budgets below are referred. The figures
-are from the clock script on the release layout (run r35), the mean of the
+are from the clock script on the release layout (run r37), the mean of the
 early and late arrival at each sink, from the clock's edge at the port and
 with the port driver of the constraints (a ``clkbuf_4``):
 
@@ -65,28 +65,28 @@ with the port driver of the constraints (a ``clkbuf_4``):
      - ``clk`` port registers and SRAMs, mean (ns)
      - ``cfg_clk`` mean, range (ns)
    * - ss 100 C 1.60 V
-     - 3.020, 2.842 to 3.176
+     - 3.020, 2.839 to 3.198
      - 3.000
-     - 3.065, 2.952 to 3.159
+     - 3.063, 2.950 to 3.155
    * - tt 25 C 1.80 V
-     - 1.748, 1.642 to 1.841
+     - 1.748, 1.641 to 1.851
      - 1.737
-     - 1.752, 1.696 to 1.817
+     - 1.751, 1.695 to 1.815
    * - ff -40 C 1.95 V
-     - 1.227, 1.146 to 1.293
-     - 1.218
-     - 1.220, 1.186 to 1.267
+     - 1.227, 1.148 to 1.297
+     - 1.219
+     - 1.219, 1.185 to 1.266
 
 Both clocks' leaf groups are balanced to within 0.30 ns of the latest group of
 either clock at ss, because the paths between the two clocks are single-cycle
 (specification, section Clock tree). The port budgets and the hand-off SDCs
 count from the sign-off's mean arrival at the port registers, which takes the
-late arrival with the 5% derate: 3.154 ns for ``clk`` and 3.182 ns for
-``cfg_clk`` at ss, 1.775 and 1.775 ns at tt, 1.211 and 1.201 ns at ff (run
-r35). The port registers lie within 0.14 ns of that mean at ss.
+late arrival with the 5% derate: 3.154 ns for ``clk`` and 3.180 ns for
+``cfg_clk`` at ss, 1.775 and 1.774 ns at tt, 1.211 and 1.200 ns at ff (run
+r37). The port registers lie within 0.14 ns of that mean at ss.
 
 Registers that share an enable sit behind clock gates that synthesis made
-(``sdlclkp``, 816 in the layout, 6 of them added by the ECO of release 1.4),
+(``sdlclkp``, 817 in the layout, 7 of them added by the ECO of release 1.4.1),
 each a leaf driver of the tree, and every
 unit's datapath behind its unit's gate. All are open while ``scan_en`` is
 high. The clock-cell map below lists the gates.
@@ -148,12 +148,12 @@ The ten SRAMs are counted at 5 mW each. That figure, and all SRAM timing, are
 estimates from the typical-only models of the sky130 SRAM macros, and the SRAM
 arcs carry a 10% derate at every corner. The IR-drop limit of 3% per rail
 holds for the block alone, fed at the ends of its met5 straps; the chip's own
-drop to those points adds to it. The release run r35 reads 0.337% on VDD and
+drop to those points adds to it. The release run r37 reads 0.337% on VDD and
 0.334% on VSS, at ``u_bank1`` (an estimate, as the SRAM power is), and
-125.97 mW for the workload at tt, of which the SRAMs take 84.1 mW, 50 mW of it
+125.85 mW for the workload at tt, of which the SRAMs take 84.1 mW, 50 mW of it
 counted at 5 mW a macro. By class, the clock tree takes 13.1 mW, the clock
-gates 1.1 mW, the delay buffers 0.1 mW, the registers 13.4 mW and the
-combinational logic 14.2 mW (the ECO's new leaf buffers among it). Release 1.3
+gates 1.1 mW, the delay buffers 0.1 mW, the registers 13.3 mW and the
+combinational logic 14.1 mW (the ECO's new leaf buffers among it). Release 1.3
 read 124.65 mW. The figure holds for the workload's activity: the gates of
 synthesis are open in 1 to 15% of their clock's cycles there, and a workload
 that keeps them open would draw up to about 3.7 mW more in the registers.
@@ -169,14 +169,14 @@ must keep the rules' spacing to the block's wires on met1 to met4, and must
 leave the ten SRAM macros as they are, since they carry their own layout. The
 block's timing is extracted without fill. Fill beside a wire adds to its
 capacitance, so the chip must time the block with its fill in, against the
-setup slack of +0.414 ns at ss and the hold slack of +0.133 ns at ff (run
-r35). The upper clock nets run at double spacing on met3 and met4, which
+setup slack of +0.401 ns at ss and the hold slack of +0.131 ns at ff (run
+r37). The upper clock nets run at double spacing on met3 and met4, which
 keeps fill further from them than from other wires.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.4 into ``build/handoff`` from
+``make handoff`` writes every view of release 1.4.1 into ``build/handoff`` from
 the routed layout after the admission ECO, then reads each one back as the
 chip will read it. The netlist, the abstract and the timing views come from the router's
 final database. The parasitics are extracted from the routed DEF with the
@@ -260,7 +260,7 @@ misses at the chip.
   layout, close met1 to met4 over the block, and carry each met5 strap of the
   layout as a VDD or VSS pin on the 27.2 um grid.
 
-In the release run r35 all three checks passed. The largest differences
+In the release run r37 all three checks passed. The largest differences
 between each view and the routed block, over all bits of the compared ports,
 were:
 

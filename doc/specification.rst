@@ -1576,15 +1576,24 @@ passes of R0 frame 1. The testbench requires exactly 41 stalls in the case and
 R0 frame 1 to send its first word within 8 cycles of the latency of R0 frame 0
 after their due samples. The engine gives 0 cycles.
 
-The mutant draw of release 1.4 leaves one mutant in the new logic without a
+The mutant draw of release 1.4 left one mutant in the new logic without a
 case: general mutant 21 holds bit 1 of the candidate's ceil(B/16) at 1, so
 the candidate's finish F is 32 cycles late whenever that bit is 0 (B up to 16,
 or 49 to 80). It changes a decision only where T(r) of a 512-point resolution
 lies in [F, F + 32), or a second one in [F + 320, F + 352), while the other
 half is not free in time. Of about 3,400 variants of the level cases searched
-for it (run r35), 86 reach such a check, and in each the mutant grants the same
-frame in the same cycle or one cycle later, with every latency that the
-testbench measures unchanged, so it stays a listed miss.
+for it (run r35), 86 reached such a check, and in each the mutant granted the
+same frame in the same cycle or one cycle later: with D read short at the
+first check (finding A8 of the design review), the other half looked free in
+time to the mutant as well. With the free time read whole, finish_r2 is such a
+case, and the draw of release 1.4.1 (the same mutant 21) is caught by the
+backpressure run (run r36).
+
+The fifth voided cycle after a grant (section Backpressure in the estimate)
+has no case. A scratch search of 3,360 variants of the first_r2 and level_r2
+settings under one stall in ten, one in four and two in three found no run in
+which a build that voids four cycles differs from the design (run r36), so
+that term rests on the reasoning of that section alone.
 
 Mutant proof
 ~~~~~~~~~~~~

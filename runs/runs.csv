@@ -34,3 +34,5 @@ r32,2026-12-21,b1fc6ec,layout,0.49,0.00,0.13,,0,533163,,layout runs of release 1
 r33,2026-12-21,87d8482,signoff,0.49,0.00,0.13,0,0,533163,,release 1.3 from a clean clone with --record: SIGNOFF PASS (29 passed; nothing pending); power 124.65 mW (goal 127.0); clock-pin slew 117.8 ps at tt; setup +0.486 ns; 25 delay buffers and no repeater; all six own checks and the clock script pass
 r34,2026-12-21,bd24118,layout,0.35,0.00,0.09,,0,,,admission ECO on the layout of release 1.3 (commits 1ffd765 to bd24118): six versions of the backpressure rule and eight layout attempts; the last (1781 cells added; 279 removed) was judged on slack; electrical; clocks and frozen only
 r35,2026-12-21,21024a3,signoff,0.41,0.00,0.13,0,0,547988,,release 1.4 from a clean clone with --release after a --record run of its own: SIGNOFF PASS for spe and spe_eco; 1732 cells added; 279 removed; none moved or resized; R0 dropped 0 at one in four; power 125.97 mW; clock-pin slew 124.8 ps; attempts 9 to 12 of the ECO (tie cells; quarter stages by room)
+r36,2026-12-21,48e9491,signoff,0.40,0.00,0.13,0,0,546804,,release 1.4.1 layout and record (make signoff with --record): the first check of a new candidate mended in the patch; layout attempts 13 to 19 (gates given quarter stages together and centred again after legalization); SIGNOFF PASS for spe and spe_eco; 1618 cells added; 301 removed; clock-pin slew 125.6 ps; mutant 21 caught
+r37,2026-12-21,bcf0a28,signoff,0.40,0.00,0.13,0,0,546804,,release 1.4.1 from a clean clone with --release after the --record run r36: SIGNOFF PASS for spe and spe_eco (record compared); 1618 cells added; 301 removed; none moved or resized; R0 dropped 0 at one in four; power 125.85 mW; clock-pin slew 125.6 ps; own checks 8 of 8; hand-off checks pass

@@ -16,30 +16,33 @@ Release 1.4 is a functional ECO on the routed layout of release 1.3: the
 admission estimate now allows for trace backpressure (specification, section
 Backpressure in the estimate). The RTL, testbench, cases and models of release
 1.3 stay as they are; the change is a set of patches in `eco/admission/` that
-make applies to a copy, and a layout stage on the release 1.3 database. The
+make applies to a copy, and a layout stage on the release 1.3 database.
+Release 1.4.1 is the same ECO with a fault of its admission check mended
+(design review, finding A8), laid out again on the release 1.3 database. The
 picture shows the ECO's layout with the cells that it added marked in red.
 
-![routed layout of release 1.4, added cells in red](doc/layout.png)
+![routed layout of release 1.4.1, added cells in red](doc/layout.png)
 
 The clock tree of the release (trunk, heads, feed and centre stages) is drawn
 in `doc/clock_tree.png`.
 
 ## Status
 
-This is release 1.4. Run r35 (`make signoff SIGNOFF_FLAGS=--release` and
-`make handoff` on a clean checkout of commit 21024a3) gives **SIGNOFF PASS**
+This is release 1.4.1. Run r37 (`make signoff SIGNOFF_FLAGS=--release` and
+`make handoff` on a clean checkout of commit bcf0a28) gives **SIGNOFF PASS**
 for both configurations, `spe` (the start of the ECO, the layout of release
 1.3 rebuilt) and `spe_eco` (the ECO), with the release bars applied and
 nothing pending. The ECO's figures were recorded on the same layout by a run
-of their own (`signoff run signoff/spe_eco.toml --record`), because the
-command refuses `--record` together with `--release`. Every own check passes
-on the ECO's layout, among them the scan shift through every chain, the
-comparison of every trace word and its cycle with release 1.3 while
-`trace_ready` is high, and the proofs from the patched RTL to the ECO's
-final netlist; the clock script passes over every sink, and the hand-off
-checks pass. Later commits add the run record, the documents and this page.
-The RTL of release 1.3 is frozen (see the specification, section RTL
-freeze); release 1.4 changes it only through the patches in `eco/admission/`.
+of their own (r36, `make signoff SIGNOFF_FLAGS=--record` on commit 48e9491,
+committed in bcf0a28), because the command refuses `--record` together with
+`--release`. Every own check passes on the ECO's layout, among them the scan
+shift through every chain, the comparison of every trace word and its cycle
+with release 1.3 while `trace_ready` is high, and the proofs from the patched
+RTL to the ECO's final netlist; the clock script passes over every sink, and
+the hand-off checks pass. Later commits add the run records, the documents
+and this page. The RTL of release 1.3 is frozen (see the specification,
+section RTL freeze); releases 1.4 and 1.4.1 change it only through the patches
+in `eco/admission/`.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
@@ -48,53 +51,54 @@ freeze); release 1.4 changes it only through the patches in `eco/admission/`.
 | 1.2 | d14d247 | r31 | clock tree balanced by structure, a clock slew limit, power recovery; RTL, floorplan, pins, grid and scan unchanged |
 | 1.3 | 87d8482 | r33 | registers that share an enable behind clock gates of synthesis, each a leaf driver of the tree; unit gates split by load; a tie cell beside every constant input; power goal met; RTL, outline, macros, pins, grid and scan chains unchanged |
 | 1.4 | 21024a3 | r35 | admission estimate with trace backpressure, as a functional ECO on the routed layout of 1.3: 199 flip-flops, 6 clock gates, 1,732 cells added and 279 removed, none moved or resized; clock tree, pins, outline and placement of 1.3 kept |
+| 1.4.1 | bcf0a28 | r37 | the ECO of 1.4 with its first admission check mended (the free time read with the candidate's own load, five cycles of checks voided after a grant under backpressure), laid out again on the routed layout of 1.3: 197 flip-flops, 6 clock gates, 1,618 cells added and 301 removed, none moved or resized |
 
 Each release is rebuilt by `make signoff` and `make handoff` on a clean
 checkout of its commit. For release 1.3 that is commit 87d8482 (or 443f4ba);
 from 1.4 on, `make signoff` builds the layout of 1.3 first and applies the
 ECO to it.
 
-Targets of the specification, on the layout of release 1.4 (run r35):
+Targets of the specification, on the layout of release 1.4.1 (run r37):
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.414 ns slack (func; goal +0.30), +14.49 ns (shift) | sign-off r35 |
-| Hold at ss and ff, 50 ps uncertainty | 0 | +0.133 ns at ff | sign-off r35 |
-| Clock gate enables | setup and hold | +2.68 ns at ss, +0.41 ns at ff (worst of 827 gates) | worst paths, r35 |
-| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew within 0.14 ns | sign-off r35 |
-| Clock insertion delay, every sink | 4.0 ns at ss | 3.18 ns clk, 3.16 ns cfg_clk (1.84 tt, 1.29 ff) | clock script, r35 |
-| Clock skew, every sink | 0.7 ns at ss | 0.34 ns clk, 0.21 ns cfg_clk (0.20 and 0.12 tt, 0.15 and 0.08 ff) | clock script, r35 |
-| Clock-pin slew at tt | 150 ps (goal 130) | 124.8 ps | sign-off r35 |
-| Clock net slew at ss | 0.23 ns (constraints) | **not met**: 8 of 1,441 clock nets over, worst 0.250 ns (release 1.3: 7 of 1,414, worst 0.249 ns) | clock stage report, r35 |
-| Registers behind a clock gate of synthesis | every shared enable of 4 to 10 bits | 3,143 of 3,332 enable registers of 1.3, and the 38 new ones behind 6 new gates | synthesis, layout r35 |
-| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.34% | sign-off r35 |
-| Utilization at RTL freeze | 45% | 45% at synthesis, 47.2% of the core routed (bound 48%) | own check r35 |
-| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r35 |
-| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r35 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.401 ns slack (func; goal +0.30), +14.50 ns (shift) | sign-off r37 |
+| Hold at ss and ff, 50 ps uncertainty | 0 | +0.131 ns at ff | sign-off r37 |
+| Clock gate enables | setup and hold | +2.69 ns at ss, +0.41 ns at ff (worst of 828 gates) | worst paths, r36 |
+| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew within 0.14 ns | sign-off r37 |
+| Clock insertion delay, every sink | 4.0 ns at ss | 3.20 ns clk, 3.16 ns cfg_clk (1.85 tt, 1.30 ff) | clock script, r37 |
+| Clock skew, every sink | 0.7 ns at ss | 0.36 ns clk, 0.21 ns cfg_clk (0.21 and 0.12 tt, 0.15 and 0.08 ff) | clock script, r37 |
+| Clock-pin slew at tt | 150 ps (goal 130) | 125.6 ps | sign-off r37 |
+| Clock net slew at ss | 0.23 ns (constraints) | **not met**: 8 of 1,439 clock nets over, worst 0.250 ns (release 1.3: 7 of 1,414, worst 0.249 ns) | clock stage report, r37 |
+| Registers behind a clock gate of synthesis | every shared enable of 4 to 10 bits | 3,143 of 3,332 enable registers of 1.3, and the 38 new ones behind 6 new gates (7 in the layout) | synthesis, layout r37 |
+| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.34% | sign-off r37 |
+| Utilization at RTL freeze | 45% | 45% at synthesis, 47.2% of the core routed (bound 48%) | own check r37 |
+| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r37 |
+| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r37 |
 | Complex multipliers | 2 to 3 | 3 | bench workload |
-| Planned size | about 38,000 cells | 38,448 flat (patched RTL) | sign-off r35 |
-| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r35 |
-| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r35 (gatesim), own checks |
-| Coverage, lines and branches | 90% | 99.7%, 98.1% | sign-off r35 |
-| Mutants, general and control draws | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off r35 |
-| Scan chains | 8, balanced | 8 of 1,014 to 1,018 flops, 3 lockup latches | scan shift check, r35 |
-| Power, workload at tt | 127.0 mW (goal) | 125.97 mW (SRAMs 84.1 mW of it, an estimate) | sign-off r35 |
+| Planned size | about 38,000 cells | 38,527 flat (patched RTL) | sign-off r37 |
+| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r37 |
+| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r37 (gatesim), own checks |
+| Coverage, lines and branches | 90% | 99.7%, 98.1% | sign-off r37 |
+| Mutants, general and control draws | 26 of 30, 14 of 20 | 28 of 30 (3 more proved equivalent), 20 of 20 | sign-off r37 |
+| Scan chains | 8, balanced | 8 of 1,013 to 1,017 flops, 3 lockup latches | scan shift check, r37 |
+| Power, workload at tt | 127.0 mW (goal) | 125.85 mW (SRAMs 84.1 mW of it, an estimate) | sign-off r37 |
 
-Targets of the ECO (release 1.4 against release 1.3):
+Targets of the ECO (releases 1.4 and 1.4.1 against release 1.3):
 
-| Target | Release 1.3 | Release 1.4 (r35) |
+| Target | Release 1.3 | Release 1.4 (r35) | Release 1.4.1 (r37) |
 |---|---|---|
-| R0 frames dropped, R0 at 512 points and R1 and R2 at 64, `trace_ready` low one cycle in four | 5 of 16 at one bin per point (r34) | 0 of 16 at one, two and four bins per point (goal at most 0) |
-| The same behind a FIFO sink, and with bursts of 64 stalls in 256 cycles | | 0 and 0 (goals at most 0) |
-| Frame time, latency without contention | 1,015 and 1,384 cycles | 1,015 and 1,384 (goals exactly these) |
-| Cells added, removed, moved and resized | | 1,732 (plan at most 1,900), 279 (at most 300), 0, 0 |
-| Setup at ss, func | +0.486 ns | +0.414 ns (goal at least +0.30) |
-| Hold at ff | +0.130 ns | +0.133 ns (goal at least 0) |
-| Clock-pin slew at tt | 117.8 ps | 124.8 ps (goal at most 130) |
-| Workload power at tt | 124.65 mW | 125.97 mW (goal at most 127.0) |
-| Insertion and skew at ss, every sink | 3.17 and 0.33 ns | 3.18 and 0.34 ns (clock script; goals at most 4.0 and 0.7, sign-off 3.18 and 0.36) |
-| Scan chains | 8 of 991 or 992 flops | 8 of 1,014 to 1,018, every new flop on a chain |
-| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout |
+| R0 frames dropped, R0 at 512 points and R1 and R2 at 64, `trace_ready` low one cycle in four | 5 of 16 at one bin per point (r34) | 0 of 16 at one, two and four bins per point (goal at most 0) | 0 of 16 at each |
+| The same behind a FIFO sink, and with bursts of 64 stalls in 256 cycles | | 0 and 0 (goals at most 0) | 0 and 0 |
+| Frame time, latency without contention | 1,015 and 1,384 cycles | 1,015 and 1,384 (goals exactly these) | 1,015 and 1,384 |
+| Cells added, removed, moved and resized | | 1,732 (plan at most 1,900), 279 (at most 300), 0, 0 | 1,618 (at most 1,900), 301 (at most 320, raised from 300 for the 13 registers that the fix leaves unread), 0, 0 |
+| Setup at ss, func | +0.486 ns | +0.414 ns (goal at least +0.30) | +0.401 ns |
+| Hold at ff | +0.130 ns | +0.133 ns (goal at least 0) | +0.131 ns |
+| Clock-pin slew at tt | 117.8 ps | 124.8 ps (goal at most 130) | 125.6 ps |
+| Workload power at tt | 124.65 mW | 125.97 mW (goal at most 127.0) | 125.85 mW |
+| Insertion and skew at ss, every sink | 3.17 and 0.33 ns | 3.18 and 0.34 ns (clock script; goals at most 4.0 and 0.7, sign-off 3.18 and 0.36) | 3.20 and 0.36 ns (sign-off 3.18 and 0.36) |
+| Scan chains | 8 of 991 or 992 flops | 8 of 1,014 to 1,018, every new flop on a chain | 8 of 1,013 to 1,017 |
+| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout | pass |
 
 SRAM timing and power rest on typical-only models, derated by 10%, so every
 figure that touches an SRAM is an estimate.
@@ -127,20 +131,30 @@ Closed:
   backpressure equal those of release 1.3 word for word and cycle for cycle.
   The rule was reviewed by a reviewer who had no part in it, and its seven
   findings are in the review table (design review, section Admission review).
+- The first check of a new candidate (release 1.4.1, finding A8): D is read
+  with the candidate's own load at every check, and under backpressure a
+  grant voids five cycles of checks, so that the allowance of a newly granted
+  half is in D and B(h). Case first_r2 fails on the RTL of release 1.4 (R0
+  frame 7 held 131 cycles) and passes on 1.4.1 (0 cycles).
+- Mutant 21 of the sign-off's draw (bit 1 of the candidate's burst sixteenths
+  held at 1), which release 1.4 left without a test: case finish_r2 kills it,
+  and the draw of release 1.4.1 has no survivor in the new logic (run r37).
 - The ECO on the routed layout of release 1.3 (`flow/admission.tcl`): the
   fan-in cones of the changed registers copied in, the old logic swept, the
   new cells placed with every other cell locked, incremental routing; new
   flops on the scan chains with the chains balanced within four flops; the
-  new gates as leaf drivers; the new clock loads on quarter stages with room,
-  so that no stage that the ECO loads exceeds the clock path limit.
+  new gates as leaf drivers, given their quarter stages together and centred
+  again on their registers once these are legalized; the new clock loads on
+  quarter stages with room, so that no stage that the ECO loads exceeds the
+  clock path limit.
 - A chain of proofs to the final netlists, with `scan_en` at 0 (`make
   equiv`): for release 1.3 the RTL against the placed netlist and the final
-  netlist against the placed one; for release 1.4 the patched RTL against its
+  netlist against the placed one; for release 1.4.1 the patched RTL against its
   synthesis and the ECO's final netlist against that synthesis, both cut at
   every register and macro. The 1,062 compare points of the sign-off's `rtl`
   check that rest on random runs (the decimator's products) are so proved by
   the project's own chain (`tools/logs/equiv_chain.txt`).
-- Hand-off views of release 1.4 (`make handoff`, see the integration notes):
+- Hand-off views of release 1.4.1 (`make handoff`, see the integration notes):
   self-contained SDCs, SPEF at three RC corners, timing views at ss, tt and
   ff, abstract, netlist, GDS, IHP netlist of the patched RTL and SDC, each
   checked as the chip will read it.
@@ -156,49 +170,34 @@ Closed:
 
 Open:
 
-- Mutant 21 of the sign-off's draw survives in the new logic (bit 1 of the
-  candidate's burst sixteenths held at 1, which adds 32 cycles to the
-  candidate's finish whenever that bit is 0). It changes a decision only
-  where a 512-point frame end falls within 32 cycles after the finish (or
-  after the finish plus one 512-point load) at the right level of
-  backpressure. A search of about 3,400 runs of the level cases (phases,
-  gaps, sizes and `trace_ready` patterns), with a monitor that compared each
-  check with the mutant's, flagged such a check in 86 runs; in each, the
-  mutant granted the same frame in the same cycle or one cycle later, and no
-  latency that the testbench measures changed (run r35). No test of
-  the patch kills it, so the rule that a surviving mutant gets a better test
-  is not met for it.
-- Under backpressure the other half's free time D is taken from a register
-  a cycle later, and at the first check of a new candidate that register
-  still holds D without the candidate's load, so that check can admit a
-  frame that should wait (specification, section Backpressure in the
-  estimate). Found in the search for mutant 21 (run r35): a 256-point R2
-  frame under one stall in ten was admitted at its first check with D 29
-  cycles beyond the R1 frame end. No run of the testbench drops an R0 frame
-  from it, but the rule's bound does not hold at that check. The fix is an
-  RTL change (take D with the allowance in the same stage as the finish), so
-  it waits for a new patch and layout.
+- The fifth cycle of checks that a grant voids under backpressure (release
+  1.4.1) has no test: a scratch search of 3,360 variants of the first_r2 and
+  level_r2 settings under three `trace_ready` patterns found no run in which
+  a build that voids four cycles differs (run r36), so the term rests on the
+  reasoning of the specification (section Backpressure in the estimate). A
+  mutant of it would survive.
 - Two mutants survive the sign-off's mutant check (runs/r23.rst), and the
   check passes its bars with them, so no pending row can hold them. Neither
   can change a port in a zero-delay simulation, so only a proof can settle
   them. tool: the sign-off command's proof stops undecided at its time limit
-  on 11 and cuts the clock gate out on 12, so it decides neither; run r35
+  on 11 and cuts the clock gate out on 12, so it decides neither; run r37
   tried both again with the same result. The own proof `make mutant-proof`
   stands in for it on both (specification, section Mutant proof), on the
   patched RTL, and both are proved there.
 - Clock net slew at ss: the constraints hold clock nets to 0.23 ns, but the
   sign-off's electrical check holds clock pins only to the design limit of
   0.75 ns, so it does not judge them. The project's own report reads 8 of
-  1,441 clock nets over 0.23 ns on the ECO's layout, worst 0.250 ns
+  1,439 clock nets over 0.23 ns on the ECO's layout (run r37), worst 0.250 ns
   (`clock_tree_clk_gate_0_quarter_2_out`); 7 of them are over in the layout
-  of release 1.3 (worst 0.249 ns), and the eighth (0.231 ns) is a release
-  net beside rerouted wires. No stage that the ECO loads is over. Mending
+  of release 1.3 (worst 0.249 ns), and the eighth
+  (`clock_tree_clk_gate_6_feed_1_copy_2_out`, 0.230 ns, over by less than
+  1 ps) is a release net beside rerouted wires. No stage that the ECO loads is over. Mending
   them needs a new clock tree, which the ECO keeps.
 - The tree builder's last check of release 1.3 lists three stages over their
   bound on estimated wires. Routed at ss on the ECO's layout, the trunk stage
   drives 0.132 of 0.170 pF (slew 0.150 ns), the free feed stage 0.054 of
   0.060 pF (0.162 ns), and the free quarter stage
-  `clock_tree_clk_free_quarter_3_copy_6_copy_1` 0.0898 pF for its 0.090 pF
+  `clock_tree_clk_free_quarter_3_copy_6_copy_1` 0.0900 pF for its 0.090 pF
   bound (0.172 ns; 0.0902 pF, 0.0002 pF over, on the layout of release 1.3). Several other
   quarter stages of release 1.3 read above their bounds once routed, within
   the slew limit.
@@ -260,8 +259,8 @@ check, the IHP synthesis, and the function sign-off of the ECO's patched copy
 | `make eco-copy` | the patched copy of RTL, testbench, cases and models in `build/eco/admission` |
 | `make admission` | the admission ECO on the routed layout of release 1.3 (synthesis of the patched copy, changed registers, layout stage) |
 | `make signoff` | everything from a clean checkout: the layout of release 1.3, the ECO, the sign-off of both, the own checks on the ECO's layout, the clock script and the clock stage report |
-| `make handoff` | the hand-off views of release 1.4 and their checks (after `make signoff`) |
-| `make equiv` | the chain of proofs from the RTL to the final netlists of releases 1.3 and 1.4 |
+| `make handoff` | the hand-off views of release 1.4.1 and their checks (after `make signoff`) |
+| `make equiv` | the chain of proofs from the RTL to the final netlists of releases 1.3 and 1.4.1 |
 | `make eco-trace-compare` | every trace word and its cycle of release 1.3 and the patched RTL, in the runs without backpressure |
 | `make eco-schedule` | the patched schedule model with backpressure (`doc/schedule_backpressure.rst`) |
 | `make clock-check`, `make clock-loads` | clock insertion and skew over every sink at ss, tt and ff; routed loads of three stages and every clock net against the clock path limit |
@@ -292,9 +291,10 @@ and ihp-sg13g2, found through `PDK_ROOT`.
   limits of release 1.4 and 1.3 under backpressure
 - Integration notes (`doc/integration.rst`): for the chip integrator
 - Runs (`runs/`): the table of layout runs and a record of each run that
-  decided something; r19, r22, r31, r33 and r35 are the runs of releases
-  1.0, 1.1, 1.2, 1.3 and 1.4, and r34 records the rule and layout attempts
-  of the admission ECO
+  decided something; r19, r22, r31, r33, r35 and r37 are the runs of
+  releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1, r34 records the rule and
+  layout attempts of the admission ECO, and r36 the fix of release 1.4.1,
+  its layout attempts and the recording run
 
 ## Repository
 
@@ -306,7 +306,7 @@ and ihp-sg13g2, found through `PDK_ROOT`.
 | `tests/cases/` | testbench vectors and their generator |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree and routing scripts, and the admission ECO's stage (`flow/admission.tcl`) |
-| `eco/admission/` | the patches of release 1.4 to the RTL, testbench, cases and models, and the trace monitor of the comparison with release 1.3 |
+| `eco/admission/` | the patches of release 1.4.1 to the RTL, testbench, cases and models, and the trace monitor of the comparison with release 1.3 |
 | `signoff/` | sign-off configuration, locked limits and the IR feed points |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
