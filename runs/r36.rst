@@ -34,22 +34,27 @@ Cases
 -----
 
 ``first_r2`` and ``finish_r2`` (specification, section Verification) are new segments of the
-backpressure run. A scratch build with the simulator's second engine ran both on four designs:
+backpressure run. Scratch Verilator builds (as ``make bench-verilator`` builds the testbench) of four
+designs ran the backpressure run, which stops at its first failing check, and each segment alone
+after the bring-up; the sign-off's bench in the four-state simulator gives the backpressure-run
+figures of release 1.4.1 (r36, r37). Cycles by which R0 frame 7 is held:
 
-=====================================  ==========================  ==========================
-design                                 first_r2: R0 frame 7 held   finish_r2: R0 frame 7 held
-=====================================  ==========================  ==========================
-release 1.4.1 RTL                      0 (must be -8 to 8)         130 (must be 116 to 146)
-release 1.4 RTL (r35)                  131: fails                  131
-1.4.1 with mutant 21 of r35            0                           0: fails
-1.4.1 with a four-cycle void           0                           130
-=====================================  ==========================  ==========================
+=====================================  ======================  ======================
+design                                 first_r2 (-8 to 8)      finish_r2 (116 to 146)
+=====================================  ======================  ======================
+release 1.4.1 RTL, run                 0                       130
+release 1.4.1 RTL, alone               0                       131
+release 1.4 RTL (r35), run             131: fails              not reached
+release 1.4 RTL (r35), alone           129: fails              131
+1.4.1 with mutant 21 of r35, run       0                       0: fails
+1.4.1 with a four-cycle void, alone    0                       131
+=====================================  ======================  ======================
 
 The fault of release 1.4 therefore fails ``first_r2``, and the mutant fails ``finish_r2``. The
-fifth voided cycle has no case: a scratch search of 3,360 variants (R1 phases 200 to 512 and R2
-phases 0 to 500 of the first_r2 and level_r2 settings, 960 variants of the k272 family of r35) under
-one stall in ten, one in four and two in three, 12,000 runs in all, found no run in which the
-four-cycle build and release 1.4.1 differ. It is listed as a check without a test. The same search
+fifth voided cycle has no case: a scratch search of 3,360 variants of the first_r2 and level_r2
+settings (R1 phases 200 to 512 and R2 phases 0 to 492) under one stall in ten, one in four and two in
+three, and of the 960 variants of the k272 family of r35 under the first two, 12,000 runs in all,
+found no run in which the four-cycle build and release 1.4.1 differ. It is listed as a check without a test. The same search
 counted how often the fault of release 1.4 changed a grant: 112 of the 10,080 variant runs, with
 every R0 and R1 frame arriving in each.
 
