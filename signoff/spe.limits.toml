@@ -1,8 +1,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# Twice the planned 38,000 cells
-cells = 76000
+# Planned size of the requirements, about 38,000 cells
+cells = 38000
 
 [limits]
 ir_drop_pct = 3
