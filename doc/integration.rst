@@ -125,7 +125,8 @@ Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and may come from
-any source. Each is synchronized inside on both edges. The core closes within
+any source. Each is synchronized inside on both edges. Each reset must be held
+low for at least two periods of its own clock to be seen. The core closes within
 three ``clk`` cycles after ``rst_n`` falls and enters reset eight cycles later.
 The AXI port reopens one ``cfg_clk`` cycle after the core leaves reset, so the
 AXI master sees only a delayed handshake.

@@ -162,7 +162,8 @@ Registers
 The AXI4-Lite port uses byte addresses. Every access is one 32-bit word: a
 write with ``axi_wstrb`` other than ``4'hF`` is refused with SLVERR and has no
 effect. Addresses not listed are refused with SLVERR, and reads of them return
-0. Writes to read-only registers are ignored with OKAY.
+0. Writes to read-only registers are ignored with OKAY. A write's address and
+data are taken in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +216,8 @@ effect. Addresses not listed are refused with SLVERR, and reads of them return
      - none
      - 31:16 w[n], 15:0 w[N/2-1-n], for w = 128r + n
 
+Bits not listed read 0, and writes to them are ignored.
+
 A reserved code reads back and acts as the nearest legal one: ``OVERLAP``
 above 4 as 4, ``BINS`` 3 as 2 (four bins per point) and ``DETECTOR`` 3 as 2
 (average).
@@ -222,13 +225,20 @@ above 4 as 4, ``BINS`` 3 as 2 (four bins per point) and ``DETECTOR`` 3 as 2
 ``RUNNING`` is set while the engine runs. ``BUSY`` is set while any frame holds
 a bank half. ``CORE_RESET`` is set while the core is closing or in reset.
 
+A drop sets the ``OVERFLOW`` bit of its resolution 4, 10 or 16 ``clk`` cycles
+(R0, R1, R2) after the R0 sample at ``in_data`` that completes the sample at
+which the frame is dropped (see Admission in the specification). An overrun
+sets ``INPUT_OVERRUN`` 3 ``clk`` cycles after the discarded sample is at
+``in_data``. An event in the configuration cycle of a W1C write to its flag may
+be cleared by it.
+
 Starting and stopping
 ~~~~~~~~~~~~~~~~~~~~~
 
 The engine starts when ``ENABLE`` is set and the core is out of reset. At the
-start it clears the decimator, the sample counters and the overflow flags, and
-takes ``SIZE``, ``OVERLAP``, ``RES_ENABLE`` and ``RES_PHASE`` of each
-resolution. These four take effect only at the next start. ``BINS`` and
+start it clears the decimator, the sample counters, ``OVERFLOW`` and
+``INPUT_OVERRUN``, and takes ``SIZE``, ``OVERLAP``, ``RES_ENABLE`` and
+``RES_PHASE`` of each resolution. These four take effect only at the next start. ``BINS`` and
 ``DETECTOR`` are taken for each frame when its load is granted.
 
 Clearing ``ENABLE`` stops the engine at once: samples are ignored and no new
@@ -257,7 +267,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - ``WINDOW`` read at any time
      - served on the RAM's own port, no effect on the engine
    * - a read and a write pending in the same cycle
-     - the read is served first; transfers are served one at a time
+     - When the idle port takes its next transfer, a pending read goes before
+       a pending write; a transfer presented while another is being taken
+       waits for it.
    * - register write with frames in flight
      - frames in flight keep the settings stored with their half
    * - trace backpressure
@@ -270,13 +282,19 @@ Where two requests meet on one address or resource, the outcome is as follows.
 Resets
 ------
 
+Each reset must be held low for at least two periods of its own clock to be
+seen.
+
 ``rst_n`` (core)
   Within three ``clk`` cycles after ``rst_n`` falls, samples are ignored and
   ``trace_valid`` is low; a trace word on hold is lost. The AXI port stops
   accepting new transfers no later than one ``cfg_clk`` cycle after that. A
   transfer accepted before then completes with its normal response. The core
   enters reset eight ``clk`` cycles after it closed. A shorter pulse only
-  closes the core, and the engine then starts anew as below. While it is in reset,
+  closes the core, and the engine then starts anew as below. After a shorter
+  pulse, frames waiting in their slack are discarded without a flag and
+  granted frames finish, but the frame being sent loses the points that the
+  detector holds or reaches while the core is closed. While it is in reset,
   ``STATUS.CORE_RESET`` would read 1, but the port is closed. When ``rst_n``
   rises, the core leaves reset two or three ``clk`` cycles later and the AXI
   port opens one ``cfg_clk`` cycle after that. A transfer presented in the first
@@ -289,6 +307,7 @@ Resets
   asserted, the AXI port accepts nothing and every register returns to its reset
   value, so ``ENABLE`` is cleared and the engine stops as described above. A
   transfer accepted in the cycles before the synchronized reset asserts is
-  lost with its response. The core, the tables and the status flags are not
+  lost with its response; a table write so lost may or may not have been
+  made. The core, the tables and the status flags are not
   reset. A transfer presented in the first cycle after ``cfg_rst_n`` rises
   waits for the synchronizer and then completes normally.

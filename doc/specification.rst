@@ -117,6 +117,9 @@ with an odd index arrives:
 with x[i] = 0 for i < 0. The sum is exact (no intermediate rounding). R0 is the
 input itself, R1 is the output of stage 2 and R2 the output of stage 4. So R1
 sample i is produced by R0 sample 4i+3 and R2 sample i by R0 sample 16i+15.
+An R0 sample at ``in_data`` in ``clk`` cycle t is written to its overlap buffer
+in cycle t + 3, and the R1 and R2 samples that it completes in cycles t + 9 and
+t + 15.
 The delay lines are cleared when the engine starts.
 
 Window and loader
@@ -300,9 +303,9 @@ The estimate starts from the frame's own budget at the grant and then follows
 its progress (passes left, groups left), plus the stalls that other loads
 cause. A frame with slack is refused when two 512-point boundaries fall before
 its estimated finish, allowing one 512-point load of extra delay. Only the
-frame with the earliest deadline is tried in a cycle. A frame with slack can be
-granted until 511 - N later samples of its resolution have been written, one
-sample before its first sample would be overwritten. The unload terms of the
+frame with the earliest deadline is tried in a cycle. A frame with slack that
+has no grant when sample b(k) + 512 - N of its resolution is written is
+dropped, and its overflow flag is set. The unload terms of the
 estimate are lengthened by the trace backpressure of the last measuring window
 (section Backpressure in the estimate). Release 1.3 assumed that a frame held
 by backpressure resumes at full rate. Under steady moderate backpressure that
@@ -633,7 +636,10 @@ Core reset (``rst_n``)
   reset: frames in flight are lost, the halves are freed and the status flags
   clear. A pulse that keeps the synchronized reset asserted for fewer than
   eight cycles only closes the core for that time, and the engine then starts
-  anew without a reset. The configuration registers and the RAM contents keep their values.
+  anew without a reset. With such a pulse, frames waiting in their slack are
+  discarded without a flag and granted frames finish, but the frame being sent
+  loses the points that the detector holds or reaches while the core is closed.
+  The configuration registers and the RAM contents keep their values.
   When ``rst_n`` rises, the core leaves reset after the synchronizer, and the
   AXI port opens again one configuration cycle later. If ``ENABLE`` is still
   set, the engine starts anew, as after a rising ``ENABLE``.
@@ -1371,7 +1377,8 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        read back to back around the end of its slack, exact to one R2 sample.
        Release 1.4 adds the steady configuration (R0 at 512 points, R1 and R2
        at 64, 50% overlap) at one, two and four bins per point under one stall
-       in four, a FIFO sink, bursts of 64 stalls in 256 cycles at four phases
+       in four, a FIFO sink of 16 words that drains three words in four
+       cycles, bursts of 64 stalls in 256 cycles at four phases
        and backpressure that starts after an R0 grant, none of which may drop
        an R0 frame but the last; a sink that raises ``trace_ready`` only with
        ``trace_valid``, whose stream must equal that with ``trace_ready``

@@ -89,7 +89,7 @@ Targets of the ECO (releases 1.4 and 1.4.1 against release 1.3):
 | Target | Release 1.3 | Release 1.4 (r35) | Release 1.4.1 (r37) |
 |---|---|---|
 | R0 frames dropped, R0 at 512 points and R1 and R2 at 64, `trace_ready` low one cycle in four | 5 of 16 at one bin per point (r34) | 0 of 16 at one, two and four bins per point (goal at most 0) | 0 of 16 at each |
-| The same behind a FIFO sink, and with bursts of 64 stalls in 256 cycles | | 0 and 0 (goals at most 0) | 0 and 0 |
+| The same behind a FIFO sink of 16 words that drains three words in four cycles, and with bursts of 64 stalls in 256 cycles | | 0 and 0 (goals at most 0) | 0 and 0 |
 | Frame time, latency without contention | 1,015 and 1,384 cycles | 1,015 and 1,384 (goals exactly these) | 1,015 and 1,384 |
 | Cells added, removed, moved and resized | | 1,732 (plan at most 1,900), 279 (at most 300), 0, 0 | 1,618 (at most 1,900), 301 (at most 320, raised from 300 for the 13 registers that the fix leaves unread), 0, 0 |
 | Setup at ss, func | +0.486 ns | +0.414 ns (goal at least +0.30) | +0.401 ns |
