@@ -147,7 +147,7 @@ signoff/spe_sources.toml: $(FLOW_DIR)/3_place.def scripts/power_sources.tcl
 
 # LAYOUT PICTURE
 # OpenROAD draws standard cells only from about 2 um a pixel, so the picture is drawn there and scaled down.
-# The picture is of release 1.4.1, the admission ECO's layout, with the cells that it added marked.
+# The picture is of release 1.5, the admission ECO's layout, with the cells that it added marked.
 image: doc/layout.png
 doc/layout.png: build/eco/flow/8_admission.def $(FLOW_DIR)/7_eco.def flow/image.tcl scripts/eco_map.py
 	IMAGE_DEF=$< IMAGE_FILE=build/eco/flow/layout_full.png IMAGE_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
@@ -250,7 +250,7 @@ eco-signoff-quick:
 # session of its own; the parasitics come from the routed DEF as sign-off extracts them, and the SDCs
 # from the project's constraints on the hand-off netlist. Every view is then read back and checked as
 # the chip will read it.
-HANDOFF_RELEASE := 1.4.1
+HANDOFF_RELEASE := 1.5
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_THREADS ?= 4
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/checks
@@ -345,11 +345,12 @@ ECO_SOURCES := $(shell find rtl tb tests model -type f) design.json
 ECO_RTL := $(addprefix $(ECO_COPY)/,$(RTL_SKY130))
 ECO_RTL_IHP := $(addprefix $(ECO_COPY)/,$(RTL_IHP))
 
-.PHONY: eco-copy eco-function eco-trace-compare eco-schedule
+.PHONY: eco-copy eco-function eco-trace-compare eco-schedule eco-realtime
 eco-copy: $(ECO_COPY)/design.json
 
 # The new cases come from the patched case generator and are not committed.
-ECO_CASES := steady_k1 steady_k2 steady_k4 heavy level_r2 ceiling_r2 window_r2 first_r2 finish_r2
+ECO_CASES := steady_k1 steady_k2 steady_k4 heavy level_r2 ceiling_r2 window_r2 first_r2 finish_r2 onebin_64 grant_reset \
+  slack_reset realtime onebin_512 fourbin_64
 
 $(ECO_COPY)/design.json: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_copy.py
 	python3 scripts/eco_copy.py eco/$(ECO_NAME) $(ECO_COPY)
@@ -370,6 +371,24 @@ eco-trace-compare: eco-copy
 # It exits 1 while some run does not repeat within its limit, and the document names those runs.
 eco-schedule: eco-copy
 	python3 $(ECO_COPY)/model/schedule_model.py --processes 4 --backpressure doc/schedule_backpressure.rst
+
+# REAL-TIME SETTINGS
+# The patched testbench's measuring run, in Verilator, over every size and bins per point at 50% overlap
+# and the reset phases, and over 500 settings drawn with any overlap and phases. It exits 1 on a run that
+# fails; a setting that drops frames is listed, not failed.
+ECO_BENCH_DIR := build/eco/bench
+ECO_BENCH_SOURCES = $(shell test -f $(ECO_COPY)/design.json && \
+  python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_COPY)/design.json)
+
+$(ECO_BENCH_DIR)/Vspe_tb: $(ECO_COPY)/design.json
+	@mkdir -p $(ECO_BENCH_DIR)
+	verilator $(TB_VERILATOR_FLAGS) --top-module $(TB_TOP) --Mdir $(ECO_BENCH_DIR)/obj -o ../Vspe_tb \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(ECO_BENCH_SOURCES) $(TB_MODELS) $(ECO_COPY)/tb/spe_tb.sv \
+	  > $(ECO_BENCH_DIR)/build.log 2>&1 || { grep -m5 '%Error' $(ECO_BENCH_DIR)/build.log; exit 1; }
+
+eco-realtime: $(ECO_BENCH_DIR)/Vspe_tb
+	python3 scripts/realtime_sweep.py --bench $(ECO_BENCH_DIR)/Vspe_tb --threads 8 --random 500 \
+	  --out build/eco/realtime.txt
 
 include tools/eco_checks.mk
 

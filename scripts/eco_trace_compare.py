@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Runs the locked testbench on two RTL file lists and compares every trace word and its cycle."""
+"""Runs the locked testbench on two RTL file lists and compares every trace word and its cycle.
+
+A run whose words keep their cycles is equal. One whose frames were sent at other cycles or in another order
+between resolutions must still give the same words of each resolution in the same order, and is listed.
+"""
 
 import argparse
 import json
@@ -55,6 +59,18 @@ def run(binary, test, period, log_path):
     return words, summary, passed and code == 0
 
 
+def by_resolution(words):
+    streams = {0: [], 1: [], 2: [], 3: []}
+    for line in words:
+        data = int(line.split()[2], 16)
+        streams[data >> 46].append(data)
+    return streams
+
+
+def first_difference(first, second):
+    return next((i for i, (a, b) in enumerate(zip(first, second)) if a != b), min(len(first), len(second)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the trace streams of two designs under the locked testbench.")
     parser.add_argument("--before", required=True, help="design description of the first design")
@@ -85,9 +101,9 @@ def main():
             failed += 1
             if summary_before is None or summary_after is None:
                 continue
-        if words_before != words_after and not (summary_before[1] or summary_after[1]):
-            first = next((i for i, (a, b) in enumerate(zip(words_before, words_after)) if a != b),
-                         min(len(words_before), len(words_after)))
+        if (by_resolution(words_before) != by_resolution(words_after)
+                and not (summary_before[1] or summary_after[1])):
+            first = first_difference(words_before, words_after)
             print(f"trace compare: {test}: DIFFERENT at word {first} of {len(words_before)} and {len(words_after)}")
             failed += 1
             continue
@@ -100,10 +116,19 @@ def main():
             continue
         compared += 1
         if words_before != words_after:
-            failed += 1
-            first = next((i for i, (a, b) in enumerate(zip(words_before, words_after)) if a != b),
-                         min(len(words_before), len(words_after)))
-            print(f"trace compare: {test}: DIFFERENT at word {first} of {len(words_before)} and {len(words_after)}")
+            streams_before = by_resolution(words_before)
+            streams_after = by_resolution(words_after)
+            if streams_before != streams_after:
+                failed += 1
+                for r in range(4):
+                    if streams_before[r] != streams_after[r]:
+                        print(f"trace compare: {test}: R{r} DIFFERENT at word "
+                              f"{first_difference(streams_before[r], streams_after[r])} of {len(streams_before[r])} "
+                              f"and {len(streams_after[r])}")
+            else:
+                moved = sum(1 for a, b in zip(words_before, words_after) if a != b)
+                print(f"trace compare: {test}: {len(words_before)} words in {summary_before[2]} and {summary_after[2]} "
+                      f"cycles, the words of each resolution equal, {moved} at other cycles or in another order")
         else:
             print(f"trace compare: {test}: {len(words_before)} words in {summary_before[2]} cycles, "
                   f"every word and cycle equal")

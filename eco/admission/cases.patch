@@ -1,6 +1,6 @@
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -226,6 +226,82 @@
+@@ -226,6 +226,127 @@
  STANDARD_WINDOWS = window_table(STANDARD)
  
  
@@ -80,15 +80,61 @@
 +            for name, phase, seed in (("first_r2", 286, 128), ("finish_r2", 274, 129))]
 +
 +
++# REAL TIME AT 64 POINTS
++# R0 at 512 points and R1 and R2 at 64, one bin per point, 50% overlap and the reset phases, at the
++# highest input rate for more than 100,000 cycles.
++
++def real_time_64():
++    config = [res_config(512, 4, 1), res_config(64, 4, 1), res_config(64, 4, 1)]
++    return [("onebin_64", config, RESET_PHASES, tones_and_noise(130, 17408, QUARTER_SCALE, 150),
++             highest_rate(17408), window_table([(hann, 512), (hamming, 64), (blackman, 64)]), 0)]
++
++
++# REAL TIME WITH OTHER R1 AND R2 SETTINGS
++# Streams as in onebin_64, with R0 at 512 points and one bin per point. In onebin_512 R2 is at 512 points
++# and one bin per point, so a 64-point R1 frame that goes ahead of an R2 frame holds it for its whole
++# budget. In fourbin_64 R1 and R2 are at 64 points and four bins per point, and their unloads can follow
++# the release of an R0 half while the detector still holds 32 cycles of that frame.
++
++def real_time_mixed():
++    return [(name, [res_config(512, 4, 1), res_config(64, 4, bins), res_config(size, 4, bins)], RESET_PHASES,
++             tones_and_noise(seed, 17408, QUARTER_SCALE, 150), highest_rate(17408),
++             window_table([(hann, 512), (hamming, 64), (blackman, size)]), 0)
++            for name, size, bins, seed in (("onebin_512", 512, 1, 134), ("fourbin_64", 64, 4, 135))]
++
++
++# CONFIGURATION RESET AT A GRANT
++# R0 alone at 64 points and 50% overlap, with bins and detector away from their reset values. The
++# testbench resets the configuration around the grant of an R0 frame, which in slack_reset has waited
++# in its slack behind a stall of the trace port, so that case runs longer.
++
++def reset_at_grant():
++    windows = window_table([(hann, 64)])
++    return [("grant_reset", [res_config(64, 4, 4, AVERAGE), DISABLED, DISABLED], RESET_PHASES,
++             tones_and_noise(131, 160, QUARTER_SCALE, 120), highest_rate(160), windows, 0),
++            ("slack_reset", [res_config(64, 4, 2, AVERAGE), DISABLED, DISABLED], RESET_PHASES,
++             tones_and_noise(132, 256, QUARTER_SCALE, 120), highest_rate(256), windows, 0)]
++
++
++# MEASURING STREAM
++# The realtime run takes its settings from plusargs and compares no data, so the case holds only the
++# stream and the tables, and its own resolutions are off.
++
++def measuring_stream():
++    return [("realtime", [DISABLED] * 3, RESET_PHASES, tones_and_noise(133, 17408, QUARTER_SCALE, 120),
++             highest_rate(17408), STANDARD_WINDOWS, 0)]
++
++
  def cases():
      restart = [res_config(bins=4), res_config(bins=2), res_config(bins=1)]
      change = [res_config()] * 3
-@@ -289,7 +365,7 @@
+@@ -289,7 +410,8 @@
          ("deadline_r2", [res_config(512, 4, 4), DISABLED, res_config(256, 4, 2, AVERAGE)], (0, 176, 0),
           tones_and_noise(117, 9000, QUARTER_SCALE, 120), highest_rate(9000),
           window_table([(hann, 512), None, (hamming, 256)]), 3400),
 -    ]
-+    ] + steady_backpressure() + level_hold() + level_ceiling() + first_check()
++    ] + steady_backpressure() + level_hold() + level_ceiling() + first_check() + real_time_64() \
++        + real_time_mixed() + reset_at_grant() + measuring_stream()
  
  
  # OUTPUT

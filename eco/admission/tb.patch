@@ -1,6 +1,11 @@
 --- a/tb/spe_tb.sv
 +++ b/tb/spe_tb.sv
-@@ -42,6 +42,14 @@
+@@ -38,10 +38,19 @@
+   localparam int MATCH_EXACT = 0;           // frames in order, none missing
+   localparam int MATCH_EITHER = 1;          // each frame from slot 0 or slot 1, never back to slot 0
+   localparam int MATCH_SKIP = 2;            // frames in order, dropped frames skipped
++  localparam int MATCH_COUNT = 3;           // frames counted and checked for form, not compared
+ 
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
    localparam int READY_STALL = 2;
@@ -15,7 +20,7 @@
  
    // PORTS
    logic        clk;
-@@ -52,7 +60,7 @@
+@@ -52,7 +61,7 @@
    logic [31:0] in_data;
    wire         trace_valid;
    wire  [47:0] trace_data;
@@ -24,7 +29,7 @@
    logic        axi_awvalid;
    wire         axi_awready;
    logic [11:0] axi_awaddr;
-@@ -345,7 +353,7 @@
+@@ -345,7 +354,7 @@
      int words;
      logic [47:0] word;
      logic [4:0] exponent;
@@ -33,7 +38,7 @@
  
      for (int i = 0; i < 8; i++) begin
        case_config[slot * 8 + i] = 32'hffff_ffff;
-@@ -514,6 +522,15 @@
+@@ -514,6 +523,15 @@
  
    int   ready_mode;
    logic [31:0] ready_state;
@@ -49,7 +54,7 @@
    bit   trace_checks_on;
    bit   trace_loss_allowed;
    real  trace_quiet_from;
-@@ -548,6 +565,8 @@
+@@ -548,6 +566,8 @@
        end
      end
      words_received = 0;
@@ -58,7 +63,18 @@
      frame_zero_cycle = -1;
      match_active = 1'b1;
    endtask
-@@ -669,6 +688,37 @@
+@@ -593,6 +613,10 @@
+         return;
+       end
+     end
++    if (match_mode == MATCH_COUNT) begin
++      count_word(word);
++      return;
++    end
+ 
+     variants = (match_mode == MATCH_EITHER) ? 2 : 1;
+     if (!frame_open[r]) begin
+@@ -669,6 +693,37 @@
      end
    endtask
  
@@ -96,7 +112,7 @@
    function automatic logic next_trace_ready();
      case (ready_mode)
        READY_RANDOM: begin
-@@ -676,6 +726,21 @@
+@@ -676,6 +731,21 @@
          return ready_state[7:6] != 2'b00;
        end
        READY_STALL: return 1'b0;
@@ -118,7 +134,7 @@
        default: return 1'b1;
      endcase
    endfunction
-@@ -699,11 +764,18 @@
+@@ -699,11 +769,18 @@
          if (trace_valid && $realtime > trace_quiet_from && $realtime < trace_quiet_until) begin
            fail($sformatf("trace_valid high %0.3f ns after rst_n fell", $realtime - trace_quiet_from + 3.0 * clk_period_ns));
          end
@@ -137,7 +153,7 @@
            end
          end
        end
-@@ -711,9 +783,12 @@
+@@ -711,9 +788,12 @@
      last_trace_valid <= trace_valid;
      last_trace_ready <= trace_ready;
      last_trace_data <= trace_data;
@@ -151,7 +167,7 @@
    task automatic wait_traces(input string what);
      int waited;
      waited = 0;
-@@ -1931,6 +2006,503 @@
+@@ -1931,6 +2011,503 @@
      end
    endtask
  
@@ -655,7 +671,404 @@
    // A low pulse on rst_n over a single clk edge, with the engine idle and ENABLE
    // set. Whether or not the core goes through its reset, the engine must start
    // anew with the settings of the case and no decimator history. The pulse
-@@ -1980,7 +2552,7 @@
+@@ -1963,6 +2540,396 @@
+     check_flags(4'h0, {name, ": STATUS at the end"});
+   endtask
+ 
++  // REAL TIME WITH TRACE_READY HIGH
++  localparam int REAL_TIME_CYCLES = 100000;
++
++  // Cycles from sample 0 at in_data to the fed sample index.
++  function automatic int sample_offset(input int slot, input int index);
++    int cycles;
++    cycles = 0;
++    for (int i = 1; i <= index; i++) begin
++      cycles += int'(case_gap[slot * MAX_SAMPLES + i]);
++    end
++    return cycles;
++  endfunction
++
++  // With trace_ready high no frame may drop in any resolution. The frames that
++  // did not arrive are listed before the flags are read.
++  task automatic run_every_frame(input string name);
++    logic [31:0] status;
++    string missing [0:2];
++    int slot;
++    start_segment(name, slot);
++    if (sample_offset(slot, sample_count(slot) - 1) < REAL_TIME_CYCLES) begin
++      fail($sformatf("vectors: the samples of %s span fewer than %0d clk cycles", name, REAL_TIME_CYCLES));
++    end
++    event_at = -1;
++    ready_mode = READY_ALWAYS;
++    match_start(MATCH_SKIP, slot, slot);
++    start_feed(slot);
++    finish_dropped(name);
++    read_status(status);
++
++    for (int r = 0; r < 3; r++) begin
++      missing[r] = "";
++      for (int f = 0; f < frame_total[slot][r]; f++) begin
++        if (frame_from[r][f] < 0) begin
++          missing[r] = {missing[r], $sformatf(" %0d", f)};
++        end
++      end
++      $display("%s R%0d: %0d of %0d frames received", name, r, frames_received[r], frame_total[slot][r]);
++    end
++    $display("%s: %0d clk cycles from the first sample to idle, OVERFLOW %03b", name, clk_cycle - feed_cycle[0],
++             status[2:0]);
++    for (int r = 0; r < 3; r++) begin
++      if (missing[r] != "") begin
++        fail($sformatf("%s: R%0d frames dropped with trace_ready high:%s", name, r, missing[r]));
++      end
++    end
++    check_flags(4'h0, {name, ": STATUS at the end"});
++  endtask
++
++  // MEASURING RUN
++  // Reserved codes read back as the nearest legal one.
++  function automatic logic [31:0] legal_config(input logic [31:0] value);
++    logic [31:0] legal;
++    legal = value & 32'h0001_3373;
++    if (legal[6:4] > 3'd4) begin
++      legal[6:4] = 3'd4;
++    end
++    if (legal[9:8] == 2'd3) begin
++      legal[9:8] = 2'd2;
++    end
++    if (legal[13:12] == 2'd3) begin
++      legal[13:12] = 2'd2;
++    end
++    return legal;
++  endfunction
++
++  int   count_exponent [0:2];
++
++  // Frames of the measuring run are framed and counted, but not compared.
++  task automatic count_word(input logic [47:0] word);
++    int r;
++    r = int'(word[47:46]);
++    if (!enabled_of(match_slot, r)) begin
++      fail($sformatf("trace word %s of a resolution that is off", describe(word)));
++      return;
++    end
++    if (!frame_open[r]) begin
++      frame_open[r] = 1'b1;
++      frame_word[r] = 0;
++      count_exponent[r] = int'(word[45:41]);
++    end
++    if (int'(word[40:32]) != frame_word[r] || int'(word[45:41]) != count_exponent[r] || word[45:41] > 14) begin
++      fail($sformatf("R%0d frame %0d point %0d of exponent %0d: got %s", r, frame_next[r], frame_word[r],
++                     count_exponent[r], describe(word)));
++      frame_open[r] = 1'b0;
++      return;
++    end
++    frame_word[r]++;
++    if (frame_word[r] == frame_points[match_slot][r]) begin
++      frame_open[r] = 1'b0;
++      frame_next[r]++;
++      frames_received[r]++;
++    end
++  endtask
++
++  // The settings come from +config0..2 (hexadecimal) and +phase0..2 (decimal),
++  // each defaulting to its reset value, on the fixed stream of the case. The
++  // REALTIME line is printed before the checks of counts and flags, so a failing
++  // run still gives its figures. A frame with slack that ends the stream still
++  // waiting may never be admitted, so only frames whose slack ended inside the
++  // stream must have arrived or set their flag.
++  task automatic run_realtime();
++    logic [31:0] given [0:2];
++    int phase [0:2];
++    int due [0:2];
++    int settled [0:2];
++    logic [31:0] status;
++    given = '{RES_CONFIG_RESET, RES_CONFIG_RESET, RES_CONFIG_RESET};
++    phase = '{0, 176, 688};
++    void'($value$plusargs("config0=%h", given[0]));
++    void'($value$plusargs("config1=%h", given[1]));
++    void'($value$plusargs("config2=%h", given[2]));
++    void'($value$plusargs("phase0=%d", phase[0]));
++    void'($value$plusargs("phase1=%d", phase[1]));
++    void'($value$plusargs("phase2=%d", phase[2]));
++    for (int r = 0; r < 3; r++) begin
++      if (phase[r] < 0 || phase[r] > 4095) begin
++        fail($sformatf("realtime: +phase%0d=%0d does not fit RES_PHASE", r, phase[r]));
++        return;
++      end
++      case_config[r] = legal_config(given[r]);
++      case_config[3 + r] = 32'(phase[r]);
++      frame_points[0][r] = points_of(0, r) / bins_of(0, r);
++    end
++
++    watchdog_cycles = clk_cycle + 40000 + 10 * sample_count(0);
++    power_on();
++    check_reset_values();
++    read_expect(ADDR_STATUS, 32'h0, '1, "STATUS after reset");
++    load_tables(0);
++    for (int r = 0; r < 3; r++) begin
++      write_register(res_config_address(r), given[r]);
++      write_register(res_phase_address(r), case_config[3 + r]);
++    end
++    for (int r = 0; r < 3; r++) begin
++      read_expect(res_config_address(r), case_config[r], '1, $sformatf("RES_CONFIG %0d", r));
++      read_expect(res_phase_address(r), case_config[3 + r], '1, $sformatf("RES_PHASE %0d", r));
++    end
++    write_register(ADDR_CONTROL, 32'h1);
++    wait_running();
++    read_expect(ADDR_STATUS, 32'h100, 32'h70f, "STATUS after the start");
++
++    event_at = -1;
++    ready_mode = READY_ALWAYS;
++    match_start(MATCH_COUNT, 0, 0);
++    start_feed(0);
++    finish_dropped("realtime");
++    read_status(status);
++
++    for (int r = 0; r < 3; r++) begin
++      due[r] = frames_due(0, r, accepted_total[0]);
++      settled[r] = 0;
++      for (int k = 0; k < due[r]; k++) begin
++        if (slack_end_sample(0, r, k) < accepted_total[0] || points_of(0, r) == 512) begin
++          settled[r]++;
++        end
++      end
++      $display("realtime: R%0d %0d of %0d frames received, %0d of them past their slack", r, frames_received[r],
++               due[r], settled[r]);
++    end
++    $display("REALTIME %08h %08h %08h %0d %0d %0d overflow %03b words %0d", given[0], given[1], given[2], phase[0],
++             phase[1], phase[2], status[2:0], words_received);
++
++    if (status[STATUS_INPUT_OVERRUN] !== 1'b0 || status[STATUS_CORE_RESET] !== 1'b0) begin
++      fail($sformatf("realtime: STATUS %08h at the end", status));
++    end
++    for (int r = 0; r < 3; r++) begin
++      if (frames_received[r] > due[r]) begin
++        fail($sformatf("realtime: R%0d sent %0d frames, %0d were due", r, frames_received[r], due[r]));
++      end
++      if (status[r] === 1'b1 && frames_received[r] == due[r]) begin
++        fail($sformatf("realtime: OVERFLOW[%0d] set, but all %0d frames of R%0d arrived", r, due[r], r));
++      end
++      if (status[r] !== 1'b1 && frames_received[r] < settled[r]) begin
++        fail($sformatf("realtime: OVERFLOW[%0d] clear, but R%0d sent %0d frames and %0d were past their slack", r,
++                       r, frames_received[r], settled[r]));
++      end
++    end
++  endtask
++
++  // CONFIGURATION RESET AT A GRANT
++  localparam int GRANT_FRAME = 1;           // R0 frame of grant_reset whose grant the sweep crosses
++  localparam int SLACK_FRAME = 2;           // R0 frame of slack_reset that waits in its slack
++  localparam int SLACK_STALL = 470;         // offered cycles with trace_ready low from the first word
++  localparam int SLACK_WAIT = 100;          // clk cycles that the slack frame must wait at least
++
++  int   sweep_steps;
++
++  // The engine is stopped and the case's tables are loaded. Each step then
++  // starts it with the case's settings, which the configuration reset clears.
++  task automatic prepare_sweep(input string name, output int slot);
++    slot = 1 - table_slot;
++    watchdog_cycles = clk_cycle + 40000;
++    write_register(ADDR_CONTROL, 32'h0);
++    wait_idle({name, ": stop before the case"});
++    load_case(name, slot);
++    change_tables(slot);
++    inject_after = -1;
++    mark_sample = -1;
++    event_at = -1;
++    sweep_steps = 0;
++  endtask
++
++  // One step of a sweep. The feed starts shift clk cycles after the start, and
++  // cfg_rst_n falls a quarter cycle into the clk cycle fall cycles after the one
++  // in which sample 0 is at in_data, for hold cfg_clk edges. A stall of
++  // stall_stop offered cycles from the first word keeps trace_ready low. The
++  // frames granted before the reset must finish whole and in order, and none
++  // may be cut or flagged. The step gives the number of R0 frames received and
++  // the cfg_clk phase of sample 0.
++  task automatic reset_step(input string name, input int slot, input int fall, input int hold, input int shift,
++                            input int stall, output int received, output int phase);
++    int target;
++    watchdog_cycles = clk_cycle + 20000 + 10 * sample_count(slot);
++    sweep_steps++;
++    start_engine(slot);
++    stall_start = 0;
++    stall_stop = stall;
++    ready_mode = (stall > 0) ? READY_OFFERED : READY_ALWAYS;
++    match_start(MATCH_EXACT, slot, slot);
++    repeat (shift) begin
++      @(posedge clk);
++      after_edge();
++    end
++    start_feed(slot);
++    wait (feed_next > 0);
++    phase = feed_cycle[0] % 2;
++    target = feed_cycle[0] + fall;
++    $display("%s step %0d: cfg_rst_n falls %0d cycles after sample 0, phase %0d, %0d cfg_clk cycles low", name,
++             sweep_steps, fall, phase, hold);
++    if (clk_cycle >= target) begin
++      fail($sformatf("%s: the fall %0d cycles after sample 0 has passed", name, fall));
++      return;
++    end
++    while (clk_cycle < target) begin
++      @(posedge clk);
++      after_edge();
++    end
++
++    #(clk_period_ns / 8.0);
++    cfg_rst_n = 1'b0;
++    axi_abort = 1'b1;
++    repeat (hold) @(posedge cfg_clk);
++    #(clk_period_ns / 4.0);
++    cfg_rst_n = 1'b1;
++    axi_abort = 1'b0;
++    feed_stop = 1'b1;
++    wait_feed_done();
++    read_expect(ADDR_CONTROL, 32'h0, '1, {name, ": CONTROL after the configuration reset"});
++    read_expect(res_config_address(0), RES_CONFIG_RESET, '1, {name, ": RES_CONFIG 0 after the configuration reset"});
++
++    wait_idle({name, ": frames in flight over the configuration reset"});
++    repeat (200) @(posedge clk);
++    ready_mode = READY_ALWAYS;
++    for (int r = 0; r < 3; r++) begin
++      if (frame_open[r]) begin
++        fail($sformatf("%s: R%0d frame %0d stops at point %0d after the configuration reset", name, r,
++                       frame_next[r], frame_word[r]));
++      end
++    end
++    received = frame_next[0];
++    check_flags(4'h0, {name, ": STATUS after the configuration reset"});
++  endtask
++
++  // Falls from cycle center + first to center + last (counted from sample 0),
++  // at both cfg_clk phases of the feed and for 2, 3 and 4 cfg_clk cycles low.
++  // Frame k, granted near center, must either be missing or arrive whole with
++  // the case's bins and detector, and no later frame may come. Each phase must
++  // see both outcomes, or the sweep missed the grant.
++  task automatic sweep_grant(input string name, input int slot, input int k, input int center, input int first,
++                             input int last, input string what, input int stall);
++    string outcome;
++    int received;
++    int phase;
++    bit missing_seen [0:1];
++    bit whole_seen [0:1];
++    missing_seen = '{1'b0, 1'b0};
++    whole_seen = '{1'b0, 1'b0};
++    for (int shift = 0; shift < 2; shift++) begin
++      for (int hold = 2; hold <= 4; hold++) begin
++        outcome = "";
++        for (int offset = first; offset <= last; offset++) begin
++          reset_step(name, slot, center + offset, hold, shift, stall, received, phase);
++          if (received != k && received != k + 1) begin
++            fail($sformatf("%s: %0d R0 frames arrived over a configuration reset %0d cycles from %s", name,
++                           received, offset, what));
++          end
++          missing_seen[phase] |= (received == k);
++          whole_seen[phase] |= (received == k + 1);
++          outcome = {outcome, (received == k) ? "-" : "#"};
++        end
++        $display("%s: R0 frame %0d (# arrived, - missing) over falls %0d to %0d cycles from %s, phase %0d, %0d cfg_clk cycles low: %s",
++                 name, k, first, last, what, phase, hold, outcome);
++      end
++    end
++    for (int p = 0; p < 2; p++) begin
++      if (!missing_seen[p] || !whole_seen[p]) begin
++        fail($sformatf("vectors: %s at phase %0d never %s R0 frame %0d", name, p,
++                       missing_seen[p] ? "loses" : "sends", k));
++      end
++    end
++  endtask
++
++  // R0 alone at 64 points, four bins per point and the average detector. The
++  // configuration reset sweeps across the cycle in which the last sample of
++  // R0 frame 1 is at in_data, where its load is granted. A frame granted with
++  // the reset values (64 points of one bin, peak) fails the comparison.
++  task automatic run_grant_reset(input string name);
++    int slot;
++    int due;
++    prepare_sweep(name, slot);
++    due = fed_index_of(slot, due_sample(slot, 0, GRANT_FRAME));
++    if (points_of(slot, 0) != 64 || bins_of(slot, 0) != 4 || enabled_of(slot, 1) || enabled_of(slot, 2)
++        || frame_total[slot][0] < GRANT_FRAME + 2 || due < 0) begin
++      fail($sformatf("vectors: %s is not R0 alone at 64 points and four bins, with frames after frame %0d", name,
++                     GRANT_FRAME));
++      return;
++    end
++    sweep_grant(name, slot, GRANT_FRAME, sample_offset(slot, due), -4, 6, "its due sample", 0);
++    $display("%s: %0d steps", name, sweep_steps);
++  endtask
++
++  // R0 alone at 64 points, two bins per point. trace_ready is low from the
++  // first word for SLACK_STALL offered cycles, so R0 frames 0 and 1 hold both
++  // halves and frame 2 waits in its slack until a half is free. A step without
++  // a reset gives the cycle of frame 2's first word. The fall from which frame
++  // 2 arrives is found by halving between its due sample and that word, and
++  // must lie SLACK_WAIT cycles or more after the due sample. The sweep then
++  // crosses that grant.
++  task automatic run_slack_reset(input string name);
++    int slot;
++    int due;
++    int first_word;
++    int early;
++    int late;
++    int middle;
++    int received;
++    int phase;
++    prepare_sweep(name, slot);
++    due = fed_index_of(slot, due_sample(slot, 0, SLACK_FRAME));
++    if (points_of(slot, 0) != 64 || bins_of(slot, 0) != 2 || enabled_of(slot, 1) || enabled_of(slot, 2)
++        || frame_total[slot][0] < SLACK_FRAME + 2 || due < 0) begin
++      fail($sformatf("vectors: %s is not R0 alone at 64 points and two bins, with frames after frame %0d", name,
++                     SLACK_FRAME));
++      return;
++    end
++
++    // reference without a reset
++    watchdog_cycles = clk_cycle + 20000 + 10 * sample_count(slot);
++    start_engine(slot);
++    stall_start = 0;
++    stall_stop = SLACK_STALL;
++    ready_mode = READY_OFFERED;
++    match_start(MATCH_EXACT, slot, slot);
++    start_feed(slot);
++    finish_traces(name);
++    ready_mode = READY_ALWAYS;
++    check_flags(4'h0, {name, ": STATUS at the end"});
++    first_word = frame_start_cycle[0][SLACK_FRAME] - feed_cycle[0];
++    write_register(ADDR_CONTROL, 32'h0);
++    wait_idle({name, ": stop after the reference"});
++
++    // the grant lies between the due sample and the first word
++    early = sample_offset(slot, due);
++    late = first_word;
++    reset_step(name, slot, early, 3, 0, SLACK_STALL, received, phase);
++    if (received != SLACK_FRAME) begin
++      fail($sformatf("vectors: %s sends R0 frame %0d over a reset in the cycle of its due sample", name, SLACK_FRAME));
++      return;
++    end
++    while (late - early > 1) begin
++      middle = (early + late) / 2;
++      reset_step(name, slot, middle, 3, 0, SLACK_STALL, received, phase);
++      if (received > SLACK_FRAME) begin
++        late = middle;
++      end else begin
++        early = middle;
++      end
++    end
++    $display("%s: R0 frame %0d arrives from a fall %0d cycles after its due sample on, and its first word comes %0d cycles after it",
++             name, SLACK_FRAME, late - sample_offset(slot, due), first_word - sample_offset(slot, due));
++    if (late - sample_offset(slot, due) < SLACK_WAIT) begin
++      fail($sformatf("vectors: %s: R0 frame %0d is granted within %0d cycles of its due sample", name, SLACK_FRAME,
++                     SLACK_WAIT));
++      return;
++    end
++    sweep_grant(name, slot, SLACK_FRAME, late, -6, 4, "the first fall that it survives", SLACK_STALL);
++    $display("%s: %0d steps", name, sweep_steps);
++  endtask
++
+   // MAIN
+   initial begin
+     failures = 0;
+@@ -1980,7 +2947,7 @@
      cfg_rst_n = 1'b0;
      in_valid = 1'b0;
      in_data = 32'h0;
@@ -664,7 +1077,7 @@
      axi_awvalid = 1'b0;
      axi_awaddr = 12'h0;
      axi_wvalid = 1'b0;
-@@ -2002,6 +2574,12 @@
+@@ -2002,6 +2969,12 @@
      mark_cycle = -1;
      match_active = 1'b0;
      ready_mode = READY_ALWAYS;
@@ -677,7 +1090,27 @@
      trace_checks_on = 1'b0;
      trace_loss_allowed = 1'b0;
      trace_quiet_from = 1.0e12;
-@@ -2080,6 +2658,19 @@
+@@ -2057,6 +3030,9 @@
+       "onebin": begin
+         run_exact("onebin", 0);
+         run_unload_admit("unload_r2");
++        run_every_frame("onebin_64");
++        run_every_frame("onebin_512");
++        run_every_frame("fourbin_64");
+       end
+       "sizes_a": begin
+         run_exact("sizes_a", 0);
+@@ -2075,15 +3051,33 @@
+         run_reset_core();
+         run_reset_pulse("reset_pulse");
+       end
+-      "reset_cfg":     run_reset_cfg();
++      "reset_cfg": begin
++        run_reset_cfg();
++        run_grant_reset("grant_reset");
++        run_slack_reset("slack_reset");
++      end
+       "backpressure": begin
          run_backpressure();
          run_segment("deadline", 1'b1);
          run_slack_deadline("deadline_r2");
@@ -697,3 +1130,8 @@
        end
        "tables":        run_tables();
        "config_change": run_config_change();
+       "overrun":       run_overrun();
++      "realtime":      run_realtime();
+       default:         fail($sformatf("unknown run +test=%s", test_name));
+     endcase
+     finish_run();
