@@ -34,7 +34,7 @@ set route_threads 8
 set routed_rounds 6             ;# rounds of repair on extracted wires, each routed and extracted again
 set flop_columns 2              ;# registers of a new gate are set in this many columns at their centre
 set new_leaf_sinks 16           ;# flops on a new leaf buffer, within its 0.055 pF bound with the wire
-set new_leaf_reach 100.0        ;# half perimeter of a new leaf's flops, um
+set new_leaf_reach 160.0        ;# half perimeter of a new leaf's flops, um
 set new_leaf_load 0.110         ;# clkbuf_16 load bound at ss (as a first feed stage), pF
 
 # Worst slack of one corner and kind, read from the timer's report.
@@ -744,8 +744,8 @@ foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
     [get_property $clock_pin capacitance]]
 }
 # The gates share the room of the few stages near them, so they are placed together: of all the ways
-# to give each gate a stage among its six nearest with room, the one whose longest wire is shortest,
-# and then with the least wire in all.
+# to give each gate a stage among its ten nearest with room, the one whose longest wire is shortest,
+# and then with the least wire in all. With six, the gates of release 1.5 found no plan.
 proc gate_plans {index options room chosen worst total} {
   global best_gate_plan
   if {$best_gate_plan ne "" && ($worst > [lindex $best_gate_plan 0]
@@ -766,19 +766,53 @@ set gate_options {}
 foreach entry $pending_gates {
   lassign $entry inst twin_net twin_gate gate_x gate_y pin_cap
   roomy_quarter $twin_net $gate_x $gate_y $pin_cap "" 1
-  lappend gate_options [lrange [lsort -real -index 3 $::quarter_options] 0 5]
+  lappend gate_options [lrange [lsort -real -index 3 $::quarter_options] 0 9]
 }
 set best_gate_plan ""
 gate_plans 0 $gate_options {} {} 0.0 0.0
-if {$best_gate_plan eq ""} { error "admission: the quarter stages near the new gates have no room for all of them" }
+# Where the stages near the registers have no room for the gates' wires, each gate is set beside the
+# pin of its stage instead, as a new leaf is: the stage sees its clock pin alone and the gate drives the
+# wire to its registers, within the sdlclkp_4 leaf bound. The gates of release 1.5 sit between two
+# stages whose room took four of the six.
+set gates_at_stage 0
+if {$best_gate_plan eq ""} {
+  set gates_at_stage 1
+  set leaf_bound $new_leaf_load
+  set new_leaf_load [lindex $leaf_gate_loads end]
+  set gate_options {}
+  foreach entry $pending_gates {
+    lassign $entry inst twin_net twin_gate gate_x gate_y pin_cap
+    set gate_load [lindex [clock_load [[$inst findITerm GCLK] getNet]] 0]
+    roomy_quarter $twin_net $gate_x $gate_y $pin_cap $gate_load 1
+    lappend gate_options [lrange [lsort -real -index 3 $::quarter_options] 0 9]
+  }
+  gate_plans 0 $gate_options {} {} 0.0 0.0
+}
+if {$best_gate_plan eq ""} {
+  foreach entry $pending_gates options $gate_options {
+    puts [format "admission: %s at %.0f %.0f may take %s" [[lindex $entry 0] getName] [lindex $entry 3] [lindex $entry 4] \
+      [join [lmap option $options {format "%s (%.4f of %.4f pF free)" [lindex $option 0] [lindex $option 2] [lindex $option 1]}] ", "]]
+  }
+  error "admission: the quarter stages near the new gates have no room for all of them"
+}
 foreach entry $pending_gates stage [lindex $best_gate_plan 2] {
   lassign $entry inst twin_net twin_gate gate_x gate_y pin_cap
-  set net [lindex [roomy_quarter $twin_net $gate_x $gate_y $pin_cap "" 0 $stage] 0]
+  if {$gates_at_stage} {
+    set gate_load [lindex [clock_load [[$inst findITerm GCLK] getNet]] 0]
+    lassign [roomy_quarter $twin_net $gate_x $gate_y $pin_cap $gate_load 0 $stage] net px py
+    $inst swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+    lassign [free_point $px $py] x y
+    $inst setLocation [micron [expr {$x - [[$inst getMaster] getWidth] / 2.0 / $dbu}]] [micron $y]
+    $inst setPlacementStatus PLACED
+  } else {
+    set net [lindex [roomy_quarter $twin_net $gate_x $gate_y $pin_cap "" 0 $stage] 0]
+  }
   link [$inst findITerm CLK] $net
   link [$inst findITerm SCE] [[$twin_gate findITerm SCE] getNet]
-  lappend gate_loads [format "admission: %s clocked by %s, test enable beside %s" [$inst getName] \
-    [[driver_of $net] getName] [$twin_gate getName]]
+  lappend gate_loads [format "admission: %s clocked by %s, test enable beside %s%s" [$inst getName] \
+    [[driver_of $net] getName] [$twin_gate getName] [expr {$gates_at_stage ? ", set beside the stage" : ""}]]
 }
+if {$gates_at_stage} { set new_leaf_load $leaf_bound }
 
 # NEW LEAVES
 # Flops that find no leaf with room get leaf buffers of their own, in groups within the leaf bound,
@@ -960,9 +994,10 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # Legalization moves the registers of a new gate from where the gate was centred on them: in the first
 # layout of release 1.4.1 two gates stood 40 to 60 um from their registers, and one of them drove 0.042 pF
 # routed (134 ps at tt on its clock pins). Each gate is centred again on its legalized registers and
-# legalized alone.
+# legalized alone. Gates set beside their stages stay there.
 set gate_insts [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates]
 foreach inst $gate_insts {
+  if {$gates_at_stage} break
   set sinks [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   lassign [centre_of [pin_points $sinks]] x y
   lassign [free_point $x $y] x y
