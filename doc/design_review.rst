@@ -446,3 +446,79 @@ stands.
      - backpressure run, first_r2 segment (fails on the RTL of r35 with R0
        frame 7 held 131 cycles); the fifth voided cycle has no run that
        reaches it (listed in the specification)
+
+Schedule review
+---------------
+
+The schedule of release 1.5 (specification, sections Bank halves and port
+grants, Admission and Admission estimate) was reviewed before its layout, by a
+reviewer who had only the requirements and the specification with the new
+rules. The reviewer worked the rule for frames going ahead, the detector
+backlog term and the settings taken in the cycle after ``ENABLE`` falls
+through concrete cases by hand: the configuration of R0 at 512 points with R1
+and R2 at 64 at one bin per point, the finish and free-time bounds with the
+other frame loading and in its passes, and a configuration reset at the edge
+of a grant. Findings S3 and S4 came before the review, from the sweep of the
+measuring run over settings, and are in the rules that it read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``BINS`` written between the choice of a candidate going ahead and its
+       grant: the check used E and U of the old bins per point, the grant
+       stored the new ones. R0 at 512 points without overlap, R1 at 256 and
+       R2 at 512 at 50% overlap: an R1 frame checked at four bins per point
+       and granted at one finishes about 105 cycles after its F, and an R2
+       frame end in that time finds both halves busy.
+     - high
+     - A change of ``BINS`` voids the checks whose grants fall in the seven
+       cycles after it, which covers the two registers that the budgets
+       follow and the four cycles of the check.
+     - no run reaches it: no case writes ``BINS`` inside a check (listed in
+       the README)
+   * - S2
+     - The Admission bullet let a frame go ahead of one in its last pass,
+       while the estimate asked for more than N(o)/4 + 33 cycles of passes
+       left. With 137 to 161 cycles left the two readings give different
+       trace orders.
+     - low
+     - The bullet states the same margin as the estimate.
+     - specification
+   * - S3
+     - Found by the sweep, not by the review: with the finish alone checked,
+       a frame going ahead that finished before every 512-point frame end
+       still delayed the other frame past one. R0 at 512 points and one bin
+       per point, R1 at 64 and R2 at 512: two R1 frames went ahead of an R0
+       frame in one hop, an R2 frame took the half that the second one freed,
+       and R0's next frame found both halves busy (19 of 1,728 settings at
+       50% overlap dropped R0 frames).
+     - high
+     - D counts the candidate's whole budget, and the frame ends before the
+       later of F and D count against both halves.
+     - onebin run, every-frame case with R2 at 512 points; the sweep
+   * - S4
+     - Found by the sweep, not by the review: at R0's release the detector
+       still held eight groups of its one-bin unload, so a 64-point frame at
+       four bins per point that followed took 41 cycles to its last read,
+       against the 32 of its floor. R1 was admitted into R0's half with
+       D = 32 against T = 36 and the next R0 frame found both halves busy.
+     - high
+     - M of 48 cycles after the release of a half at one bin per point,
+       falling back to 16, in the floor and the unload value, and checks
+       voided for six cycles after such a release.
+     - onebin run, every-frame case with R1 and R2 at 64 points and four
+       bins per point; the sweep
+   * - S5
+     - None found for the settings in the cycle after ``ENABLE`` falls: a
+       configuration reset clears ``ENABLE`` and the fields at one edge, and
+       the grant of that cycle takes those of the cycle before.
+     - none
+     - none
+     - reset_cfg run, grant_reset and slack_reset sweeps

@@ -256,7 +256,8 @@ samples from index i0 on count for framing, where i0 is the first sample
 produced by R0 sample ``PHASE(r)`` or later (the phase register, in R0
 samples). Frame k of r ends at sample ``b(k) = i0 + N - 1 + kH`` and holds the
 N samples up to it. Sample i is written at overlap buffer word ``i mod 512``.
-The frame is due when sample b(k) has been written.
+The frame is due in the cycle in which sample b(k) is accepted, the cycle
+before it is written.
 
 A frame of 512 points must start its load at once, because its first sample is
 overwritten by the next sample of its resolution. A frame of N < 512 points
@@ -269,7 +270,10 @@ A frame holds a bank half from the start of its load until its last bins have
 been read by the detector. The frame's size, bins per point, detector type,
 resolution and exponent are stored with the half when the load is granted, and
 every unit uses that copy until the half is free again. Register writes and a
-configuration reset therefore never change a frame in flight.
+configuration reset therefore never change a frame in flight. In the cycle
+after ``ENABLE`` falls, while the engine still runs, a grant takes ``BINS`` and
+``DETECTOR`` of the cycle before, because a configuration reset clears
+``ENABLE`` and both fields at one edge.
 
 The scheduler grants the bank ports each cycle in the order load, unload,
 butterfly:
@@ -287,6 +291,19 @@ When two frames are due together and both halves are free, the loader
 alternates between them cycle by cycle. A pair every other cycle still
 outruns one sample every six cycles.
 
+The pass sequencer runs the passes of one frame at a time, and the unload
+reader unloads one frame at a time, from the cycle after its last butterfly.
+The sequencer takes a frame when its load is granted, a loaded frame before
+one that is still loading. A frame that its grant sends ahead (section
+Admission estimate) takes the sequencer once it is loaded, at the next pass
+boundary of the frame in the other half, or before that frame's first pass.
+The other frame then waits at that boundary and resumes after the last pass of
+the one ahead, whose unload so comes first. At one bin per point a 512-point
+frame holds its half for about 1,400 of the 1,536 cycles of its hop at 50%
+overlap. Without going ahead, a 64-point frame granted beside it would wait for
+all of its passes and its unload, and only two 64-point frames would pass in
+each R0 hop against the two and a half that R1 and R2 bring.
+
 Admission
 ~~~~~~~~~
 
@@ -295,6 +312,9 @@ Admission
 * A frame with slack is admitted earliest deadline first, and only if at least
   one half (not necessarily its own) will be free at every 512-point frame
   boundary that falls before it finishes. Otherwise it waits inside its slack.
+* While another frame with slack waits, a frame with slack that is smaller than
+  the frame in the other half goes ahead of it, unless that frame has no more
+  than one pass and 33 cycles of its passes left (section Admission estimate).
 * A frame whose slack runs out before its load can start is dropped, and its
   overflow flag is set.
 
@@ -326,14 +346,19 @@ Each busy half h keeps a remaining time R(h), which changes every cycle:
 * at the grant, R = max(E + A(o), B(o) + U), where o is the other half;
 * when a load starts in the other half and h has not reached its unload, R
   grows by that load's L;
-* from the third cycle of its unload, R = G * 4/K + G/8 + 16, where G is the
+* from the third cycle of its unload, R = G * 4/K + G/8 + M, where G is the
   number of groups of four bins still to read (at four bins per point the
   detector takes eight groups in nine cycles);
 * from the third cycle of its passes, R = C + 16 + L' + U, where C is the
   number of butterflies and drains left in its passes plus 9 and L' the load
   cycles still to run;
 * otherwise R falls by one, but not below P + U before the last butterfly and
-  U + 16 after it.
+  U + M after it.
+
+M is 16 cycles, except after the release of a half at one bin per point. The
+detector can still hold eight groups of that frame, which take it 32 cycles,
+so M is 48 for the eight cycles after such a release and then falls by eight
+every eight cycles back to 16.
 
 Each rule gives the value that R takes at the end of the cycle that it names,
 so a value set from the third cycle of the unload is first seen in the fourth.
@@ -352,8 +377,25 @@ is D = R(o), plus L(X) while o has not reached its unload, because the
 candidate's load holds o's passes. X is admitted if no T(r) is below F, or if
 at most one T(r) is below F + 320 and o is free or D <= T(r) for every r with
 T(r) below F. The check takes four cycles from the choice of the candidate to
-the grant. A grant of either half in the last four cycles, or a 512-point
-frame due in the cycle of the grant, voids it.
+the grant. A grant of either half in the last four cycles, the release of a
+half at one bin per point in the last six, a change of ``BINS`` in the last
+seven (the budgets follow it through two registers), or a 512-point frame due
+in the cycle of the grant voids it.
+
+The candidate goes ahead of o (section Bank halves and port grants) if, at its
+choice, another frame with slack waits, X has fewer points than o, and o has
+not reached its last butterfly and either has not started its passes or has
+more than N(o)/4 + 33 cycles of them left. The 33 cycles cover one pass, its
+drain and the four cycles to the grant, in which o may still issue. X then
+waits at most for o's load or one of o's passes, so its finish is
+F = E(X) + S(X) + L(o) + 16. R at its grant keeps the value above, which is
+the longer, until its passes start. X delays o by its whole budget, so
+D = R(o) + S(o) + E(X) + S(X). Two halves are
+now busy until the earlier of F and D, so X is admitted if no T(r) is below
+the later of the two, or if at most one T(r) is below the later of F + 320 and
+D + 320 and no T(r) is below both F and D. While X runs ahead, both halves are
+busy and no check reads R(o). Once X's half is free, o is in its passes again
+and R(o) follows them.
 
 A half is free again in the cycle after its last unload read is issued, and
 ``BUSY`` follows the halves. If ``ENABLE`` is set again while a granted load
@@ -459,6 +501,19 @@ the stage's cell. A stage loaded past its bound slows every leaf below it: the
 clock path limit of 0.23 ns is not held by the sign-off's slew check on clock
 pins (section Slew), so the layout stage itself keeps to the bounds.
 
+Release 1.5 adds the schedule's rules to the same ECO: 87 flip-flops more in
+the scheduler and the pass sequencer (284 new in all, 13 removed), no new clock
+gate beyond the detector's six, and 253 registers of release 1.3 whose next
+state changes (the scheduler's estimates and checks, and the sequencer's
+candidate). Its patch copies 3,160 cone cells, so the plan is raised to at most
+4,600 cells added and 1,400 removed, set from the first layouts of release 1.5
+(4,485 and 1,373 in the layout of the release). The new registers are held to
+few bits or loaded every cycle where a wider set would have taken a new gate,
+because the quarter stages by the scheduler had room for the detector's six
+gates only when each stands beside its stage and drives the wire to its
+registers. New leaves take flops within 160 um of half perimeter, so that 27
+leaves carry the new flops that no gate drives.
+
 A 512-point frame is protected as long as the allowance is no shorter than
 the real stall time, that is while the backpressure measured before a check
 holds for the frames in flight. Frames with slack drop, with their overflow
@@ -548,28 +603,25 @@ paid for elsewhere.
 Real-time configurations
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The schedule model runs these rules cycle by cycle at the highest input rate
-until the schedule repeats (Schedule model results, which also lists the
-model's own assumptions). Its results on commit 525d304:
+The testbench's measuring run (``make eco-realtime``) runs the engine's RTL
+for 17,408 samples at the highest input rate, about 104,000 cycles, with
+``trace_ready`` high, and reads the overflow flags. On release 1.5 (run r38):
 
-* All resolutions at 512 points and 50% overlap stay real-time at the reset
-  phases for all 27 combinations of bins per point.
-* Of the 216,000 combinations of sizes, overlaps and bins per point at the
-  reset phases, 213,913 stay real-time. Those that can drop frames have R0,
-  R1 and R2 at 512 points with an overlap under 50% in some resolution (1,269),
-  R0 at 256 points with R1 and R2 at 512 (762, R0 drops), or R0 at 512 points
-  with R1 at 64 or 128 points (56, R1 drops).
-* Away from the reset phases the throughput configuration drops frames at
-  40,014 of 110,592 phase grid points. At one bin per point it is safe for R1
-  phases from 144 to 244 with R2 phases from 512 to 1008.
+* None of the 1,728 combinations of sizes and bins per point at 50% overlap
+  and the reset phases drops a frame. Release 1.4.1 dropped frames with slack
+  in five of them, among them R0 at 512 points with R1 and R2 at 64 at one bin
+  per point.
+* REALTIME_DRAWN
 
-The walk behind these counts compares the schedule's states from the first
-R0 frame on, before every resolution has had a frame due, and can so close a
-run before a later frame drops. The copy of the model patched for release 1.4
-counts again with the states compared only once every resolution has had a
-frame due (its option ``--started-counts``); its figures are in the record of
-the release 1.4 run, and they are higher. The real-time list above is that of
-the frozen model and is kept as it was measured.
+The reset phases are the ones shown real-time. Away from them a 512-point
+frame can find both halves taken even though every rule is kept: with all
+three resolutions at 512 points and one bin per point, the phases 0, 194 and
+788 drop R0 frames, because an R2 frame's load holds the passes of an R0 frame
+until the next R0 frame falls due while R2 holds the other half.
+
+The schedule model (Schedule model results) runs its own admission bound, not
+the engine's estimate, and does not let frames go ahead, so its real-time
+lists are the model's and not the engine's.
 
 With trace backpressure, the patched schedule model runs the configuration of
 the testbench's backpressure runs (R0 at 512 points, R1 and R2 at 64, 50%
@@ -598,8 +650,13 @@ trace backpressure, on commit bd24118):
      - the model's lookahead
 
 One cycle in four low, the steady runs of the testbench, lies well inside
-every limit. Bursts of up to 64 low cycles in every 256 drop no R0 frame at
-any of eight phases and any bins per point; 96 and 128 in 256 drop R0's first
+every limit. In the model, bursts of up to 64 low cycles in every 256 drop no
+R0 frame at any of its eight phases and any bins per point. On the engine, at
+one bin per point, the first R0 frames can drop when the first window sees no
+stall: with the bursts starting about 100 to 130 cycles into each period of
+256 cycles from the write that sets ``ENABLE``, R1 frame 1 is admitted with
+lambda and B at 0 and the bursts then hold R0 frame 0's unload, so R0 frame 1
+drops (the exception of section Backpressure in the estimate). In the model, 96 and 128 in 256 drop R0's first
 frame at one bin per point at three and two of the phases, before a window has
 closed. The rule protects R0 only: at one bin per point and one cycle in four
 low, R1 loses 346 of 481 frames and R2 104 of 118 in 240 R0 periods, where
@@ -1347,10 +1404,16 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        a frame with slack admitted beside a 512-point frame end, whose load
        holds another frame's passes (see below)
    * - onebin
-     - onebin, unload_r2
+     - onebin, unload_r2; in release 1.5 also onebin_64, onebin_512,
+       fourbin_64
      - the throughput configuration at one bin per point, no drop; a frame
        with slack checked against a 512-point frame in the first cycles of its
-       unload (see below)
+       unload (see below). Release 1.5 adds three cases of about 104,000
+       cycles with ``trace_ready`` high in which every frame must arrive and
+       no flag be set: R0 at 512 points with R1 and R2 at 64 at one bin per
+       point (frames going ahead), the same with R2 at 512 (the two halves
+       counted against the later of F and D), and the same with R1 and R2 at
+       four bins per point (the detector backlog after R0's release)
    * - sizes_a, sizes_b
      - sizes_a, contention_r0; sizes_b, contention_r1
      - sizes 64 to 512, overlaps 0 to 50%, every detector; frames with slack
@@ -1365,9 +1428,13 @@ the overflow flags checked) and checks the AXI and trace handshakes.
      - ``rst_n`` alone in traffic, the closed port, an access in the first
        cycle after it; a one-edge pulse
    * - reset_cfg
-     - traffic, restart
+     - traffic, restart; in release 1.5 also grant_reset, slack_reset
      - ``cfg_rst_n`` alone with a frame in flight, register reset values, an
-       access in the first cycle after it
+       access in the first cycle after it. Release 1.5 sweeps ``cfg_rst_n``
+       across the grant of a frame at four bins per point with the average
+       detector, at both ``cfg_clk`` phases and 2 to 4 ``cfg_clk`` cycles
+       low, and across the grant of a frame that waited in its slack: each
+       step sees either no frame or the frame whole with its run's settings
    * - backpressure
      - traffic, deadline, deadline_r2; in release 1.4 also steady_k1,
        steady_k2, steady_k4, heavy, level_r2, ceiling_r2, first_r2,
