@@ -154,7 +154,14 @@ doc/layout.png: build/eco/flow/8_admission.def $(FLOW_DIR)/7_eco.def flow/image.
 	  openroad -exit -no_init flow/image.tcl
 	python3 scripts/eco_map.py $(FLOW_DIR)/7_eco.def $< $$(identify -format '%w %h' build/eco/flow/layout_full.png) 2 \
 	  build/eco/flow/layout_marks.mvg
-	convert build/eco/flow/layout_full.png -draw "$$(cat build/eco/flow/layout_marks.mvg)" -resize 900x -colors 64 $@
+	cp build/eco/flow/layout_full.png build/eco/flow/layout_marked.png
+	rm -f build/eco/flow/layout_marks_part_*
+	tail -n +2 build/eco/flow/layout_marks.mvg | split -l 500 - build/eco/flow/layout_marks_part_
+	for part in build/eco/flow/layout_marks_part_*; do \
+	  convert build/eco/flow/layout_marked.png -draw "$$(head -1 build/eco/flow/layout_marks.mvg; cat $$part)" \
+	    build/eco/flow/layout_marked.png || exit 1; \
+	done
+	convert build/eco/flow/layout_marked.png -resize 900x -colors 64 $@
 
 # CONGESTION MAP
 # The overflowing global routing tiles of the routed run, drawn over the die and macro outlines.
@@ -345,7 +352,7 @@ ECO_SOURCES := $(shell find rtl tb tests model -type f) design.json
 ECO_RTL := $(addprefix $(ECO_COPY)/,$(RTL_SKY130))
 ECO_RTL_IHP := $(addprefix $(ECO_COPY)/,$(RTL_IHP))
 
-.PHONY: eco-copy eco-function eco-trace-compare eco-schedule eco-realtime
+.PHONY: eco-copy eco-function eco-trace-compare eco-schedule eco-realtime clock-offsets
 eco-copy: $(ECO_COPY)/design.json
 
 # The new cases come from the patched case generator and are not committed.
@@ -371,6 +378,17 @@ eco-trace-compare: eco-copy
 # It exits 1 while some run does not repeat within its limit, and the document names those runs.
 eco-schedule: eco-copy
 	python3 $(ECO_COPY)/model/schedule_model.py --processes 4 --backpressure doc/schedule_backpressure.rst
+
+# CLOCK OFFSETS
+# The worst slack of the register paths between clk and cfg_clk at each corner, on the sign-off's
+# parasitics of the ECO's layout: how far the cfg_clk edge may stray from the clk edge at the pins.
+clock-offsets:
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  OFFSET_CORNER=$$corner OFFSET_DEF=build/eco/flow/8_admission.def OFFSET_SPEF=build/signoff/eco/parasitics/$$corner.spef \
+	    openroad -exit -no_init scripts/clock_offsets.tcl > build/eco/offsets_$$corner.log 2>&1 \
+	    || { tail -5 build/eco/offsets_$$corner.log; exit 1; }; \
+	  grep '^offsets' build/eco/offsets_$$corner.log; \
+	done
 
 # REAL-TIME SETTINGS
 # The patched testbench's measuring run, in Verilator, over every size and bins per point at 50% overlap
