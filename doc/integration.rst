@@ -44,11 +44,19 @@ Clocks
      - 26.667 ns
      - chip clock block, ``clk`` divided by two
      - rising edges aligned with ``clk``; the block times paths between the
-       two clocks as synchronous
+       two clocks as synchronous. At the pins the ``cfg_clk`` edge may come
+       at most 0.73 ns later or 0.79 ns earlier than the ``clk`` edge at ss,
+       0.36 and 0.39 ns at tt, and 0.22 and 0.22 ns at ff
    * - both in scan shift
      - 40 ns
      - tester through the clock block
      - edges aligned
+
+The offsets of ``cfg_clk`` are the worst slack of the register paths between
+the two clocks, with the constraints' uncertainty and without the 5% OCV
+derate, on the sign-off's parasitics of release 1.5 (``make clock-offsets``,
+run r39). The hand-off timing views carry only the boundary arcs, so the chip
+cannot time these paths itself.
 
 The tree inside the block reaches every sink within 4.0 ns with 0.7 ns of
 skew at ss. The neighbours' interface flops must be clocked at the block's

@@ -507,7 +507,7 @@ gate beyond the detector's six, and 253 registers of release 1.3 whose next
 state changes (the scheduler's estimates and checks, and the sequencer's
 candidate). Its patch copies 3,160 cone cells, so the plan is raised to at most
 4,600 cells added and 1,400 removed, set from the first layouts of release 1.5
-(4,485 and 1,373 in the layout of the release). The new registers are held to
+(4,474 and 1,373 in the layout of the release, run r39). The new registers are held to
 few bits or loaded every cycle where a wider set would have taken a new gate,
 because the quarter stages by the scheduler had room for the detector's six
 gates only when each stands beside its stage and drives the wire to its
@@ -611,7 +611,11 @@ for 17,408 samples at the highest input rate, about 104,000 cycles, with
   and the reset phases drops a frame. Release 1.4.1 dropped frames with slack
   in five of them, among them R0 at 512 points with R1 and R2 at 64 at one bin
   per point.
-* REALTIME_DRAWN
+* Of 500 settings drawn with any size, overlap and bins per point and with R1
+  and R2 phases from 0 to 1023, 494 drop no frame. The six that do (four drop
+  R0 frames, two R1 frames) each have an overlap under 50% in some resolution.
+  A comparison outside the project of 1,500 other drawn settings found the
+  same drops on the RTL of release 1.4.1 and of release 1.5 (run r38).
 
 The reset phases are the ones shown real-time. Away from them a 512-point
 frame can find both halves taken even though every rule is kept: with all

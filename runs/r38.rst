@@ -72,9 +72,19 @@ without its mend and to pass on the RTL of the release:
      - frame 2 sent with 64 points instead of 32
      - frame 2 missing or 32 points
 
-The twelve runs of the patched testbench pass in Verilator. The measuring run over settings is
-``make eco-realtime``; its result on the release's RTL is in the specification, section Real-time
-configurations. A scratch comparison, outside the project, ran 1,500 further drawn settings on the RTL
+The twelve runs of the patched testbench pass in Verilator. The measuring run over settings,
+``make eco-realtime`` on the release's RTL:
+
+::
+
+  settings: 2228 (1728 at 50% overlap and the reset phases, 500 drawn with seed 2027)
+  without a drop: 2222
+  dropping R0: 4
+  dropping R1: 2
+  dropping R2: 0
+  runs that failed: 0
+
+Each of the six settings that drop frames has an overlap under 50% in some resolution. A scratch comparison, outside the project, ran 1,500 further drawn settings on the RTL
 of release 1.4.1 and of release 1.5: the same 19 settings drop frames in both, all with an overlap under
 50% in some resolution or away from the reset phases.
 

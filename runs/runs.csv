@@ -36,3 +36,5 @@ r34,2026-12-21,bd24118,layout,0.35,0.00,0.09,,0,,,admission ECO on the layout of
 r35,2026-12-21,21024a3,signoff,0.41,0.00,0.13,0,0,547988,,release 1.4 from a clean clone with --release after a --record run of its own: SIGNOFF PASS for spe and spe_eco; 1732 cells added; 279 removed; none moved or resized; R0 dropped 0 at one in four; power 125.97 mW; clock-pin slew 124.8 ps; attempts 9 to 12 of the ECO (tie cells; quarter stages by room)
 r36,2026-12-21,48e9491,signoff,0.40,0.00,0.13,0,0,546804,,release 1.4.1 layout and record (make signoff with --record): the first check of a new candidate mended in the patch; layout attempts 13 to 19 (gates given quarter stages together and centred again after legalization); SIGNOFF PASS for spe and spe_eco; 1618 cells added; 301 removed; clock-pin slew 125.6 ps; mutant 21 caught
 r37,2026-12-21,bcf0a28,signoff,0.40,0.00,0.13,0,0,546804,,release 1.4.1 from a clean clone with --release after the --record run r36: SIGNOFF PASS for spe and spe_eco (record compared); 1618 cells added; 301 removed; none moved or resized; R0 dropped 0 at one in four; power 125.85 mW; clock-pin slew 125.6 ps; own checks 8 of 8; hand-off checks pass
+r38,2026-12-22,622463c,routing,0.06,0.00,0.50,0,0,,,release 1.5 mends of the schedule and their layout attempts 20 to 29 on the routed layout of 1.3; attempt 28 kept (4485 cells added; 1373 removed; 6 gates beside their stages); the layout stage's setup figure; the others from -0.98 to +0.13 ns
+r39,2026-12-22,4b22e37,signoff,0.16,0.00,0.13,0,0,560611,48.4,release 1.5 record (make signoff with --record): SIGNOFF PASS for spe; SIGNOFF FAIL for spe_eco on two goals (setup +0.161 against 0.30; clock-pin slew 142.5 against 130 ps); 4474 cells added; 1373 removed; mutants 26 of 30; own checks 6 of 8 (ihp-check and eco-equiv without an answer)

@@ -18,31 +18,36 @@ Backpressure in the estimate). The RTL, testbench, cases and models of release
 1.3 stay as they are; the change is a set of patches in `eco/admission/` that
 make applies to a copy, and a layout stage on the release 1.3 database.
 Release 1.4.1 is the same ECO with a fault of its admission check mended
-(design review, finding A8), laid out again on the release 1.3 database. The
-picture shows the ECO's layout with the cells that it added marked in red.
+(design review, finding A8). Release 1.5 adds two mends of the schedule to the
+same ECO: a frame with slack may go ahead of a larger frame at its next pass
+boundary, so that R0 at 512 points with R1 and R2 at 64 stays real-time at one
+bin per point, and a grant in the cycle after `ENABLE` falls takes the run's
+`BINS` and `DETECTOR`. Each release is laid out again on the release 1.3
+database. The picture shows the ECO's layout with the cells that it added
+marked in red.
 
-![routed layout of release 1.4.1, added cells in red](doc/layout.png)
+![routed layout of release 1.5, added cells in red](doc/layout.png)
 
 The clock tree of the release (trunk, heads, feed and centre stages) is drawn
 in `doc/clock_tree.png`.
 
 ## Status
 
-This is release 1.4.1. Run r37 (`make signoff SIGNOFF_FLAGS=--release` and
-`make handoff` on a clean checkout of commit bcf0a28) gives **SIGNOFF PASS**
-for both configurations, `spe` (the start of the ECO, the layout of release
-1.3 rebuilt) and `spe_eco` (the ECO), with the release bars applied and
-nothing pending. The ECO's figures were recorded on the same layout by a run
-of their own (r36, `make signoff SIGNOFF_FLAGS=--record` on commit 48e9491,
-committed in bcf0a28), because the command refuses `--record` together with
-`--release`. Every own check passes on the ECO's layout, among them the scan
-shift through every chain, the comparison of every trace word and its cycle
-with release 1.3 while `trace_ready` is high, and the proofs from the patched
-RTL to the ECO's final netlist; the clock script passes over every sink, and
-the hand-off checks pass. Later commits add the run records, the documents
-and this page. The RTL of release 1.3 is frozen (see the specification,
-section RTL freeze); releases 1.4 and 1.4.1 change it only through the patches
-in `eco/admission/`.
+This is release 1.5, and it is **not signed off**. Run r39 (`make signoff
+SIGNOFF_FLAGS=--record` on commit 4b22e37) gives **SIGNOFF PASS** for `spe`
+(the start of the ECO, the layout of release 1.3 rebuilt) and **SIGNOFF FAIL**
+for `spe_eco` (the ECO) on two goals of the locked limits, both listed in
+`signoff/pending`: setup at ss is +0.161 ns against the goal of +0.30 (the
+limit of 0 is met), and the clock-pin slew at tt is 142.5 ps against the goal
+of 130 (the limit of 150 is met). Every other check of both configurations
+passes, the size bar at the planned 38,000 cells among them. Of the own checks
+on the ECO's layout, six of eight pass: the equivalence of the patched RTL
+with its synthesis and that of the IHP netlist with the patched RTL end
+without an answer (listed in `signoff/pending`). No release run on a clean
+checkout followed. Release 1.4.1 (commit bcf0a28, run r37) is the last
+release that is signed off. The RTL of release 1.3 is frozen (see the
+specification, section RTL freeze); releases 1.4 to 1.5 change it only
+through the patches in `eco/admission/`.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
@@ -52,53 +57,57 @@ in `eco/admission/`.
 | 1.3 | 87d8482 | r33 | registers that share an enable behind clock gates of synthesis, each a leaf driver of the tree; unit gates split by load; a tie cell beside every constant input; power goal met; RTL, outline, macros, pins, grid and scan chains unchanged |
 | 1.4 | 21024a3 | r35 | admission estimate with trace backpressure, as a functional ECO on the routed layout of 1.3: 199 flip-flops, 6 clock gates, 1,732 cells added and 279 removed, none moved or resized; clock tree, pins, outline and placement of 1.3 kept |
 | 1.4.1 | bcf0a28 | r37 | the ECO of 1.4 with its first admission check mended (the free time read with the candidate's own load, five cycles of checks voided after a grant under backpressure), laid out again on the routed layout of 1.3: 197 flip-flops, 6 clock gates, 1,618 cells added and 301 removed, none moved or resized |
+| 1.5 (not signed off) | 4b22e37 | r38, r39 | frames with slack go ahead of a larger frame, so that R0 at 512 points with R1 and R2 at 64 stays real-time at one bin per point; a grant after `ENABLE` falls takes the run's `BINS` and `DETECTOR`; laid out again on the routed layout of 1.3: 284 flip-flops, 6 clock gates, 4,474 cells added and 1,373 removed, none moved or resized; setup and clock-pin slew goals missed |
 
 Each release is rebuilt by `make signoff` and `make handoff` on a clean
 checkout of its commit. For release 1.3 that is commit 87d8482 (or 443f4ba);
 from 1.4 on, `make signoff` builds the layout of 1.3 first and applies the
-ECO to it.
+ECO to it. The scripts of releases 1.4 and 1.4.1 run at their commits; the
+ECO stage and patches of release 1.5 replace them in the tree.
 
-Targets of the specification, on the layout of release 1.4.1 (run r37):
+Targets of the specification, on the layout of release 1.5 (run r39). A source that names run r36 or r37 is a figure of release 1.4.1 that run r39 did not measure again:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.401 ns slack (func; goal +0.30), +14.50 ns (shift) | sign-off r37 |
-| Hold at ss and ff, 50 ps uncertainty | 0 | +0.131 ns at ff | sign-off r37 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.161 ns slack (func; **goal +0.30 not met**), +14.47 ns (shift) | sign-off r39 |
+| Hold at ss and ff, 50 ps uncertainty | 0 | +0.130 ns at ff | sign-off r39 |
 | Clock gate enables | setup and hold | +2.69 ns at ss, +0.41 ns at ff (worst of 828 gates) | worst paths, r36 |
-| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew within 0.14 ns | sign-off r37 |
-| Clock insertion delay, every sink | 4.0 ns at ss | 3.20 ns clk, 3.16 ns cfg_clk (1.85 tt, 1.30 ff) | clock script, r37 |
-| Clock skew, every sink | 0.7 ns at ss | 0.36 ns clk, 0.21 ns cfg_clk (0.21 and 0.12 tt, 0.15 and 0.08 ff) | clock script, r37 |
-| Clock-pin slew at tt | 150 ps (goal 130) | 125.6 ps | sign-off r37 |
+| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew within 0.13 ns | sign-off r39 |
+| Clock insertion delay, every sink | 4.0 ns at ss | 3.17 ns clk, 3.18 ns cfg_clk | clock script, r39 |
+| Clock skew, every sink | 0.7 ns at ss | 0.33 ns clk, 0.22 ns cfg_clk | clock script, r39 |
+| Clock-pin slew at tt | 150 ps (goal 130) | 142.5 ps (**goal not met**) | sign-off r39 |
 | Clock net slew at ss | 0.23 ns (constraints) | **not met**: 8 of 1,439 clock nets over, worst 0.250 ns (release 1.3: 7 of 1,414, worst 0.249 ns) | clock stage report, r37 |
 | Registers behind a clock gate of synthesis | every shared enable of 4 to 10 bits | 3,143 of 3,332 enable registers of 1.3, and the 38 new ones behind 6 new gates (7 in the layout) | synthesis, layout r37 |
-| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.34% | sign-off r37 |
-| Utilization at RTL freeze | 45% | 45% at synthesis, 47.2% of the core routed (bound 48%) | own check r37 |
-| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r37 |
-| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r37 |
+| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.34% | sign-off r39 |
+| Utilization at RTL freeze | 45% | 45% at synthesis, 48.4% of the core routed | sign-off r39, own check passes |
+| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r39 |
+| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r39 |
 | Complex multipliers | 2 to 3 | 3 | bench workload |
-| Planned size | about 38,000 cells | 38,527 flat (patched RTL) | sign-off r37 |
-| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r37 |
-| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r37 (gatesim), own checks |
-| Coverage, lines and branches | 90% | 99.7%, 98.1% | sign-off r37 |
-| Mutants, general and control draws | 26 of 30, 14 of 20 | 28 of 30 (3 more proved equivalent), 20 of 20 | sign-off r37 |
-| Scan chains | 8, balanced | 8 of 1,013 to 1,017 flops, 3 lockup latches | scan shift check, r37 |
-| Power, workload at tt | 127.0 mW (goal) | 125.85 mW (SRAMs 84.1 mW of it, an estimate) | sign-off r37 |
+| Planned size | about 38,000 cells (bar 57,000) | 39,561 flat (patched RTL) | sign-off r39 |
+| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r39 |
+| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r39 (gatesim), own checks r39 |
+| Coverage, lines and branches | 90% | 99.7%, 98.2% | sign-off r39 |
+| Mutants, general and control draws | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent), 20 of 20 | sign-off r39 |
+| Scan chains | 8, balanced | 8 of 1,024 to 1,026 flops, 3 lockup latches | scan shift check, r39 |
+| Power, workload at tt | 127.0 mW (goal) | 126.46 mW (SRAMs 84.1 mW of it, an estimate) | sign-off r39 |
 
-Targets of the ECO (releases 1.4 and 1.4.1 against release 1.3):
+Targets of the ECO (releases 1.4 to 1.5 against release 1.3):
 
-| Target | Release 1.3 | Release 1.4 (r35) | Release 1.4.1 (r37) |
-|---|---|---|
-| R0 frames dropped, R0 at 512 points and R1 and R2 at 64, `trace_ready` low one cycle in four | 5 of 16 at one bin per point (r34) | 0 of 16 at one, two and four bins per point (goal at most 0) | 0 of 16 at each |
-| The same behind a FIFO sink of 16 words that drains three words in four cycles, and with bursts of 64 stalls in 256 cycles | | 0 and 0 (goals at most 0) | 0 and 0 |
-| Frame time, latency without contention | 1,015 and 1,384 cycles | 1,015 and 1,384 (goals exactly these) | 1,015 and 1,384 |
-| Cells added, removed, moved and resized | | 1,732 (plan at most 1,900), 279 (at most 300), 0, 0 | 1,618 (at most 1,900), 301 (at most 320, raised from 300 for the 13 registers that the fix leaves unread), 0, 0 |
-| Setup at ss, func | +0.486 ns | +0.414 ns (goal at least +0.30) | +0.401 ns |
-| Hold at ff | +0.130 ns | +0.133 ns (goal at least 0) | +0.131 ns |
-| Clock-pin slew at tt | 117.8 ps | 124.8 ps (goal at most 130) | 125.6 ps |
-| Workload power at tt | 124.65 mW | 125.97 mW (goal at most 127.0) | 125.85 mW |
-| Insertion and skew at ss, every sink | 3.17 and 0.33 ns | 3.18 and 0.34 ns (clock script; goals at most 4.0 and 0.7, sign-off 3.18 and 0.36) | 3.20 and 0.36 ns (sign-off 3.18 and 0.36) |
-| Scan chains | 8 of 991 or 992 flops | 8 of 1,014 to 1,018, every new flop on a chain | 8 of 1,013 to 1,017 |
-| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout | pass |
+| Target | Release 1.3 | Release 1.4 (r35) | Release 1.4.1 (r37) | Release 1.5 (r39) |
+|---|---|---|---|---|
+| R0 frames dropped, R0 at 512 points and R1 and R2 at 64, `trace_ready` low one cycle in four | 5 of 16 at one bin per point (r34) | 0 of 16 at one, two and four bins per point (goal at most 0) | 0 of 16 at each | 0 of 16 at each |
+| The same behind a FIFO sink of 16 words that drains three words in four cycles, and with bursts of 64 stalls in 256 cycles starting at cycles 0, 32, 160 and 192 of the pattern | | 0 and 0 (goals at most 0) | 0 and 0 | 0 and 0 |
+| Frames with slack dropped in the three steady runs, one stall in four | | | 9 | 0 |
+| Every frame with `trace_ready` high, R0 at 512 points and R1 and R2 at 64, one bin per point, 104,000 cycles | | | 4 of 31 R2 frames dropped | every frame (onebin_64) |
+| Frame time, latency without contention | 1,015 and 1,384 cycles | 1,015 and 1,384 (goals exactly these) | 1,015 and 1,384 | 1,015 and 1,384 |
+| Cells added, removed, moved and resized | | 1,732 (plan at most 1,900), 279 (at most 300), 0, 0 | 1,618 (at most 1,900), 301 (at most 320), 0, 0 | 4,474 (plan at most 4,600, raised from 1,900 for the schedule's cones), 1,373 (at most 1,400), 0, 0 |
+| Setup at ss, func | +0.486 ns | +0.414 ns (goal at least +0.30) | +0.401 ns | **+0.161 ns** |
+| Hold at ff | +0.130 ns | +0.133 ns (goal at least 0) | +0.131 ns | +0.130 ns |
+| Clock-pin slew at tt | 117.8 ps | 124.8 ps (goal at most 130) | 125.6 ps | **142.5 ps** |
+| Workload power at tt | 124.65 mW | 125.97 mW (goal at most 127.0) | 125.85 mW | 126.46 mW |
+| Insertion and skew at ss, every sink | 3.17 and 0.33 ns | 3.18 and 0.34 ns (clock script; goals at most 4.0 and 0.7, sign-off 3.18 and 0.36) | 3.20 and 0.36 ns (sign-off 3.18 and 0.36) | 3.17 and 0.33 ns (sign-off 3.19 and 0.36) |
+| Scan chains | 8 of 991 or 992 flops | 8 of 1,014 to 1,018, every new flop on a chain | 8 of 1,013 to 1,017 | 8 of 1,024 to 1,026 |
+| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout | pass | two goals and two own equivalence checks fail; hand-off not run |
 
 SRAM timing and power rest on typical-only models, derated by 10%, so every
 figure that touches an SRAM is an estimate.
@@ -136,6 +145,20 @@ Closed:
   grant voids five cycles of checks, so that the allowance of a newly granted
   half is in D and B(h). Case first_r2 fails on the RTL of release 1.4 (R0
   frame 7 held 131 cycles) and passes on 1.4.1 (0 cycles).
+- The schedule of release 1.5 (specification, sections Bank halves and port
+  grants, Admission estimate): while another frame with slack waits, a frame
+  with slack goes ahead of a larger frame at its next pass boundary, and the
+  admission check counts its finish and the other frame's delay against both
+  halves; the detector's backlog after a one-bin release and a change of
+  `BINS` inside a check are allowed for. R0 at 512 points with R1 and R2 at
+  64 at one bin per point keeps every frame (case onebin_64, which drops R2
+  frames on release 1.4.1), and none of the 1,728 combinations of sizes and
+  bins per point at 50% overlap and the reset phases drops a frame
+  (`make eco-realtime`). The rules were reviewed, and the five findings are in
+  the review table (design review, section Schedule review).
+- A grant in the cycle after `ENABLE` falls takes the run's `BINS` and
+  `DETECTOR` (cases grant_reset and slack_reset sweep `cfg_rst_n` across a
+  grant; release 1.4.1 sent such a frame with the reset settings).
 - Mutant 21 of the sign-off's draw (bit 1 of the candidate's burst sixteenths
   held at 1), which release 1.4 left without a test: case finish_r2 kills it,
   and the draw of release 1.4.1 has no survivor in the new logic (run r37).
@@ -151,10 +174,12 @@ Closed:
   equiv`): for release 1.3 the RTL against the placed netlist and the final
   netlist against the placed one; for release 1.4.1 the patched RTL against its
   synthesis and the ECO's final netlist against that synthesis, both cut at
-  every register and macro. The 1,062 compare points of the sign-off's `rtl`
+  every register and macro (on release 1.5 the first of these ends without an
+  answer, see Open). The 1,062 compare points of the sign-off's `rtl`
   check that rest on random runs (the decimator's products) are so proved by
   the project's own chain (`tools/logs/equiv_chain.txt`).
-- Hand-off views of release 1.4.1 (`make handoff`, see the integration notes):
+- Hand-off views of release 1.4.1 (`make handoff`, see the integration notes;
+  not built for release 1.5, which is not signed off):
   self-contained SDCs, SPEF at three RC corners, timing views at ss, tt and
   ff, abstract, netlist, GDS, IHP netlist of the patched RTL and SDC, each
   checked as the chip will read it.
@@ -170,6 +195,32 @@ Closed:
 
 Open:
 
+- Setup at ss misses the goal of +0.30 ns on the layout of release 1.5
+  (+0.161 ns in run r39, +0.06 ns in the layout stage; the limit of 0 is
+  met), listed in
+  `signoff/pending`. The worst paths are 13-bit ripple adders of the
+  scheduler's check in the new cones, which synthesis built as ripples on its
+  own estimate, and which the ECO stage can only size and buffer. Ten layout
+  attempts ranged from -0.98 to +0.13 ns (runs/r38.rst). Faster adders need
+  the patched synthesis to keep more margin on these cones, which a first try
+  with more uncertainty for the whole design left the equivalence check of the
+  changed registers without an answer.
+- The void of checks after a change of `BINS` (finding S1) has no run that
+  reaches it: no case writes `BINS` inside a check.
+- The clock-pin slew at tt misses the goal of 130 ps (142.5 ps in run r39; the
+  limit of 150 is met), listed in `signoff/pending`: the detector's six clock
+  gates stand beside their quarter stages and drive the wire to their
+  registers, because the stages near the registers had no room for it.
+- Two own checks end without an answer on release 1.5 (listed in
+  `signoff/pending`): the patched RTL against its synthesis (469 registers
+  without a partner) and the IHP netlist against the patched RTL. The IHP
+  netlist passes the twelve runs, and the sign-off's own equivalence checks
+  of the ECO pass.
+- Four mutants of the sign-off's draw survive on release 1.5 (run r39), two of
+  them in the new logic that no case reaches: the size of a frame that resumes
+  after a frame went ahead (no case parks a 128-point frame behind a 64-point
+  one) and terms of the estimate of a frame going ahead. The draw passes its
+  bar of 26 of 30; better cases are open.
 - The fifth cycle of checks that a grant voids under backpressure (release
   1.4.1) has no test: a scratch search of 3,360 variants of the first_r2 and
   level_r2 settings under three `trace_ready` patterns found no run in which
@@ -202,23 +253,22 @@ Open:
   quarter stages of release 1.3 read above their bounds once routed, within
   the slew limit.
 - The admission protects 512-point frames only. Under backpressure the frames
-  with slack drop with their overflow flags (9 of 31 R1 frames at one in four
-  and one bin per point), and a 512-point frame can still drop when the
+  with slack can drop with their overflow flags (none in the steady runs of
+  release 1.5, 9 of 31 R1 frames at one in four and one bin per point in
+  release 1.4.1), and a 512-point frame can still drop when the
   backpressure rises after the windows that the estimate used (1 of 16 in the
   step run), when it exceeds what the level can express (42 stalls in 64 and
   more), when the trace port cannot carry the words at all, or before the
   first window closes (specification, section Backpressure in the estimate).
-- That the patched RTL equals release 1.3 while `trace_ready` is high is shown
-  by comparing every trace word and its cycle in the nine runs without
-  backpressure, not by a proof: the equivalence tool left it undecided
-  twice (`tools/logs/eco_ready_high.txt`).
+- With `trace_ready` high the patched RTL no longer equals release 1.3 where
+  frames go ahead (sizes_a and sizes_b): the trace comparison holds the words
+  of each resolution equal there and every word and cycle equal in the other
+  runs without backpressure. It is a comparison of runs, not a proof.
 - The schedule model admits frames with its own lookahead bound, not with the
-  engine's estimate, and its backpressure allowance is not rounded to
-  sixteenths as the engine's is, so its real-time lists can differ from the
-  engine in edge configurations. Its walk compares states before every
-  resolution has had a frame due, so the real-time counts of Schedule model
-  results are low; the patched model counts again (specification, section
-  Real-time configurations).
+  engine's estimate, does not let frames go ahead, and its backpressure
+  allowance is not rounded to sixteenths as the engine's is, so its lists are
+  the model's. The real-time list of the specification comes from the engine
+  (`make eco-realtime`).
 - 119 flip-flops of release 1.3 hold 0 in function, and the ECO adds five
   (bit 8 of the allowance registers); narrowing them is an RTL change, left
   out so that the mutant draw and the own proof stay those of the testbench.
@@ -259,10 +309,12 @@ check, the IHP synthesis, and the function sign-off of the ECO's patched copy
 | `make eco-copy` | the patched copy of RTL, testbench, cases and models in `build/eco/admission` |
 | `make admission` | the admission ECO on the routed layout of release 1.3 (synthesis of the patched copy, changed registers, layout stage) |
 | `make signoff` | everything from a clean checkout: the layout of release 1.3, the ECO, the sign-off of both, the own checks on the ECO's layout, the clock script and the clock stage report |
-| `make handoff` | the hand-off views of release 1.4.1 and their checks (after `make signoff`) |
+| `make handoff` | the hand-off views of the current release and their checks (after `make signoff`) |
+| `make clock-offsets` | the worst register paths between `clk` and `cfg_clk` at each corner, on the sign-off's parasitics |
 | `make equiv` | the chain of proofs from the RTL to the final netlists of releases 1.3 and 1.4.1 |
 | `make eco-trace-compare` | every trace word and its cycle of release 1.3 and the patched RTL, in the runs without backpressure |
 | `make eco-schedule` | the patched schedule model with backpressure (`doc/schedule_backpressure.rst`) |
+| `make eco-realtime` | the patched testbench's measuring run over 2,228 settings, with the flags it reads |
 | `make clock-check`, `make clock-loads` | clock insertion and skew over every sink at ss, tt and ff; routed loads of three stages and every clock net against the clock path limit |
 | `make mutant-proof` | the own proof that mutants 11 and 12 change no port, with seven wrong claims that it must refute |
 | `make paths`, `make image`, `make clock-map` | worst paths for the run records, the layout picture, the clock tree map |
@@ -293,8 +345,9 @@ and ihp-sg13g2, found through `PDK_ROOT`.
 - Runs (`runs/`): the table of layout runs and a record of each run that
   decided something; r19, r22, r31, r33, r35 and r37 are the runs of
   releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1, r34 records the rule and
-  layout attempts of the admission ECO, and r36 the fix of release 1.4.1,
-  its layout attempts and the recording run
+  layout attempts of the admission ECO, r36 the fix of release 1.4.1, its
+  layout attempts and the recording run, r38 the schedule of release 1.5 and
+  its layout attempts, and r39 its recording run
 
 ## Repository
 
@@ -306,7 +359,7 @@ and ihp-sg13g2, found through `PDK_ROOT`.
 | `tests/cases/` | testbench vectors and their generator |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree and routing scripts, and the admission ECO's stage (`flow/admission.tcl`) |
-| `eco/admission/` | the patches of release 1.4.1 to the RTL, testbench, cases and models, and the trace monitor of the comparison with release 1.3 |
+| `eco/admission/` | the patches of release 1.5 to the RTL, testbench, cases and models, and the trace monitor of the comparison with release 1.3 |
 | `signoff/` | sign-off configuration, locked limits and the IR feed points |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
