@@ -167,9 +167,10 @@ Closed:
   new cells placed with every other cell locked, incremental routing; new
   flops on the scan chains with the chains balanced within four flops; the
   new gates as leaf drivers, given their quarter stages together and centred
-  again on their registers once these are legalized; the new clock loads on
-  quarter stages with room, so that no stage that the ECO loads exceeds the
-  clock path limit.
+  again on their registers once these are legalized, or, where the stages
+  near the registers have no room for the wire (release 1.5), set beside
+  their stages; the new clock loads on quarter stages with room, so that no
+  stage that the ECO loads exceeds the clock path limit.
 - A chain of proofs to the final netlists, with `scan_en` at 0 (`make
   equiv`): for release 1.3 the RTL against the placed netlist and the final
   netlist against the placed one; for release 1.4.1 the patched RTL against its
@@ -183,13 +184,14 @@ Closed:
   self-contained SDCs, SPEF at three RC corners, timing views at ss, tt and
   ff, abstract, netlist, GDS, IHP netlist of the patched RTL and SDC, each
   checked as the chip will read it.
-- Own checks on the ECO's layout: scan shift through every chain (with every
-  clock gate's test enable on `scan_en`), no unknown control output after
-  reset, the IHP netlist of the patched RTL through the patched testbench and
-  the equivalence check, only the kit wrappers differ, utilization, the proof
-  that mutants 11 and 12 change no port (on the patched RTL), the trace
-  comparison with release 1.3, and the proofs of the ECO's netlists; clock
-  insertion and skew over every sink.
+- Own checks on the ECO's layout that pass on release 1.5 (run r39): scan
+  shift through every chain (with every clock gate's test enable on
+  `scan_en`), no unknown control output after reset, the IHP netlist of the
+  patched RTL through the patched testbench, only the kit wrappers differ,
+  utilization, the proof that mutants 11 and 12 change no port (on the
+  patched RTL), and the trace comparison with release 1.3; clock insertion
+  and skew over every sink. The two equivalence checks of the own checks are
+  open (see below).
 - Metal fill: the block is delivered unfilled and the chip fills it
   (integration notes, section Metal fill).
 
@@ -312,7 +314,7 @@ check, the IHP synthesis, and the function sign-off of the ECO's patched copy
 | `make handoff` | the hand-off views of the current release and their checks (after `make signoff`) |
 | `make clock-offsets` | the worst register paths between `clk` and `cfg_clk` at each corner, on the sign-off's parasitics |
 | `make equiv` | the chain of proofs from the RTL to the final netlists of releases 1.3 and 1.4.1 |
-| `make eco-trace-compare` | every trace word and its cycle of release 1.3 and the patched RTL, in the runs without backpressure |
+| `make eco-trace-compare` | the trace words of release 1.3 and the patched RTL in the runs without backpressure: every word and cycle, or where frames move, the words of each resolution |
 | `make eco-schedule` | the patched schedule model with backpressure (`doc/schedule_backpressure.rst`) |
 | `make eco-realtime` | the patched testbench's measuring run over 2,228 settings, with the flags it reads |
 | `make clock-check`, `make clock-loads` | clock insertion and skew over every sink at ss, tt and ff; routed loads of three stages and every clock net against the clock path limit |
