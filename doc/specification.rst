@@ -1409,7 +1409,7 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        holds another frame's passes (see below)
    * - onebin
      - onebin, unload_r2; in release 1.5 also onebin_64, onebin_512,
-       fourbin_64
+       fourbin_64, ahead_128
      - the throughput configuration at one bin per point, no drop; a frame
        with slack checked against a 512-point frame in the first cycles of its
        unload (see below). Release 1.5 adds three cases of about 104,000
@@ -1417,7 +1417,9 @@ the overflow flags checked) and checks the AXI and trace handshakes.
        no flag be set: R0 at 512 points with R1 and R2 at 64 at one bin per
        point (frames going ahead), the same with R2 at 512 (the two halves
        counted against the later of F and D), and the same with R1 and R2 at
-       four bins per point (the detector backlog after R0's release)
+       four bins per point (the detector backlog after R0's release); and R0
+       and R2 at 64 points with R1 at 128, where 128-point frames wait for a
+       64-point frame going ahead and resume
    * - sizes_a, sizes_b
      - sizes_a, contention_r0; sizes_b, contention_r1
      - sizes 64 to 512, overlaps 0 to 50%, every detector; frames with slack

@@ -70,6 +70,8 @@ What failed or went unchecked
 - Four mutants of the draw survive: 10 (the size of the frame that resumes after a frame went ahead,
   bit 1 stuck at 1), 12 (the known clock gate survivor with its own proof), 25 (the load of a
   256-point frame in the estimate of a frame going ahead) and 26 (bit 5 of the delay that a candidate
-  puts on half 1). No case parks a 128-point frame behind a 64-point one, and the estimate mutants
-  change no admission in the cases. They pass the bar of 26 and need better tests.
+  puts on half 1). After this run the case ahead_128 (R0 and R2 at 64 points, R1 at 128, 50% overlap,
+  one bin per point) was added to the onebin run: 31 of its 66 R1 frames wait for a 64-point frame and
+  resume, and a Verilator build of mutant 10 fails it (R1 frame 4 point 0 wrong). No sign-off draw has
+  run with it. Mutants 25 and 26 still need cases.
 - No release run on a clean clone followed, because the ECO is not signed off.

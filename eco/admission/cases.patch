@@ -1,6 +1,6 @@
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -226,6 +226,127 @@
+@@ -226,6 +226,139 @@
  STANDARD_WINDOWS = window_table(STANDARD)
  
  
@@ -103,6 +103,18 @@
 +            for name, size, bins, seed in (("onebin_512", 512, 1, 134), ("fourbin_64", 64, 4, 135))]
 +
 +
++# 128-POINT FRAME OVERTAKEN
++# R1 at 128 points and R0 and R2 at 64, one bin per point, at 50% overlap and the reset phases. An R0
++# frame is due every 192 cycles and needs about 223, so R0 frames wait in their slack, and one of them
++# goes ahead of an R1 frame at the boundary before its last pass. With R0 at 128 points and R1 and R2 at
++# 64, two 64-point frames never wait together, so no frame goes ahead.
++
++def real_time_128():
++    config = [res_config(64, 4, 1), res_config(128, 4, 1), res_config(64, 4, 1)]
++    return [("ahead_128", config, RESET_PHASES, tones_and_noise(136, 17408, QUARTER_SCALE, 150),
++             highest_rate(17408), window_table([(hann, 64), (hamming, 128), (blackman, 64)]), 0)]
++
++
 +# CONFIGURATION RESET AT A GRANT
 +# R0 alone at 64 points and 50% overlap, with bins and detector away from their reset values. The
 +# testbench resets the configuration around the grant of an R0 frame, which in slack_reset has waited
@@ -128,13 +140,13 @@
  def cases():
      restart = [res_config(bins=4), res_config(bins=2), res_config(bins=1)]
      change = [res_config()] * 3
-@@ -289,7 +410,8 @@
+@@ -289,7 +422,8 @@
          ("deadline_r2", [res_config(512, 4, 4), DISABLED, res_config(256, 4, 2, AVERAGE)], (0, 176, 0),
           tones_and_noise(117, 9000, QUARTER_SCALE, 120), highest_rate(9000),
           window_table([(hann, 512), None, (hamming, 256)]), 3400),
 -    ]
 +    ] + steady_backpressure() + level_hold() + level_ceiling() + first_check() + real_time_64() \
-+        + real_time_mixed() + reset_at_grant() + measuring_stream()
++        + real_time_mixed() + real_time_128() + reset_at_grant() + measuring_stream()
  
  
  # OUTPUT

@@ -218,11 +218,13 @@ Open:
   without a partner) and the IHP netlist against the patched RTL. The IHP
   netlist passes the twelve runs, and the sign-off's own equivalence checks
   of the ECO pass.
-- Four mutants of the sign-off's draw survive on release 1.5 (run r39), two of
-  them in the new logic that no case reaches: the size of a frame that resumes
-  after a frame went ahead (no case parks a 128-point frame behind a 64-point
-  one) and terms of the estimate of a frame going ahead. The draw passes its
-  bar of 26 of 30; better cases are open.
+- Four mutants of the sign-off's draw survive on release 1.5 (run r39): the
+  known 12, mutant 10 (the size of a frame that resumes after a frame went
+  ahead, bit 1 held at 1), and two terms of the estimate of a frame going
+  ahead (25 and 26). The case ahead_128, added after run r39, parks 128-point
+  frames behind 64-point ones and fails on mutant 10 in a Verilator build;
+  no sign-off draw has run with it. Mutants 25 and 26 still need cases. The
+  draw passes its bar of 26 of 30.
 - The fifth cycle of checks that a grant voids under backpressure (release
   1.4.1) has no test: a scratch search of 3,360 variants of the first_r2 and
   level_r2 settings under three `trace_ready` patterns found no run in which
