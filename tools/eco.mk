@@ -26,13 +26,16 @@ admission: $(ADMISSION_DEF)
 admission-gds: $(ADMISSION_DIR)/8_admission.gds
 
 # SYNTHESIS OF THE PATCHED RTL
-# The release's script and constraints, on the patched copy.
-$(ADMISSION_SYNTH_DIR)/spe.v: tools/synth.tcl $(ADMISSION_RTL) $(SDC_FILES)
+# The release's script and constraints, on the patched copy, with the settings of tools/eco_synth.tcl:
+# operators built as in the release's synthesis (its choices file), and a margin on the paths to the
+# scheduler's estimate and check registers.
+ADMISSION_SYNTH_TCL ?= tools/eco_synth.tcl
+$(ADMISSION_SYNTH_DIR)/spe.v: tools/synth.tcl $(ADMISSION_SYNTH_TCL) $(SYNTH_DIR)/spe.v $(ADMISSION_RTL) $(SDC_FILES)
 	@test -f $(ADMISSION_COPY)/design.json || { echo "eco-synth: no $(ADMISSION_COPY)/design.json, run make eco-copy"; exit 1; }
 	mkdir -p $(ADMISSION_SYNTH_DIR)
-	$(SYNTH_TOOL) tools/synth.tcl sky130hd $(ADMISSION_SYNTH_DIR) $(SDC_FUNC) $(ADMISSION_RTL) > $(ADMISSION_SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_EXTRA_TCL=$(ADMISSION_SYNTH_TCL) $(SYNTH_TOOL) tools/synth.tcl sky130hd $(ADMISSION_SYNTH_DIR) $(SDC_FUNC) $(ADMISSION_RTL) > $(ADMISSION_SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -30 $(ADMISSION_SYNTH_DIR)/synth.log; exit 1)
-	grep -E 'FLOW-04[0-2]|SEQ-011' $(ADMISSION_SYNTH_DIR)/synth.log
+	grep -E 'FLOW-04[0-2]|FLOW-063|SEQ-011' $(ADMISSION_SYNTH_DIR)/synth.log
 
 # CHANGED REGISTERS
 # Both netlists are cut at every register and macro into compare points (data and enable of each

@@ -63,12 +63,19 @@ set_dont_touch [get_cells -hierarchical -quiet -filter "ref_name == $clock_gate_
 set_clock_gating -cells $clock_gate_cell -min_bits 4 -max_bits $gate_most_bits
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# SYNTH_EXTRA_TCL names a file of further settings for one synthesis (the admission ECO's), read last; it
+# may add options of its own to synth_options.
+set synth_options {}
+if {[info exists ::env(SYNTH_EXTRA_TCL)] && $::env(SYNTH_EXTRA_TCL) ne ""} {
+  source $::env(SYNTH_EXTRA_TCL)
+}
+synthesize -stages $out_dir/stages {*}$synth_options
 
 # RESULTS
 write_netlist -flat -paths $out_dir/spe.v
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
+report_choices > $out_dir/choices.txt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/design_rules.rpt
