@@ -357,7 +357,7 @@ eco-copy: $(ECO_COPY)/design.json
 
 # The new cases come from the patched case generator and are not committed.
 ECO_CASES := steady_k1 steady_k2 steady_k4 heavy level_r2 ceiling_r2 window_r2 first_r2 finish_r2 onebin_64 grant_reset \
-  slack_reset realtime onebin_512 fourbin_64 ahead_128
+  slack_reset realtime onebin_512 fourbin_64 ahead_128 free_r1
 
 $(ECO_COPY)/design.json: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_copy.py
 	python3 scripts/eco_copy.py eco/$(ECO_NAME) $(ECO_COPY)

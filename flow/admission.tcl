@@ -36,6 +36,13 @@ set flop_columns 2              ;# registers of a new gate are set in this many 
 set new_leaf_sinks 16           ;# flops on a new leaf buffer, within its 0.055 pF bound with the wire
 set new_leaf_reach 160.0        ;# half perimeter of a new leaf's flops, um
 set new_leaf_load 0.110         ;# clkbuf_16 load bound at ss (as a first feed stage), pF
+# A new leaf beside its stage drives the wire to its flops. On the sign-off's parasitics that wire came
+# to 1.0 to 2.3 times its half perimeter, and leaves estimated at 0.082 and 0.091 pF gave their flops
+# 150 and 131 ps of slew at tt. A leaf's estimated load is held to new_leaf_slew_load.
+set new_leaf_wire_routed 1.0
+set new_leaf_slew_load 0.080    ;# pF
+set new_leaf_cluster_load 1.0   ;# pF
+set leaf_wire_factor 1.0
 
 # Worst slack of one corner and kind, read from the timer's report.
 proc worst_slack {kind corner} {
@@ -586,6 +593,10 @@ set new_load_penalty 0.010 ;# pF that one more new load on a stage is worth
 # new leaves and two new gates went from 0.122 to 0.231 pF for an estimate of 0.043 pF. The estimate
 # is taken at this factor against a stage's room.
 set new_load_routed 2.5
+# A load beside the stage's pin adds its pin and a short stub. In the first layout of release 1.5 the
+# stages that took such loads rose by 0.0075 to 0.028 pF a load on the sign-off's parasitics, 0.015 on
+# average, twice the clkbuf_16 pin.
+set new_pin_routed 2.0
 set quarter_taken [dict create]
 set quarter_added [dict create]
 set quarter_base [dict create]
@@ -626,12 +637,11 @@ proc roomy_quarter {near x y pin_cap {leaf_load ""} {options 0} {only ""}} {
     lassign [nearest_pin $net $x $y] gap px py
     set wire [expr {$gap * $::clock_wire_capacitance}]
     if {$leaf_load eq ""} {
-      set added [expr {$pin_cap + $wire}]
+      set added [expr {$::new_load_routed * ($pin_cap + $wire)}]
     } else {
-      set added $pin_cap
-      if {$leaf_load + $wire > $::new_leaf_load} continue
+      set added [expr {$::new_pin_routed * $pin_cap}]
+      if {$leaf_load + $::leaf_wire_factor * $wire > $::new_leaf_load} continue
     }
-    set added [expr {$::new_load_routed * $added}]
     lappend refused [list $gap $name $before $added $bound]
     if {$before + $added > $bound} continue
     incr options_found
@@ -642,6 +652,7 @@ proc roomy_quarter {near x y pin_cap {leaf_load ""} {options 0} {only ""}} {
   }
   if {$options} { return [list $options_found [expr {$best eq "" ? 1e9 : [lindex $best 7]}]] }
   if {$best eq ""} {
+    foreach line $::quarter_lines { puts $line }
     foreach entry [lrange [lsort -real -index 0 $refused] 0 4] {
       lassign $entry gap name before added bound
       puts [format "admission: %s at %.0f um has %.4f pF of its %.3f, a new load there takes %.4f" $name $gap $before $bound $added]
@@ -660,6 +671,62 @@ set quarter_lines {}
 set scene [sta::cmd_scene]
 set stage_bounds [dict create $tree_inverter $tree_load $small_inverter $small_inverter_load \
   $smallest_inverter $smallest_inverter_load]
+
+# NEW QUARTER STAGES
+# The quarter stages round the scheduler have room for the new gates or for the new leaves, not for
+# both. With the gates by their registers the 30th leaf found no stage, and leaves that took stages
+# further away drove up to 0.13 pF routed, 150 ps of slew at tt on their flops. Where a leaf finds no
+# stage within its load bound, a new quarter stage is set beside the nearest pin of the domain's
+# centre stage that has room for its input, the largest inverter that fits there, and takes new loads as the
+# other quarter stages do. The centre stages there had room for an input pin, not for a wire.
+set new_quarters {}
+set centre_added [dict create]
+proc new_quarter_stage {prefix x y} {
+  global block scene dbu
+  set domain [regsub {_quarter$} $prefix {}]
+  set best ""
+  set ::centre_refused {}
+  foreach cell [list $::tree_inverter $::small_inverter $::smallest_inverter] {
+    set pin_cap [get_property [lindex [get_lib_pins */$cell/A] 0] capacitance]
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {![string match ${domain}_centre*_out $name]} continue
+      set stage [driver_of $net]
+      if {$stage eq "" || ![dict exists $::stage_bounds [[$stage getMaster] getName]]} continue
+      set bound [dict get $::stage_bounds [[$stage getMaster] getName]]
+      set load [expr {[[get_nets $name] capacitance $scene max] * 1e12 \
+        + ([dict exists $::centre_added $name] ? [dict get $::centre_added $name] : 0.0)}]
+      lassign [nearest_pin $net $x $y] gap px py
+      set added [expr {$::new_pin_routed * $pin_cap}]
+      lappend ::centre_refused [list $gap $name $load $added $bound $cell]
+      if {$load + $added > $bound} continue
+      if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $net $load $added $bound $cell $px $py] }
+    }
+  }
+  if {$best eq ""} {
+    foreach entry [lrange [lsort -real -index 0 $::centre_refused] 0 5] {
+      puts [format "admission: %s at %.0f um has %.4f pF of its %.3f, a %s there takes %.4f" {*}[lrange $entry 1 1] \
+        [lindex $entry 0] [lindex $entry 2] [lindex $entry 4] [lindex $entry 5] [lindex $entry 3]]
+    }
+    error [format "admission: no centre stage of %s has room for a new quarter stage at %.0f %.0f" $domain $x $y]
+  }
+  lassign $best gap net load added bound cell x y
+  dict set ::centre_added [$net getName] [expr {$load + $added - [[get_nets [$net getName]] capacitance $scene max] * 1e12}]
+  set name "${prefix}_admission_[llength $::new_quarters]"
+  set stage [new_inst $cell $name]
+  dict set ::new_set $name 1
+  link [$stage findITerm A] $net
+  set output [odb::dbNet_create $block "${name}_out"]
+  $output setSigType CLOCK
+  link [$stage findITerm Y] $output
+  lassign [free_point $x $y] x y
+  $stage setLocation [micron [expr {$x - [[$stage getMaster] getWidth] / 2.0 / $dbu}]] [micron $y]
+  $stage setPlacementStatus PLACED
+  dict set ::quarter_base "${name}_out" 0.0
+  lappend ::new_quarters $stage
+  puts [format "admission: %s feeds %s_out from %s, %.4f to %.4f pF of its %.3f, %s" $name $name [$net getName] $load \
+    [expr {$load + $added}] $bound [regsub {^sky130_fd_sc_hd__} $cell {}]]
+}
 
 # GATES OF THE NEW FLOPS
 # The gates take their quarter stages before the new leaves, since a gate stays by its registers and
@@ -824,12 +891,54 @@ if {$gates_at_stage} { set new_leaf_load $leaf_bound }
 set new_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set new_leaves {}
 set leaf_lines {}
+
+# Bisection leaves neighbouring clusters of half the size apart: the 284 flops of release 1.5 came out
+# as 30 leaves of 8.6 flops on average, and the last of them found no quarter stage with room. Clusters
+# are joined, the pair with the smallest span first, while the union keeps within the size and reach.
+proc cluster_load {group} {
+  set pin [get_property [lindex [get_lib_pins */sky130_fd_sc_hd__sdfxtp_1/CLK] 0] capacitance]
+  return [expr {[llength $group] * $pin + $::new_leaf_wire_routed * [span $group] * $::clock_wire_capacitance}]
+}
+
+proc fitted_clusters {groups} {
+  set result {}
+  foreach group $groups {
+    if {[llength $group] < 2 || [cluster_load $group] <= $::new_leaf_cluster_load} {
+      lappend result $group
+    } else {
+      lappend result {*}[fitted_clusters [halves $group]]
+    }
+  }
+  return $result
+}
+
+proc joined_clusters {groups size reach} {
+  while 1 {
+    set best ""
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+        set union [concat [lindex $groups $i] [lindex $groups $j]]
+        if {[llength $union] > $size} continue
+        set union_span [span $union]
+        if {$union_span > $reach} continue
+        if {[cluster_load $union] > $::new_leaf_cluster_load} continue
+        if {$best eq "" || $union_span < [lindex $best 0]} { set best [list $union_span $i $j] }
+      }
+    }
+    if {$best eq ""} { return $groups }
+    lassign $best union_span i j
+    set union [concat [lindex $groups $i] [lindex $groups $j]]
+    set groups [lreplace [lreplace $groups $j $j] $i $i $union]
+  }
+}
+
 dict for {twins insts} $homeless {
   set points [lmap inst $insts {
     lassign [$inst getLocation] x y
     list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst
   }]
-  foreach group [clusters $points $new_leaf_sinks $new_leaf_reach] {
+  set fitted [fitted_clusters [clusters $points $new_leaf_sinks $new_leaf_reach]]
+  foreach group [joined_clusters $fitted $new_leaf_sinks $new_leaf_reach] {
     lassign [centre_of $group] x y
     set first [lindex $group 0 2]
     set twin [nearest_twin $first $twins {apply {{inst twin} { return 1 }}}]
@@ -840,10 +949,21 @@ dict for {twins insts} $homeless {
     if {[string match *__sdlclkp_* [[$driver getMaster] getName]]} {
       set feed $twin_net
     } else {
-      set group_load [expr {[llength $group] * [get_property [lindex [get_lib_pins */sky130_fd_sc_hd__sdfxtp_1/CLK] 0] capacitance] \
-        + [span $group] * $clock_wire_capacitance}]
-      lassign [roomy_quarter [[single_input $driver] getNet] $x $y \
-        [get_property [lindex [get_lib_pins */$new_leaf_buffer/A] 0] capacitance] $group_load] feed leaf_x leaf_y
+      set group_load [cluster_load $group]
+      set leaf_bound $new_leaf_load
+      set new_leaf_load $new_leaf_slew_load
+      set leaf_wire_factor $new_leaf_wire_routed
+      set stage_net [[single_input $driver] getNet]
+      set leaf_pin [get_property [lindex [get_lib_pins */$new_leaf_buffer/A] 0] capacitance]
+      if {[catch {roomy_quarter $stage_net $x $y $leaf_pin $group_load} found]} {
+        if {![string match "*no quarter stage*" $found]} { error $found }
+        regexp {^(.*_quarter)_} [$stage_net getName] -> prefix
+        new_quarter_stage $prefix $x $y
+        set found [roomy_quarter $stage_net $x $y $leaf_pin $group_load]
+      }
+      lassign $found feed leaf_x leaf_y
+      set new_leaf_load $leaf_bound
+      set leaf_wire_factor 1.0
     }
     set name "admission_leaf_[llength $new_leaves]"
     set leaf [new_inst $new_leaf_buffer $name]
@@ -1019,6 +1139,11 @@ foreach inst $new_leaves {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
   [[$inst findITerm X] getNet] setDoNotTouch 1
+}
+foreach inst $new_quarters {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
 }
 
 # The repairs move new cells along late paths, and took the registers of one new gate 86 um apart

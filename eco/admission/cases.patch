@@ -1,6 +1,6 @@
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -226,6 +226,139 @@
+@@ -226,6 +226,154 @@
  STANDARD_WINDOWS = window_table(STANDARD)
  
  
@@ -128,6 +128,21 @@
 +             tones_and_noise(132, 256, QUARTER_SCALE, 120), highest_rate(256), windows, 0)]
 +
 +
++# FREE TIME OF THE OTHER HALF
++# R0 at 512 points and one bin per point, R1 at 64 and four, R2 at 64 and two, all at 50% overlap, with
++# the R1 and R2 phases at 103 and 52. R1 frames wait while an R0 frame holds the other half, and that
++# frame's free time with the candidate's load lies close to the next R0 frame end. A free time taken
++# 32 cycles short admits an R1 frame too early and drops R0 frame 3.
++
++FREE_SAMPLES = 4352
++
++
++def free_time():
++    config = [res_config(512, 4, 1, AVERAGE), res_config(64, 4, 4, SAMPLE), res_config(64, 4, 2, PEAK)]
++    return [("free_r1", config, (0, 103, 52), tones_and_noise(137, FREE_SAMPLES, QUARTER_SCALE, 150),
++             highest_rate(FREE_SAMPLES), window_table([(hann, 512), (hamming, 64), (blackman, 64)]), 0)]
++
++
 +# MEASURING STREAM
 +# The realtime run takes its settings from plusargs and compares no data, so the case holds only the
 +# stream and the tables, and its own resolutions are off.
@@ -140,13 +155,13 @@
  def cases():
      restart = [res_config(bins=4), res_config(bins=2), res_config(bins=1)]
      change = [res_config()] * 3
-@@ -289,7 +422,8 @@
+@@ -289,7 +437,8 @@
          ("deadline_r2", [res_config(512, 4, 4), DISABLED, res_config(256, 4, 2, AVERAGE)], (0, 176, 0),
           tones_and_noise(117, 9000, QUARTER_SCALE, 120), highest_rate(9000),
           window_table([(hann, 512), None, (hamming, 256)]), 3400),
 -    ]
 +    ] + steady_backpressure() + level_hold() + level_ceiling() + first_check() + real_time_64() \
-+        + real_time_mixed() + real_time_128() + reset_at_grant() + measuring_stream()
++        + real_time_mixed() + real_time_128() + reset_at_grant() + free_time() + measuring_stream()
  
  
  # OUTPUT

@@ -1090,7 +1090,7 @@
      trace_checks_on = 1'b0;
      trace_loss_allowed = 1'b0;
      trace_quiet_from = 1.0e12;
-@@ -2057,6 +3030,10 @@
+@@ -2057,6 +3030,11 @@
        "onebin": begin
          run_exact("onebin", 0);
          run_unload_admit("unload_r2");
@@ -1098,10 +1098,11 @@
 +        run_every_frame("onebin_512");
 +        run_every_frame("fourbin_64");
 +        run_every_frame("ahead_128");
++        run_segment("free_r1", 1'b0);
        end
        "sizes_a": begin
          run_exact("sizes_a", 0);
-@@ -2075,15 +3052,33 @@
+@@ -2075,15 +3053,33 @@
          run_reset_core();
          run_reset_pulse("reset_pulse");
        end

@@ -49,6 +49,24 @@ release that is signed off. The RTL of release 1.3 is frozen (see the
 specification, section RTL freeze); releases 1.4 to 1.5 change it only
 through the patches in `eco/admission/`.
 
+Work after r39 is in the tree but has no whole sign-off run, so the figures
+above stay those of r39. The ECO's synthesis now builds the scheduler's check
+registers for speed (`tools/eco_synth.tcl`), and the ECO's layout stage joins
+neighbouring clusters of new flops into fewer leaves, bounds a new leaf's
+estimated load, and sets a new quarter stage beside a centre stage where no
+quarter stage has room. Quick sign-off runs (slack, electrical, clocks and
+frozen) on two layouts of this work read:
+
+| Layout | Setup at ss | Clock-pin slew at tt | Verdict of the quick run |
+|---|---|---|---|
+| clusters joined, no load bound (r40a) | +0.389 ns | 150.5 ps, leaf `admission_leaf_20` | clocks fail (limit 150) |
+| load bound 0.080 pF, one new quarter stage (r40b, the tree's layout) | +0.003 ns | 120.4 ps | pass; setup goal missed |
+
+Neither layout meets both goals. The case `free_r1` (onebin run) was added
+and catches mutant 26 of the draw; mutants 10 and 25 of the draw change no
+output by our reading (see run r40), and the `BINS` void still has no run
+that reaches it.
+
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | 3ddf1fa | r19 | first hand-off: layout, sign-off and views; the clock tree balanced by 2,322 delay buffers |
