@@ -307,7 +307,7 @@ seen.
   asserted, the AXI port accepts nothing and every register returns to its reset
   value, so ``ENABLE`` is cleared and the engine stops as described above. A
   transfer accepted in the cycles before the synchronized reset asserts is
-  lost with its response; a table write so lost may or may not have been
-  made. The core, the tables and the status flags are not
+  lost with its response; a table write or a W1C of ``STATUS`` so lost may or
+  may not have been made. The core, the tables and the status flags are not
   reset. A transfer presented in the first cycle after ``cfg_rst_n`` rises
   waits for the synchronizer and then completes normally.

@@ -464,9 +464,8 @@ one add of at most nine bits in a stage of its own, because synthesis builds a
 sum with slack to spare as a ripple of full adders, about 0.9 ns a bit at ss.
 The admission check so keeps the depth of release 1.3.
 
-While ``trace_ready`` stays high no stall is counted, lambda and B stay 0 and
-every term equals that of release 1.3, so the schedule, the real-time list,
-the frame time and the latency stand as measured. Until the first window closes
+While ``trace_ready`` stays high no stall is counted, and lambda and B stay 0.
+Until the first window closes
 (64 offered cycles after the core reset) both are 0 as well.
 
 The rule adds 197 flip-flops on ``clk``. The detector holds 40: the registered

@@ -117,7 +117,7 @@
  class Engine:
 -    def __init__(self, streams):
 +    def __init__(self, streams, trace=ALWAYS_READY):
-+        # With trace_ready always high the detector has nothing to measure, and the engine is that of release 1.3.
++        # With trace_ready always high the detector has nothing to measure and no allowance is taken.
 +        self.detector = None if trace.pattern == "1" else Detector(trace)
          self.streams = [stream for stream in streams if stream is not None]
          self.full = [stream for stream in self.streams if stream.size == 512]

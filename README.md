@@ -153,10 +153,8 @@ Closed:
 - Admission with trace backpressure (specification, section Backpressure in
   the estimate): the detector measures the stalls on the words that it
   offers, and the estimate lengthens its unload terms by an allowance from the
-  level and the longest run of stalls. With `trace_ready` high every term is
-  that of release 1.3, and the trace streams of the nine runs without
-  backpressure equal those of release 1.3 word for word and cycle for cycle.
-  The rule was reviewed by a reviewer who had no part in it, and its seven
+  level and the longest run of stalls. While `trace_ready` stays high no
+  stall is counted, and lambda and B stay 0. The rule was reviewed by a reviewer who had no part in it, and its seven
   findings are in the review table (design review, section Admission review).
 - The first check of a new candidate (release 1.4.1, finding A8): D is read
   with the candidate's own load at every check, and under backpressure a
