@@ -126,6 +126,38 @@ proc link {iterm net} {
 
 set nets [dict create]
 dict for {name leaf} $eco_leaves { dict set nets $name [leaf_net $leaf] }
+
+# ISOLATED LEAVES
+# New loads on a register of the release slow every path of the release from it: in layout r41a two
+# cone cells on frame_estimate[1][0] took 0.39 ns from its path to queued_estimate, whose slack fell
+# from 0.47 to -0.16 ns. Where the release's slack through a register's output is under
+# isolation_slack, the new loads hang on a buffer beside that output, which adds only its input pin.
+set isolation_slack 1.5   ;# ns at ss, on the release's parasitics
+set isolation_buffer sky130_fd_sc_hd__buf_2
+set isolation_set [dict create]
+set new_insts {}
+dict for {name leaf} $eco_leaves {
+  lassign $leaf kind inst_name pin
+  if {$kind ne "register"} continue
+  set slack [get_property [get_pins "$inst_name/$pin"] slack_max]
+  if {$slack >= $isolation_slack} continue
+  set driver [[$block findInst $inst_name] findITerm $pin]
+  set buffer_name "admission_isolation_[dict size $isolation_set]"
+  set buffer [odb::dbInst_create $block [$db findMaster $isolation_buffer] $buffer_name]
+  lappend new_insts $buffer_name
+  link [$buffer findITerm A] [dict get $nets $name]
+  set output [odb::dbNet_create $block "${buffer_name}_out"]
+  link [$buffer findITerm X] $output
+  dict set nets $name $output
+  set box [$driver getBBox]
+  lassign [free_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
+  $buffer setLocation [micron [expr {$x - [[$buffer getMaster] getWidth] / 2.0 / $dbu}]] [micron $y]
+  $buffer setPlacementStatus PLACED
+  dict set isolation_set $buffer_name [list $x $y]
+  puts [format "admission: %s isolates the new loads of %s/%s, release slack %.3f ns" $buffer_name $inst_name $pin $slack]
+}
+puts "admission: [dict size $isolation_set] register outputs isolated"
+
 proc patch_net {name} {
   global nets block
   if {![dict exists $nets $name]} {
@@ -149,7 +181,6 @@ remove_fillers
 global_route -start_incremental
 
 # CONES
-set new_insts {}
 foreach cell $eco_cells {
   lassign $cell name master pins
   set inst [new_inst $master $name]
@@ -342,13 +373,14 @@ set anchor_x 0.0
 set anchor_y 0.0
 set anchors 0
 foreach name $new_insts {
+  if {[dict exists $isolation_set $name]} continue
   set fixed_x 0.0
   set fixed_y 0.0
   set fixed_weight 0.0
   set movable {}
   foreach {other weight} [pulls [$block findInst $name]] {
     set other_name [$other getName]
-    if {[dict exists $new_set $other_name]} {
+    if {[dict exists $new_set $other_name] && ![dict exists $isolation_set $other_name]} {
       lappend movable $other_name $weight
     } else {
       lassign [$other getLocation] x y
@@ -378,6 +410,7 @@ for {set round 0} {$round < 400} {incr round} {
   }
 }
 foreach name $new_insts {
+  if {[dict exists $isolation_set $name]} continue
   lassign [dict get $guess $name] x y
   set inst [$block findInst $name]
   lassign [free_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] x y
@@ -452,8 +485,9 @@ proc lock_all_but {names} {
 
 # The cones of a large patch fall on a few spots by least squares alone, which the router cannot take,
 # so the placer spreads the new cells from there among the locked ones. Placing for timing at a
-# higher density left the late paths 3 ns short on global routes, against 0.1 ns so.
-set locked [lock_all_but $new_insts]
+# higher density left the late paths 3 ns short on global routes, against 0.1 ns so. The isolating
+# buffers stay beside their registers.
+set locked [lock_all_but [lmap name $new_insts {expr {[dict exists $isolation_set $name] ? [continue] : $name}}]]
 global_placement -incremental -density $place_density -keep_resize_below_overflow 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
