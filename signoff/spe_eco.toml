@@ -201,16 +201,15 @@ except = [
   "u_scheduler.resolution_allowance[2][1]$_DFF_P_", "u_scheduler.resolution_allowance[2][2]$_DFF_P_", "u_scheduler.resolution_allowance[2][3]$_DFF_P_",
   "u_scheduler.resolution_allowance[2][4]$_DFF_P_", "u_scheduler.resolution_allowance[2][5]$_DFF_P_", "u_scheduler.resolution_allowance[2][6]$_DFF_P_",
   "u_scheduler.resolution_allowance[2][7]$_DFF_P_", "u_scheduler.resolution_allowance[2][8]$_DFF_P_", "admission_gate_0",
-  "admission_gate_1", "admission_gate_2", "admission_gate_3",
-  "admission_gate_4", "admission_gate_5", "clock_tree_clk_free_quarter_admission_0",
-  "admission_leaf_0", "admission_leaf_1", "admission_leaf_2",
-  "admission_leaf_3", "admission_leaf_4", "admission_leaf_5",
-  "admission_leaf_6", "admission_leaf_7", "admission_leaf_8",
-  "admission_leaf_9", "admission_leaf_10", "admission_leaf_11",
-  "admission_leaf_12", "admission_leaf_13", "admission_leaf_14",
-  "admission_leaf_15", "admission_leaf_16", "admission_leaf_17",
-  "admission_leaf_18", "admission_leaf_19", "admission_leaf_20",
-  "admission_leaf_21",
+  "admission_gate_0_copy_1", "admission_gate_1", "admission_gate_2",
+  "admission_gate_3", "admission_gate_4", "admission_gate_5",
+  "clock_tree_clk_free_quarter_admission_0", "admission_leaf_0", "admission_leaf_1",
+  "admission_leaf_2", "admission_leaf_3", "admission_leaf_4",
+  "admission_leaf_5", "admission_leaf_6", "admission_leaf_7",
+  "admission_leaf_8", "admission_leaf_9", "admission_leaf_10",
+  "admission_leaf_11", "admission_leaf_12", "admission_leaf_13",
+  "admission_leaf_14", "admission_leaf_15", "admission_leaf_16",
+  "admission_leaf_17", "admission_leaf_18", "admission_leaf_19",
   # registers that the ECO removes
   "u_scheduler.candidate_load[0]$_DFF_P_", "u_scheduler.candidate_load[10]$_DFF_P_", "u_scheduler.candidate_load[11]$_DFF_P_",
   "u_scheduler.candidate_load[12]$_DFF_P_", "u_scheduler.candidate_load[1]$_DFF_P_", "u_scheduler.candidate_load[2]$_DFF_P_",

@@ -205,7 +205,7 @@ diff -ruN a/rtl/spe_fft.sv b/rtl/spe_fft.sv
      .take(sequencer_take),
      .take_half(sequencer_take_half),
      .take_size(half_size[2*sequencer_take_half +: 2]),
-+    .other_size(half_size[2*(~sequencer_half) +: 2]),
++    .other_size(half_size[{~sequencer_half, 1'b0} +: 2]),
      .issue(butterfly_go),
      .idle(sequencer_idle),
      .busy_half(sequencer_half),
@@ -365,7 +365,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    logic        compare_valid;
    logic [1:0]  compare_resolution;
    logic [2:0]  boundary_before [2];    // [target half][resolution]
-@@ -118,6 +153,9 @@
+@@ -118,11 +153,15 @@
    logic        target_half;
    logic [2:0]  target_before;
    logic        other_free_in_time;
@@ -375,7 +375,13 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    logic        admission_ok;
    logic        check_valid;
    logic [1:0]  check_resolution;
-@@ -155,6 +193,23 @@
+   logic        check_half;
+   logic        check_present;
++  logic [COUNT_WIDTH-1:0] compare_estimate;
+   logic [8:0]  check_base;
+   logic        slack_grant;
+ 
+@@ -155,6 +194,23 @@
      end
    end
  
@@ -399,7 +405,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    // FRAME GEOMETRY
    // These follow the settings of the run a cycle after the start, long
    // before the first frame can fall due.
-@@ -282,7 +337,7 @@
+@@ -282,7 +338,7 @@
          ahead[h] <= half_busy[h] ? saturating_sum(remaining[h] > unload_length[h] ? remaining[h] - unload_length[h] : '0,
                                                    unload_reads[h])
                                   : '0;
@@ -408,7 +414,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
        for (int r = 0; r < 3; r++) begin
          frame_estimate[r] <= engine_cycles(run_size[2*r +: 2], res_bins[2*r +: 2]);
-@@ -306,6 +361,10 @@
+@@ -306,6 +362,10 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        unload_estimate <= '0;
@@ -419,7 +425,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        transform_estimate <= '0;
        load_remaining <= '0;
        for (int h = 0; h < 2; h++) begin
-@@ -314,19 +373,35 @@
+@@ -314,19 +374,35 @@
          unload_seen[h] <= '0;
        end
      end else begin
@@ -457,7 +463,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    always_comb begin
      unload_shift = 2'd0;
      for (int h = 0; h < 2; h++) begin
-@@ -336,6 +411,60 @@
+@@ -336,6 +412,60 @@
      end
    end
  
@@ -518,7 +524,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    // EARLIEST DEADLINE FIRST
    always_comb begin
      pick_found = 1'b0;
-@@ -344,14 +473,30 @@
+@@ -344,14 +474,30 @@
      pick_estimate = '0;
      pick_size = '0;
      pick_unload = '0;
@@ -551,7 +557,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
      end
    end
-@@ -363,12 +508,20 @@
+@@ -363,12 +509,20 @@
        candidate_estimate <= '0;
        candidate_load <= '0;
        candidate_unload <= '0;
@@ -572,7 +578,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
      end
    end
  
-@@ -386,6 +539,10 @@
+@@ -386,6 +540,10 @@
          finish_estimate[h] <= '0;
          delayed[h] <= '0;
        end
@@ -583,7 +589,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        for (int r = 0; r < 3; r++) begin
          boundary_limited[r] <= '0;
        end
-@@ -395,7 +552,12 @@
+@@ -395,7 +553,12 @@
        for (int h = 0; h < 2; h++) begin
          finish_estimate[h] <= later(saturating_sum(candidate_estimate, ahead[1-h]),
                                      saturating_sum(behind[1-h], candidate_unload));
@@ -597,7 +603,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        end
        for (int r = 0; r < 3; r++) begin
          boundary_limited[r] <= boundary_cycles[19*r +: 19] > 19'(COUNT_MAX) ? COUNT_MAX
-@@ -408,26 +570,35 @@
+@@ -408,26 +571,35 @@
    // and its load holds the candidate's passes, so a second frame end is
    // sought up to a load later. The other half is free in time if it is free
    // by the earliest of the ends before the finish, that is by each of them. Its frame is delayed by the
@@ -638,7 +644,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
          end
        end
      end
-@@ -437,18 +608,38 @@
+@@ -437,21 +609,50 @@
    assign target_before = boundary_before[target_half];
    assign target_before_late = boundary_before_late[target_half];
    assign other_free_in_time = free[~target_half] | ((target_before & ~other_in_time[target_half]) == '0);
@@ -677,11 +683,23 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        check_resolution <= compare_resolution;
        check_half <= target_half;
 +      check_ahead <= compare_ahead[target_half];
-+      check_estimate <= saturating_sum(frame_estimate[compare_resolution], ahead_wait(half_size[2*(~target_half) +: 2]));
++      check_estimate <= saturating_sum(compare_estimate, ahead_wait(half_size[{~target_half, 1'b0} +: 2]));
      end
    end
  
-@@ -486,17 +677,19 @@
++  // The code 3 never occurs, and reads R1 so that the select reads no x
++  always_comb begin
++    case (compare_resolution)
++      2'd0: compare_estimate = frame_estimate[0];
++      2'd2: compare_estimate = frame_estimate[2];
++      default: compare_estimate = frame_estimate[1];
++    endcase
++  end
++
+   always_comb begin
+     check_present = 1'b0;
+     check_base = '0;
+@@ -486,17 +687,19 @@
        grant_unload[h] = '0;
        grant_reads[h] = '0;
        grant_floor[h] = '0;
@@ -706,7 +724,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
          end
        end
      end
-@@ -515,6 +708,7 @@
+@@ -515,6 +718,7 @@
        half_detector <= '0;
        half_resolution <= '0;
        half_base <= '0;
@@ -714,7 +732,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        recent_grant <= '0;
        for (int h = 0; h < 2; h++) begin
          remaining[h] <= '0;
-@@ -524,6 +718,7 @@
+@@ -524,6 +728,7 @@
        end
      end else begin
        load_start <= grant;
@@ -722,7 +740,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
        half_busy <= busy_next;
        recent_grant <= {recent_grant[2:0], grant != '0};
        for (int h = 0; h < 2; h++) begin
-@@ -567,6 +762,12 @@
+@@ -567,6 +772,12 @@
      return load_cycles(size) + 13'd8 + passes_cycles(size) + unload_cycles(size, bins_code) + 13'd40;
    endfunction
  
@@ -735,7 +753,7 @@ diff -ruN a/rtl/spe_scheduler.sv b/rtl/spe_scheduler.sv
    // N/2 pairs while a sample write takes port A one cycle in six.
    function automatic logic [COUNT_WIDTH-1:0] load_cycles(input logic [1:0] size);
      case (size)
-@@ -593,6 +794,21 @@
+@@ -593,6 +804,21 @@
      return 13'(10'd16 << size) << (bins_code == 2'd0 ? 2 : (bins_code == 2'd1 ? 1 : 0));
    endfunction
  
