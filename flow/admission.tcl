@@ -1309,7 +1309,17 @@ proc route_new_nets {} {
     if {$antennas == 0} break
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    # The new clock nets are under dont_touch, which the diode repair respects: in layout r41c a new
+    # leaf's net kept a met3 antenna of 447 for the rule's 400 through every round.
+    set kept {}
+    foreach name [dict keys $::touched] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+      $net setDoNotTouch 0
+      lappend kept $net
+    }
     repair_antennas $diode_cell -ratio_margin $antenna_margin
+    foreach net $kept { $net setDoNotTouch 1 }
     set diodes {}
     foreach inst [$block getInsts] {
       if {![dict exists $before [$inst getName]]} { lappend diodes [$inst getName] }
