@@ -504,14 +504,20 @@ Release 1.5 adds the schedule's rules to the same ECO: 87 flip-flops more in
 the scheduler and the pass sequencer (284 new in all, 13 removed), no new clock
 gate beyond the detector's six, and 253 registers of release 1.3 whose next
 state changes (the scheduler's estimates and checks, and the sequencer's
-candidate). Its patch copies 3,160 cone cells, so the plan is raised to at most
-4,600 cells added and 1,400 removed, set from the first layouts of release 1.5
-(4,474 and 1,373 in the layout of the release, run r39). The new registers are held to
-few bits or loaded every cycle where a wider set would have taken a new gate,
-because the quarter stages by the scheduler had room for the detector's six
-gates only when each stands beside its stage and drives the wire to its
-registers. New leaves take flops within 160 um of half perimeter, so that 27
-leaves carry the new flops that no gate drives.
+candidate). Its patch copies about 3,200 cone cells, so the plan is raised to
+at most 4,600 cells added and 1,400 removed, set from the first layouts of
+release 1.5 (4,355 and 1,373 in the layout of release 1.5.1, run r41). The new
+registers are held to few bits or loaded every cycle where a wider set would
+have taken a new gate. New leaves take flops within 160 um of half perimeter
+and at most 0.080 pF of estimated load, and where no quarter stage has room
+for a leaf a new quarter stage (a clkinv_4 in release 1.5.1) is set beside the
+nearest centre stage with room for its input.
+
+The cones read 540 registers of release 1.3. A register whose release path
+has less than 1.5 ns of slack at ss drives its new loads through a buffer
+beside its output, so that its own paths see one input pin more (52 registers
+in release 1.5.1). Without it, two cone cells on one estimate register took
+0.39 ns from a release path of the scheduler.
 
 A 512-point frame is protected as long as the allowance is no shorter than
 the real stall time, that is while the backpressure measured before a check
