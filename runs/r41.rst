@@ -76,4 +76,63 @@ under dont_touch, which the repair respects, so it never placed a diode there. T
 dont_touch on the nets it made for the repair. That run was stopped before its gatesim, mutants and
 goals checks, since the layout was replaced.
 
-RECORDING
+Recording run
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 8aa0c8c (layout r41d)::
+
+  SIGNOFF PASS spe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  FAIL  goals        20 of 22 items passed, 0 s
+          fail pending/setup_slack_ns: nothing fails under the pending row spe_eco:goals:setup_slack_ns: remove the row
+          fail pending/clock_slew_ps: nothing fails under the pending row spe_eco:goals:clock_slew_ps: remove the row
+  SIGNOFF FAIL spe_eco (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+  own-checks: 8 passed, 0 failed
+
+Every goal is met. The two failed items are the pending rows of release 1.5, which the command asks to
+remove once nothing fails under them, so the pending list was removed after the run, with the rows of
+the two own equivalence checks. The figures went to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (r39)
+     - Release 1.5.1 (r41)
+   * - Setup at ss, func
+     - +0.161 ns
+     - +0.378 ns
+   * - Hold at ff
+     - +0.130 ns
+     - +0.104 ns
+   * - Clock-pin slew at tt
+     - 142.5 ps
+     - 126.1 ps
+   * - Insertion and skew at ss (sign-off)
+     - 3.19 and 0.36 ns
+     - 3.19 and 0.36 ns
+   * - Workload power at tt
+     - 126.46 mW
+     - 126.29 mW
+   * - Cells added, removed, moved, resized
+     - 4,474, 1,373, 0, 0
+     - 4,348, 1,373, 0, 0
+   * - Cells of the patched synthesis
+     - 39,747 (r40)
+     - 39,593
+   * - Mutants caught, general and control draws
+     - 26 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - Own checks
+     - 6 of 8
+     - 8 of 8
+
+What failed or went unchecked
+-----------------------------
+
+- The run's verdict is FAIL on the two stale pending rows alone; the release run is the verdict of the
+  release.
+- Mutants 10 and 25 survive with no case. Our reading is that neither reaches an output, which is not a
+  proof.
+- The project's clock stage report reads 9 of 1,442 clock nets over the constraints' 0.23 ns at ss,
+  all nets of release 1.3 (7 of them over on its own layout), worst 0.250 ns.
+- The ``BINS`` void after a change of ``BINS`` still has no run that reaches it.

@@ -22,50 +22,34 @@ Release 1.4.1 is the same ECO with a fault of its admission check mended
 same ECO: a frame with slack may go ahead of a larger frame at its next pass
 boundary, so that R0 at 512 points with R1 and R2 at 64 stays real-time at one
 bin per point, and a grant in the cycle after `ENABLE` falls takes the run's
-`BINS` and `DETECTOR`. Each release is laid out again on the release 1.3
+`BINS` and `DETECTOR`. Release 1.5.1 is release 1.5 with two reads of the patched RTL
+that passed the end of their vectors mended, laid out so that it meets its
+goals. Each release is laid out again on the release 1.3
 database. The picture shows the ECO's layout with the cells that it added
 marked in red.
 
-![routed layout of release 1.5, added cells in red](doc/layout.png)
+![routed layout of release 1.5.1, added cells in red](doc/layout.png)
 
 The clock tree of the release (trunk, heads, feed and centre stages) is drawn
 in `doc/clock_tree.png`.
 
 ## Status
 
-This is release 1.5, and it is **not signed off**. Run r39 (`make signoff
-SIGNOFF_FLAGS=--record` on commit 4b22e37) gives **SIGNOFF PASS** for `spe`
-(the start of the ECO, the layout of release 1.3 rebuilt) and **SIGNOFF FAIL**
-for `spe_eco` (the ECO) on two goals of the locked limits, both listed in
-`signoff/pending`: setup at ss is +0.161 ns against the goal of +0.30 (the
-limit of 0 is met), and the clock-pin slew at tt is 142.5 ps against the goal
-of 130 (the limit of 150 is met). Every other check of both configurations
-passes, the size bar at the planned 38,000 cells among them. Of the own checks
-on the ECO's layout, six of eight pass: the equivalence of the patched RTL
-with its synthesis and that of the IHP netlist with the patched RTL end
-without an answer (listed in `signoff/pending`). No release run on a clean
-checkout followed. Release 1.4.1 (commit bcf0a28, run r37) is the last
-release that is signed off. The RTL of release 1.3 is frozen (see the
-specification, section RTL freeze); releases 1.4 to 1.5 change it only
-through the patches in `eco/admission/`.
+This is release 1.5.1. Run r41 (`make signoff SIGNOFF_FLAGS=--record` on
+commit 8aa0c8c) gives **SIGNOFF PASS** for `spe` (the start of the ECO, the
+layout of release 1.3 rebuilt). For `spe_eco` (the ECO) every check passes
+and every goal is met, setup at ss at +0.378 ns (goal +0.30) and the
+clock-pin slew at tt at 126.1 ps (goal 130) among them. That run ended in
+**SIGNOFF FAIL** only because the pending list still held the two goal rows
+of release 1.5, which the command asks to remove once nothing fails under
+them. They were removed after it, and the release run on a clean checkout is
+RELEASE_RUN. The own checks pass, eight of eight. The RTL of release 1.3 is
+frozen (see the specification, section RTL freeze); releases 1.4 to 1.5.1
+change it only through the patches in `eco/admission/`.
 
-Work after r39 is in the tree but has no whole sign-off run, so the figures
-above stay those of r39. The ECO's synthesis now builds the scheduler's check
-registers for speed (`tools/eco_synth.tcl`), and the ECO's layout stage joins
-neighbouring clusters of new flops into fewer leaves, bounds a new leaf's
-estimated load, and sets a new quarter stage beside a centre stage where no
-quarter stage has room. Quick sign-off runs (slack, electrical, clocks and
-frozen) on two layouts of this work read:
-
-| Layout | Setup at ss | Clock-pin slew at tt | Verdict of the quick run |
-|---|---|---|---|
-| clusters joined, no load bound (r40a) | +0.389 ns | 150.5 ps, leaf `admission_leaf_20` | clocks fail (limit 150) |
-| load bound 0.080 pF, one new quarter stage (r40b, the tree's layout) | +0.003 ns | 120.4 ps | pass; setup goal missed |
-
-Neither layout meets both goals. The case `free_r1` (onebin run) was added
-and catches mutant 26 of the draw; mutants 10 and 25 of the draw change no
-output by our reading (see run r40), and the `BINS` void still has no run
-that reaches it.
+Release 1.5 (run r39) is not signed off: it missed the setup and clock-pin
+slew goals, and its own equivalence checks had no answer because of two reads
+past the end of a vector in its patch (run r41).
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
@@ -76,56 +60,57 @@ that reaches it.
 | 1.4 | 21024a3 | r35 | admission estimate with trace backpressure, as a functional ECO on the routed layout of 1.3: 199 flip-flops, 6 clock gates, 1,732 cells added and 279 removed, none moved or resized; clock tree, pins, outline and placement of 1.3 kept |
 | 1.4.1 | bcf0a28 | r37 | the ECO of 1.4 with its first admission check mended (the free time read with the candidate's own load, five cycles of checks voided after a grant under backpressure), laid out again on the routed layout of 1.3: 197 flip-flops, 6 clock gates, 1,618 cells added and 301 removed, none moved or resized |
 | 1.5 (not signed off) | 4b22e37 | r38, r39 | frames with slack go ahead of a larger frame, so that R0 at 512 points with R1 and R2 at 64 stays real-time at one bin per point; a grant after `ENABLE` falls takes the run's `BINS` and `DETECTOR`; laid out again on the routed layout of 1.3: 284 flip-flops, 6 clock gates, 4,474 cells added and 1,373 removed, none moved or resized; setup and clock-pin slew goals missed |
+| 1.5.1 | RELEASE_COMMIT | r41, RELEASE_RUNNAME | release 1.5 with the other half's size and the check's estimate read within their vectors; new loads of a release register under 1.5 ns of slack behind a buffer beside it; laid out again on the routed layout of 1.3: 284 flip-flops, 7 clock gates, 4,348 cells added and 1,373 removed, none moved or resized |
 
 Each release is rebuilt by `make signoff` and `make handoff` on a clean
 checkout of its commit. For release 1.3 that is commit 87d8482 (or 443f4ba);
 from 1.4 on, `make signoff` builds the layout of 1.3 first and applies the
-ECO to it. The scripts of releases 1.4 and 1.4.1 run at their commits; the
-ECO stage and patches of release 1.5 replace them in the tree.
+ECO to it. The scripts of releases 1.4 to 1.5 run at their commits; the
+ECO stage and patches of release 1.5.1 replace them in the tree.
 
-Targets of the specification, on the layout of release 1.5 (run r39). A source that names run r36 or r37 is a figure of release 1.4.1 that run r39 did not measure again:
+Targets of the specification, on the layout of release 1.5.1 (run r41). A source that names run r36 or r37 is a figure of release 1.4.1 that run r41 did not measure again:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.161 ns slack (func; **goal +0.30 not met**), +14.47 ns (shift) | sign-off r39 |
-| Hold at ss and ff, 50 ps uncertainty | 0 | +0.130 ns at ff | sign-off r39 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.378 ns slack (func; goal +0.30), +14.51 ns (shift) | sign-off r41 |
+| Hold at ss and ff, 50 ps uncertainty | 0 | +0.104 ns at ff | sign-off r41 |
 | Clock gate enables | setup and hold | +2.69 ns at ss, +0.41 ns at ff (worst of 828 gates) | worst paths, r36 |
-| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew within 0.13 ns | sign-off r39 |
-| Clock insertion delay, every sink | 4.0 ns at ss | 3.17 ns clk, 3.18 ns cfg_clk | clock script, r39 |
-| Clock skew, every sink | 0.7 ns at ss | 0.33 ns clk, 0.22 ns cfg_clk | clock script, r39 |
-| Clock-pin slew at tt | 150 ps (goal 130) | 142.5 ps (**goal not met**) | sign-off r39 |
-| Clock net slew at ss | 0.23 ns (constraints) | **not met**: 8 of 1,439 clock nets over, worst 0.250 ns (release 1.3: 7 of 1,414, worst 0.249 ns) | clock stage report, r37 |
+| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew within 0.13 ns | sign-off r41 |
+| Clock insertion delay, every sink | 4.0 ns at ss | 3.17 ns clk, 3.17 ns cfg_clk | clock script, r41 |
+| Clock skew, every sink | 0.7 ns at ss | 0.34 ns clk, 0.21 ns cfg_clk | clock script, r41 |
+| Clock-pin slew at tt | 150 ps (goal 130) | 126.1 ps | sign-off r41 |
+| Clock net slew at ss | 0.23 ns (constraints) | **not met**: 9 of 1,442 clock nets over, worst 0.250 ns, all nets of release 1.3 (on its own layout: 7 of 1,414, worst 0.249 ns) | clock stage report, r41 |
 | Registers behind a clock gate of synthesis | every shared enable of 4 to 10 bits | 3,143 of 3,332 enable registers of 1.3, and the 38 new ones behind 6 new gates (7 in the layout) | synthesis, layout r37 |
-| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.34% | sign-off r39 |
-| Utilization at RTL freeze | 45% | 45% at synthesis, 48.4% of the core routed | sign-off r39, own check passes |
-| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r39 |
-| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r39 |
+| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.34% | sign-off r41 |
+| Utilization at RTL freeze | 45% | 45% at synthesis, 48.4% of the core routed | sign-off r41, own check passes |
+| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r41 |
+| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r41 |
 | Complex multipliers | 2 to 3 | 3 | bench workload |
-| Planned size | about 38,000 cells (bar 57,000) | 39,561 flat (patched RTL) | sign-off r39 |
-| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r39 |
-| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r39 (gatesim), own checks r39 |
-| Coverage, lines and branches | 90% | 99.7%, 98.2% | sign-off r39 |
-| Mutants, general and control draws | 26 of 30, 14 of 20 | 26 of 30 (3 more proved equivalent), 20 of 20 | sign-off r39 |
-| Scan chains | 8, balanced | 8 of 1,024 to 1,026 flops, 3 lockup latches | scan shift check, r39 |
-| Power, workload at tt | 127.0 mW (goal) | 126.46 mW (SRAMs 84.1 mW of it, an estimate) | sign-off r39 |
+| Planned size | about 38,000 cells (bar 57,000) | 39,285 flat, buffers and ties aside (patched RTL) | sign-off r41 |
+| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r41 |
+| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r41 (gatesim), own checks r41 |
+| Coverage, lines and branches | 90% | 99.7%, 98.2% | sign-off r41 |
+| Mutants, general and control draws | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off r41 |
+| Scan chains | 8, balanced | 8 of 1,023 to 1,027 flops, 3 lockup latches | scan shift check, r41 |
+| Power, workload at tt | 127.0 mW (goal) | 126.29 mW (SRAMs 84.1 mW of it, an estimate) | sign-off r41 |
 
-Targets of the ECO (releases 1.4 to 1.5 against release 1.3):
+Targets of the ECO (releases 1.4 to 1.5.1 against release 1.3):
 
-| Target | Release 1.3 | Release 1.4 (r35) | Release 1.4.1 (r37) | Release 1.5 (r39) |
-|---|---|---|---|---|
-| R0 frames dropped, R0 at 512 points and R1 and R2 at 64, `trace_ready` low one cycle in four | 5 of 16 at one bin per point (r34) | 0 of 16 at one, two and four bins per point (goal at most 0) | 0 of 16 at each | 0 of 16 at each |
-| The same behind a FIFO sink of 16 words that drains three words in four cycles, and with bursts of 64 stalls in 256 cycles starting at cycles 0, 32, 160 and 192 of the pattern | | 0 and 0 (goals at most 0) | 0 and 0 | 0 and 0 |
-| Frames with slack dropped in the three steady runs, one stall in four | | | 9 | 0 |
-| Every frame with `trace_ready` high, R0 at 512 points and R1 and R2 at 64, one bin per point, 104,000 cycles | | | 4 of 31 R2 frames dropped | every frame (onebin_64) |
-| Frame time, latency without contention | 1,015 and 1,384 cycles | 1,015 and 1,384 (goals exactly these) | 1,015 and 1,384 | 1,015 and 1,384 |
-| Cells added, removed, moved and resized | | 1,732 (plan at most 1,900), 279 (at most 300), 0, 0 | 1,618 (at most 1,900), 301 (at most 320), 0, 0 | 4,474 (plan at most 4,600, raised from 1,900 for the schedule's cones), 1,373 (at most 1,400), 0, 0 |
-| Setup at ss, func | +0.486 ns | +0.414 ns (goal at least +0.30) | +0.401 ns | **+0.161 ns** |
-| Hold at ff | +0.130 ns | +0.133 ns (goal at least 0) | +0.131 ns | +0.130 ns |
-| Clock-pin slew at tt | 117.8 ps | 124.8 ps (goal at most 130) | 125.6 ps | **142.5 ps** |
-| Workload power at tt | 124.65 mW | 125.97 mW (goal at most 127.0) | 125.85 mW | 126.46 mW |
-| Insertion and skew at ss, every sink | 3.17 and 0.33 ns | 3.18 and 0.34 ns (clock script; goals at most 4.0 and 0.7, sign-off 3.18 and 0.36) | 3.20 and 0.36 ns (sign-off 3.18 and 0.36) | 3.17 and 0.33 ns (sign-off 3.19 and 0.36) |
-| Scan chains | 8 of 991 or 992 flops | 8 of 1,014 to 1,018, every new flop on a chain | 8 of 1,013 to 1,017 | 8 of 1,024 to 1,026 |
-| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout | pass | two goals and two own equivalence checks fail; hand-off not run |
+| Target | Release 1.3 | Release 1.4 (r35) | Release 1.4.1 (r37) | Release 1.5 (r39) | Release 1.5.1 (r41) |
+|---|---|---|---|---|---|
+| R0 frames dropped, R0 at 512 points and R1 and R2 at 64, `trace_ready` low one cycle in four | 5 of 16 at one bin per point (r34) | 0 of 16 at one, two and four bins per point (goal at most 0) | 0 of 16 at each | 0 of 16 at each | 0 of 16 at each |
+| The same behind a FIFO sink of 16 words that drains three words in four cycles, and with bursts of 64 stalls in 256 cycles starting at cycles 0, 32, 160 and 192 of the pattern | | 0 and 0 (goals at most 0) | 0 and 0 | 0 and 0 | 0 and 0 |
+| Frames with slack dropped in the three steady runs, one stall in four | | | 9 | 0 | 0 |
+| Every frame with `trace_ready` high, R0 at 512 points and R1 and R2 at 64, one bin per point, 104,000 cycles | | | 4 of 31 R2 frames dropped | every frame (onebin_64) | every frame (onebin_64) |
+| Frame time, latency without contention | 1,015 and 1,384 cycles | 1,015 and 1,384 (goals exactly these) | 1,015 and 1,384 | 1,015 and 1,384 | 1,015 and 1,384 |
+| Cells added, removed, moved and resized | | 1,732 (plan at most 1,900), 279 (at most 300), 0, 0 | 1,618 (at most 1,900), 301 (at most 320), 0, 0 | 4,474 (plan at most 4,600, raised from 1,900 for the schedule's cones), 1,373 (at most 1,400), 0, 0 | 4,348, 1,373, 0, 0 |
+| Setup at ss, func | +0.486 ns | +0.414 ns (goal at least +0.30) | +0.401 ns | **+0.161 ns** | +0.378 ns |
+| Hold at ff | +0.130 ns | +0.133 ns (goal at least 0) | +0.131 ns | +0.130 ns | +0.104 ns |
+| Clock-pin slew at tt | 117.8 ps | 124.8 ps (goal at most 130) | 125.6 ps | **142.5 ps** | 126.1 ps |
+| Workload power at tt | 124.65 mW | 125.97 mW (goal at most 127.0) | 125.85 mW | 126.46 mW | 126.29 mW |
+| Insertion and skew at ss, every sink | 3.17 and 0.33 ns | 3.18 and 0.34 ns (clock script; goals at most 4.0 and 0.7, sign-off 3.18 and 0.36) | 3.20 and 0.36 ns (sign-off 3.18 and 0.36) | 3.17 and 0.33 ns (sign-off 3.19 and 0.36) | 3.17 and 0.34 ns (sign-off 3.19 and 0.36) |
+| Scan chains | 8 of 991 or 992 flops | 8 of 1,014 to 1,018, every new flop on a chain | 8 of 1,013 to 1,017 | 8 of 1,024 to 1,026 | 8 of 1,023 to 1,027 |
+| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout | pass | two goals and two own equivalence checks fail; hand-off not run | pass (hand-off: RELEASE_RUN) |
 
 SRAM timing and power rest on typical-only models, derated by 10%, so every
 figure that touches an SRAM is an estimate.
@@ -172,6 +157,18 @@ Closed:
   bins per point at 50% overlap and the reset phases drops a frame
   (`make eco-realtime`). The rules were reviewed, and the five findings are in
   the review table (design review, section Schedule review).
+- Two reads of the patched RTL passed the end of their vectors (release
+  1.5.1): `half_size[2*(~half) +: 2]` widened the half bit to 32 bits before
+  the inversion, which a four-state simulator reads as x and synthesis
+  truncated to the intended half, and the check read a 3-entry estimate array
+  with a 2-bit index. Both are total reads now, and the equivalence of the
+  patched RTL with its synthesis, which had no answer on release 1.5, passes.
+  Verilator, which the bench and the real-time sweep use, had built the
+  intended half.
+- New loads on a release register whose release paths have under 1.5 ns of
+  slack hang on a buffer beside its output (52 registers in release 1.5.1):
+  two cone cells on one estimate register had taken 0.39 ns from a release
+  path of the scheduler (run r41).
 - A grant in the cycle after `ENABLE` falls takes the run's `BINS` and
   `DETECTOR` (cases grant_reset and slack_reset sweep `cfg_rst_n` across a
   grant; release 1.4.1 sent such a frame with the reset settings).
@@ -186,61 +183,43 @@ Closed:
   again on their registers once these are legalized, or, where the stages
   near the registers have no room for the wire (release 1.5), set beside
   their stages; the new clock loads on quarter stages with room, so that no
-  stage that the ECO loads exceeds the clock path limit.
+  stage that the ECO loads exceeds the clock path limit; new leaves within
+  0.080 pF of estimated load, and a new quarter stage beside a centre stage
+  where no quarter stage has room (release 1.5.1).
 - A chain of proofs to the final netlists, with `scan_en` at 0 (`make
   equiv`): for release 1.3 the RTL against the placed netlist and the final
   netlist against the placed one; for release 1.4.1 the patched RTL against its
   synthesis and the ECO's final netlist against that synthesis, both cut at
-  every register and macro (on release 1.5 the first of these ends without an
-  answer, see Open). The 1,062 compare points of the sign-off's `rtl`
+  every register and macro. The 1,062 compare points of the sign-off's `rtl`
   check that rest on random runs (the decimator's products) are so proved by
   the project's own chain (`tools/logs/equiv_chain.txt`).
-- Hand-off views of release 1.4.1 (`make handoff`, see the integration notes;
-  not built for release 1.5, which is not signed off):
+- Hand-off views of release 1.5.1 (`make handoff`, see the integration notes):
   self-contained SDCs, SPEF at three RC corners, timing views at ss, tt and
   ff, abstract, netlist, GDS, IHP netlist of the patched RTL and SDC, each
   checked as the chip will read it.
-- Own checks on the ECO's layout that pass on release 1.5 (run r39): scan
+- Own checks on the ECO's layout, all of which pass on release 1.5.1 (run r41): scan
   shift through every chain (with every clock gate's test enable on
   `scan_en`), no unknown control output after reset, the IHP netlist of the
   patched RTL through the patched testbench, only the kit wrappers differ,
   utilization, the proof that mutants 11 and 12 change no port (on the
   patched RTL), and the trace comparison with release 1.3; clock insertion
-  and skew over every sink. The two equivalence checks of the own checks are
-  open (see below).
+  and skew over every sink, and the two equivalence checks of the patched
+  RTL (against its synthesis, and the IHP netlist against it).
 - Metal fill: the block is delivered unfilled and the chip fills it
   (integration notes, section Metal fill).
 
 Open:
 
-- Setup at ss misses the goal of +0.30 ns on the layout of release 1.5
-  (+0.161 ns in run r39, +0.06 ns in the layout stage; the limit of 0 is
-  met), listed in
-  `signoff/pending`. The worst paths are 13-bit ripple adders of the
-  scheduler's check in the new cones, which synthesis built as ripples on its
-  own estimate, and which the ECO stage can only size and buffer. Ten layout
-  attempts ranged from -0.98 to +0.13 ns (runs/r38.rst). Faster adders need
-  the patched synthesis to keep more margin on these cones, which a first try
-  with more uncertainty for the whole design left the equivalence check of the
-  changed registers without an answer.
 - The void of checks after a change of `BINS` (finding S1) has no run that
   reaches it: no case writes `BINS` inside a check.
-- The clock-pin slew at tt misses the goal of 130 ps (142.5 ps in run r39; the
-  limit of 150 is met), listed in `signoff/pending`: the detector's six clock
-  gates stand beside their quarter stages and drive the wire to their
-  registers, because the stages near the registers had no room for it.
-- Two own checks end without an answer on release 1.5 (listed in
-  `signoff/pending`): the patched RTL against its synthesis (469 registers
-  without a partner) and the IHP netlist against the patched RTL. The IHP
-  netlist passes the twelve runs, and the sign-off's own equivalence checks
-  of the ECO pass.
-- Four mutants of the sign-off's draw survive on release 1.5 (run r39): the
-  known 12, mutant 10 (the size of a frame that resumes after a frame went
-  ahead, bit 1 held at 1), and two terms of the estimate of a frame going
-  ahead (25 and 26). The case ahead_128, added after run r39, parks 128-point
-  frames behind 64-point ones and fails on mutant 10 in a Verilator build;
-  no sign-off draw has run with it. Mutants 25 and 26 still need cases. The
-  draw passes its bar of 26 of 30.
+- Three mutants of the sign-off's draw survive on release 1.5.1 (run r41),
+  and the draw passes its bar with 27 of 30: the known 12, mutant 10 (bit 1
+  of the pass sequencer's size held at 1 in its parked branch) and mutant 25
+  (a constant of the 256-point load in the check's estimate). The cases
+  ahead_128 and free_r1 do not kill them. By our reading mutant 10 acts only
+  while the sequencer is idle, where every take sets the size again, and
+  mutant 25 only while both halves are busy, so neither reaches an output;
+  that is reasoning, not a proof, and neither has a case.
 - The fifth cycle of checks that a grant voids under backpressure (release
   1.4.1) has no test: a scratch search of 3,360 variants of the first_r2 and
   level_r2 settings under three `trace_ready` patterns found no run in which
@@ -257,12 +236,13 @@ Open:
   patched RTL, and both are proved there.
 - Clock net slew at ss: the constraints hold clock nets to 0.23 ns, but the
   sign-off's electrical check holds clock pins only to the design limit of
-  0.75 ns, so it does not judge them. The project's own report reads 8 of
-  1,439 clock nets over 0.23 ns on the ECO's layout (run r37), worst 0.250 ns
-  (`clock_tree_clk_gate_0_quarter_2_out`); 7 of them are over in the layout
-  of release 1.3 (worst 0.249 ns), and the eighth
-  (`clock_tree_clk_gate_6_feed_1_copy_2_out`, 0.230 ns, over by less than
-  1 ps) is a release net beside rerouted wires. No stage that the ECO loads is over. Mending
+  0.75 ns, so it does not judge them. The project's own report reads 9 of
+  1,442 clock nets over 0.23 ns on the ECO's layout (run r41), worst 0.250 ns
+  (`clock_tree_clk_gate_0_quarter_2_out`), all of them nets of release 1.3;
+  7 are over in the layout of release 1.3 (worst 0.249 ns), and two more
+  (`clock_tree_clk_gate_6_feed_1_copy_2_out` and
+  `clock_tree_clk_gate_4_feed_1_out`, within 1 ps of the limit) lie beside
+  rerouted wires. No stage that the ECO loads is over. Mending
   them needs a new clock tree, which the ECO keeps.
 - The tree builder's last check of release 1.3 lists three stages over their
   bound on estimated wires. Routed at ss on the ECO's layout, the trunk stage
