@@ -38,3 +38,6 @@ r36,2026-12-21,48e9491,signoff,0.40,0.00,0.13,0,0,546804,,release 1.4.1 layout a
 r37,2026-12-21,bcf0a28,signoff,0.40,0.00,0.13,0,0,546804,,release 1.4.1 from a clean clone with --release after the --record run r36: SIGNOFF PASS for spe and spe_eco (record compared); 1618 cells added; 301 removed; none moved or resized; R0 dropped 0 at one in four; power 125.85 mW; clock-pin slew 125.6 ps; own checks 8 of 8; hand-off checks pass
 r38,2026-12-22,622463c,routing,0.06,0.00,0.50,0,0,,,release 1.5 mends of the schedule and their layout attempts 20 to 29 on the routed layout of 1.3; attempt 28 kept (4485 cells added; 1373 removed; 6 gates beside their stages); the layout stage's setup figure; the others from -0.98 to +0.13 ns
 r39,2026-12-22,4b22e37,signoff,0.16,0.00,0.13,0,0,560611,48.4,release 1.5 record (make signoff with --record): SIGNOFF PASS for spe; SIGNOFF FAIL for spe_eco on two goals (setup +0.161 against 0.30; clock-pin slew 142.5 against 130 ps); 4474 cells added; 1373 removed; mutants 26 of 30; own checks 6 of 8 (ihp-check and eco-equiv without an answer)
+r40,2026-12-22,3117bbe,signoff-quick,0.00,0.00,0.12,0,,,,quick sign-off runs (slack; electrical; clocks; frozen) after r39: joined leaf clusters (setup +0.389; clock-pin slew 150.5 ps) and a leaf load bound with a new quarter stage (setup +0.003; 120.4 ps); not signed off
+r41,2026-12-22,8aa0c8c,signoff,0.38,0.00,0.10,0,0,559201,48.4,release 1.5.1 record (make signoff with --record) on layout r41d: SIGNOFF PASS for spe; every check and goal of spe_eco passes (setup +0.378; clock-pin slew 126.1 ps) and its FAIL is the two pending rows of release 1.5 that the command asks to remove; 4348 cells added; 1373 removed; mutants 27 of 30; own checks 8 of 8
+r42,2026-12-22,f660c8d,signoff,0.38,0.00,0.10,0,0,559201,48.4,release 1.5.1 from a clean clone with --release after the --record run r41: SIGNOFF PASS for spe and spe_eco (record compared); DEF of the ECO equal to r41's; 4348 cells added; 1373 removed; none moved or resized; power 126.29 mW; clock-pin slew 126.1 ps; own checks 8 of 8; hand-off checks pass

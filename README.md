@@ -35,17 +35,20 @@ in `doc/clock_tree.png`.
 
 ## Status
 
-This is release 1.5.1. Run r41 (`make signoff SIGNOFF_FLAGS=--record` on
-commit 8aa0c8c) gives **SIGNOFF PASS** for `spe` (the start of the ECO, the
-layout of release 1.3 rebuilt). For `spe_eco` (the ECO) every check passes
-and every goal is met, setup at ss at +0.378 ns (goal +0.30) and the
-clock-pin slew at tt at 126.1 ps (goal 130) among them. That run ended in
-**SIGNOFF FAIL** only because the pending list still held the two goal rows
-of release 1.5, which the command asks to remove once nothing fails under
-them. They were removed after it, and the release run on a clean checkout is
-RELEASE_RUN. The own checks pass, eight of eight. The RTL of release 1.3 is
-frozen (see the specification, section RTL freeze); releases 1.4 to 1.5.1
-change it only through the patches in `eco/admission/`.
+This is release 1.5.1, and it is signed off. The release run r42 (`make
+signoff SIGNOFF_FLAGS=--release` and `make handoff` on a clean checkout of
+commit f660c8d) gives **SIGNOFF PASS** for `spe` (the start of the ECO, the
+layout of release 1.3 rebuilt) and **SIGNOFF PASS** for `spe_eco` (the ECO),
+with the record of run r41 compared. Every goal is met, setup at ss at
++0.378 ns (goal +0.30) and the clock-pin slew at tt at 126.1 ps (goal 130)
+among them. The own checks pass, eight of eight, and so do the three
+hand-off checks. The recording run r41 (on commit 8aa0c8c, the same layout)
+passed every check and goal too, but ended in SIGNOFF FAIL because the
+pending list still held the two goal rows of release 1.5, which the command
+asks to remove once nothing fails under them; the list was removed before
+the release run. The figures below are those of runs r41 and r42. The RTL of
+release 1.3 is frozen (see the specification, section RTL freeze); releases
+1.4 to 1.5.1 change it only through the patches in `eco/admission/`.
 
 Release 1.5 (run r39) is not signed off: it missed the setup and clock-pin
 slew goals, and its own equivalence checks had no answer because of two reads
@@ -60,7 +63,7 @@ past the end of a vector in its patch (run r41).
 | 1.4 | 21024a3 | r35 | admission estimate with trace backpressure, as a functional ECO on the routed layout of 1.3: 199 flip-flops, 6 clock gates, 1,732 cells added and 279 removed, none moved or resized; clock tree, pins, outline and placement of 1.3 kept |
 | 1.4.1 | bcf0a28 | r37 | the ECO of 1.4 with its first admission check mended (the free time read with the candidate's own load, five cycles of checks voided after a grant under backpressure), laid out again on the routed layout of 1.3: 197 flip-flops, 6 clock gates, 1,618 cells added and 301 removed, none moved or resized |
 | 1.5 (not signed off) | 4b22e37 | r38, r39 | frames with slack go ahead of a larger frame, so that R0 at 512 points with R1 and R2 at 64 stays real-time at one bin per point; a grant after `ENABLE` falls takes the run's `BINS` and `DETECTOR`; laid out again on the routed layout of 1.3: 284 flip-flops, 6 clock gates, 4,474 cells added and 1,373 removed, none moved or resized; setup and clock-pin slew goals missed |
-| 1.5.1 | RELEASE_COMMIT | r41, RELEASE_RUNNAME | release 1.5 with the other half's size and the check's estimate read within their vectors; new loads of a release register under 1.5 ns of slack behind a buffer beside it; laid out again on the routed layout of 1.3: 284 flip-flops, 7 clock gates, 4,348 cells added and 1,373 removed, none moved or resized |
+| 1.5.1 | f660c8d | r41, r42 | release 1.5 with the other half's size and the check's estimate read within their vectors; new loads of a release register under 1.5 ns of slack behind a buffer beside it; laid out again on the routed layout of 1.3: 284 flip-flops, 7 clock gates, 4,348 cells added and 1,373 removed, none moved or resized |
 
 Each release is rebuilt by `make signoff` and `make handoff` on a clean
 checkout of its commit. For release 1.3 that is commit 87d8482 (or 443f4ba);
@@ -110,7 +113,7 @@ Targets of the ECO (releases 1.4 to 1.5.1 against release 1.3):
 | Workload power at tt | 124.65 mW | 125.97 mW (goal at most 127.0) | 125.85 mW | 126.46 mW | 126.29 mW |
 | Insertion and skew at ss, every sink | 3.17 and 0.33 ns | 3.18 and 0.34 ns (clock script; goals at most 4.0 and 0.7, sign-off 3.18 and 0.36) | 3.20 and 0.36 ns (sign-off 3.18 and 0.36) | 3.17 and 0.33 ns (sign-off 3.19 and 0.36) | 3.17 and 0.34 ns (sign-off 3.19 and 0.36) |
 | Scan chains | 8 of 991 or 992 flops | 8 of 1,014 to 1,018, every new flop on a chain | 8 of 1,013 to 1,017 | 8 of 1,024 to 1,026 | 8 of 1,023 to 1,027 |
-| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout | pass | two goals and two own equivalence checks fail; hand-off not run | pass (hand-off: RELEASE_RUN) |
+| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout | pass | two goals and two own equivalence checks fail; hand-off not run | pass, hand-off checks included (r42) |
 
 SRAM timing and power rest on typical-only models, derated by 10%, so every
 figure that touches an SRAM is an estimate.
@@ -347,7 +350,9 @@ and ihp-sg13g2, found through `PDK_ROOT`.
   releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1, r34 records the rule and
   layout attempts of the admission ECO, r36 the fix of release 1.4.1, its
   layout attempts and the recording run, r38 the schedule of release 1.5 and
-  its layout attempts, and r39 its recording run
+  its layout attempts, r39 its recording run, r40 the quick runs after it,
+  r41 the layouts and recording run of release 1.5.1, and r42 its
+  release run
 
 ## Repository
 
@@ -359,7 +364,7 @@ and ihp-sg13g2, found through `PDK_ROOT`.
 | `tests/cases/` | testbench vectors and their generator |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree and routing scripts, and the admission ECO's stage (`flow/admission.tcl`) |
-| `eco/admission/` | the patches of release 1.5 to the RTL, testbench, cases and models, and the trace monitor of the comparison with release 1.3 |
+| `eco/admission/` | the patches of release 1.5.1 to the RTL, testbench, cases and models, and the trace monitor of the comparison with release 1.3 |
 | `signoff/` | sign-off configuration, locked limits and the IR feed points |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
