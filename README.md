@@ -233,8 +233,9 @@ Open:
   check passes its bars with them, so no pending row can hold them. Neither
   can change a port in a zero-delay simulation, so only a proof can settle
   them. tool: the sign-off command's proof stops undecided at its time limit
-  on 11 and cuts the clock gate out on 12, so it decides neither; run r37
-  tried both again with the same result. The own proof `make mutant-proof`
+  on 11 and cuts the clock gate out on 12, so it decides neither; runs r37
+  and r42 tried both again with the same result (in the ECO's draw of r42 the
+  clock gate mutant is again 12). The own proof `make mutant-proof`
   stands in for it on both (specification, section Mutant proof), on the
   patched RTL, and both are proved there.
 - Clock net slew at ss: the constraints hold clock nets to 0.23 ns, but the
