@@ -104,22 +104,24 @@ clock-check: $(CLOCK_DEF)
 
 # CLOCK LOADS
 # On the sign-off's parasitics at ss, for the start of the ECO and for its layout: the routed load and
-# slew of the three stages that the tree builder's last check listed over their bound, and every clock
-# net against the clock path limit, which the sign-off's timer does not hold clock pins to. A report:
-# nets over the limit are listed, not failed; a missing file or a failed run fails.
+# slew of the three stages that the tree builder's last check listed over their bound, and every pin of
+# the clock nets against the clock path limit, which the sign-off's timer does not hold clock pins to.
+# A pin over the limit, a missing file or a failed run fails.
 CLOCK_LOADS_STAGES := clock_trunk_clk_1 clock_tree_clk_free_quarter_3_copy_6_copy_1 clock_tree_clk_free_feed_0_copy_4_copy_1
 CLOCK_LOADS_RUNS := start:$(FLOW_DIR)/7_eco.def:build/signoff/full eco:$(ADMISSION_DEF):build/signoff/eco
 
 clock-loads:
-	@for job in $(CLOCK_LOADS_RUNS); do \
+	@status=0; for job in $(CLOCK_LOADS_RUNS); do \
 	  name=$${job%%:*}; rest=$${job#*:}; def=$${rest%%:*}; run=$${rest#*:}; \
 	  spef=$$run/parasitics/ss_100C_1v60.spef; log=build/signoff/clock_loads_$$name.log; \
 	  test -f $$spef -a -f $$def || { echo "clock-loads: no $$spef or $$def"; exit 1; }; \
 	  LOADS_ALL_NETS=1 LOADS_DEF=$$def LOADS_SPEF=$$spef LOADS_CTS_LOG=$(FLOW_DIR)/cts.log \
 	    LOADS_STAGES="$(CLOCK_LOADS_STAGES)" openroad -exit -no_init scripts/clock_stage_loads.tcl > $$log 2>&1 \
-	    || { tail -5 $$log; exit 1; }; \
-	  echo "clock-loads: $$name ($$def)"; sed -n '/^stage /,$$p' $$log | grep -v '^\[WARNING'; \
-	done
+	    || status=1; \
+	  echo "clock-loads: $$name ($$def)"; \
+	  grep -q '^clock nets: ' $$log || { tail -5 $$log; status=1; }; \
+	  sed -n '/^stage /,$$p' $$log | grep -v '^\[WARNING'; \
+	done; test $$status -eq 0
 
 # GDS
 # KLayout finds the LEF files through the technology file, so a copy names them by their full paths.

@@ -151,25 +151,27 @@ foreach name $stage_names {
 }
 
 # EVERY CLOCK NET
-# With LOADS_ALL_NETS=1, every net of the clock trees (signal type CLOCK) is read at each of its pins
-# against the clock path limit of its clocks, since the timer's own check holds them only to the design
-# limit. The nets over it are listed, worst first. The layout's names keep their brackets escaped, as
-# the timer's patterns want them.
+# With LOADS_ALL_NETS=1, every pin of the clock trees' nets (signal type CLOCK) is read against the
+# clock path limit of its clocks, since the timer's own check holds them only to the design limit. The
+# nets with a pin over it are listed, worst first, with their pins over, and any pin over fails the
+# run. The layout's names keep their brackets escaped, as the timer's patterns want them.
 if {[info exists ::env(LOADS_ALL_NETS)] && $::env(LOADS_ALL_NETS) eq "1"} {
   set count 0
+  set pin_count 0
   set over {}
-  set worst_net ""
+  set over_pins 0
+  set worst_pin ""
   set worst_slew 0
   foreach dbnet [$block getNets] {
     if {[$dbnet getSigType] ne "CLOCK"} continue
     incr count
-    set net_slew 0
+    set slews {}
     set net_clocks {}
     foreach iterm [$dbnet getITerms] {
-      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {[llength $pin] != 1} { error "loads: no single timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      set net_slew [expr {max($net_slew, $slew)}]
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} { error "loads: no single timing pin for $name" }
+      lappend slews [list $name [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
       foreach clock [get_property $pin clocks] { lappend net_clocks [get_name $clock] }
     }
     set limits {}
@@ -178,12 +180,25 @@ if {[info exists ::env(LOADS_ALL_NETS)] && $::env(LOADS_ALL_NETS) eq "1"} {
     }
     if {![llength $limits]} continue
     set limit [tcl::mathfunc::min {*}$limits]
-    if {$net_slew > $worst_slew} { set worst_slew $net_slew; set worst_net [$dbnet getName] }
-    if {$net_slew > $limit} { lappend over [list [$dbnet getName] $net_slew $limit] }
+    set pins_over {}
+    foreach item $slews {
+      lassign $item name slew
+      incr pin_count
+      if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin $name }
+      if {$slew > $limit} { lappend pins_over $item }
+    }
+    if {[llength $pins_over]} {
+      set pins_over [lsort -real -decreasing -index 1 $pins_over]
+      lappend over [list [$dbnet getName] [lindex $pins_over 0 1] $limit $pins_over]
+      incr over_pins [llength $pins_over]
+    }
   }
-  puts [format "clock nets: %d read, %d over their clock path limit, worst %.3f ns on %s" \
-    $count [llength $over] $worst_slew $worst_net]
+  puts [format "clock nets: %d nets and %d pins read, %d pins on %d nets over their clock path limit, worst %.4f ns at %s" \
+    $count $pin_count $over_pins [llength $over] $worst_slew $worst_pin]
   foreach item [lsort -real -decreasing -index 1 $over] {
-    puts [format "  %-60s %.3f ns, limit %.3f ns" {*}$item]
+    lassign $item net slew limit pins_over
+    puts [format "  %-60s %.4f ns, limit %.3f ns, %d pins over" $net $slew $limit [llength $pins_over]]
+    foreach pin_item $pins_over { puts [format "    %-58s %.4f ns" {*}$pin_item] }
   }
+  if {$over_pins} { error "loads: $over_pins clock pins over their clock path limit" }
 }
