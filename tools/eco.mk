@@ -9,6 +9,7 @@ ADMISSION_SYNTH_DIR := $(ADMISSION_DIR)/synth
 ADMISSION_DIFF_DIR := $(ADMISSION_DIR)/diff
 ADMISSION_START_DB ?= $(FLOW_DIR)/7_eco.odb
 ADMISSION_START_SPEF ?= $(FLOW_DIR)/7_eco.spef
+ADMISSION_CLOCK_SPEF ?= $(FLOW_DIR)/7_eco_max.spef
 ADMISSION_RTL = $(shell test -f $(ADMISSION_COPY)/design.json && \
   python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ADMISSION_COPY)/design.json)
 ADMISSION_LIBS := $(SKY130_LIB) $(SKY130_SRAM_LIBS)
@@ -78,9 +79,11 @@ $(ADMISSION_DIFF_DIR)/patch.tcl: $(ADMISSION_SYNTH_DIR)/spe.v scripts/eco_patch.
 
 # LAYOUT STAGE
 $(ADMISSION_DEF): $(ADMISSION_DIFF_DIR)/patch.tcl $(ADMISSION_SCRIPTS) $(ADMISSION_HOOKS) $(SDC_FILES)
-	@test -f $(ADMISSION_START_DB) -a -f $(ADMISSION_START_SPEF) || { echo "admission: no $(ADMISSION_START_DB) or $(ADMISSION_START_SPEF)"; exit 1; }
+	@test -f $(ADMISSION_START_DB) -a -f $(ADMISSION_START_SPEF) -a -f $(ADMISSION_CLOCK_SPEF) \
+	  || { echo "admission: no $(ADMISSION_START_DB), $(ADMISSION_START_SPEF) or $(ADMISSION_CLOCK_SPEF)"; exit 1; }
 	mkdir -p $(ADMISSION_DIR)
 	FLOW_OUT=$(ADMISSION_DIR) ADMISSION_START=$(ADMISSION_START_DB) ADMISSION_SPEF=$(ADMISSION_START_SPEF) \
+	  ADMISSION_CLOCK_SPEF=$(ADMISSION_CLOCK_SPEF) \
 	  ADMISSION_PATCH=$(ADMISSION_DIFF_DIR)/patch.tcl ADMISSION_HOOKS=$(ADMISSION_HOOKS) $(PNR_TOOL) -exit flow/admission.tcl > $(ADMISSION_DIR)/admission.log 2>&1 \
 	  || (tail -30 $(ADMISSION_DIR)/admission.log; exit 1)
 	grep -E '^admission: [0-9]|^admission: (release|edit|repaired|extracted|new cells)|^scan: [0-9]' $(ADMISSION_DIR)/admission.log
