@@ -20,7 +20,7 @@ PLACE_SCRIPTS := flow/config.tcl flow/checks.tcl flow/place.tcl flow/scan_stitch
 CTS_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/clock_cells.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/route.tcl
 FINAL_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/final.tcl
-ECO_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/clock_cells.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/clock_cells.tcl flow/eco.tcl scripts/extract_max.tcl
 RECOVER_SCRIPTS := flow/config.tcl flow/checks.tcl flow/load.tcl flow/recover.tcl
 
 # The outline is frozen at RTL freeze, as core width and height in um: 45% utilization of the cells and
@@ -61,7 +61,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.def
 cts: $(FLOW_DIR)/4_cts.odb
 eco: $(FLOW_DIR)/7_eco.def
-route: $(FLOW_DIR)/7_eco.gds
+route: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/7_eco_max.spef
 equiv: $(EQUIV_DIR)/passed
 
 # RUN-TIME SRAM VIEWS
@@ -122,6 +122,12 @@ clock-loads:
 	  grep -q '^clock nets: ' $$log || { tail -5 $$log; status=1; }; \
 	  sed -n '/^stage /,$$p' $$log | grep -v '^\[WARNING'; \
 	done; test $$status -eq 0
+
+# PARASITICS OF THE START OF THE ECO
+# As the sign-off extracts them at ss; the ECO stage places its new clock loads on them.
+$(FLOW_DIR)/7_eco_max.spef: $(FLOW_DIR)/7_eco.def scripts/extract_max.tcl flow/config.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_THREADS=8 openroad -exit -no_init scripts/extract_max.tcl > $(FLOW_DIR)/extract_max.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/extract_max.log; rm -f $@; exit 1)
 
 # GDS
 # KLayout finds the LEF files through the technology file, so a copy names them by their full paths.

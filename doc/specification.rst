@@ -494,9 +494,9 @@ new leaves (``clkbuf_16``, for a sharp edge on a stage that already drives its
 own leaves). Each new leaf and each new gate hangs on the quarter stage of its
 domain on which it adds the least load (its pin and the wire from the nearest
 pin of the stage's net), counting 0.010 pF more for each new load that the
-stage has taken already, among the stages whose load, estimated as the tree
-builder estimated it and with every new load added, stays within the bound of
-the stage's cell. A stage loaded past its bound slows every leaf below it: the
+stage has taken already, among the stages whose routed load, read on
+parasitics extracted as the sign-off extracts them at ss and with every new
+load added, stays within the bound of the stage's cell. A stage loaded past its bound slows every leaf below it: the
 clock path limit of 0.23 ns is not held by the sign-off's slew check on clock
 pins (section Slew), so the layout stage itself keeps to the bounds.
 
@@ -509,9 +509,21 @@ at most 4,600 cells added and 1,400 removed, set from the first layouts of
 release 1.5 (4,355 and 1,373 in the layout of release 1.5.1, run r41). The new
 registers are held to few bits or loaded every cycle where a wider set would
 have taken a new gate. New leaves take flops within 160 um of half perimeter
-and at most 0.080 pF of estimated load, and where no quarter stage has room
+and at most 0.105 pF of estimated load, their wire taken as 1.5 times the
+flow's clock wire estimate along the rectilinear spanning tree of the flops
+(the routed leaves of release 1.5.2's first layout came to 0.15 to 0.27 fF/um
+of it), and the wire from the stage; where no quarter stage has room
 for a leaf a new quarter stage (a clkinv_4 in release 1.5.1) is set beside the
-nearest centre stage with room for its input.
+nearest centre stage with room for its input. Legalization can spread a leaf's
+flops after its group is made, so a leaf whose load, estimated again on its
+legalized flops, is over the bound gives half of them to a second leaf beside
+it (three leaves in release 1.5.2). A load beside a stage's pin counts as its
+pin and a stub of 0.0095 pF. Where the stages near a gate's registers have no
+room for its wire, the gate is set beside its stage and drives the wire to its
+registers, and a gate whose load estimated so is over the ``sdlclkp_4`` leaf
+bound moves towards its registers until it is within it, its stage driving the
+rest (two gates in release 1.5.2: one gate 96 um from its registers had driven
+0.047 pF, 0.243 ns at ss).
 
 The cones read 540 registers of release 1.3. A register whose release path
 has less than 1.5 ns of slack at ss drives its new loads through a buffer
@@ -865,9 +877,11 @@ ss on every stage, which leaves about 13% for the difference between the flow's
 wire estimate and the sign-off's extraction at maximum RC. The router's timer
 holds clock pins to that limit, but the sign-off's electrical check does not:
 its timer holds them to the design limit of 0.75 ns. The clock path limit is
-therefore read on the sign-off's parasitics by the project's own report
-(``scripts/clock_stage_loads.tcl`` with ``LOADS_ALL_NETS=1``), whose figures
-are in the release records.
+therefore read on the sign-off's parasitics by the project's own check
+(``make clock-loads``, ``scripts/clock_stage_loads.tcl`` with
+``LOADS_ALL_NETS=1``), which reads every pin of every clock net, lists the
+pins over the limit and fails if there is one; its figures are in the release
+records.
 
 Each stage is sized by its load. The table gives the Liberty figures of the
 tree's cells at ss with an input transition of 0.20 ns: the largest load that
@@ -1039,11 +1053,19 @@ split stages differ within their bounds. These spread the leaf groups' mean
 arrival by about 0.6 ns at ss.
 
 The stages were checked on estimated wires, and a route can go round the
-SRAMs. The ECO stage therefore times every single-load clock net on the
-extracted wires first, and one over 0.215 ns at ss gets a ``clkbuf_16`` half
-way along the path to its load, in up to three rounds, each routed and
-extracted again. A repeater adds a stage to its branch, which the balance
-then sees.
+SRAMs or zigzag through a crowded channel. The ECO stage therefore times every
+clock net above the leaves at ss first, on the parasitics that the sign-off
+takes there (the kit's maximum RC rules and cut resistances): the flow's own
+extraction reads the long clock nets up to 12% lower, and on it the layout of
+release 1.3 had looked clean while the sign-off's parasitics put 15 clock pins
+on 7 nets over the 0.23 ns limit, up to 0.249 ns. A net with a load over
+0.220 ns gets a ``clkbuf_16`` at 0.7 of the path to its farthest load, which
+takes that load and every other load nearer to it than to the driver; a
+``clkbuf_16`` drives about 0.6 of a ``clkinv_16``'s load for the same slew, so
+the repeater sits nearer the load than half way. This is done in up to three
+rounds, each routed and timed again. The bound leaves 10 ps under the limit
+for the rerouted neighbours of a later ECO, which moved such nets by up to
+2 ps. A repeater adds a stage to its branch, which the balance then sees.
 
 The balance budget follows from what the timing needs of the spread of the
 leaf groups' mean arrival at ss:

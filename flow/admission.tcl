@@ -38,10 +38,16 @@ set new_leaf_reach 160.0        ;# half perimeter of a new leaf's flops, um
 set new_leaf_load 0.110         ;# clkbuf_16 load bound at ss (as a first feed stage), pF
 # A new leaf beside its stage drives the wire to its flops. On the sign-off's parasitics that wire came
 # to 1.0 to 2.3 times its half perimeter, and leaves estimated at 0.082 and 0.091 pF gave their flops
-# 150 and 131 ps of slew at tt. A leaf's estimated load is held to new_leaf_slew_load.
-set new_leaf_wire_routed 1.0
-set new_leaf_slew_load 0.080    ;# pF
-set new_leaf_cluster_load 1.0   ;# pF
+# 150 and 131 ps of slew at tt. The wire is therefore estimated from the rectilinear spanning tree of
+# the flops, which the routed leaves of the layout of release 1.5.2's first try matched at 0.15 to
+# 0.27 fF/um (1.5 times the flow's 0.165 at most 0.25): a leaf estimated on its half perimeter at
+# 0.053 pF came to 0.124 pF and 133 ps at tt, and leaves of 0.099 to 0.111 pF routed gave 109 to 121
+# ps. A leaf's estimated load, with the wire from the stage's nearest pin to its flops' centre, is held
+# to new_leaf_slew_load, and a group of flops is split while its own load is over
+# new_leaf_cluster_load, which leaves the rest for that wire.
+set new_leaf_wire_routed 1.5
+set new_leaf_slew_load 0.105    ;# pF
+set new_leaf_cluster_load 0.090 ;# pF
 set leaf_wire_factor 1.0
 
 # Worst slack of one corner and kind, read from the timer's report.
@@ -71,6 +77,20 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list $master {*}[$inst getLocation]]
 }
 
+# The routed loads of the release's clock nets, on which the new clock loads are placed, are read from
+# parasitics extracted as the sign-off extracts them at ss: the flow's own extraction put a quarter stage
+# at 0.119 pF that the sign-off read at 0.135, and six new loads took it to 0.193 pF for its 0.170
+# bound. The flow's parasitics are then read for the timing.
+read_spef $::env(ADMISSION_CLOCK_SPEF)
+set start_clock_loads [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  dict set start_clock_loads [$net getName] [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] * 1e12}]
+}
+proc start_clock_load {name} {
+  if {![dict exists $::start_clock_loads $name]} { error "admission: no routed load of the release for clock net $name" }
+  return [dict get $::start_clock_loads $name]
+}
 read_spef $::env(ADMISSION_SPEF)
 report_slacks "release"
 
@@ -555,6 +575,13 @@ proc driver_of {net} {
   return ""
 }
 
+# The net of the stage above a leaf driver, through the delay buffers and the repeaters of the release
+# that may stand between them; a new load hangs on the stage.
+proc stage_net {net} {
+  while {[regexp {^clock_(pad|repeater)} [[driver_of $net] getName]]} { set net [[[driver_of $net] findITerm A] getNet] }
+  return $net
+}
+
 proc gated_twin {twin} {
   set driver [driver_of [[$twin findITerm CLK] getNet]]
   return [expr {$driver ne "" && [string match *__sdlclkp_* [[$driver getMaster] getName]] && ![string match *u_clock_gate* [$driver getName]]}]
@@ -571,7 +598,7 @@ foreach entry $new_gates {
     if {![gated_twin $twin]} continue
     set gate [driver_of [[$twin findITerm CLK] getNet]]
     set net [[$gate findITerm CLK] getNet]
-    while {[string match clock_pad* [[driver_of $net] getName]]} { set net [[[driver_of $net] findITerm A] getNet] }
+    set net [stage_net $net]
     dict set quarters [$net getName] [list $net $gate]
   }
   if {![dict size $quarters]} { error "admission: no quarter stage for [$inst getName]" }
@@ -629,8 +656,10 @@ set new_load_penalty 0.010 ;# pF that one more new load on a stage is worth
 set new_load_routed 2.5
 # A load beside the stage's pin adds its pin and a short stub. In the first layout of release 1.5 the
 # stages that took such loads rose by 0.0075 to 0.028 pF a load on the sign-off's parasitics, 0.015 on
-# average, twice the clkbuf_16 pin.
-set new_pin_routed 2.0
+# average, twice the clkbuf_16 pin; in the first layout of release 1.5.2 four gates beside one stage
+# (0.004 pF pins) took it from 0.135 to 0.188 pF, 0.013 a gate, and slowed the leaves below it by
+# 0.04 ns. The stub is counted as new_pin_stub whatever the pin.
+set new_pin_stub 0.0095 ;# pF
 set quarter_taken [dict create]
 set quarter_added [dict create]
 set quarter_base [dict create]
@@ -665,7 +694,7 @@ proc roomy_quarter {near x y pin_cap {leaf_load ""} {options 0} {only ""}} {
     if {$stage eq "" || ![dict exists $::stage_bounds [[$stage getMaster] getName]]} continue
     set bound [dict get $::stage_bounds [[$stage getMaster] getName]]
     if {![dict exists $::quarter_base $name]} {
-      dict set ::quarter_base $name [expr {[[get_nets $name] capacitance $::scene max] * 1e12}]
+      dict set ::quarter_base $name [start_clock_load $name]
     }
     set before [expr {[dict get $::quarter_base $name] + ([dict exists $::quarter_added $name] ? [dict get $::quarter_added $name] : 0.0)}]
     lassign [nearest_pin $net $x $y] gap px py
@@ -673,7 +702,7 @@ proc roomy_quarter {near x y pin_cap {leaf_load ""} {options 0} {only ""}} {
     if {$leaf_load eq ""} {
       set added [expr {$::new_load_routed * ($pin_cap + $wire)}]
     } else {
-      set added [expr {$::new_pin_routed * $pin_cap}]
+      set added [expr {$pin_cap + $::new_pin_stub}]
       if {$leaf_load + $::leaf_wire_factor * $wire > $::new_leaf_load} continue
     }
     lappend refused [list $gap $name $before $added $bound]
@@ -728,10 +757,10 @@ proc new_quarter_stage {prefix x y} {
       set stage [driver_of $net]
       if {$stage eq "" || ![dict exists $::stage_bounds [[$stage getMaster] getName]]} continue
       set bound [dict get $::stage_bounds [[$stage getMaster] getName]]
-      set load [expr {[[get_nets $name] capacitance $scene max] * 1e12 \
+      set load [expr {[start_clock_load $name] \
         + ([dict exists $::centre_added $name] ? [dict get $::centre_added $name] : 0.0)}]
       lassign [nearest_pin $net $x $y] gap px py
-      set added [expr {$::new_pin_routed * $pin_cap}]
+      set added [expr {$pin_cap + $::new_pin_stub}]
       lappend ::centre_refused [list $gap $name $load $added $bound $cell]
       if {$load + $added > $bound} continue
       if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $net $load $added $bound $cell $px $py] }
@@ -745,7 +774,7 @@ proc new_quarter_stage {prefix x y} {
     error [format "admission: no centre stage of %s has room for a new quarter stage at %.0f %.0f" $domain $x $y]
   }
   lassign $best gap net load added bound cell x y
-  dict set ::centre_added [$net getName] [expr {$load + $added - [[get_nets [$net getName]] capacitance $scene max] * 1e12}]
+  dict set ::centre_added [$net getName] [expr {$load + $added - [start_clock_load [$net getName]]}]
   set name "${prefix}_admission_[llength $::new_quarters]"
   set stage [new_inst $cell $name]
   dict set ::new_set $name 1
@@ -875,19 +904,30 @@ gate_plans 0 $gate_options {} {} 0.0 0.0
 # pin of its stage instead, as a new leaf is: the stage sees its clock pin alone and the gate drives the
 # wire to its registers, within the sdlclkp_4 leaf bound. The gates of release 1.5 sit between two
 # stages whose room took four of the six.
+# The wire from the stage to the registers is taken at up to new_leaf_wire_routed times its estimate,
+# as a new leaf's: in the fourth layout of release 1.5.2 a gate with five registers 15 um apart, set
+# beside its stage 96 um from them, drove 0.044 pF routed for an estimate within the 0.028 pF bound
+# (140 ps at tt on its registers). The stages near the gates of release 1.5 have no room for every gate
+# at that factor, so the largest factor in steps of 0.1 at which every gate finds a stage is taken.
 set gates_at_stage 0
 if {$best_gate_plan eq ""} {
   set gates_at_stage 1
   set leaf_bound $new_leaf_load
   set new_leaf_load [lindex $leaf_gate_loads end]
-  set gate_options {}
-  foreach entry $pending_gates {
-    lassign $entry inst twin_net twin_gate gate_x gate_y pin_cap
-    set gate_load [lindex [clock_load [[$inst findITerm GCLK] getNet]] 0]
-    roomy_quarter $twin_net $gate_x $gate_y $pin_cap $gate_load 1
-    lappend gate_options [lrange [lsort -real -index 3 $::quarter_options] 0 9]
+  for {set step 0} {$step <= 5} {incr step} {
+    set leaf_wire_factor [expr {$new_leaf_wire_routed - 0.1 * $step}]
+    if {$leaf_wire_factor < 1.0} break
+    set gate_options {}
+    foreach entry $pending_gates {
+      lassign $entry inst twin_net twin_gate gate_x gate_y pin_cap
+      set gate_load [lindex [clock_load [[$inst findITerm GCLK] getNet]] 0]
+      roomy_quarter $twin_net $gate_x $gate_y $pin_cap $gate_load 1
+      lappend gate_options [lrange [lsort -real -index 3 $::quarter_options] 0 9]
+    }
+    gate_plans 0 $gate_options {} {} 0.0 0.0
+    if {$best_gate_plan ne ""} break
   }
-  gate_plans 0 $gate_options {} {} 0.0 0.0
+  puts [format "admission: gates beside their stages, their wires taken at %.1f times the estimate" $leaf_wire_factor]
 }
 if {$best_gate_plan eq ""} {
   foreach entry $pending_gates options $gate_options {
@@ -913,7 +953,10 @@ foreach entry $pending_gates stage [lindex $best_gate_plan 2] {
   lappend gate_loads [format "admission: %s clocked by %s, test enable beside %s%s" [$inst getName] \
     [[driver_of $net] getName] [$twin_gate getName] [expr {$gates_at_stage ? ", set beside the stage" : ""}]]
 }
-if {$gates_at_stage} { set new_leaf_load $leaf_bound }
+if {$gates_at_stage} {
+  set new_leaf_load $leaf_bound
+  set leaf_wire_factor 1.0
+}
 
 # NEW LEAVES
 # Flops that find no leaf with room get leaf buffers of their own, in groups within the leaf bound,
@@ -929,9 +972,37 @@ set leaf_lines {}
 # Bisection leaves neighbouring clusters of half the size apart: the 284 flops of release 1.5 came out
 # as 30 leaves of 8.6 flops on average, and the last of them found no quarter stage with room. Clusters
 # are joined, the pair with the smallest span first, while the union keeps within the size and reach.
-proc cluster_load {group} {
+# Length of the rectilinear spanning tree of the points, um.
+proc tree_length {points} {
+  set count [llength $points]
+  if {$count < 2} { return 0.0 }
+  set reached [lrepeat $count 0]
+  set gaps [lrepeat $count 1e18]
+  lset gaps 0 0.0
+  set length 0.0
+  for {set step 0} {$step < $count} {incr step} {
+    set next -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $reached $i] && ($next < 0 || [lindex $gaps $i] < [lindex $gaps $next])} { set next $i }
+    }
+    lset reached $next 1
+    set length [expr {$length + [lindex $gaps $next]}]
+    lassign [lindex $points $next] nx ny
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $reached $i]} continue
+      lassign [lindex $points $i] px py
+      set gap [expr {abs($px - $nx) + abs($py - $ny)}]
+      if {$gap < [lindex $gaps $i]} { lset gaps $i $gap }
+    }
+  }
+  return $length
+}
+
+# The estimated load of flops at the points (a leaf's own place may be among them, counted as wire).
+proc cluster_load {group {flops ""}} {
   set pin [get_property [lindex [get_lib_pins */sky130_fd_sc_hd__sdfxtp_1/CLK] 0] capacitance]
-  return [expr {[llength $group] * $pin + $::new_leaf_wire_routed * [span $group] * $::clock_wire_capacitance}]
+  if {$flops eq ""} { set flops [llength $group] }
+  return [expr {$flops * $pin + $::new_leaf_wire_routed * [tree_length $group] * $::clock_wire_capacitance}]
 }
 
 proc fitted_clusters {groups} {
@@ -986,8 +1057,7 @@ dict for {twins insts} $homeless {
       set group_load [cluster_load $group]
       set leaf_bound $new_leaf_load
       set new_leaf_load $new_leaf_slew_load
-      set leaf_wire_factor $new_leaf_wire_routed
-      set stage_net [[single_input $driver] getNet]
+      set stage_net [stage_net [[single_input $driver] getNet]]
       set leaf_pin [get_property [lindex [get_lib_pins */$new_leaf_buffer/A] 0] capacitance]
       if {[catch {roomy_quarter $stage_net $x $y $leaf_pin $group_load} found]} {
         if {![string match "*no quarter stage*" $found]} { error $found }
@@ -997,7 +1067,6 @@ dict for {twins insts} $homeless {
       }
       lassign $found feed leaf_x leaf_y
       set new_leaf_load $leaf_bound
-      set leaf_wire_factor 1.0
     }
     set name "admission_leaf_[llength $new_leaves]"
     set leaf [new_inst $new_leaf_buffer $name]
@@ -1164,6 +1233,85 @@ foreach inst $gate_insts {
   lassign [$inst getLocation] x y
   puts [format "admission: %s legalized at %.1f %.1f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+# GATES BESIDE THEIR STAGES
+# A gate set beside its stage drives the wire to its registers. In the fifth layout of release 1.5.2 a
+# gate 96 um from its five registers drove 0.047 pF routed, 0.243 ns of slew at ss, over the clock path
+# limit. A gate whose load, estimated as a new leaf's on the spanning tree of its registers and its own
+# place, is over the sdlclkp_4 leaf bound moves on the line to its registers' centre, to the nearest
+# point (in tenths of the way) where the estimate is within the bound; its stage drives the rest.
+if {$gates_at_stage} {
+  set moved_gates {}
+  set gate_bound [lindex $leaf_gate_loads end]
+  foreach inst $gate_insts {
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    set points [pin_points $sinks]
+    lassign [centre_of $points] cx cy
+    lassign [lindex [pin_points [list [$inst findITerm GCLK]]] 0] gx gy
+    set estimate [cluster_load [concat $points [list [list $gx $gy]]] [llength $sinks]]
+    if {$estimate <= $gate_bound} continue
+    for {set tenth 1} {$tenth <= 10} {incr tenth} {
+      set x [expr {$gx + $tenth / 10.0 * ($cx - $gx)}]
+      set y [expr {$gy + $tenth / 10.0 * ($cy - $gy)}]
+      set moved_estimate [cluster_load [concat $points [list [list $x $y]]] [llength $sinks]]
+      if {$moved_estimate <= $gate_bound} break
+    }
+    lassign [free_point $x $y] x y
+    $inst setLocation [micron [expr {$x - [[$inst getMaster] getWidth] / 2.0 / $dbu}]] [micron $y]
+    $inst setPlacementStatus PLACED
+    lappend moved_gates [$inst getName]
+    puts [format "admission: %s moved %.0f um towards its registers, estimated %.3f pF beside its stage and %.3f pF there" \
+      [$inst getName] [expr {abs($x - $gx) + abs($y - $gy)}] $estimate $moved_estimate]
+  }
+  if {[llength $moved_gates]} {
+    set locked [lock_all_but $moved_gates]
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+  }
+}
+
+# HEAVY NEW LEAVES
+# Legalization spreads a leaf's flops after its group was made: in the third layout of release 1.5.2
+# one group of 163 um of half perimeter with its leaf came to 219 um, and the leaf drove 0.120 pF
+# routed (139 ps at tt on its flops). A new leaf whose load, estimated on the spanning tree of its
+# legalized flops and its own place, is over new_leaf_slew_load gives half of its flops, across the
+# longer side, to a second leaf beside it on the same stage. The stage takes one pin more there.
+set split_leaves {}
+foreach leaf $new_leaves {
+  set sinks {}
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  set points [pin_points $sinks]
+  set estimate [cluster_load [concat $points [pin_points [list [$leaf findITerm X]]]] [llength $sinks]]
+  if {$estimate <= $new_leaf_slew_load || [llength $sinks] < 2} continue
+  lassign [halves $points] first second
+  set name "admission_leaf_[expr {[llength $new_leaves] + [llength $split_leaves]}]"
+  set twin [new_inst $new_leaf_buffer $name]
+  dict set new_set $name 1
+  set feed [[$leaf findITerm A] getNet]
+  link [$twin findITerm A] $feed
+  set output [odb::dbNet_create $block "${name}_out"]
+  $output setSigType CLOCK
+  link [$twin findITerm X] $output
+  foreach point $second { link [lindex $point 2] $output }
+  lassign [$leaf getLocation] x y
+  lassign [free_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] x y
+  $twin setLocation [micron $x] [micron $y]
+  $twin setPlacementStatus PLACED
+  lappend split_leaves $twin
+  puts [format "admission: %s leaf for %d flops on %s, split from %s at an estimated %.3f pF" $name [llength $second] \
+    [$feed getName] [$leaf getName] $estimate]
+}
+if {[llength $split_leaves]} {
+  set locked [lock_all_but [lmap inst $split_leaves {$inst getName}]]
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  lappend new_leaves {*}$split_leaves
+}
+
 foreach inst [concat [lmap entry $new_gates {lindex $entry 0}] $split_gates] {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
@@ -1182,8 +1330,15 @@ foreach inst $new_quarters {
 
 # The repairs move new cells along late paths, and took the registers of one new gate 86 um apart
 # (158 ps at tt on their clock pins), so the registers of the new gates stay where they were legalized.
+# So do the flops of the new leaves: in the first layout of release 1.5.2 the repairs spread one leaf's
+# 15 flops to 219 um of half perimeter, and the leaf drove 0.124 pF (133 ps at tt).
 dict for {clock insts} $gate_registers {
   foreach inst $insts { $inst setPlacementStatus FIRM }
+}
+foreach leaf $new_leaves {
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { [$iterm getInst] setPlacementStatus FIRM }
+  }
 }
 foreach name $new_insts {
   foreach iterm [[$block findInst $name] getITerms] {

@@ -2,6 +2,8 @@
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane  ;# the kit's extraction rules, *.calibre
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}  ;# the kit's ohms per cut, which the technology LEF leaves out
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
@@ -87,7 +89,9 @@ set hold_margin 0.10          ;# fast corner, min RC at sign-off
 set slew_margin 20            ;# percent below the limits, for the extracted wires
 
 # ECO
-set clock_slew_bound 0.215    ;# routed single-load clock net over this at ss gets a repeater, ns
+set clock_slew_bound 0.220    ;# routed clock net with a load over this at ss gets a repeater, ns
+set repeater_share 0.7        ;# repeater's place along the path to the farthest load: a clkbuf_16 drives
+                              ;# about 0.6 of a clkinv_16's load for the same slew at ss
 set repeater_rounds 3         ;# rounds of repeaters, each routed and extracted
 set repeater_gap 30.0         ;# least distance from a repeater to its driver, um
 set balance_budget 0.30       ;# leaf group spread left unbalanced at ss, ns

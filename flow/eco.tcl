@@ -84,29 +84,58 @@ proc group_range {inst} {
 }
 
 # CLOCK SLEW
-# The tree was checked on estimated wires. A single-load clock net whose route went round the SRAMs
-# can come out over the design slew at ss, so it gets a clkbuf_16 half way along the path to its
-# load, and the balance below sees the added stage. Where the channel clearance would put it beside
-# its own driver, it goes next to the macro instead.
+# The tree was checked on estimated wires, and a route can go round the SRAMs. Every clock net that a
+# stage above the leaves drives is timed at ss on the parasitics that the sign-off takes there (the
+# kit's max rules and cut resistances, from a DEF of this stage), since the flow's extraction reads
+# long clock nets up to 12% lower. A net with a load over the bound gets a clkbuf_16 at
+# repeater_share of the path to its farthest load, which takes that load and every other one nearer
+# to it than to the driver; the balance below sees the added stage. Where the channel clearance would
+# put the repeater beside its own driver, it goes next to the macro instead. Each round is routed and
+# timed again.
 source flow/clock_cells.tcl
+proc clock_slew_parasitics {name} {
+  global out_dir
+  write_def $out_dir/$name.def
+  set ::env(EXTRACT_DEF) $out_dir/$name.def
+  set ::env(EXTRACT_SPEF) $out_dir/$name.spef
+  set ::env(EXTRACT_THREADS) $::threads
+  exec openroad -exit -no_init scripts/extract_max.tcl > $out_dir/$name.log 2>@1
+  if {![file exists $out_dir/$name.spef]} { error "eco: no parasitics in $out_dir/$name.spef" }
+  read_spef $out_dir/$name.spef
+  file delete $out_dir/$name.def
+}
+
+proc pin_slew {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
 set repeater_count 0
-for {set round 0} {$round < $repeater_rounds} {incr round} {
+for {set round 0} {1} {incr round} {
+  clock_slew_parasitics 7_eco_clock_$round
   set long_nets {}
+  set worst 0.0
   foreach inst [$block getInsts] {
     if {![is_tree_cell $inst] || [is_leaf_driver $inst]} continue
     set output [tree_output $inst]
     if {$output eq "" || [$output getNet] eq "NULL"} continue
     set loads {}
+    set net_slew 0.0
     foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      set net_slew [expr {max($net_slew, [pin_slew $iterm])}]
     }
-    if {[llength $loads] != 1} continue
-    set pin [get_pins "[[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]"]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > $clock_slew_bound} { lappend long_nets [list $inst [lindex $loads 0] $pin $slew] }
+    set worst [expr {max($worst, $net_slew)}]
+    if {[llength $loads] && $net_slew > $clock_slew_bound} { lappend long_nets [list $inst $loads $net_slew] }
   }
-  puts "eco: round $round, [llength $long_nets] single-load clock nets over $clock_slew_bound ns at ss get a repeater"
-  if {![llength $long_nets]} break
+  if {![llength $long_nets] || $round == $repeater_rounds} {
+    puts [format "eco: round %d, %d clock nets over %.3f ns at ss, worst %.3f ns" \
+      $round [llength $long_nets] $clock_slew_bound $worst]
+    break
+  }
+  puts [format "eco: round %d, %d clock nets over %.3f ns at ss get a repeater, worst %.3f ns" \
+    $round [llength $long_nets] $clock_slew_bound $worst]
 
   remove_fillers
   set locked {}
@@ -119,25 +148,41 @@ for {set round 0} {$round < $repeater_rounds} {incr round} {
   global_route -start_incremental
   set touched {}
   foreach entry $long_nets {
-    lassign $entry driver load pin slew
-    set net [$load getNet]
+    lassign $entry driver loads slew
+    set net [[tree_output $driver] getNet]
     lappend touched $net
     unset_dont_touch [get_nets [$net getName]]
-    unset_dont_touch [get_cells [[$load getInst] getName]]
     lassign [pin_points [list [tree_output $driver]]] from
-    lassign [pin_points [list $load]] to
-    lassign [path_point [lindex $from 0] [lindex $from 1] [lindex $to 0] [lindex $to 1] 0.5] half_x half_y
+    lassign $from from_x from_y
+    set far ""
+    set far_distance -1.0
+    set points [pin_points $loads]
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $from_x) + abs([lindex $point 1] - $from_y)}]
+      if {$distance > $far_distance} { set far $point; set far_distance $distance }
+    }
+    lassign [path_point $from_x $from_y [lindex $far 0] [lindex $far 1] $repeater_share] half_x half_y
     set ::clearance $tree_clearance
     lassign [free_point $half_x $half_y] x y
-    if {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]) < $repeater_gap} {
+    if {abs($x - $from_x) + abs($y - $from_y) < $repeater_gap} {
       set ::clearance 0.0
       lassign [free_point $half_x $half_y] x y
     }
-    puts [format "eco: %s at %.3f ns, repeater at %.0f %.0f" [$net getName] $slew $x $y]
-    insert_buffer -buffer_cell $feed_buffer -load_pins [list $pin] -buffer_name clock_repeater \
+    set pins {}
+    set names {}
+    foreach point $points {
+      lassign $point px py iterm
+      if {$point ne $far && abs($px - $x) + abs($py - $y) >= abs($px - $from_x) + abs($py - $from_y)} continue
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend names [[$iterm getInst] getName]
+    }
+    unset_dont_touch [get_cells $names]
+    puts [format "eco: %s at %.3f ns, repeater at %.0f %.0f for %d of %d loads" [$net getName] $slew $x $y \
+      [llength $pins] [llength $loads]]
+    insert_buffer -buffer_cell $feed_buffer -load_pins $pins -buffer_name clock_repeater \
       -net_name clock_repeater_net -location [list $x $y]
-    set_dont_touch [get_nets [list [$net getName] [[$load getNet] getName]]]
-    set_dont_touch [get_cells [[$load getInst] getName]]
+    set_dont_touch [get_nets [list [$net getName] [[[lindex $far 2] getNet] getName]]]
+    set_dont_touch [get_cells $names]
     incr repeater_count
   }
   detailed_placement
@@ -148,9 +193,15 @@ for {set round 0} {$round < $repeater_rounds} {incr round} {
   global_route -end_incremental -allow_congestion
   set_dont_touch [get_cells clock_repeater*]
   detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+}
+
+# The balance and the repairs below read the flow's own parasitics, as before the repeaters.
+if {$repeater_count} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/7_eco_repeated.spef
   read_spef $out_dir/7_eco_repeated.spef
+} else {
+  read_spef $out_dir/7_eco_before.spef
 }
 puts "eco: $repeater_count repeaters on long clock nets"
 

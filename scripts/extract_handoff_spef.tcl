@@ -11,16 +11,15 @@ read_def $def_file
 # CUT RESISTANCE
 # The technology LEF gives the cuts no resistance. These are the kit's values per cut in ohms, which
 # sign-off sets as well, so that the delivered parasitics equal the ones the block was signed off with.
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+foreach {layer ohms} $cut_resistances {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
 # EXTRACTION
 # One file for each RC corner of sign-off: max with ss, nom with tt and min with ff.
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 define_process_corner -ext_model_index 0 X
 foreach rc {max nom min} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
+  extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rc.calibre
   write_spef $handoff_dir/spe_$rc.spef
   puts "spef: wrote $handoff_dir/spe_$rc.spef"
 }

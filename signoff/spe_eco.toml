@@ -202,14 +202,16 @@ except = [
   "u_scheduler.resolution_allowance[2][4]$_DFF_P_", "u_scheduler.resolution_allowance[2][5]$_DFF_P_", "u_scheduler.resolution_allowance[2][6]$_DFF_P_",
   "u_scheduler.resolution_allowance[2][7]$_DFF_P_", "u_scheduler.resolution_allowance[2][8]$_DFF_P_", "admission_gate_0",
   "admission_gate_0_copy_1", "admission_gate_1", "admission_gate_2",
-  "admission_gate_3", "admission_gate_4", "admission_gate_5",
-  "clock_tree_clk_free_quarter_admission_0", "admission_leaf_0", "admission_leaf_1",
-  "admission_leaf_2", "admission_leaf_3", "admission_leaf_4",
-  "admission_leaf_5", "admission_leaf_6", "admission_leaf_7",
-  "admission_leaf_8", "admission_leaf_9", "admission_leaf_10",
-  "admission_leaf_11", "admission_leaf_12", "admission_leaf_13",
-  "admission_leaf_14", "admission_leaf_15", "admission_leaf_16",
-  "admission_leaf_17", "admission_leaf_18", "admission_leaf_19",
+  "admission_gate_3", "admission_gate_4", "admission_gate_4_copy_1",
+  "admission_gate_5", "clock_tree_clk_free_quarter_admission_0", "admission_leaf_20",
+  "admission_leaf_21", "admission_leaf_22", "admission_leaf_0",
+  "admission_leaf_1", "admission_leaf_2", "admission_leaf_3",
+  "admission_leaf_4", "admission_leaf_5", "admission_leaf_6",
+  "admission_leaf_7", "admission_leaf_8", "admission_leaf_9",
+  "admission_leaf_10", "admission_leaf_11", "admission_leaf_12",
+  "admission_leaf_13", "admission_leaf_14", "admission_leaf_15",
+  "admission_leaf_16", "admission_leaf_17", "admission_leaf_18",
+  "admission_leaf_19",
   # registers that the ECO removes
   "u_scheduler.candidate_load[0]$_DFF_P_", "u_scheduler.candidate_load[10]$_DFF_P_", "u_scheduler.candidate_load[11]$_DFF_P_",
   "u_scheduler.candidate_load[12]$_DFF_P_", "u_scheduler.candidate_load[1]$_DFF_P_", "u_scheduler.candidate_load[2]$_DFF_P_",
@@ -294,7 +296,7 @@ except = [
   "_58240_", "_63225_", "_63227_", "_63229_", "_63230_", "_55158_",
   "_63233_", "_63235_", "_63212_", "_63214_", "_63217_", "_63218_",
   "_58069_", "_63221_", "_63223_", "_63294_", "_63296_", "_63298_",
-  "_63300_", "load_slew18636", "_63282_", "_63301_", "_63304_", "_63265_",
+  "_63300_", "load_slew18895", "_63282_", "_63301_", "_63304_", "_63265_",
   "_63268_", "_55215_", "_63274_", "_63280_", "_63284_", "_63289_",
   "_58050_", "_58051_", "_58049_", "_58052_", "_59997_", "_40604_",
   "_40620_", "_40618_", "_40619_", "_40628_", "_40632_", "_40633_",
