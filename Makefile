@@ -265,7 +265,7 @@ eco-signoff-quick:
 # session of its own; the parasitics come from the routed DEF as sign-off extracts them, and the SDCs
 # from the project's constraints on the hand-off netlist. Every view is then read back and checked as
 # the chip will read it.
-HANDOFF_RELEASE := 1.5.1
+HANDOFF_RELEASE := 1.5.2
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_THREADS ?= 4
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/checks

@@ -1096,8 +1096,15 @@ gets only what its branches leave. A ``clkbuf_2`` (0.18 ns at ss) goes ahead
 of a buffer and a ``clkbuf_8`` (0.30 ns) ahead of an inverter, whose input a
 smaller cell would drive too slowly. On the release layout (run r33) the ECO
 stage puts 25 delay buffers ahead of 19 branches and 4 leaf groups, and no
-net needs a repeater. Release 1.2 had 92 delay buffers and 5 repeaters, and
-release 1.1 2,322 delay buffers.
+net needs a repeater on the flow's own extraction. From release 1.5.2 the
+stage times the nets on the sign-off's parasitics: nine nets get a repeater
+(eight feed nets of about 600 um, four of the decimator's domain and two each
+of the domains of ``u_buffer0`` and ``u_buffer1``, and the farthest leaf of a
+quarter stage of the loader's domain), the latest
+group arrives behind one of them at 3.514 ns at ss on the flow's parasitics,
+and 78 delay buffers go ahead of 31 branches and 32 leaf groups (run r43).
+Release 1.2 had 92 delay buffers and 5 repeaters, and release 1.1 2,322 delay
+buffers.
 
 At ss the trunk brings the edge to the root in about 1.2 ns, counted from the
 port with its ``clkbuf_4`` driver. Below the root the head takes 0.29 to
@@ -1129,6 +1136,11 @@ Alternatives
   ss, so its groups arrived 0.27 ns after every other domain's, and 124 delay
   buffers matched them. Split in three it takes 0.43 ns, its first feed
   buffers see a sharper edge, and 25 delay buffers remain.
+* Repeaters half way along the path, for nets over 0.215 ns: a ``clkbuf_16``
+  drives less than a ``clkinv_16``, so the repeaters' own halves of the long
+  feed nets came out over the bound again, 17 repeaters were placed in three
+  rounds, the latest group sat behind two of them (3.76 ns at ss) and 153
+  delay buffers matched it (release 1.5.2, run r43).
 * With the first feed stage up to 400 um from the root, the routes of the
   west domains' first feed nets came out over 0.215 ns at ss and took three
   to five repeaters, the latest group sat behind two of them (3.89 ns at ss), and

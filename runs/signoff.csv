@@ -24,19 +24,19 @@ spe_eco,bench_complex_multipliers,3
 spe_eco,bench_fifo_r0_dropped,0
 spe_eco,bench_frame_cycles,1015
 spe_eco,bench_latency_cycles,1384
-spe_eco,cell_area_um2,559201
+spe_eco,cell_area_um2,560945
 spe_eco,core_area_um2,5.99577e+06
 spe_eco,die_area_um2,6.10114e+06
 spe_eco,excepted_endpoints,10
 spe_eco,exceptions,7
 spe_eco,frame_cycles_as_release_1_3,1015
 spe_eco,frame_cycles_at_three_multipliers,1015
-spe_eco,hold_slack_ns,0.104308
+spe_eco,hold_slack_ns,0.059716
 spe_eco,latency_cycles_as_release_1_3,1384
 spe_eco,max_delays_ns,13.333
 spe_eco,period_ns,13.333
-spe_eco,power_mw,126.29
-spe_eco,setup_slack_ns,0.377526
+spe_eco,power_mw,126.577
+spe_eco,setup_slack_ns,0.336776
 spe_eco,synth_cells,39593
-spe_eco,timed_endpoints,35469
-spe_eco,wire_length_um,3.14843e+06
+spe_eco,timed_endpoints,35471
+spe_eco,wire_length_um,3.15479e+06

@@ -135,6 +135,20 @@ Closed:
   from the Liberty tables, a clock-path transition limit of 0.23 ns at ss in
   the constraints, repeaters on long routed clock nets, and delay only for
   leaf groups outside a 0.30 ns budget, on the early branch.
+- Clock nets within the clock path limit of 0.23 ns at ss (release 1.5.2): the
+  layout flow had judged its clock nets on the router's extraction, which
+  reads long clock nets up to 12% lower than the sign-off's, and the
+  sign-off's parasitics put 15 clock pins of the start layout and 18 of the
+  layout of release 1.5.1 over the limit (worst
+  `clock_leaf_clk_gate_0_10/A`, 0.2488 and 0.2504 ns). The flow's ECO stage
+  now times every clock net above the leaves on OpenROAD's extraction, as the
+  sign-off extracts them, and gives nine nets a repeater; the admission ECO
+  places its new clock loads on the same parasitics, splits a new leaf whose
+  flops spread in legalization, and moves a gate set beside its stage towards
+  its registers when its wire is too long. `make clock-loads` reads every pin
+  of every clock net and fails on any pin over the limit; it failed on the
+  start layout of release 1.5.1 (15 pins on 7 nets) and passes on both
+  layouts of release 1.5.2 (run r43).
 - Power recovery on the logic, and the workload power goal (specification,
   section Power).
 - A tie cell beside every constant input, the ECO's five included.
@@ -238,16 +252,6 @@ Open:
   clock gate mutant is again 12). The own proof `make mutant-proof`
   stands in for it on both (specification, section Mutant proof), on the
   patched RTL, and both are proved there.
-- Clock net slew at ss: the constraints hold clock nets to 0.23 ns, but the
-  sign-off's electrical check holds clock pins only to the design limit of
-  0.75 ns, so it does not judge them. The project's own report reads 9 of
-  1,442 clock nets over 0.23 ns on the ECO's layout (run r41), worst 0.250 ns
-  (`clock_tree_clk_gate_0_quarter_2_out`), all of them nets of release 1.3;
-  7 are over in the layout of release 1.3 (worst 0.249 ns), and two more
-  (`clock_tree_clk_gate_6_feed_1_copy_2_out` and
-  `clock_tree_clk_gate_4_feed_1_out`, within 1 ps of the limit) lie beside
-  rerouted wires. No stage that the ECO loads is over. Mending
-  them needs a new clock tree, which the ECO keeps.
 - The tree builder's last check of release 1.3 lists three stages over their
   bound on estimated wires. Routed at ss on the ECO's layout, the trunk stage
   drives 0.132 of 0.170 pF (slew 0.150 ns), the free feed stage 0.054 of
@@ -319,7 +323,7 @@ check, the IHP synthesis, and the function sign-off of the ECO's patched copy
 | `make eco-trace-compare` | the trace words of release 1.3 and the patched RTL in the runs without backpressure: every word and cycle, or where frames move, the words of each resolution |
 | `make eco-schedule` | the patched schedule model with backpressure (`doc/schedule_backpressure.rst`) |
 | `make eco-realtime` | the patched testbench's measuring run over 2,228 settings, with the flags it reads |
-| `make clock-check`, `make clock-loads` | clock insertion and skew over every sink at ss, tt and ff; routed loads of three stages and every clock net against the clock path limit |
+| `make clock-check`, `make clock-loads` | clock insertion and skew over every sink at ss, tt and ff; routed loads of three stages, and every pin of every clock net against the clock path limit (a pin over it fails) |
 | `make mutant-proof` | the own proof that mutants 11 and 12 change no port, with seven wrong claims that it must refute |
 | `make paths`, `make image`, `make clock-map` | worst paths for the run records, the layout picture, the clock tree map |
 | `make synth-ihp` | the IHP reference netlist |
@@ -352,8 +356,9 @@ and ihp-sg13g2, found through `PDK_ROOT`.
   layout attempts of the admission ECO, r36 the fix of release 1.4.1, its
   layout attempts and the recording run, r38 the schedule of release 1.5 and
   its layout attempts, r39 its recording run, r40 the quick runs after it,
-  r41 the layouts and recording run of release 1.5.1, and r42 its
-  release run
+  r41 the layouts and recording run of release 1.5.1, r42 its
+  release run, and r43 the clock slew fix, the layouts and the recording
+  run of release 1.5.2
 
 ## Repository
 
