@@ -45,8 +45,8 @@ Clocks
      - chip clock block, ``clk`` divided by two
      - rising edges aligned with ``clk``; the block times paths between the
        two clocks as synchronous. At the pins the ``cfg_clk`` edge may come
-       at most 0.71 ns later or 0.79 ns earlier than the ``clk`` edge at ss,
-       0.35 and 0.39 ns at tt, and 0.21 and 0.23 ns at ff
+       at most 0.79 ns later or 0.82 ns earlier than the ``clk`` edge at ss,
+       0.39 and 0.40 ns at tt, and 0.23 and 0.22 ns at ff
    * - both in scan shift
      - 40 ns
      - tester through the clock block
@@ -54,14 +54,14 @@ Clocks
 
 The offsets of ``cfg_clk`` are the worst slack of the register paths between
 the two clocks, with the constraints' uncertainty and without the 5% OCV
-derate, on the sign-off's parasitics of release 1.5.1 (``make clock-offsets``,
-run r41). The hand-off timing views carry only the boundary arcs, so the chip
+derate, on the sign-off's parasitics of release 1.5.2 (``make clock-offsets``,
+run r43). The hand-off timing views carry only the boundary arcs, so the chip
 cannot time these paths itself.
 
 The tree inside the block reaches every sink within 4.0 ns with 0.7 ns of
 skew at ss. The neighbours' interface flops must be clocked at the block's
 mean clock arrival, to which the port budgets below are referred. The figures
-are from the clock script on the release layout (run r41), the mean of the
+are from the clock script on the release layout (run r43), the mean of the
 early and late arrival at each sink, from the clock's edge at the port and
 with the port driver of the constraints (a ``clkbuf_4``):
 
@@ -73,28 +73,28 @@ with the port driver of the constraints (a ``clkbuf_4``):
      - ``clk`` port registers and SRAMs, mean (ns)
      - ``cfg_clk`` mean, range (ns)
    * - ss 100 C 1.60 V
-     - 3.022, 2.839 to 3.174
-     - 3.002
-     - 3.069, 2.956 to 3.170
+     - 3.184, 2.921 to 3.358
+     - 3.167
+     - 3.221, 3.098 to 3.333
    * - tt 25 C 1.80 V
-     - 1.749, 1.641 to 1.845
-     - 1.738
-     - 1.754, 1.698 to 1.823
+     - 1.838, 1.686 to 1.953
+     - 1.828
+     - 1.836, 1.774 to 1.912
    * - ff -40 C 1.95 V
-     - 1.229, 1.147 to 1.304
-     - 1.219
-     - 1.222, 1.188 to 1.269
+     - 1.288, 1.182 to 1.373
+     - 1.279
+     - 1.276, 1.238 to 1.328
 
 Both clocks' leaf groups are balanced to within 0.30 ns of the latest group of
 either clock at ss, because the paths between the two clocks are single-cycle
 (specification, section Clock tree). The port budgets and the hand-off SDCs
 count from the sign-off's mean arrival at the port registers, which takes the
-late arrival with the 5% derate: 3.157 ns for ``clk`` and 3.188 ns for
-``cfg_clk`` at ss, 1.777 and 1.778 ns at tt, 1.212 and 1.202 ns at ff (run
-r41). The port registers lie within 0.14 ns of that mean at ss.
+late arrival with the 5% derate: 3.320 ns for ``clk`` and 3.343 ns for
+``cfg_clk`` at ss, 1.866 and 1.861 ns at tt, 1.271 and 1.257 ns at ff (run
+r43). The port registers lie within 0.16 ns of that mean at ss.
 
 Registers that share an enable sit behind clock gates that synthesis made
-(``sdlclkp``, 828 in the layout, 7 of them added by the ECO of release 1.5.1),
+(``sdlclkp``, 829 in the layout, 8 of them added by the ECO of release 1.5.2),
 each a leaf driver of the tree, and every
 unit's datapath behind its unit's gate. All are open while ``scan_en`` is
 high. The clock-cell map below lists the gates.
@@ -157,9 +157,9 @@ The ten SRAMs are counted at 5 mW each. That figure, and all SRAM timing, are
 estimates from the typical-only models of the sky130 SRAM macros, and the SRAM
 arcs carry a 10% derate at every corner. The IR-drop limit of 3% per rail
 holds for the block alone, fed at the ends of its met5 straps; the chip's own
-drop to those points adds to it. Run r41 reads 0.338% on VDD and
+drop to those points adds to it. Run r43 reads 0.339% on VDD and
 0.335% on VSS, at ``u_bank1`` (an estimate, as the SRAM power is), and
-126.29 mW for the workload at tt, of which the SRAMs take 84.1 mW, 50 mW of it
+126.58 mW for the workload at tt, of which the SRAMs take 84.1 mW, 50 mW of it
 counted at 5 mW a macro. By class on the layout of release 1.4.1 (run r37),
 the clock tree takes 13.1 mW, the clock
 gates 1.1 mW, the delay buffers 0.1 mW, the registers 13.3 mW and the
@@ -179,14 +179,14 @@ must keep the rules' spacing to the block's wires on met1 to met4, and must
 leave the ten SRAM macros as they are, since they carry their own layout. The
 block's timing is extracted without fill. Fill beside a wire adds to its
 capacitance, so the chip must time the block with its fill in, against the
-setup slack of +0.378 ns at ss and the hold slack of +0.104 ns at ff (run
-r41). The upper clock nets run at double spacing on met3 and met4, which
+setup slack of +0.337 ns at ss and the hold slack of +0.060 ns at ff (run
+r43). The upper clock nets run at double spacing on met3 and met4, which
 keeps fill further from them than from other wires.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.5.1 into ``build/handoff`` from
+``make handoff`` writes every view of release 1.5.2 into ``build/handoff`` from
 the routed layout after the admission ECO, then reads each one back as the
 chip will read it. The netlist, the abstract and the timing views come from the router's
 final database. The parasitics are extracted from the routed DEF with the

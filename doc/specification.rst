@@ -1113,7 +1113,9 @@ stages 0.08 to 0.26 ns and the leaf 0.20 to 0.45 ns, about 1.6 to 2.1 ns, so a
 group without delay buffers arrives at 2.8 to 3.3 ns. Delay buffers add to the
 branches that get them. The release layout reads 2.84 to 3.17 ns over every
 sink of ``clk`` and 2.95 to 3.15 ns over those of ``cfg_clk`` (run r33),
-against the 4.0 ns limit.
+against the 4.0 ns limit; the layout of release 1.5.2, whose latest groups
+sit behind the decimator's repeaters, reads 2.92 to 3.36 ns and 3.10 to
+3.33 ns (run r43).
 
 Alternatives
 ~~~~~~~~~~~~

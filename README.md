@@ -24,35 +24,45 @@ boundary, so that R0 at 512 points with R1 and R2 at 64 stays real-time at one
 bin per point, and a grant in the cycle after `ENABLE` falls takes the run's
 `BINS` and `DETECTOR`. Release 1.5.1 is release 1.5 with two reads of the patched RTL
 that passed the end of their vectors mended, laid out so that it meets its
-goals. Each release is laid out again on the release 1.3
-database. The picture shows the ECO's layout with the cells that it added
+goals. Release 1.5.2 keeps every clock net within the constraints' clock path
+limit of 0.23 ns at ss: the layout flow times its clock nets on the
+sign-off's parasitics and gives nine of them a repeater, and the ECO places
+its new clock loads on the same parasitics. Each release is laid out again
+on the start layout, the layout of release 1.3 rebuilt by the flow, which
+from release 1.5.2 includes the nine repeaters and the balance and repairs
+after them. The picture shows the ECO's layout with the cells that it added
 marked in red.
 
-![routed layout of release 1.5.1, added cells in red](doc/layout.png)
+![routed layout of release 1.5.2, added cells in red](doc/layout.png)
 
 The clock tree of the release (trunk, heads, feed and centre stages) is drawn
 in `doc/clock_tree.png`.
 
 ## Status
 
-This is release 1.5.1, and it is signed off. The release run r42 (`make
+This is release 1.5.2. Its recording run r43 passes; its release run (`make
 signoff SIGNOFF_FLAGS=--release` and `make handoff` on a clean checkout of
-commit f660c8d) gives **SIGNOFF PASS** for `spe` (the start of the ECO, the
-layout of release 1.3 rebuilt) and **SIGNOFF PASS** for `spe_eco` (the ECO),
-with the record of run r41 compared. Every goal is met, setup at ss at
-+0.378 ns (goal +0.30) and the clock-pin slew at tt at 126.1 ps (goal 130)
-among them. The own checks pass, eight of eight, and so do the three
-hand-off checks. The recording run r41 (on commit 8aa0c8c, the same layout)
-passed every check and goal too, but ended in SIGNOFF FAIL because the
-pending list still held the two goal rows of release 1.5, which the command
-asks to remove once nothing fails under them; the list was removed before
-the release run. The figures below are those of runs r41 and r42. The RTL of
-release 1.3 is frozen (see the specification, section RTL freeze); releases
-1.4 to 1.5.1 change it only through the patches in `eco/admission/`.
+commit a217f79) had not ended at this commit, so the release is not yet
+signed off.
 
-Release 1.5 (run r39) is not signed off: it missed the setup and clock-pin
-slew goals, and its own equivalence checks had no answer because of two reads
-past the end of a vector in its patch (run r41).
+The recording run r43 (`make signoff SIGNOFF_FLAGS=--record` on commit
+5612bfd) gives **SIGNOFF PASS** for `spe` (the start of the ECO) and for
+`spe_eco` (the ECO), with every goal met: setup at ss at +0.337 ns (goal
++0.30), the clock-pin slew at tt at 119.5 ps (goal 130) and the workload
+power at 126.58 mW (goal 127.0). The own checks pass, eight of eight, and the
+project's clock path check (`make clock-loads`) reads no clock pin over
+0.23 ns at ss on either layout (worst 0.2214 and 0.2217 ns, at an SRAM clock
+pin). The figures below are those of run r43. The RTL of release 1.3 is
+frozen (see the specification, section RTL freeze); releases 1.4 to 1.5.2
+change it only through the patches in `eco/admission/`.
+
+Release 1.5.1 (runs r41 and r42) passed the sign-off, but the sign-off's
+parasitics put 15 clock pins of its start layout and 18 of its ECO's layout
+over the clock path limit, which the sign-off's electrical check does not
+judge (it holds clock pins to the design limit of 0.75 ns). Release 1.5 (run
+r39) is not signed off: it missed the setup and clock-pin slew goals, and its
+own equivalence checks had no answer because of two reads past the end of a
+vector in its patch (run r41).
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
@@ -64,56 +74,58 @@ past the end of a vector in its patch (run r41).
 | 1.4.1 | bcf0a28 | r37 | the ECO of 1.4 with its first admission check mended (the free time read with the candidate's own load, five cycles of checks voided after a grant under backpressure), laid out again on the routed layout of 1.3: 197 flip-flops, 6 clock gates, 1,618 cells added and 301 removed, none moved or resized |
 | 1.5 (not signed off) | 4b22e37 | r38, r39 | frames with slack go ahead of a larger frame, so that R0 at 512 points with R1 and R2 at 64 stays real-time at one bin per point; a grant after `ENABLE` falls takes the run's `BINS` and `DETECTOR`; laid out again on the routed layout of 1.3: 284 flip-flops, 6 clock gates, 4,474 cells added and 1,373 removed, none moved or resized; setup and clock-pin slew goals missed |
 | 1.5.1 | f660c8d | r41, r42 | release 1.5 with the other half's size and the check's estimate read within their vectors; new loads of a release register under 1.5 ns of slack behind a buffer beside it; laid out again on the routed layout of 1.3: 284 flip-flops, 7 clock gates, 4,348 cells added and 1,373 removed, none moved or resized |
+| 1.5.2 | a217f79 | r43, r44 | every clock net within 0.23 ns at ss: the start layout's clock nets timed on the sign-off's parasitics, nine repeaters and 78 delay buffers (25 before); the ECO's new clock loads placed on the same parasitics, three new leaves split after legalization and two gates moved towards their registers: 284 flip-flops, 8 clock gates, 4,391 cells added and 1,373 removed, none moved or resized |
 
 Each release is rebuilt by `make signoff` and `make handoff` on a clean
 checkout of its commit. For release 1.3 that is commit 87d8482 (or 443f4ba);
 from 1.4 on, `make signoff` builds the layout of 1.3 first and applies the
-ECO to it. The scripts of releases 1.4 to 1.5 run at their commits; the
-ECO stage and patches of release 1.5.1 replace them in the tree.
+ECO to it. The scripts of releases 1.4 to 1.5.1 run at their commits; the
+flow and ECO stage of release 1.5.2 replace them in the tree, and from
+release 1.5.2 the start layout carries the clock repeaters.
 
-Targets of the specification, on the layout of release 1.5.1 (run r41). A source that names run r36 or r37 is a figure of release 1.4.1 that run r41 did not measure again:
+Targets of the specification, on the layout of release 1.5.2 (run r43). A source that names run r36 or r37 is a figure of release 1.4.1 that run r43 did not measure again:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.378 ns slack (func; goal +0.30), +14.51 ns (shift) | sign-off r41 |
-| Hold at ss and ff, 50 ps uncertainty | 0 | +0.104 ns at ff | sign-off r41 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.333 ns | +0.337 ns slack (func; goal +0.30), +14.48 ns (shift) | sign-off r43 |
+| Hold at ss and ff, 50 ps uncertainty | 0 | +0.060 ns at ff | sign-off r43 |
 | Clock gate enables | setup and hold | +2.69 ns at ss, +0.41 ns at ff (worst of 828 gates) | worst paths, r36 |
-| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew within 0.13 ns | sign-off r41 |
-| Clock insertion delay, every sink | 4.0 ns at ss | 3.17 ns clk, 3.17 ns cfg_clk | clock script, r41 |
-| Clock skew, every sink | 0.7 ns at ss | 0.34 ns clk, 0.21 ns cfg_clk | clock script, r41 |
-| Clock-pin slew at tt | 150 ps (goal 130) | 126.1 ps | sign-off r41 |
-| Clock net slew at ss | 0.23 ns (constraints) | **not met**: 9 of 1,442 clock nets over, worst 0.250 ns, all nets of release 1.3 (on its own layout: 7 of 1,414, worst 0.249 ns) | clock stage report, r41 |
-| Registers behind a clock gate of synthesis | every shared enable of 4 to 10 bits | 3,143 of 3,332 enable registers of 1.3, and the 38 new ones behind 6 new gates (7 in the layout) | synthesis, layout r37 |
-| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.34% | sign-off r41 |
-| Utilization at RTL freeze | 45% | 45% at synthesis, 48.4% of the core routed | sign-off r41, own check passes |
-| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r41 |
-| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r41 |
+| Port budgets: samples 5.3 ns, trace 6.7 ns, AXI 12.0 ns | from mean clock arrival | met; port skew within 0.16 ns | sign-off r43 |
+| Clock insertion delay, every sink | 4.0 ns at ss | 3.36 ns clk, 3.33 ns cfg_clk | clock script, r43 |
+| Clock skew, every sink | 0.7 ns at ss | 0.44 ns clk, 0.23 ns cfg_clk | clock script, r43 |
+| Clock-pin slew at tt | 150 ps (goal 130) | 119.5 ps | sign-off r43 |
+| Clock net slew at ss | 0.23 ns (constraints) | met: 0 of 10,020 pins of 1,496 clock nets over, worst 0.2217 ns (start layout: 0 of 9,685, worst 0.2214 ns) | own check `make clock-loads`, r43 |
+| Registers behind a clock gate of synthesis | every shared enable of 4 to 10 bits | 3,143 of 3,332 enable registers of 1.3, and the 38 new ones behind 6 new gates (8 in the layout r43) | synthesis, layout r37 |
+| Static IR drop per rail, SRAMs at 5 mW (estimate) | 3% | 0.34% | sign-off r43 |
+| Utilization at RTL freeze | 45% | 45% at synthesis, 48.4% of the core routed | sign-off r43, own check passes |
+| Frame time, 512 points, scaled to three multipliers | 1,024 cycles | 1,015 | bench workload, sign-off r43 |
+| Latency, last R0 sample to last trace point | 1,600 cycles | 1,384 | bench latency, sign-off r43 |
 | Complex multipliers | 2 to 3 | 3 | bench workload |
-| Planned size | about 38,000 cells (bar 57,000) | 39,285 flat, buffers and ties aside (patched RTL) | sign-off r41 |
-| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r41 |
-| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r41 (gatesim), own checks r41 |
-| Coverage, lines and branches | 90% | 99.7%, 98.2% | sign-off r41 |
-| Mutants, general and control draws | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off r41 |
-| Scan chains | 8, balanced | 8 of 1,023 to 1,027 flops, 3 lockup latches | scan shift check, r41 |
-| Power, workload at tt | 127.0 mW (goal) | 126.29 mW (SRAMs 84.1 mW of it, an estimate) | sign-off r41 |
+| Planned size | about 38,000 cells (bar 57,000) | 39,285 flat, buffers and ties aside (patched RTL) | sign-off r43 |
+| DRC, LVS, antennas | clean | clean (density not checked) | sign-off r43 |
+| Testbench on RTL, sky130 netlists, IHP netlist | 12 of 12 runs | 12 of 12 each | sign-off r43 (gatesim), own checks r43 |
+| Coverage, lines and branches | 90% | 99.7%, 98.2% | sign-off r43 |
+| Mutants, general and control draws | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off r43 |
+| Scan chains | 8, balanced | 8 of 1,023 to 1,027 flops, 3 lockup latches | scan shift check, r43 |
+| Power, workload at tt | 127.0 mW (goal) | 126.58 mW (SRAMs 84.1 mW of it, an estimate) | sign-off r43 |
 
-Targets of the ECO (releases 1.4 to 1.5.1 against release 1.3):
+Targets of the ECO (releases 1.4 to 1.5.2 against release 1.3; from release 1.5.2 the ECO starts from the layout of release 1.3 with the clock repeaters, whose own figures are given as "start"):
 
-| Target | Release 1.3 | Release 1.4 (r35) | Release 1.4.1 (r37) | Release 1.5 (r39) | Release 1.5.1 (r41) |
-|---|---|---|---|---|---|
-| R0 frames dropped, R0 at 512 points and R1 and R2 at 64, `trace_ready` low one cycle in four | 5 of 16 at one bin per point (r34) | 0 of 16 at one, two and four bins per point (goal at most 0) | 0 of 16 at each | 0 of 16 at each | 0 of 16 at each |
-| The same behind a FIFO sink of 16 words that drains three words in four cycles, and with bursts of 64 stalls in 256 cycles starting at cycles 0, 32, 160 and 192 of the pattern | | 0 and 0 (goals at most 0) | 0 and 0 | 0 and 0 | 0 and 0 |
-| Frames with slack dropped in the three steady runs, one stall in four | | | 9 | 0 | 0 |
-| Every frame with `trace_ready` high, R0 at 512 points and R1 and R2 at 64, one bin per point, 104,000 cycles | | | 4 of 31 R2 frames dropped | every frame (onebin_64) | every frame (onebin_64) |
-| Frame time, latency without contention | 1,015 and 1,384 cycles | 1,015 and 1,384 (goals exactly these) | 1,015 and 1,384 | 1,015 and 1,384 | 1,015 and 1,384 |
-| Cells added, removed, moved and resized | | 1,732 (plan at most 1,900), 279 (at most 300), 0, 0 | 1,618 (at most 1,900), 301 (at most 320), 0, 0 | 4,474 (plan at most 4,600, raised from 1,900 for the schedule's cones), 1,373 (at most 1,400), 0, 0 | 4,348, 1,373, 0, 0 |
-| Setup at ss, func | +0.486 ns | +0.414 ns (goal at least +0.30) | +0.401 ns | **+0.161 ns** | +0.378 ns |
-| Hold at ff | +0.130 ns | +0.133 ns (goal at least 0) | +0.131 ns | +0.130 ns | +0.104 ns |
-| Clock-pin slew at tt | 117.8 ps | 124.8 ps (goal at most 130) | 125.6 ps | **142.5 ps** | 126.1 ps |
-| Workload power at tt | 124.65 mW | 125.97 mW (goal at most 127.0) | 125.85 mW | 126.46 mW | 126.29 mW |
-| Insertion and skew at ss, every sink | 3.17 and 0.33 ns | 3.18 and 0.34 ns (clock script; goals at most 4.0 and 0.7, sign-off 3.18 and 0.36) | 3.20 and 0.36 ns (sign-off 3.18 and 0.36) | 3.17 and 0.33 ns (sign-off 3.19 and 0.36) | 3.17 and 0.34 ns (sign-off 3.19 and 0.36) |
-| Scan chains | 8 of 991 or 992 flops | 8 of 1,014 to 1,018, every new flop on a chain | 8 of 1,013 to 1,017 | 8 of 1,024 to 1,026 | 8 of 1,023 to 1,027 |
-| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout | pass | two goals and two own equivalence checks fail; hand-off not run | pass, hand-off checks included (r42) |
+| Target | Release 1.3 | Release 1.4 (r35) | Release 1.4.1 (r37) | Release 1.5 (r39) | Release 1.5.1 (r41) | Release 1.5.2 (r43) |
+|---|---|---|---|---|---|---|
+| R0 frames dropped, R0 at 512 points and R1 and R2 at 64, `trace_ready` low one cycle in four | 5 of 16 at one bin per point (r34) | 0 of 16 at one, two and four bins per point (goal at most 0) | 0 of 16 at each | 0 of 16 at each | 0 of 16 at each | 0 of 16 at each |
+| The same behind a FIFO sink of 16 words that drains three words in four cycles, and with bursts of 64 stalls in 256 cycles starting at cycles 0, 32, 160 and 192 of the pattern | | 0 and 0 (goals at most 0) | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Frames with slack dropped in the three steady runs, one stall in four | | | 9 | 0 | 0 | 0 |
+| Every frame with `trace_ready` high, R0 at 512 points and R1 and R2 at 64, one bin per point, 104,000 cycles | | | 4 of 31 R2 frames dropped | every frame (onebin_64) | every frame (onebin_64) | every frame (onebin_64) |
+| Frame time, latency without contention | 1,015 and 1,384 cycles | 1,015 and 1,384 (goals exactly these) | 1,015 and 1,384 | 1,015 and 1,384 | 1,015 and 1,384 | 1,015 and 1,384 |
+| Cells added, removed, moved and resized | | 1,732 (plan at most 1,900), 279 (at most 300), 0, 0 | 1,618 (at most 1,900), 301 (at most 320), 0, 0 | 4,474 (plan at most 4,600, raised from 1,900 for the schedule's cones), 1,373 (at most 1,400), 0, 0 | 4,348, 1,373, 0, 0 | 4,391, 1,373, 0, 0 |
+| Setup at ss, func | +0.486 ns | +0.414 ns (goal at least +0.30) | +0.401 ns | **+0.161 ns** | +0.378 ns | +0.337 ns (start layout +0.502 ns) |
+| Hold at ff | +0.130 ns | +0.133 ns (goal at least 0) | +0.131 ns | +0.130 ns | +0.104 ns | +0.060 ns (start +0.132 ns) |
+| Clock-pin slew at tt | 117.8 ps | 124.8 ps (goal at most 130) | 125.6 ps | **142.5 ps** | 126.1 ps | 119.5 ps (start 117.8 ps) |
+| Workload power at tt | 124.65 mW | 125.97 mW (goal at most 127.0) | 125.85 mW | 126.46 mW | 126.29 mW | 126.58 mW (start 124.85 mW) |
+| Insertion and skew at ss, every sink | 3.17 and 0.33 ns | 3.18 and 0.34 ns (clock script; goals at most 4.0 and 0.7, sign-off 3.18 and 0.36) | 3.20 and 0.36 ns (sign-off 3.18 and 0.36) | 3.17 and 0.33 ns (sign-off 3.19 and 0.36) | 3.17 and 0.34 ns (sign-off 3.19 and 0.36) | 3.36 and 0.44 ns (sign-off 3.34 and 0.47) |
+| Scan chains | 8 of 991 or 992 flops | 8 of 1,014 to 1,018, every new flop on a chain | 8 of 1,013 to 1,017 | 8 of 1,024 to 1,026 | 8 of 1,023 to 1,027 | 8 of 1,023 to 1,027 |
+| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout | pass | two goals and two own equivalence checks fail; hand-off not run | pass, hand-off checks included (r42) | pass, and no clock pin over 0.23 ns at ss (own check) |
 
 SRAM timing and power rest on typical-only models, derated by 10%, so every
 figure that touches an SRAM is an estimate.
@@ -201,8 +213,12 @@ Closed:
   near the registers have no room for the wire (release 1.5), set beside
   their stages; the new clock loads on quarter stages with room, so that no
   stage that the ECO loads exceeds the clock path limit; new leaves within
-  0.080 pF of estimated load, and a new quarter stage beside a centre stage
-  where no quarter stage has room (release 1.5.1).
+  an estimated load on the spanning tree of their flops, and a new quarter
+  stage beside a centre stage where no quarter stage has room (release
+  1.5.1); from release 1.5.2 the release's clock loads read on the
+  sign-off's parasitics, a new leaf split in two where legalization spread
+  its flops, and a gate beside its stage moved towards its registers where
+  its wire is too long.
 - A chain of proofs to the final netlists, with `scan_en` at 0 (`make
   equiv`): for release 1.3 the RTL against the placed netlist and the final
   netlist against the placed one; for release 1.4.1 the patched RTL against its
@@ -210,18 +226,19 @@ Closed:
   every register and macro. The 1,062 compare points of the sign-off's `rtl`
   check that rest on random runs (the decimator's products) are so proved by
   the project's own chain (`tools/logs/equiv_chain.txt`).
-- Hand-off views of release 1.5.1 (`make handoff`, see the integration notes):
+- Hand-off views of release 1.5.2 (`make handoff`, see the integration notes):
   self-contained SDCs, SPEF at three RC corners, timing views at ss, tt and
   ff, abstract, netlist, GDS, IHP netlist of the patched RTL and SDC, each
   checked as the chip will read it.
-- Own checks on the ECO's layout, all of which pass on release 1.5.1 (run r41): scan
+- Own checks on the ECO's layout, all of which pass on release 1.5.2 (run r43): scan
   shift through every chain (with every clock gate's test enable on
   `scan_en`), no unknown control output after reset, the IHP netlist of the
   patched RTL through the patched testbench, only the kit wrappers differ,
   utilization, the proof that mutants 11 and 12 change no port (on the
   patched RTL), and the trace comparison with release 1.3; clock insertion
   and skew over every sink, and the two equivalence checks of the patched
-  RTL (against its synthesis, and the IHP netlist against it).
+  RTL (against its synthesis, and the IHP netlist against it); and every pin
+  of every clock net of both layouts against the clock path limit.
 - Metal fill: the block is delivered unfilled and the chip fills it
   (integration notes, section Metal fill).
 
@@ -229,7 +246,7 @@ Open:
 
 - The void of checks after a change of `BINS` (finding S1) has no run that
   reaches it: no case writes `BINS` inside a check.
-- Three mutants of the sign-off's draw survive on release 1.5.1 (run r41),
+- Three mutants of the sign-off's draw survive on release 1.5.2 (run r43, as on 1.5.1 in run r41),
   and the draw passes its bar with 27 of 30: the known 12, mutant 10 (bit 1
   of the pass sequencer's size held at 1 in its parked branch) and mutant 25
   (a constant of the 256-point load in the check's estimate). The cases
@@ -247,19 +264,18 @@ Open:
   check passes its bars with them, so no pending row can hold them. Neither
   can change a port in a zero-delay simulation, so only a proof can settle
   them. tool: the sign-off command's proof stops undecided at its time limit
-  on 11 and cuts the clock gate out on 12, so it decides neither; runs r37
-  and r42 tried both again with the same result (in the ECO's draw of r42 the
+  on 11 and cuts the clock gate out on 12, so it decides neither; runs r37,
+  r42 and r43 tried both again with the same result (in the ECO's draw the
   clock gate mutant is again 12). The own proof `make mutant-proof`
   stands in for it on both (specification, section Mutant proof), on the
   patched RTL, and both are proved there.
 - The tree builder's last check of release 1.3 lists three stages over their
-  bound on estimated wires. Routed at ss on the ECO's layout, the trunk stage
-  drives 0.132 of 0.170 pF (slew 0.150 ns), the free feed stage 0.054 of
-  0.060 pF (0.162 ns), and the free quarter stage
-  `clock_tree_clk_free_quarter_3_copy_6_copy_1` 0.0900 pF for its 0.090 pF
-  bound (0.172 ns; 0.0902 pF, 0.0002 pF over, on the layout of release 1.3). Several other
-  quarter stages of release 1.3 read above their bounds once routed, within
-  the slew limit.
+  bound on estimated wires. Routed at ss on the ECO's layout of release 1.5.2
+  (run r43), the trunk stage drives 0.132 of 0.170 pF (slew 0.150 ns), the
+  free feed stage 0.054 of 0.060 pF (0.163 ns), and the free quarter stage
+  `clock_tree_clk_free_quarter_3_copy_6_copy_1` 0.0902 pF for its 0.090 pF
+  bound (0.173 ns), 0.0002 pF over. Other quarter stages of release 1.3 can
+  read above their bounds once routed; no clock pin is over the slew limit.
 - The admission protects 512-point frames only. Under backpressure the frames
   with slack can drop with their overflow flags (none in the steady runs of
   release 1.5, 9 of 31 R1 frames at one in four and one bin per point in
@@ -370,7 +386,7 @@ and ihp-sg13g2, found through `PDK_ROOT`.
 | `tests/cases/` | testbench vectors and their generator |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, placement, clock tree and routing scripts, and the admission ECO's stage (`flow/admission.tcl`) |
-| `eco/admission/` | the patches of release 1.5.1 to the RTL, testbench, cases and models, and the trace monitor of the comparison with release 1.3 |
+| `eco/admission/` | the patches of release 1.5.1 (unchanged in 1.5.2) to the RTL, testbench, cases and models, and the trace monitor of the comparison with release 1.3 |
 | `signoff/` | sign-off configuration, locked limits and the IR feed points |
 | `scripts/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
