@@ -2,8 +2,9 @@ r43: release 1.5.2, clock nets within the clock path limit: layouts and the reco
 =========================================================================================
 
 The sign-off's parasitics put 15 clock pins on 7 nets of the start layout over the constraints'
-clock path limit of 0.23 ns at ss (worst ``clock_leaf_clk_gate_0_10/A`` at 0.2488 ns), and 18 on the
-layout of release 1.5.1. The sign-off's electrical check holds clock pins only to the design limit of
+clock path limit of 0.23 ns at ss (worst ``clock_leaf_clk_gate_0_10/A`` at 0.2488 ns), and the
+project's report of run r41 read 9 clock nets of the layout of release 1.5.1 over it (worst 0.250 ns).
+The sign-off's electrical check holds clock pins only to the design limit of
 0.75 ns, so it passed them; the project's own report listed the nets without failing.
 
 Cause
@@ -149,7 +150,7 @@ The first ``clock nets`` line is the start layout, the second the ECO's. The fig
      - 126.1 ps
      - 119.5 ps
    * - Clock pins over 0.23 ns at ss, start and ECO
-     - 15 and 18, worst 0.2488 and 0.2504 ns
+     - 15 pins on 7 nets (worst 0.2488 ns) and 9 nets (worst 0.250 ns, run r41)
      - 0 and 0, worst 0.2214 and 0.2217 ns
    * - Insertion and skew at ss (sign-off)
      - 3.19 and 0.36 ns

@@ -57,8 +57,9 @@ frozen (see the specification, section RTL freeze); releases 1.4 to 1.5.2
 change it only through the patches in `eco/admission/`.
 
 Release 1.5.1 (runs r41 and r42) passed the sign-off, but the sign-off's
-parasitics put 15 clock pins of its start layout and 18 of its ECO's layout
-over the clock path limit, which the sign-off's electrical check does not
+parasitics put 15 clock pins on 7 nets of its start layout (run r43) and 9
+clock nets of its ECO's layout (run r41, worst 0.250 ns) over the clock path
+limit, which the sign-off's electrical check does not
 judge (it holds clock pins to the design limit of 0.75 ns). Release 1.5 (run
 r39) is not signed off: it missed the setup and clock-pin slew goals, and its
 own equivalence checks had no answer because of two reads past the end of a
@@ -150,9 +151,9 @@ Closed:
 - Clock nets within the clock path limit of 0.23 ns at ss (release 1.5.2): the
   layout flow had judged its clock nets on the router's extraction, which
   reads long clock nets up to 12% lower than the sign-off's, and the
-  sign-off's parasitics put 15 clock pins of the start layout and 18 of the
-  layout of release 1.5.1 over the limit (worst
-  `clock_leaf_clk_gate_0_10/A`, 0.2488 and 0.2504 ns). The flow's ECO stage
+  sign-off's parasitics put 15 clock pins on 7 nets of the start layout
+  (worst `clock_leaf_clk_gate_0_10/A`, 0.2488 ns, run r43) and 9 clock nets
+  of the ECO's layout of release 1.5.1 (worst 0.250 ns, run r41). The flow's ECO stage
   now times every clock net above the leaves on OpenROAD's extraction, as the
   sign-off extracts them, and gives nine nets a repeater; the admission ECO
   places its new clock loads on the same parasitics, splits a new leaf whose
