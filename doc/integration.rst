@@ -270,7 +270,7 @@ misses at the chip.
   layout, close met1 to met4 over the block, and carry each met5 strap of the
   layout as a VDD or VSS pin on the 27.2 um grid.
 
-In the release run r42 all three checks passed. The largest differences
+In the release run r44 all three checks passed. The largest differences
 between each view and the routed block, over all bits of the compared ports,
 were:
 
@@ -280,9 +280,9 @@ were:
    * - View
      - Largest difference (ps)
    * - ``spe_ss_100C_1v60.lib``
-     - 7
+     - 6
    * - ``spe_tt_025C_1v80.lib``
-     - 1
+     - 2
    * - ``spe_ff_n40C_1v95.lib``
      - 1
 

@@ -42,3 +42,4 @@ r40,2026-12-22,3117bbe,signoff-quick,0.00,0.00,0.12,0,,,,quick sign-off runs (sl
 r41,2026-12-22,8aa0c8c,signoff,0.38,0.00,0.10,0,0,559201,48.4,release 1.5.1 record (make signoff with --record) on layout r41d: SIGNOFF PASS for spe; every check and goal of spe_eco passes (setup +0.378; clock-pin slew 126.1 ps) and its FAIL is the two pending rows of release 1.5 that the command asks to remove; 4348 cells added; 1373 removed; mutants 27 of 30; own checks 8 of 8
 r42,2026-12-22,f660c8d,signoff,0.38,0.00,0.10,0,0,559201,48.4,release 1.5.1 from a clean clone with --release after the --record run r41: SIGNOFF PASS for spe and spe_eco (record compared); DEF of the ECO equal to r41's; 4348 cells added; 1373 removed; none moved or resized; power 126.29 mW; clock-pin slew 126.1 ps; own checks 8 of 8; hand-off checks pass
 r43,2026-12-24,5612bfd,signoff,0.34,0.00,0.06,0,0,560945,48.4,release 1.5.2 record (make signoff with --record) on layout r43h: SIGNOFF PASS for spe and spe_eco; clock nets of the start layout timed on the sign-off's parasitics (9 repeaters; 78 delay buffers); no clock pin over 0.23 ns at ss on either layout (worst 0.2214 and 0.2217 ns); setup +0.337; clock-pin slew 119.5 ps; 126.58 mW; 4391 cells added; 1373 removed; own checks 8 of 8
+r44,2026-12-24,a217f79,signoff,0.34,0.00,0.06,0,0,560945,48.4,release 1.5.2 from a clean clone with --release after the --record run r43: SIGNOFF PASS for spe and spe_eco (record compared); DEF of the ECO equal to r43's; no clock pin over 0.23 ns at ss on either layout; own checks 8 of 8; hand-off checks pass (views within 6; 2 and 1 ps)

@@ -40,10 +40,12 @@ in `doc/clock_tree.png`.
 
 ## Status
 
-This is release 1.5.2. Its recording run r43 passes; its release run (`make
+This is release 1.5.2, and it is signed off. The release run r44 (`make
 signoff SIGNOFF_FLAGS=--release` and `make handoff` on a clean checkout of
-commit a217f79) had not ended at this commit, so the release is not yet
-signed off.
+commit a217f79) gives **SIGNOFF PASS** for `spe` and for `spe_eco`, with the
+record of run r43 compared; the own checks pass, eight of eight, and so do
+the three hand-off checks (timing views within 6, 2 and 1 ps of the routed
+block at ss, tt and ff).
 
 The recording run r43 (`make signoff SIGNOFF_FLAGS=--record` on commit
 5612bfd) gives **SIGNOFF PASS** for `spe` (the start of the ECO) and for
@@ -126,7 +128,7 @@ Targets of the ECO (releases 1.4 to 1.5.2 against release 1.3; from release 1.5.
 | Workload power at tt | 124.65 mW | 125.97 mW (goal at most 127.0) | 125.85 mW | 126.46 mW | 126.29 mW | 126.58 mW (start 124.85 mW) |
 | Insertion and skew at ss, every sink | 3.17 and 0.33 ns | 3.18 and 0.34 ns (clock script; goals at most 4.0 and 0.7, sign-off 3.18 and 0.36) | 3.20 and 0.36 ns (sign-off 3.18 and 0.36) | 3.17 and 0.33 ns (sign-off 3.19 and 0.36) | 3.17 and 0.34 ns (sign-off 3.19 and 0.36) | 3.36 and 0.44 ns (sign-off 3.34 and 0.47) |
 | Scan chains | 8 of 991 or 992 flops | 8 of 1,014 to 1,018, every new flop on a chain | 8 of 1,013 to 1,017 | 8 of 1,024 to 1,026 | 8 of 1,023 to 1,027 | 8 of 1,023 to 1,027 |
-| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout | pass | two goals and two own equivalence checks fail; hand-off not run | pass, hand-off checks included (r42) | pass, and no clock pin over 0.23 ns at ss (own check) |
+| Every check, own check and hand-off check of r33 | pass | pass on the ECO's layout | pass | two goals and two own equivalence checks fail; hand-off not run | pass, hand-off checks included (r42) | pass, hand-off checks included (r44), and no clock pin over 0.23 ns at ss (own check) |
 
 SRAM timing and power rest on typical-only models, derated by 10%, so every
 figure that touches an SRAM is an estimate.
@@ -375,7 +377,7 @@ and ihp-sg13g2, found through `PDK_ROOT`.
   its layout attempts, r39 its recording run, r40 the quick runs after it,
   r41 the layouts and recording run of release 1.5.1, r42 its
   release run, and r43 the clock slew fix, the layouts and the recording
-  run of release 1.5.2
+  run of release 1.5.2, and r44 its release run
 
 ## Repository
 
